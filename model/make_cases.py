@@ -1,0 +1,551 @@
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import check_records
+import lrm_model as model
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# dram layout shared by the cases, all below 2 MiB
+WORKLOAD_BASE = 0x040000
+SEGMENT_BASES = [0x080000, 0x090000, 0x0A0000, 0x0B0000]
+INDEX_BASE = 0x100000
+INDEX_BASE_SECOND = 0x140000
+INDEX_BASE_THIRD = 0x180000
+
+
+class CaseRetry(Exception):
+    pass
+
+
+# anchor keys
+
+LOW_BYTE = {}
+for _value in range(256):
+    LOW_BYTE.setdefault(model.TABLE[_value] & 0xFF, []).append(_value)
+
+
+def anchor_keys(rng):
+    first_zero = model.rotl64(model.TABLE[0], 31)
+    while True:
+        middle = bytes(rng.randrange(256) for _ in range(30))
+        core = model.window_hash(b"\0" + middle + b"\0") ^ first_zero ^ model.TABLE[0]
+        for first in range(256):
+            partial = core ^ model.rotl64(model.TABLE[first], 31)
+            for last in LOW_BYTE.get(partial & 0xFF, ()):
+                yield bytes([first]) + middle + bytes([last]), partial ^ model.TABLE[last]
+
+
+def put_key(data, end, key):
+    assert end % 16 == 0 and end >= 31
+    data[end - 31:end + 1] = key
+
+
+def random_bytes(rng, length):
+    return bytearray(rng.randrange(256) for _ in range(length))
+
+
+def copy_within(data, source, length):
+    for i in range(length):
+        data.append(data[source + i])
+
+
+# stream and dram image
+
+class Case:
+    def __init__(self, name, lanes, latency=(40, 300)):
+        self.name = name
+        self.lanes = lanes
+        self.latency = latency
+        self.beats = []
+        self.image = {}
+        self.regions = []
+        self.marks = {}
+        self.extra = {}
+
+    def place(self, base, data):
+        assert base % 32 == 0
+        for i in range(0, len(data), 32):
+            piece = bytes(data[i:i + 32])
+            self.image[(base + i) >> 5] = piece + bytes(32 - len(piece))
+
+    def config(self, opcode, bucket_bits=10, tag=0, segment_base=0, index_base=0, last=0):
+        word = model.config_word(opcode, bucket_bits, tag, segment_base, index_base)
+        self.beats.append((1, last, 0xFFFF, word))
+
+    def stray(self, data, last):
+        self.beats.append((0, last, (1 << len(data)) - 1, int.from_bytes(bytes(data), "little")))
+
+    def segment(self, opcode, data, tag, segment_base, index_base, bucket_bits, inserts=None, empty_last=False):
+        inserts = inserts or {}
+        self.config(opcode, bucket_bits, tag, segment_base, index_base)
+        count = (len(data) + 15) // 16
+        if empty_last or count == 0:
+            count += 1
+        for number in range(count):
+            for beat in inserts.get(number, ()):
+                self.beats.append(beat)
+            piece = bytes(data[16 * number:16 * number + 16])
+            keep = (1 << len(piece)) - 1
+            self.beats.append((0, int(number == count - 1), keep, int.from_bytes(piece, "little")))
+
+    def both_passes(self, data, tag, segment_base, index_base, bucket_bits):
+        self.place(segment_base, data)
+        self.segment(model.OP_PASS1, data, tag, segment_base, index_base, bucket_bits)
+        self.segment(model.OP_PASS2, data, tag, segment_base, index_base, bucket_bits)
+
+    def region(self, index_base, bucket_bits):
+        self.regions.append((index_base >> 5, 1 << bucket_bits))
+
+    def mark(self, name):
+        self.marks[name] = len(self.beats)
+
+    def run(self, error_lines=(), upto=None):
+        engine = model.Engine(self.lanes, self.image, error_lines)
+        engine.feed(self.beats[:upto])
+        return engine
+
+    def write(self, engine, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        segments = [s["data"] for s in engine.segments if s["pass"] == 2]
+        check_records.check_stream(engine.tokens, segments)
+        with open(os.path.join(folder, "in.hex"), "w") as handle:
+            for beat in self.beats:
+                handle.write("%038x\n" % model.beat_word(*beat))
+        with open(os.path.join(folder, "dram.hex"), "w") as handle:
+            handle.write(hex_lines(self.image))
+        with open(os.path.join(folder, "tok.hex"), "w") as handle:
+            for word in engine.tokens:
+                handle.write("%032x\n" % word)
+        index_lines = 0
+        with open(os.path.join(folder, "index.hex"), "w") as handle:
+            for first, count in self.regions:
+                handle.write("@%x\n" % first)
+                for line in range(first, first + count):
+                    handle.write("%064x\n" % int.from_bytes(engine.dram.lines.get(line, bytes(32)), "little"))
+                index_lines += count
+        longest = max([len(s) for s in segments] or [0])
+        meta = [len(self.beats), len(engine.tokens), index_lines, self.lanes,
+                self.latency[0], self.latency[1], longest, 0]
+        with open(os.path.join(folder, "meta.hex"), "w") as handle:
+            for word in meta:
+                handle.write("%08x\n" % word)
+        for name, words in self.extra.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                for word in words:
+                    handle.write("%08x\n" % word)
+
+
+def hex_lines(image):
+    text = []
+    expected = None
+    for line in sorted(image):
+        if line != expected:
+            text.append("@%x" % line)
+        text.append("%064x" % int.from_bytes(image[line], "little"))
+        expected = line + 1
+    return "\n".join(text) + "\n"
+
+
+def pass_two(engine, number=0):
+    return [s for s in engine.segments if s["pass"] == 2][number]
+
+
+def matches(segment):
+    return [span for span in segment["surviving"]]
+
+
+def summary(engine):
+    parts = []
+    for segment in engine.segments:
+        if segment["pass"] == 2:
+            fates = {}
+            for candidate in segment["candidates"]:
+                fates[candidate.fate] = fates.get(candidate.fate, 0) + 1
+            covered = sum(e - s for s, e, _ in segment["surviving"])
+            parts.append("%d bytes, %d anchors, %d candidates %s, %d matches over %d bytes"
+                         % (len(segment["data"]), len(segment["anchors"]), len(segment["candidates"]),
+                            fates, len(segment["surviving"]), covered))
+    return "; ".join(parts)
+
+
+# cases
+
+def make_workload(lanes, seed):
+    rng = random.Random(seed)
+    size = 262144
+    data = bytearray()
+    while len(data) < size:
+        here = len(data)
+        draw = rng.random()
+        if here < 8192 or draw < 0.5:
+            data.extend(random_bytes(rng, rng.randint(512, 6144)))
+        elif draw < 0.7:
+            distance = rng.randint(64, min(8192, here))
+            copy_within(data, here - distance, rng.randint(64, 2048))
+        elif draw < 0.85:
+            distance = rng.randint(min(32768, here // 2), here - 64)
+            copy_within(data, here - distance, rng.randint(256, min(4096, distance)))
+        elif draw < 0.95:
+            distance = rng.randint(1024, here - 64)
+            length = rng.randint(1000, min(4000, distance))
+            copy_within(data, here - distance, length)
+            for _ in range(rng.randint(1, 3)):
+                data[here + rng.randrange(length)] ^= rng.randint(1, 255)
+        else:
+            distance = rng.randint(here // 2, here - 64)
+            copy_within(data, here - distance, rng.randint(4000, min(9000, distance)))
+    data = data[:size]
+    case = Case("workload", lanes)
+    case.both_passes(data, 0x5A, WORKLOAD_BASE, INDEX_BASE, 12)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 12)
+    engine = case.run()
+    segment = pass_two(engine)
+    if len(segment["surviving"]) < 50:
+        raise CaseRetry("too few matches")
+    return case, engine
+
+
+def repeats(rng, size, smallest, largest):
+    data = random_bytes(rng, 256)
+    while len(data) < size:
+        here = len(data)
+        draw = rng.random()
+        if draw < 0.35:
+            data.extend(random_bytes(rng, rng.randint(smallest, largest)))
+        else:
+            distance = rng.randint(64, here)
+            copy_within(data, here - distance, rng.randint(30, min(largest, distance)))
+    return data[:size]
+
+
+def make_latency(lanes, seed):
+    rng = random.Random(seed)
+    data = repeats(rng, 6100, 100, 700)
+    case = Case("latency", lanes, (200, 300))
+    case.both_passes(data, 0x33, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    if len(pass_two(engine)["surviving"]) < 8:
+        raise CaseRetry("too few matches")
+    return case, engine
+
+
+def make_reset(lanes, seed):
+    rng = random.Random(seed)
+    first = repeats(rng, 3072, 100, 500)
+    second = repeats(rng, 2048, 100, 500)
+    case = Case("reset", lanes)
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE_SECOND)
+    case.both_passes(first, 0x11, SEGMENT_BASES[0], INDEX_BASE_SECOND, 10)
+    case.mark("second")
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE_THIRD)
+    case.both_passes(second, 0x22, SEGMENT_BASES[1], INDEX_BASE_THIRD, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE_THIRD, 10)
+    engine = case.run()
+    alone = model.Engine(lanes, case.image)
+    alone.feed(case.beats[case.marks["second"]:])
+    if engine.tokens[-len(alone.tokens):] != alone.tokens:
+        raise CaseRetry("second part depends on the first")
+    if len(pass_two(engine, 0)["surviving"]) < 3 or len(pass_two(engine, 1)["surviving"]) < 3:
+        raise CaseRetry("too few matches")
+    case.extra["split.hex"] = [case.marks["second"], len(engine.tokens) - len(alone.tokens)]
+    return case, engine
+
+
+def make_errors(lanes, seed):
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    plain = repeats(rng, 1536, 100, 400)
+    chunk_key, chunk_value = next(keys)
+    failed_bucket = model.bucket_of(chunk_value, 10)
+    second = random_bytes(rng, 2048)
+    chunk = random_bytes(rng, 320)
+    put_key(chunk, 160, chunk_key)
+    second[192:512] = chunk
+    second[1408:1728] = chunk
+    failed_line = (INDEX_BASE >> 5) + failed_bucket
+
+    case = Case("errors", lanes)
+    case.place(SEGMENT_BASES[0], plain)
+    case.place(SEGMENT_BASES[1], second)
+    case.stray(random_bytes(rng, 16), 0)
+    case.stray(random_bytes(rng, 7), 1)
+    case.config(0)
+    case.config(7, last=1)
+    case.config(model.OP_STATUS)
+    case.segment(model.OP_PASS2, plain, 3, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    inside = {10: [(1, 0, 0xFFFF, model.config_word(model.OP_STATUS))],
+              20: [(1, 1, 0xFFFF, model.config_word(model.OP_PASS1, 10, 9, SEGMENT_BASES[1], INDEX_BASE))]}
+    case.segment(model.OP_PASS1, plain, 5, SEGMENT_BASES[0], INDEX_BASE, 10, inside, empty_last=True)
+    case.segment(model.OP_PASS2, plain, 6, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.mark("faulty")
+    case.segment(model.OP_PASS1, second, 7, SEGMENT_BASES[1], INDEX_BASE, 10)
+    case.segment(model.OP_PASS2, second, 7, SEGMENT_BASES[1], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+
+    engine = case.run([failed_line])
+    clean = case.run()
+    if any(s["surviving"] for s in [pass_two(engine, 0), pass_two(engine, 1)]):
+        raise CaseRetry("a pass 2 without its pass 1 matched")
+    normal = Case("normal", lanes)
+    normal.image = case.image
+    normal.both_passes(plain, 5, SEGMENT_BASES[0], INDEX_BASE, 10)
+    if not pass_two(normal.run())["surviving"]:
+        raise CaseRetry("the first segment has no repeat that would match")
+    reads = [line for source, line in engine.dram.reads if line == failed_line]
+    first_pass = [s for s in engine.segments if s["pass"] == 1]
+    if first_pass[0]["writeouts"].get(failed_bucket, 0) != 0:
+        raise CaseRetry("the first pass 1 writes the failing line")
+    if first_pass[1]["writeouts"].get(failed_bucket, 0) != 1:
+        raise CaseRetry("the failing line is written out more than once")
+    if len(reads) < 2:
+        raise CaseRetry("the failing line is not read in pass 2")
+    if pass_two(engine, 2)["surviving"] == pass_two(clean, 2)["surviving"]:
+        raise CaseRetry("the error response changes no record")
+    case.extra["fail.hex"] = [failed_line]
+    return case, engine
+
+
+def make_review_far(lanes, seed):
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    by_bucket = {}
+    while True:
+        key, value = next(keys)
+        bucket = model.bucket_of(value, 10)
+        by_bucket.setdefault(bucket, []).append(key)
+        other = bucket ^ 0x200
+        if len(by_bucket[bucket]) >= 2 and len(by_bucket.get(other, [])) >= 2:
+            break
+    first_key, second_key = by_bucket[bucket][:2]
+    third_key, fourth_key = by_bucket[other][:2]
+    data = random_bytes(rng, 8192)
+    put_key(data, 640, first_key)
+    put_key(data, 1504, third_key)
+    put_key(data, 2528, second_key)
+    put_key(data, 3520, fourth_key)
+    data[6016:6432] = data[384:800]
+    case = Case("review_far", lanes)
+    case.both_passes(data, 0x44, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    first_pass = engine.segments[0]
+    if first_pass["writeouts"].get(bucket, 0) < 3:
+        raise CaseRetry("the bucket is not written out three times")
+    line = engine.dram.lines[(INDEX_BASE >> 5) + bucket]
+    positions = [model.split_entry(entry)[2] for entry in model.line_entries(line)]
+    if 640 not in positions or 2528 not in positions:
+        raise CaseRetry("the bucket line lacks an entry")
+    if not any(s <= 6272 - 31 and e > 6272 and d == 5632 for s, e, d in pass_two(engine)["surviving"]):
+        raise CaseRetry("the far repeat is not matched")
+    return case, engine
+
+
+def make_review_tags(lanes, seed):
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    shared = random_bytes(rng, 608)
+    put_key(shared, 256, next(keys)[0])
+    other = random_bytes(rng, 512)
+    other_key, other_value = next(keys)
+    put_key(other, 256, other_key)
+
+    def build(parts):
+        data = bytearray()
+        for part in parts:
+            data.extend(part if isinstance(part, (bytes, bytearray)) else random_bytes(rng, part))
+        return data
+
+    first = build([304, shared, 496, other, 304, shared, 208, other, 96])
+    second = build([704, shared, 896, shared, 150])
+    third = build([208, other, 1008, other, 300])
+    case = Case("review_tags", lanes)
+    case.both_passes(first, 1, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.both_passes(second, 2, SEGMENT_BASES[1], INDEX_BASE, 10)
+    case.mark("clear")
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.both_passes(third, 1, SEGMENT_BASES[2], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    before = case.run(upto=case.marks["clear"])
+    line = before.dram.lines.get((INDEX_BASE >> 5) + model.bucket_of(other_value, 10), bytes(32))
+    stale = [model.split_entry(entry) for entry in model.line_entries(line)]
+    if not any(check == model.check_of(other_value) and field == 1 for check, field, _ in stale):
+        raise CaseRetry("the first segment's entry is gone before the clear")
+    engine = case.run()
+    expected = [(304, 304 + 608 + 496 + 512 + 304), (704, 704 + 608 + 896), (208, 208 + 512 + 1008)]
+    for number, (source, target) in enumerate(expected):
+        if not any(d == target - source for _, _, d in pass_two(engine, number)["surviving"]):
+            raise CaseRetry("segment %d misses its repeat" % number)
+    return case, engine
+
+
+def make_review_edit(lanes, seed):
+    rng = random.Random(seed)
+    data = random_bytes(rng, 12288)
+    data[7168:11264] = data[1024:5120]
+    data[7168 + 2000] ^= 0x5A
+    case = Case("review_edit", lanes)
+    case.both_passes(data, 0x55, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    spans = [span for span in pass_two(engine)["surviving"] if span[2] == 6144]
+    before = [span for span in spans if span[1] <= 9168]
+    after = [span for span in spans if span[0] > 9168]
+    if not before or not after or sum(e - s for s, e, _ in spans) < 3500:
+        raise CaseRetry("the edited copy is not matched on both sides")
+    return case, engine
+
+
+def make_review_runs(lanes, seed):
+    rng = random.Random(seed)
+    value = next(v for v in range(256) if model.window_hash(bytes([v]) * 32) & 0xFF == 0)
+    while True:
+        pattern = bytes(rng.randrange(256) for _ in range(16))
+        if model.window_hash(pattern * 2) & 0xFF == 0:
+            break
+    data = random_bytes(rng, 1024)
+    data.extend(bytes([value]) * 1536)
+    data.extend(random_bytes(rng, 3585 - len(data)))
+    data.extend(pattern * 100)
+    data.extend(random_bytes(rng, 6144 - len(data)))
+    case = Case("review_runs", lanes)
+    case.both_passes(data, 0x66, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    fates = [candidate.fate for candidate in segment["candidates"]]
+    if "no track" not in fates or "covered" not in fates:
+        raise CaseRetry("the runs do not fill the comparators")
+    covered = sum(e - s for s, e, _ in segment["surviving"])
+    if covered < 2500:
+        raise CaseRetry("the runs are not matched")
+    return case, engine
+
+
+def make_review_start(lanes, seed):
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    data = random_bytes(rng, 3072)
+    data[0:32] = next(keys)[0]
+    data[2049:2449] = data[0:400]
+    case = Case("review_start", lanes)
+    case.both_passes(data, 0x77, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    if segment["anchors"][0][0] != 31:
+        raise CaseRetry("no anchor at position 31")
+    if not any(s == 2049 and d == 2049 for s, e, d in segment["surviving"]):
+        raise CaseRetry("the repeat of the first bytes is not matched from its start")
+    return case, engine
+
+
+def make_review_spans(lanes, seed):
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    target_base = 2560
+    target = random_bytes(rng, 1000)
+    put_key(target, 144, next(keys)[0])
+    put_key(target, 448, next(keys)[0])
+    put_key(target, 496, next(keys)[0])
+    sources = [(256, 0, 400), (1004, 300, 496), (1636, 340, 1000)]
+    data = random_bytes(rng, 4096)
+    for place, start, end in sources:
+        assert (place - start) % 16 == 0
+        data[place:place + end - start] = target[start:end]
+    data[target_base:target_base + 1000] = target
+    case = Case("review_spans", lanes)
+    case.both_passes(data, 0x88, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    offsets = [target_base + start - place for place, start, _ in sources]
+    if segment["resolver"].get("repeat", 0) < 1:
+        raise CaseRetry("no trim is repeated")
+    wanted = [(target_base, target_base + 340, offsets[0]), (target_base + 340, target_base + 1000, offsets[2])]
+    if not all(span in segment["surviving"] for span in wanted):
+        raise CaseRetry("the three spans do not resolve as planned")
+    return case, engine
+
+
+def make_bist(lanes, seed):
+    rng = random.Random(seed)
+    data = repeats(rng, 1024, 100, 300)
+    case = Case("bist", lanes)
+    case.stray(random_bytes(rng, 16), 1)
+    case.config(model.OP_STATUS)
+    case.config(model.OP_BIST)
+    case.config(model.OP_STATUS)
+    case.both_passes(data, 0x99, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.segment(model.OP_PASS1, b"", 0x9A, SEGMENT_BASES[1], INDEX_BASE, 10)
+    case.segment(model.OP_PASS2, b"", 0x9A, SEGMENT_BASES[1], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    if not pass_two(engine)["surviving"]:
+        raise CaseRetry("no match after the run")
+    return case, engine
+
+
+MAKERS = {
+    "workload": make_workload,
+    "latency": make_latency,
+    "reset": make_reset,
+    "errors": make_errors,
+    "review_far": make_review_far,
+    "review_tags": make_review_tags,
+    "review_edit": make_review_edit,
+    "review_runs": make_review_runs,
+    "review_start": make_review_start,
+    "review_spans": make_review_spans,
+    "bist": make_bist,
+}
+
+
+def make(name, lanes, root):
+    for seed in range(1, 200):
+        try:
+            case, engine = MAKERS[name](lanes, seed)
+        except CaseRetry:
+            continue
+        case.write(engine, root)
+        return case, engine, seed
+    raise RuntimeError("no seed gives case " + name)
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="writes the test cases into tests/cases")
+    parser.add_argument("names", nargs="*", default=list(MAKERS))
+    parser.add_argument("--lanes", type=int, default=None)
+    parser.add_argument("--out", default=CASES)
+    options = parser.parse_args(arguments)
+    lanes = options.lanes or model.lanes_from_package()
+    for name in options.names:
+        case, engine, seed = make(name, lanes, options.out)
+        print("%-13s seed %3d, %6d beats, %6d token words: %s"
+              % (name, seed, len(case.beats), len(engine.tokens), summary(engine)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,170 @@
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import check_records
+import lrm_model as model
+import make_cases
+
+CASES = os.environ.get("LRM_CASES", make_cases.CASES)
+
+
+def random_data(seed, size):
+    rng = random.Random(seed)
+    return bytes(rng.randrange(256) for _ in range(size))
+
+
+def with_repeats(seed, size):
+    rng = random.Random(seed)
+    return bytes(make_cases.repeats(rng, size, 100, 600))
+
+
+class HashTest(unittest.TestCase):
+    def test_table_generator(self):
+        self.assertEqual(model.TABLE[0], 0xDB758995CF58E867)
+        self.assertEqual(len(set(model.TABLE)), 256)
+
+    def test_rolling_hash_equals_window(self):
+        data = random_data(1, 3000)
+        hashes = model.segment_hashes(data)
+        self.assertTrue(all(hashes[p] is None for p in range(31)))
+        for p in range(31, len(data)):
+            self.assertEqual(hashes[p], model.window_hash(data[p - 31:p + 1]))
+
+    def test_lowest_anchor_of_group(self):
+        rng = random.Random(2)
+        keys = make_cases.anchor_keys(rng)
+        data = bytearray(random_data(3, 256))
+        data[97:129] = next(keys)[0]
+        while True:
+            data[129:137] = bytes(rng.randrange(256) for _ in range(8))
+            if model.window_hash(bytes(data[105:137])) & 0xFF == 0:
+                break
+        positions = [p for p, value in model.segment_anchors(bytes(data), 16)]
+        self.assertIn(128, positions)
+        self.assertNotIn(136, positions)
+        positions = [p for p, value in model.segment_anchors(bytes(data), 8)]
+        self.assertIn(128, positions)
+        self.assertIn(136, positions)
+
+
+class SketchTest(unittest.TestCase):
+    def test_saturation(self):
+        engine = model.Engine(16)
+        config = model.Config(model.config_word(model.OP_PASS1, 10, 1, 0, 0x100000))
+        engine.pass_one(bytes([126]) * 16 * 300, config)
+        value = model.window_hash(bytes([126]) * 32)
+        counts = [engine.sketch[row][index] for row, index in enumerate(model.sketch_indices(value))]
+        self.assertEqual(counts, [255] * 8)
+
+
+class IndexTest(unittest.TestCase):
+    def test_buffer_walk_equals_bucket_rule(self):
+        rng = random.Random(4)
+        image = {}
+        index_line = 0x100000 >> 5
+        for bucket in range(0, 1024, 3):
+            entries = []
+            for _ in range(4):
+                tag = rng.choice([1, 2, 3])
+                entries.append(model.make_entry(rng.randrange(1 << 24), tag, rng.choice([0, rng.randrange(1, 1 << 20)])))
+            image[index_line + bucket] = model.entries_line(entries)
+        data = bytearray(random_data(5, 200000))
+        data[150000:190000] = data[10000:50000]
+        engine = model.Engine(16, image)
+        config = model.Config(model.config_word(model.OP_PASS1, 10, 2, 0, 0x100000))
+        engine.pass_one(bytes(data), config)
+        anchors = engine.segments[0]["anchors"]
+        expected = dict(image)
+        expected.update(model.sequential_index(anchors, 10, 2, image, index_line))
+        walked = {line: engine.dram.lines.get(line, bytes(32)) for line in expected}
+        self.assertEqual(walked, expected)
+        self.assertGreater(max(engine.segments[0]["writeouts"].values()), 2)
+
+
+class ResolverTest(unittest.TestCase):
+    def test_trim_repeats(self):
+        spans = [(1000, 1400, 7), (1300, 1496, 8), (1340, 2000, 9)]
+        stats = {}
+        self.assertEqual(model.resolve_spans(spans, stats), [(1000, 1340, 7), (1340, 2000, 9)])
+        self.assertEqual(stats.get("repeat"), 1)
+
+    def test_longer_span_wins(self):
+        self.assertEqual(model.resolve_spans([(0, 100, 1), (50, 150, 2)]), [(0, 100, 1)])
+        self.assertEqual(model.resolve_spans([(0, 100, 1), (50, 200, 2)]), [(50, 200, 2)])
+        self.assertEqual(model.resolve_spans([(0, 200, 1), (150, 400, 2)]), [(0, 150, 1), (150, 400, 2)])
+        self.assertEqual(model.resolve_spans([(0, 200, 1), (150, 300, 2)]), [(0, 200, 1), (200, 300, 2)])
+        self.assertEqual(model.resolve_spans([(0, 200, 1), (150, 250, 2)]), [(0, 200, 1)])
+
+    def test_literal_cut(self):
+        data = random_data(6, 5000)
+        words, counts = model.emit_records(data, [])
+        self.assertEqual(counts["literal"], 3)
+        self.assertEqual(len(words), 128 + 128 + 1 + (910 - 13 + 15) // 16)
+        self.assertEqual(check_records.check_stream(words, [data]), [])
+
+
+class RecordTest(unittest.TestCase):
+    def setUp(self):
+        self.data = with_repeats(7, 8000)
+        case = make_cases.Case("scratch", 16)
+        case.both_passes(self.data, 3, 0x80000, 0x100000, 10)
+        self.engine = case.run()
+        self.spans = self.engine.segments[1]["surviving"]
+
+    def test_records_expand_to_the_segment(self):
+        self.assertGreater(len(self.spans), 3)
+        check_records.check_stream(self.engine.tokens, [self.data])
+
+    def test_bad_match_offset_fails(self):
+        words = list(self.engine.tokens)
+        number = next(index for kind, index, _ in check_records.split_records(words) if kind == "match")
+        words[number] += 1 << 32
+        with self.assertRaises(check_records.RecordError):
+            check_records.check_stream(words, [self.data])
+
+    def test_bad_literal_byte_fails(self):
+        words = list(self.engine.tokens)
+        words[0] ^= 1 << 40
+        with self.assertRaises(check_records.RecordError):
+            check_records.check_stream(words, [self.data])
+
+    def test_overlapping_records_fail(self):
+        words = list(self.engine.tokens)
+        number = next(index for kind, index, _ in check_records.split_records(words) if kind == "match")
+        words[number] += 1 << 8
+        with self.assertRaises(check_records.RecordError):
+            check_records.check_stream(words, [self.data])
+
+
+class CaseTest(unittest.TestCase):
+    def test_cases_match_the_model(self):
+        lanes = model.lanes_from_package()
+        names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+        self.assertEqual(set(names), set(make_cases.MAKERS))
+        for name in names:
+            with self.subTest(case=name):
+                folder = os.path.join(CASES, name)
+                meta = model.read_hex_words(os.path.join(folder, "meta.hex"))
+                self.assertEqual(meta[3], lanes, "case written for another LANES")
+                failing = []
+                if os.path.exists(os.path.join(folder, "fail.hex")):
+                    failing = model.read_hex_words(os.path.join(folder, "fail.hex"))
+                engine = model.run_files(os.path.join(folder, "in.hex"), os.path.join(folder, "dram.hex"),
+                                         lanes, failing)
+                expected = model.read_hex_words(os.path.join(folder, "tok.hex"))
+                self.assertEqual(len(expected), meta[1])
+                self.assertEqual(engine.tokens, expected)
+                index = model.read_hex_lines(os.path.join(folder, "index.hex"))
+                self.assertEqual(len(index), meta[2])
+                for line, content in index.items():
+                    self.assertEqual(engine.dram.lines.get(line, bytes(32)), content, "index line %x" % line)
+                segments = [s["data"] for s in engine.segments if s["pass"] == 2]
+                check_records.check_stream(expected, segments)
+
+
+if __name__ == "__main__":
+    unittest.main()
