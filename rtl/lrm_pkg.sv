@@ -1,7 +1,7 @@
 package lrm_pkg;
 
   // hash lanes, 8 to 16
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // bist command fields
   localparam int BIST_CMD_W = 13;
