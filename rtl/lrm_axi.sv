@@ -57,4 +57,199 @@ module lrm_axi (
   output logic m_axi_rready
 );
 
+  // single-beat 32-byte bursts
+  assign m_axi_awid = 4'd0;
+  assign m_axi_awlen = 8'd0;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+  assign m_axi_wstrb = '1;
+  assign m_axi_wlast = 1'b1;
+  assign m_axi_arlen = 8'd0;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'd1;
+  assign m_axi_awaddr[4:0] = 5'd0;
+  assign m_axi_araddr[4:0] = 5'd0;
+
+  // read arbitration
+  logic       ar_ready;
+  logic       ar_valid;
+  logic [38:0] ar_data;
+  logic       prefer_verify;
+  logic       grant_verify;
+
+  assign idx_rd_req_ready = ar_ready & (~prefer_verify | ~vf_rd_req_valid);
+  assign vf_rd_req_ready = ar_ready & (prefer_verify | ~idx_rd_req_valid);
+  assign grant_verify = vf_rd_req_valid & (prefer_verify | ~idx_rd_req_valid);
+  assign ar_valid = idx_rd_req_valid | vf_rd_req_valid;
+  assign ar_data = grant_verify ? {1'b1, vf_rd_req_id, vf_rd_req_addr[39:5]} : {1'b0, idx_rd_req_id, idx_rd_req_addr[39:5]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_verify <= 1'b0;
+    end else if (ar_valid && ar_ready) begin
+      prefer_verify <= ~grant_verify;
+    end
+  end
+
+  lrm_axi_slice #(.WIDTH(39), .SKID(1'b1)) u_ar (
+    .clk(clk),
+    .rst(rst_port),
+    .in_valid(ar_valid),
+    .in_data(ar_data),
+    .in_ready(ar_ready),
+    .out_valid(m_axi_arvalid),
+    .out_data({m_axi_arid, m_axi_araddr[39:5]}),
+    .out_ready(m_axi_arready)
+  );
+
+  // writes, address and data taken together
+  logic aw_ready;
+  logic w_ready;
+  logic wr_take;
+
+  assign idx_wr_req_ready = aw_ready & w_ready;
+  assign wr_take = idx_wr_req_valid & idx_wr_req_ready;
+
+  // index writes are rare, so these slices run at half rate without a skid register
+  lrm_axi_slice #(.WIDTH(35), .SKID(1'b0)) u_aw (
+    .clk(clk),
+    .rst(rst_port),
+    .in_valid(wr_take),
+    .in_data(idx_wr_req_addr[39:5]),
+    .in_ready(aw_ready),
+    .out_valid(m_axi_awvalid),
+    .out_data(m_axi_awaddr[39:5]),
+    .out_ready(m_axi_awready)
+  );
+
+  lrm_axi_slice #(.WIDTH(256), .SKID(1'b0)) u_w (
+    .clk(clk),
+    .rst(rst_port),
+    .in_valid(wr_take),
+    .in_data(idx_wr_req_data),
+    .in_ready(w_ready),
+    .out_valid(m_axi_wvalid),
+    .out_data(m_axi_wdata),
+    .out_ready(m_axi_wready)
+  );
+
+  // write responses, always taken by the index
+  logic b_valid;
+  logic b_err;
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      m_axi_bready <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_valid <= m_axi_bvalid & m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_err <= |m_axi_bresp;
+  end
+
+  assign idx_wr_rsp_valid = b_valid;
+  assign idx_wr_rsp_err = b_err;
+
+  // read data register at the pins
+  logic         pin_valid;
+  logic         pin_verify;
+  logic [2:0]   pin_id;
+  logic [255:0] pin_data;
+  logic         pin_err;
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= m_axi_rvalid & m_axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_verify <= m_axi_rid[3];
+    pin_id <= m_axi_rid[2:0];
+    pin_data <= m_axi_rdata;
+    pin_err <= |m_axi_rresp;
+  end
+
+  // two-entry skid behind the pin register
+  logic [1:0]   skid_count;
+  logic         skid_read;
+  logic         skid_write;
+  logic         skid_verify [2];
+  logic [2:0]   skid_id [2];
+  logic [255:0] skid_data [2];
+  logic         skid_err [2];
+  logic [1:0]   skid_count_next;
+
+  logic         head_valid;
+  logic         head_verify;
+  logic [2:0]   head_id;
+  logic [255:0] head_data;
+  logic         head_err;
+  logic         head_take;
+
+  assign head_valid = (skid_count != 2'd0) | pin_valid;
+  assign head_verify = (skid_count != 2'd0) ? skid_verify[skid_read] : pin_verify;
+  assign head_id = (skid_count != 2'd0) ? skid_id[skid_read] : pin_id;
+  assign head_data = (skid_count != 2'd0) ? skid_data[skid_read] : pin_data;
+  assign head_err = (skid_count != 2'd0) ? skid_err[skid_read] : pin_err;
+
+  assign idx_rd_rsp_valid = head_valid & ~head_verify;
+  assign vf_rd_rsp_valid = head_valid & head_verify;
+  assign idx_rd_rsp_id = head_id;
+  assign vf_rd_rsp_id = head_id;
+  assign idx_rd_rsp_data = head_data;
+  assign vf_rd_rsp_data = head_data;
+  assign idx_rd_rsp_err = head_err;
+  assign vf_rd_rsp_err = head_err;
+
+  assign head_take = head_valid & (head_verify ? vf_rd_rsp_ready : idx_rd_rsp_ready);
+
+  // the pin word enters the skid unless it leaves at once
+  logic skid_push;
+  logic skid_pop;
+
+  assign skid_push = pin_valid & ~((skid_count == 2'd0) & head_take);
+  assign skid_pop = (skid_count != 2'd0) & head_take;
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      skid_count <= 2'd0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_pop) begin
+        skid_read <= ~skid_read;
+      end
+      if (skid_push) begin
+        skid_write <= ~skid_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_verify[skid_write] <= pin_verify;
+      skid_id[skid_write] <= pin_id;
+      skid_data[skid_write] <= pin_data;
+      skid_err[skid_write] <= pin_err;
+    end
+  end
+
+  // ready for a beat only if the skid can still take it and the one now at the pins
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      m_axi_rready <= 1'b0;
+    end else begin
+      m_axi_rready <= (m_axi_rvalid & m_axi_rready) ? (skid_count_next == 2'd0) : (skid_count_next != 2'd2);
+    end
+  end
+
 endmodule
