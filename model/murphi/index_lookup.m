@@ -1,9 +1,7 @@
--- pass 2 bucket cache look-up, one rule firing is one clock cycle
--- two sets in one bank, two ways, three check values, one read id
-
+-- every set in one bank, so each look-up read blocks every fill
 const
   ANCHORS: 4;
-  SETS: 2;
+  SETS: 3;
   WAYS: 2;
   CHECKS: 3;
   ORDER_DEPTH: 3;
@@ -40,6 +38,7 @@ type
     count: Count;
     candidate: Position;
     expected: Position;
+    expected_miss: boolean;
   end;
 
   Stage: record
@@ -97,8 +96,10 @@ function DramPosition(set: SetId; check: Check): Position;
 begin
   if set = 0 then
     if check = 0 then return 1; elsif check = 1 then return 2; else return NEGATIVE; end;
-  else
+  elsif set = 1 then
     if check = 2 then return 1; else return NEGATIVE; end;
+  else
+    return 2;
   end;
 end;
 
@@ -202,7 +203,6 @@ var old_compare: CompareStage;
 var old_select: SelectStage;
 var old_cache: CacheTable;
 var old_queued: MissCount;
-var write_set: SetId;
 var write_done: boolean;
 var m: MissCount;
 var a: AnchorId;
@@ -228,6 +228,7 @@ begin
       undefine anchors[emitted].count;
       undefine anchors[emitted].candidate;
       undefine anchors[emitted].expected;
+      undefine anchors[emitted].expected_miss;
       emitted := emitted + 1;
     end;
   end;
@@ -236,17 +237,17 @@ begin
   write_done := false;
   if !old_read.valid then
     for f: MissId do
-      s := old_misses[f].set;
-      if !write_done & old_misses[f].state = m_filling
-         & !(old_compare.valid & old_anchors[old_compare.anchor].set = s)
-         & !(old_select.valid & old_anchors[old_select.anchor].set = s) then
-        cache[s][old_misses[f].victim] := old_misses[f].fill;
-        misses[f].state := m_replaying;
-        undefine misses[f].owner;
-        undefine misses[f].victim;
-        ClearWay(misses[f].fill);
-        write_done := true;
-        write_set := s;
+      if !write_done & old_misses[f].state = m_filling then
+        s := old_misses[f].set;
+        if !(old_compare.valid & old_anchors[old_compare.anchor].set = s)
+           & !(old_select.valid & old_anchors[old_select.anchor].set = s) then
+          cache[s][old_misses[f].victim] := old_misses[f].fill;
+          misses[f].state := m_replaying;
+          undefine misses[f].owner;
+          undefine misses[f].victim;
+          ClearWay(misses[f].fill);
+          write_done := true;
+        end;
       end;
     end;
   end;
@@ -282,10 +283,12 @@ begin
       anchors[a].state := a_joined;
     elsif old_select.hit then
       assert m = MISSES | old_select.replay "look-up read before a fill of its set";
+      assert !old_anchors[a].expected_miss "hit where the sequential rule misses";
       anchors[a].state := a_done;
       anchors[a].candidate := old_select.hit_position;
     else
       assert m = MISSES | old_select.replay "look-up read before a fill of its set";
+      assert old_anchors[a].expected_miss "miss where the sequential rule hits";
       if m = MISSES then
         for f: MissId do
           if m = MISSES & misses[f].state = m_free then
@@ -388,6 +391,7 @@ begin
     anchors[a].check := check;
     anchors[a].count := count;
     undefine anchors[a].candidate;
+    anchors[a].expected_miss := !Hits(reference[set], check);
     anchors[a].expected := ReferenceStep(reference[set], check, count, set);
     arrived := arrived + 1;
   end;
@@ -405,33 +409,12 @@ begin
   end;
 end;
 
-ruleset set: SetId; check: Check; count: Count; respond: boolean; ready: boolean do
-  rule "cycle with an anchor"
-    arrived < ANCHORS & arrived - emitted < ORDER_DEPTH
-  ==>
-  begin
-    Cycle(true, set, check, count, respond, ready);
-  end;
+function Finished(): boolean;
+begin
+  return emitted = ANCHORS & forall m: MissId do misses[m].state = m_free endforall;
 end;
 
-ruleset respond: boolean; ready: boolean do
-  rule "cycle"
-  begin
-    Cycle(false, 0, 0, 2, respond, ready);
-  end;
-end;
-
-invariant "one miss table entry a set"
-  forall m: MissId do forall n: MissId do
-    m = n | misses[m].state = m_free | misses[n].state = m_free | misses[m].set != misses[n].set
-  endforall endforall;
-
-invariant "finished cache equals the sequential rule"
-  !(emitted = ANCHORS & forall m: MissId do misses[m].state = m_free endforall) | cache = reference;
-
-liveness "every anchor answered" emitted = ANCHORS & forall m: MissId do misses[m].state = m_free endforall;
-
-startstate "start"
+procedure Restart();
 begin
   for i: AnchorId do
     anchors[i].state := a_absent;
@@ -440,6 +423,7 @@ begin
     undefine anchors[i].count;
     undefine anchors[i].candidate;
     undefine anchors[i].expected;
+    undefine anchors[i].expected_miss;
   end;
   arrived := 0;
   emitted := 0;
@@ -469,4 +453,46 @@ begin
     undefine dram_queue[m];
   end;
   dram_queued := 0;
+end;
+
+-- set 2 takes one check value only, enough to fill the miss table
+ruleset set: SetId; check: Check; count: Count; respond: boolean; ready: boolean do
+  rule "cycle with an anchor"
+    arrived < ANCHORS & arrived - emitted < ORDER_DEPTH & (set < 2 | (check = 0 & count = 2))
+  ==>
+  begin
+    Cycle(true, set, check, count, respond, ready);
+  end;
+end;
+
+-- one firing is one clock cycle
+ruleset respond: boolean; ready: boolean do
+  rule "cycle"
+    !Finished()
+  ==>
+  begin
+    Cycle(false, 0, 0, 2, respond, ready);
+  end;
+end;
+
+invariant "one miss table entry a set"
+  forall m: MissId do forall n: MissId do
+    m = n | misses[m].state = m_free | misses[n].state = m_free | misses[m].set != misses[n].set
+  endforall endforall;
+
+invariant "finished cache equals the sequential rule"
+  !Finished() | cache = reference;
+
+-- the sweep after pass 2 clears the cache, so a finished segment starts over and a
+-- state whose every cycle leaves it unchanged is a deadlock
+rule "next segment"
+  Finished()
+==>
+begin
+  Restart();
+end;
+
+startstate "start"
+begin
+  Restart();
 end;

@@ -1,6 +1,4 @@
--- pass 1 write-out of the write-combining buffer against dram
--- two buckets share one buffer line, lines of two slots, three check values
-
+-- two buckets share one buffer line, so their write-outs meet
 const
   BUCKETS: 2;
   SLOTS: 2;
