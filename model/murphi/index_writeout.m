@@ -97,11 +97,6 @@ begin
   return forall s: Slot do line[s].valid endforall;
 end;
 
-function LineEmpty(line: Line): boolean;
-begin
-  return forall s: Slot do !line[s].valid endforall;
-end;
-
 procedure InsertLowest(var line: Line; check: Check; position: Position);
 var placed: boolean;
 begin

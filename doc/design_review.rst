@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
+specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
+come from a second review of the refined index, verifier and resolver rules. The model-checking results of the
+index are in the specification, section Protocol model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Content at 1 MiB repeats at 5 MiB. Nearly every write-out holds one entry in slot 0, so the later copy
+       overwrites the earlier one in DRAM and neither copy finds the other.
+     - serious
+     - A write-out reads the DRAM line, keeps the current segment's entries, adds new check values into empty
+       slots and writes the whole line. Write-outs of one bucket are serialized.
+     - ``+test=review_far``, write-out model
+   * - 2
+     - Two segments on one index region share a file. Slots that the second segment never writes keep the first
+       segment's entries, so the output depends on DRAM history.
+     - serious
+     - An 8-bit segment tag in every DRAM entry, another tag reads as empty, a clear-index opcode, and the host
+       clears a region before reusing a tag on it.
+     - ``+test=review_tags``
+   * - 3
+     - Random data at 16 lanes with every pass 2 anchor missing. Eight outstanding misses at 170 to 300 cycles
+       of latency give 44 to 78% of full rate, less with head-of-line waits on a pending set.
+     - serious
+     - A 32-entry miss table, anchors to a pending set join its miss and replay in order, and anchors with a
+       sketch count of 1 skip the look-up.
+     - ``+test=workload``, ``+test=latency``, look-up model
+   * - 4
+     - A long match at 16 lanes needs 150 lines in flight at 300 cycles, and a 64-line buffer per comparator
+       spends every cycle of its single port on one write and one read.
+     - serious
+     - The four 64x256 macros form one striped pool of 256 lines, fetched in need order, and each comparator
+       holds two lines in flops.
+     - ``+test=latency``, ``+test=workload``
+   * - 5
+     - A 4 KiB copy with one changed byte. Later anchors at the same offset were skipped while the first
+       comparator had compared nothing yet, so the rest went out as literals and the result depended on timing.
+     - serious
+     - Anchors at the offset of a busy comparator join it and are taken in position order from its lines.
+     - ``+test=review_edit``
+   * - 6
+     - A run of one byte value whose window is an anchor gives a new offset every 16 bytes. Four comparators
+       fill, the compare pointer waits for a fifth candidate's lines, and nothing moves.
+     - serious
+     - A candidate whose window lies inside a span already found is dropped, and so is one that finds every
+       comparator busy at its allocation beat, both decided by position.
+     - ``+test=review_runs`` with its watchdog
+   * - 7
+     - Incompressible data at 16 lanes. Each word uses both single-port FIFO macros, so the token FIFO passes
+       half a word a cycle and pass 2 runs at half rate.
+     - serious
+     - A flop bypass to the output register, the macros used only under back-pressure, and the tail paused
+       while they drain.
+     - ``+test=workload``, ``+test=ready_toggle``
+   * - 8
+     - An anchor at position 40 repeats later. The fetch starts 119 bytes before the segment base, and the span
+       can start before position 0.
+     - serious
+     - Fetch and span start are clamped at position 0 on both sides.
+     - ``+test=review_start``
+   * - 9
+     - ``tok_ready`` and the AXI readys registered at the pin. The block learns one cycle late that a word was
+       taken, so it loses or repeats words, or sends every other cycle.
+     - serious
+     - The ready inputs of the sending sides drive the output slice's load enable directly. They are the only
+       unregistered inputs.
+     - ``+test=ready_toggle`` with protocol assertions on every port
+   * - 10
+     - Write-combining tags and valid bits in flops are 6,656 flops outside the budget, which would have pushed
+       the lane count to about 10.
+     - serious
+     - Tags and empty entries live in the macros and are read on each insert.
+     - trial synthesis count per unit, in the run records
+   * - 11
+     - A literal header covering 2,048 bytes needs spans up to 6,144 bytes ahead, beyond the lag.
+     - minor
+     - Spans are capped at 1,024 bytes, literal runs are cut at 2,045 bytes, and the lag of 272 beats is derived
+       from both.
+     - ``+test=workload``, records expanded and compared with the input
+   * - 12
+     - Framing of one word in 128 on incompressible data.
+     - minor
+     - A 3-byte header shares the first word, 0.15% of pass 2, stated in the throughput.
+     - ``+test=workload`` throughput figures
+   * - 13
+     - Periodic data gives one anchor a cycle against one sketch update in two cycles.
+     - minor
+     - An anchor whose hash equals the update in flight joins it.
+     - ``+test=review_runs``
+   * - 14
+     - Eight 10-bit sketch fields need 80 bits of a 56-bit usable hash.
+     - minor
+     - Row indices come from a remix of the hash.
+     - every run, against the reference model
+   * - 15
+     - With saturated counts, ties always evict way 0.
+     - minor
+     - Ties go to the way with the lowest position.
+     - look-up model, ``+test=workload``
+   * - 16
+     - Reset reaches the port flops two cycles late, so beats can be accepted and lost.
+     - minor
+     - The port handshake flops take reset from the first stage, and the lag is stated.
+     - ``+test=reset``
+   * - 17
+     - A pin-started BIST run in mid-segment leaves pattern data under live pointers.
+     - minor
+     - A run ends in the reset state and the clear sweep.
+     - ``+test=bist``
+   * - 18
+     - BIST addresses above 63 alias on the 64-word macros and flag good macros.
+     - minor
+     - Collars of the 64-word macros ignore addresses of 64 and above.
+     - ``+test=bist``, ``+test=bist_fault``
+   * - 19
+     - Clock gates with the test enable held at 1 pass no clock in the flow's timer, so shift hold is not
+       repaired.
+     - minor
+     - The flow repairs with the test enables free, and only the sign-off modes hold them by case analysis.
+     - sign-off in ``shift`` mode, scan shift simulation
+   * - 20
+     - ``LANES`` of 14 or 15 needs an input gearbox.
+     - minor
+     - The gearbox is part of the hash lanes and is counted with them. At 8 lanes it splits every beat in two.
+     - every run at ``LANES`` = 8
+   * - 21
+     - Hold at about 3,900 macro input pins could take 19,000 buffers.
+     - minor
+     - Macro clock pins are tapped early on the register tree, and two buffers a pin are budgeted.
+     - hold repair count of the routed run, in the run records
+   * - 22
+     - Three overlapping spans. Trimming each span only against the one before it could leave two overlapping
+       records.
+     - serious
+     - When a trimmed span is dropped, the later span is compared again with the span before it, until it
+       overlaps nothing.
+     - ``+test=review_spans``, records expanded and compared with the input
+   * - 23
+     - A repeated anchor that is missing from a full DRAM bucket is looked up again one DRAM latency at a time.
+     - serious
+     - A miss with no equal entry fills a negative entry (position FFFFFFFF hex), which answers later anchors of
+       that check.
+     - look-up model, ``+test=workload``
+   * - 24
+     - Two anchors sharing a write-combining line throttle pass 1 with a write-out each.
+     - minor
+     - An anchor whose bucket and check equal an entry of a write-out in flight or waiting is dropped. The final
+       index is unchanged.
+     - write-out model, ``+test=review_runs``
+   * - 25
+     - The compare pointer could pass a span's start before the anchor's look-up was done, so the match was lost
+       and the result depended on DRAM latency.
+     - serious
+     - Beat k is compared only when every anchor up to position 16k + 174 has finished its look-up, which holds
+       the compare pointer 159 bytes behind every unfinished look-up.
+     - ``+test=latency``, ``+test=review_edit``
+
+Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
+flat, so no other level shares the limit.

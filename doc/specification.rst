@@ -1,0 +1,693 @@
+Long-range match preprocessor
+=============================
+
+The long-range match preprocessor (``lrm_top``) finds repeats that lie too far apart for the LZ stage's history
+and replaces them with match tokens. The chip carries four engines, each ahead of its own LZ stage, and each
+engine streams every segment twice. Pass 1 hashes the data, samples anchors, counts the anchor hashes in a sketch
+and writes an index of anchor positions to card DRAM. Pass 2 hashes the same data again, looks every anchor up in
+the index, fetches the earlier occurrence from DRAM, verifies and extends the match, and sends literal runs and
+match tokens to the LZ stage.
+
+Every record on the token port, every index line in DRAM and every status record is a function of the input
+stream, the configuration beats and the DRAM contents at the start alone. DRAM latency, response order and
+back-pressure change only when things happen, never what is emitted, so the engine stalls instead of dropping
+work. The reference model computes all three from the same inputs, and the testbench compares them exactly.
+
+Ports, configuration fields and record formats are given in *Interface of the long-range match preprocessor*.
+This document gives the function, the sizes, the clocking, the budgets and the floorplan.
+
+Sizes
+-----
+
+The engine runs on one clock, ``clk``, at 709 ps (1.41 GHz). The size parameter is ``LANES``, the number of input
+bytes hashed a cycle. It may range from 8 to 16. The trial synthesis at 16 lanes gave 130,604 cells, far above the
+planned 80,000 and above what one sign-off level fits, so ``LANES`` is 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size
+     - macros
+   * - hash lanes
+     - ``LANES`` = 8
+     - none
+   * - anchor queue
+     - 16 anchors
+     - none
+   * - sketch
+     - 8 rows of 1,024 counters of 8 bits
+     - 8 x fakeram7_256x32
+   * - write-combining buffer
+     - 512 lines of 4 entries
+     - 8 x fakeram_256x64
+   * - bucket cache
+     - 1,024 sets of 4 ways
+     - 16 x fakeram_256x64
+   * - miss table
+     - 32 entries
+     - none
+   * - delay line
+     - 1,024 beats of 16 bytes
+     - 4 x fakeram_256x128
+   * - candidate line pool
+     - 256 lines of 32 bytes
+     - 4 x fakeram7_64x256
+   * - comparators
+     - 4
+     - none
+   * - token FIFO
+     - 256 words of 128 bits
+     - 2 x fakeram_256x64
+   * - index buckets
+     - 2^B lines, B from 10 to 17
+     - in DRAM
+
+Each pass takes ``LANES`` bytes a cycle, so a segment of N bytes takes 2N/``LANES`` cycles plus drain. Drain is
+the anchor pipeline, the write-combining flush of about 800 cycles, the clear sweep of 256 cycles and the delay
+line, about 2,500 cycles in all. On a segment of at least 256 KiB the drain must stay below 4,096 cycles, which
+the workload run of the testbench measures. Incompressible data adds 3 bytes of framing to every 2,045 bytes of
+literals, 0.15% of pass 2.
+
+Operation
+---------
+
+The host drives the engine with configuration beats on the input stream (``s_axis_tuser`` = 1). A normal segment
+takes four beats of configuration and two copies of the data:
+
+1. clear index, once for an index region before a segment tag is used on it again,
+2. pass 1 start, followed by the segment's data beats up to ``s_axis_tlast``,
+3. pass 2 start with the same tag, followed by the same data beats,
+4. status request, answered by a status record on the token port.
+
+Before pass 2 the host must have stored the segment at the segment base address in DRAM, because the verifier
+fetches candidate lines from there. The index region and the segment copy must not overlap.
+
+A configuration beat waits at the head of the input until every earlier pass, clear and BIST run has completed.
+Pass 1 has completed when every index write has its response. Pass 2 has completed when its last record has
+reached the token output register and the clear sweep after it has ended.
+
+Hash and anchors
+----------------
+
+Position p counts bytes from the first data byte of the segment, starting at 0. The hash of the window that ends
+at p is
+
+   H(p) = XOR over k = 0 to 31 of rotl64(T[byte(p - k)], k)
+
+and is defined only for p of 31 and above, so only windows wholly inside the segment count. T is a table of 256
+words of 64 bits, made by the splitmix64 sequence from a fixed seed (all arithmetic modulo 2^64)::
+
+   s = 0x6C726D5F68617368
+   for i in 0 .. 255:
+       s = s + 0x9E3779B97F4A7C15
+       z = s
+       z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9
+       z = (z ^ (z >> 27)) * 0x94D049BB133111EB
+       T[i] = z ^ (z >> 31)
+
+The RTL holds T as a generated include, written by the generator that sits beside the reference model. The lanes
+compute H in parallel from the previous cycle's last hash. The rolling form is
+H(p) = T[byte(p)] XOR rotl64(H(p - 1), 1) XOR rotl64(T[byte(p - 32)], 32).
+
+Position p is an anchor when p >= 31, p < N, H(p)[7:0] = 0, and p is the lowest position with these properties in
+its group [g x ``LANES``, (g + 1) x ``LANES``). Groups count from the segment start, so both passes take exactly
+the same anchors. Random data gives one anchor in 256 positions, which at 8 lanes is one anchor in 32 cycles on
+average and never more than one a cycle. The anchor queue holds 16 anchors, and the input stalls while it is
+full.
+
+Sketch
+------
+
+The sketch is a count-min sketch of anchor hashes, 8 rows of 1,024 saturating 8-bit counters. Row k lives in
+macro k at address idx_k[9:2], and the counter is byte idx_k[1:0] of the 32-bit word. The row index comes from a
+remix of the 56 bits above the anchor test, because eight 10-bit fields would need 80 bits:
+
+   h = H[63:8], r = h rotated right by 7k within 56 bits,
+   idx_k = r[9:0] ^ r[19:10] ^ r[29:20] ^ r[39:30] ^ r[49:40] ^ {4'b0, r[55:50]}.
+
+In pass 1 every anchor adds 1 to its 8 counters, which saturate at 255. A single-port macro needs two cycles for a
+read-modify-write, so the sketch takes a new hash every two cycles. An anchor whose hash equals the update in
+flight is added to it, so periodic data, which gives one anchor a cycle with few distinct hashes, keeps full rate.
+
+In pass 2 the anchor's count is the minimum of its 8 counters, one anchor a cycle. A count-min sketch never
+undercounts, so an anchor with a count of 1 or less has no earlier copy in the segment and skips the look-up.
+A pass 2 without a matching pass 1 (error bit 2 in the table of configuration beats) gives every anchor the
+count 0 and so emits literals only.
+
+The clear sweep zeroes the sketch after reset, after a BIST run and after every pass 2. Two pass 1 segments
+without a pass 2 between them add into the same sketch.
+
+Index entries
+-------------
+
+An index entry is 64 bits.
+
+========  ======================================================
+bits      field
+========  ======================================================
+63:40     check bits, H[63:40]
+39:32     segment tag in DRAM, upper bucket bits in the write-combining buffer, count in the bucket cache
+31:0      position, where 0 marks an empty entry
+========  ======================================================
+
+With B bucket bits the bucket of an anchor is b = H[B+7:8], and its DRAM line is the 32 bytes at the index base
+plus 32b. Slot s of a line is bytes 8s to 8s+7. An entry in DRAM whose tag differs from the current segment's tag,
+or whose position is 0, reads as empty. This keeps two segments on one index region apart. The host clears the
+region before it uses a tag on it again.
+
+Pass 1 index
+------------
+
+The DRAM index after pass 1 is defined by a sequential rule. The anchors of a bucket are taken in position order.
+An anchor is dropped when a valid slot of its line already has equal check bits or when no slot is empty.
+Otherwise its entry goes into the lowest empty slot. Valid slots that were in DRAM before the pass with the
+current tag count as present. The index therefore keeps the earliest position of every check value that found
+room.
+
+The hardware reaches the same lines through the write-combining buffer. It has 512 lines, direct-mapped on
+b[8:0], in two banks of four macros: bank b[0], macro address b[8:1], and slot s of bank k in macro 4k + s. The
+8-bit field of a buffered entry holds b[B-1:9], so the line knows its bucket. An insert reads the four slots of
+its line and writes one, so the buffer takes a new anchor every two cycles.
+
+* An anchor whose check bits equal an entry of its line is dropped.
+* A line that holds another bucket, or that is full, is written out, and the new entry goes into slot 0 of the
+  emptied line.
+* Otherwise the entry goes into the lowest empty slot.
+* An anchor whose bucket and check bits equal an entry of a write-out in flight or waiting is dropped. The final
+  index is the same either way, and the drop keeps two anchors of one line from throttling pass 1 with a
+  write-out each.
+
+A write-out takes a copy of the line's entries and bucket when the line is emptied. It reads the bucket's DRAM
+line, keeps every entry with the current tag in its slot, adds the buffered entries whose check bits are new into
+the lowest empty slots in buffered slot order, drops the rest, and writes the whole line. Every slot that then
+holds no entry of the current tag is written as zero, so a written line holds no entry of another tag. A line
+that is never written out keeps its contents, and a bucket that receives an anchor is always written out at least
+once. A read that returns an error response counts as all zero, so the line then holds only the buffered entries,
+and error bit 4 is set.
+
+Write-outs of one bucket are serialized. A write-out may issue its read only when every earlier write-out of the
+same bucket has received its write response, and write-outs of one bucket start in the order in which their lines
+were emptied. At the end of pass 1 every non-empty line is written out, and pass 1 completes when every write
+response has returned. Pass 2 issues no read before that. Write-outs of different buckets go in any order and
+overlap, and each uses its own read ID from 0 to 7.
+
+Pass 2 look-up
+--------------
+
+The candidates of pass 2 are defined by a sequential rule over a cache of 1,024 sets of 4 ways. The set of an
+anchor is b[9:0], and a cache entry holds the check bits, a count and a position. The anchors whose count is 2 or
+more are taken in position order.
+
+* Hit: a way of the set has equal check bits, and the candidate is its position.
+* Miss: the bucket's DRAM line is read. Among its entries with the current tag and equal check bits the one with
+  the lowest position is taken. If there is none, the position is FFFFFFFF hex, a negative entry.
+* The miss fills the lowest empty way, or else the way with the lowest count, ties going to the lowest position
+  and then to the lowest way. The filled entry carries the anchor's pass 2 count, and the candidate is the filled
+  position.
+
+A negative entry answers later anchors of the same check without another DRAM read, so a repeated anchor that
+found no room in a full bucket is not looked up one DRAM latency at a time. A candidate c of anchor p is used only
+if c < p, so a negative entry never gives a candidate.
+
+The cache holds only values taken from the DRAM index, which pass 2 does not change. Every candidate is therefore
+the DRAM lookup of its anchor, whatever the cache holds, and the cache order decides only which look-ups read
+DRAM. With the rules below, the bucket reads of pass 2 are exactly the misses of the sequential rule. An errored
+bucket read is the exception. It fills a negative entry, and later anchors of that check in that set get no
+candidate until the entry is evicted.
+
+The hardware look-up is a pipeline of four steps.
+
+==========  ==============================================================================================
+step        action
+==========  ==============================================================================================
+issue       choose the next anchor, join it to a miss of its set, or hold
+read        address b[9:2] to the four macros of bank b[1:0] (way w of bank k in macro 4k + w)
+compare     compare the check bits of the four ways with the read data, choose the victim way
+select      hit: the result is final. Miss: allocate a miss table entry and issue the DRAM read
+==========  ==============================================================================================
+
+A hit returns its position in the third cycle after the anchor enters the read step, within the limit of five.
+Each result goes into a reorder queue, and results leave in anchor order.
+
+The miss table has 32 entries, one per set at most. An anchor whose set has an entry in any state is joined to it
+at issue and reads nothing. The following rules keep every set in position order with one outstanding miss.
+
+* An anchor that reaches select while its set has a miss waiting for DRAM or for its fill is joined to that miss,
+  even if it hit. It read the set before the miss was known.
+* Replays leave oldest first and go ahead of new anchors at issue. A replay that misses takes its own entry back
+  to the DRAM read, and younger replays still in the pipeline are joined again at select.
+* A new anchor is issued only while the free entries outnumber the new anchors in the read, compare and select
+  steps, so select always finds a free entry.
+* A fill is written in a cycle in which its bank is not read. While a fill waits, issue holds, so the fill is
+  written within two cycles and look-ups cannot starve it.
+* A fill is written only when no look-up of its set is in the compare or select step. Only a DRAM answer within
+  two cycles could break this, which the testbench's latencies never give, so the rule stays in the fill logic
+  without a test of its own.
+* The victim way is chosen at select from the data that the missing anchor read, and the miss entry keeps it. The
+  set cannot change before its own fill, because a set has one entry at a time.
+* The missing anchor's candidate is known when the read data arrives, before the fill is written.
+* An entry whose fill has been written replays its joined anchors and is freed when no anchor of its set is
+  joined or in the pipeline.
+* Bucket reads use IDs 0 to 7. Read data belongs to the oldest outstanding bucket read of its ID, because AXI4
+  keeps one ID in order.
+
+The table covers one anchor every 16 cycles at 300 cycles of DRAM latency with margin. At 8 lanes random data
+gives one anchor every 32 cycles, so about 10 misses are outstanding at that latency.
+
+Candidates and the verifier
+---------------------------
+
+The verifier compares each candidate with the input held in the delay line and extends it to a span. Beat k of a
+segment holds positions 16k to 16k + 15. For a candidate X = (p, c) the offset is d = p - c. Position x is equal
+when x < N, x >= d, and byte x of the input equals byte x - d of the segment's DRAM copy. Every byte of a candidate
+line that arrived with an error response is unequal.
+
+* The window [p-31, p] must be equal in every byte, or X gives no span.
+* The span starts at the lowest x from max(p - 159, d) to p - 31 such that [x, p-31) is equal. The span reaches back
+  at most 128 bytes before the window and never before position 0 on either side.
+* The span ends at the first x > p that is not equal, or at its start plus 1,024, whichever comes first.
+* A span that reaches 1,024 bytes while the byte at its end is still equal is closed there, and a continuation
+  piece at the same offset starts at its end under the same rule.
+* Pieces shorter than 64 bytes are dropped. Earlier pieces of the same candidate stay.
+
+Four comparators (tracks) share the work. Candidates are allocated in anchor order at beat
+A = max(p - 159, 0) >> 4, before that beat is compared.
+
+* A track that is busy at beat A and has offset d takes X as a joined candidate, in position order from the lines
+  it already holds.
+* Otherwise a free track takes X.
+* Otherwise X is dropped.
+
+A track is busy from the allocation beat of its first candidate through the last beat of its work, which is the
+beat of the end of its last span, or the window beat p >> 4 of a candidate that gave no span. It is free for
+allocations at later beats. At its window beat a candidate is also dropped when the span of an earlier candidate,
+continuations included and whatever its length, covers the window (start <= p - 31 and end > p). Every one of
+these rules is decided by byte position, never by cycle.
+
+The compare pointer compares beat k only when every anchor with p <= 16k + 174 has finished its look-up, or when
+every anchor of the segment has. It therefore stays 159 bytes behind every unfinished look-up and never passes the
+start of a span whose anchor is still being looked up. It also waits until the candidate lines that it needs are
+present.
+
+The candidate pool of 256 lines is striped over the four 64x256 macros so that consecutive lines of a candidate
+fall in different macros. Lines are fetched from DRAM with read IDs 8 to 15 in the order of the compare position
+that needs them, so the pool never fills with lines that wait behind the one the compare pointer needs. Each
+comparator holds its current and next line in flops.
+
+The kept pieces go to the span resolver in order of their start, ties in order of anchor position and then of
+piece number.
+
+Delay line
+----------
+
+The delay line is a FIFO of 1,024 beats of 16 bytes over the four 256x128 macros, bank = beat index mod 4. It has
+three pointers: the head (write), the compare pointer and the tail (emission). When two of them need one bank in
+a cycle, the head write goes first, then the tail read, then the compare read, and the loser waits a cycle. The
+input stalls when the FIFO is full.
+
+The tail must stay behind the compare pointer far enough that every span that can end or overlap a literal run is
+final before the run's header is written. That takes 2,045 bytes of run, two spans of 1,024 bytes and the backward
+reach of 159 bytes, 4,252 bytes or 266 beats. The tail stays at least 272 beats (4,352 bytes) behind the compare
+pointer, or at the segment end.
+
+An anchor's look-up, its miss and its line fetch must finish before the compare pointer reaches it. The head can
+lead the compare pointer by 1,024 - 272 = 752 beats, which at 8 lanes is 1,504 cycles, against 2 x 300 + 30 = 630
+cycles needed at 300 cycles of DRAM latency. Full rate is promised up to 300 cycles of DRAM latency.
+
+Span resolver and records
+-------------------------
+
+Spans are taken in order of their start. When a span S overlaps the previous surviving span P (S starts before P
+ends) and S is strictly longer, P is cut to end where S starts. If P is then shorter than 64 bytes it is dropped,
+and S is compared again with the span before P. Otherwise S is cut to start where P ends, and dropped if it is
+then shorter than 64 bytes. This repeats until S overlaps nothing. Repeating the comparison is needed for three
+overlapping spans, which could otherwise leave two overlapping records.
+
+Every byte of a pass 2 segment is covered exactly once, in position order, by literal and match records. The gaps
+between surviving spans become literal runs, cut at 2,045 bytes so that a full run fills 128 words exactly. A
+literal header is written when the tail reaches the run. A segment shorter than 32 bytes has no anchors and gives
+literals only, and an empty segment gives no record.
+
+The token FIFO's two 256x64 macros share every 128-bit word, so together they make one access a cycle. Words pass
+to the output register through a flop bypass while the FIFO is empty. The macros fill only under back-pressure,
+and while they hold words the tail pauses so that they drain at one read a cycle.
+
+Configuration, status and errors
+--------------------------------
+
+The field layouts are in *Interface of the long-range match preprocessor*. The reaction to every beat is below.
+Error bits are sticky until reset or a BIST run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - beat
+     - reaction
+   * - pass 1 start (opcode 1)
+     - Waits for idle, then opens a segment with its tag, B, segment base and index base. Clears the pass 1
+       valid flag.
+   * - pass 2 start (opcode 2)
+     - Waits for idle, then opens a segment and clears the status counters and the pass 1 valid flag. Sets error
+       bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run.
+   * - status request (opcode 3)
+     - Waits for idle and for every earlier record, then emits a status record.
+   * - BIST run (opcode 4)
+     - Waits for idle, then runs March C- on all 42 macros, ends with a functional reset and the clear sweep.
+   * - clear index (opcode 5)
+     - Waits for idle, then writes 2^B zero lines from the index base, one write each, and completes when every
+       response has returned.
+   * - reserved opcode (0, 6 to 15)
+     - Dropped, error bit 3.
+   * - configuration beat inside a segment
+     - Dropped whatever its opcode, error bit 1. Its ``s_axis_tlast`` is ignored and the segment goes on.
+   * - data beat outside a segment
+     - Dropped, error bit 0.
+   * - data beat with ``s_axis_tlast``
+     - Closes the segment. Its bytes run from byte 0 up to the first clear ``s_axis_tkeep`` bit, and may be none.
+       Other data beats carry 16 bytes whatever their ``s_axis_tkeep``.
+   * - DRAM response other than OKAY
+     - Error bit 4. A bucket read counts as all zero, a merge read as an empty line, a candidate line as unequal
+       in every byte. A write with an error response counts as done.
+
+The status record carries the pass 1 valid flag (set when a pass 1 completes), the tag of the last pass start,
+the error bits, the BIST result and four counters of the last pass 2: its anchors (all of them, skipped ones
+included), the candidates used (c < p), the match records and the literal records.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it must stay low for at least 16 cycles. It is registered twice. The
+first stage resets the port handshake flops, so from the cycle after the first cycle in which ``rst_n`` is sampled
+low, ``s_axis_tready`` is low, no AXI valid is raised and ``tok_valid`` is low. The second stage resets the rest.
+Two cycles of the minimum pass through the reset stages, and the rest cover the card, which resets the DRAM
+port's far side and the LZ stage's input together with the engine, as AXI4 requires. Reset is tested at this
+length.
+
+Reset clears every functional state: the pass sequencing, the pass 1 valid flag and its tag, the error bits, the
+status counters, the BIST flags and results, the skid buffers and every queue. After ``rst_n`` rises the clear
+sweep writes zeros into the sketch, the write-combining buffer and the bucket cache in 256 cycles, and
+``s_axis_tready`` stays low until the sweep has ended, more than 256 cycles after ``rst_n`` rises.
+A beat offered in the first cycle after reset waits, with ``s_axis_tvalid`` held, until the sweep ends.
+
+Reset abandons the work in flight. Records not yet taken are lost, and DRAM writes in flight may or may not have
+landed, so after a reset during pass 1 the host clears the index region or uses another tag before the next
+pass 1. DRAM itself is not reset.
+
+The end of a BIST run raises the same functional reset internally. It clears everything listed above except the
+BIST flags and results, then runs the clear sweep.
+
+Memory BIST and scan
+--------------------
+
+One controller runs March C- on all 42 macros at once: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1,
+w0), up(r0) over 256 addresses. Each collar has 2:1 multiplexers on the macro's enable, write enable, address and
+write data, compares the read data with the expected background one cycle after a read, and keeps a sticky fail
+flag. Collars of the 64-word macros ignore addresses of 64 and above, which would alias on a good macro.
+
+The controller broadcasts a 13-bit command (clear, valid, write, address, data, compare) through two register
+stages to each of four macro groups, so every collar applies it with the same latency.
+
+=====  ==========================================  ========
+group  macros                                      flags
+=====  ==========================================  ========
+0      sketch, bucket cache                        0-7, 16-31
+1      delay line, candidate pool                  32-39
+2      write-combining buffer                      8-15
+3      token FIFO                                  40-41
+=====  ==========================================  ========
+
+A run takes one clear cycle, 10 operations on each of 256 addresses (2,560 cycles) and seven cycles of drain, so
+``bist_done`` rises about 2,570 cycles after the start, against the limit of 40,000. The functional reset and the
+256-cycle clear sweep follow, since the patterns overwrite every macro. ``bist_start`` starts a run in ``bist``
+mode, and a BIST configuration beat starts one when the engine is idle. The 42 flags go into the status record,
+and ``bist_sel`` selects one onto ``bist_flag``.
+
+All flops become scan flops (``SDFHx1_ASAP7_75t_R``) after the floorplan and are stitched into 16 chains by
+location after global placement, with lengths within 10% of each other. The kit's scan flop has only an inverted
+output, so the chains invert between stages. Clock gates are the kit's ICG behind a wrapper, with the test enable
+driven by ``scan_en`` or ``test_mode``. The scan ports stand in the RTL with ``scan_out`` tied low and are
+listed as inserted.
+
+Clocking and modes
+------------------
+
+There is one clock, ``clk``, shared with the card fabric, so nothing is asynchronous. It enters on the north
+edge and gets one balanced tree. The macros' clock pins hang on the register tree, tapped one level above the
+register leaves so that the macros are clocked slightly early. That helps both the macro read paths and the hold
+check at the macro inputs.
+
+=====  ========  =================================================  ======================================
+mode   period    held by case analysis                              timed
+=====  ========  =================================================  ======================================
+func   709 ps    ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0    functional paths and BIST runs started
+                                                                    by a configuration beat
+shift  10 ns     ``test_mode`` 1, ``scan_en`` 1                     scan chains
+bist   709 ps    ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0    controller, collars, macros, flags
+=====  ========  =================================================  ======================================
+
+The flow repairs timing with ``scan_en`` and ``test_mode`` left free, so that shift paths through clock gates get
+hold repair. Only the sign-off modes hold them by case analysis.
+
+Timing budgets
+--------------
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. Setup uncertainty is 21 ps and hold
+uncertainty 8 ps, so a full cycle leaves 688 ps. The kit macros have typical-only views, so their timing carries
+a further 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - path
+     - outside
+     - inside
+     - note
+   * - input stream, reset and test pins
+     - 355 ps
+     - 333 ps
+     - pin to the first flop
+   * - DRAM master
+     - 390 ps
+     - 298 ps
+     - includes ``m_axi_wready`` and ``m_axi_arready`` to the slice load enables
+   * - token port
+     - 250 ps
+     - 438 ps
+     - includes ``tok_ready`` to the slice load enables
+   * - any port in shift
+     - 4 ns
+     - 5.98 ns
+     - at the 10 ns shift clock
+   * - macro clock to read data
+     - 
+     - 240 ps
+     - 218 ps typical plus 10%
+   * - macro input setup and hold
+     - 
+     - 55 ps
+     - 50 ps typical plus 10%
+
+Every input except the ready inputs of the sending sides is registered in the flop next to its pin, and every
+output comes from a flop, so each port path is one wire and one buffer. ``tok_ready``, ``m_axi_awready``,
+``m_axi_wready`` and ``m_axi_arready`` drive the load enable of their output register slice directly, because a
+registered ready would allow a transfer only every other cycle. These are the port paths with least margin.
+
+The bucket look-up reads the four macros of a bank and compares 24 check bits per way in the cycle of the macro
+read, which leaves 688 - 240 = 448 ps for the wire from the macro pins, the compare and the capture flop's setup.
+Way select comes in the next cycle. A macro input leaves 688 - 55 = 633 ps for the launching flop, the collar
+multiplexer and the wire. The paths with least margin are the bucket cache read and compare, the collar
+multiplexers in front of every macro, the 256-bit paths from the delay line and the candidate pool into the
+comparators, and the AXI data paths along the south edge. Hold buffers at the macro inputs are budgeted at two a
+pin.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle W by H with a notch W/3 wide and 0.4H tall removed at the north-east corner for
+the LZ stage's history SRAMs. The core is the L-shaped area that remains, (1 - 2/15) W H = 1.387 H^2. At 62%
+starting utilization
+
+   1.387 H^2 = (macro area + cell area) / 0.62.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 10 20
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - fakeram7_256x32
+     - 8.36 x 42
+     - 8
+     - 2,809
+   * - fakeram_256x64
+     - 16.72 x 42
+     - 26
+     - 18,258
+   * - fakeram_256x128
+     - 16.72 x 84
+     - 4
+     - 5,618
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 4
+     - 6,224
+   * - total
+     - 
+     - 42
+     - 32,910
+
+With the plan's 13,000 um2 of cells this gives H = 231 um and W = 370 um. The trial synthesis at 8 lanes gives
+17,850 um2 of cells, counting every flop at the size of its scan flop, and with a margin of 2.16 um between die
+and core a die of 395.3 by 246.8 um with a notch of 131.8 by 98.7 um. The outline is fixed from the frozen RTL's
+area at RTL freeze, and the README gives the frozen figures. The macros then take about 40% of the core.
+
+Macro pins are on M4 at the macro's left edge, so the macros stand in columns, in facing pairs with one mirrored,
+around a channel of at least 10 um for pin access and hold buffers. Where rows would be too short for taps they
+stand flush with the core edge. The regions follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - region
+     - contents
+   * - west, lower band
+     - input pins and skid buffer, hash lanes, anchor queue, sketch macros
+   * - centre of the lower band
+     - delay line macros between the input and the verifier, verifier logic
+   * - south, centre
+     - AXI master next to its pins, candidate pool macros beside the read data path
+   * - south-east, under the notch
+     - write-combining macros and the write path
+   * - north-west, under the north edge
+     - bucket cache macros, look-up pipeline, test pins and BIST controller
+   * - inner corner of the notch
+     - span resolver and the token FIFO macros, facing the token pins
+
+The input stream pins are on the west edge, the DRAM master on the south edge, the token port on the notch's
+vertical edge, and the clock, reset, scan and BIST pins on the north edge west of the notch. Nothing is placed or
+routed in the notch.
+
+The power grid has M1 and M2 rails, M5 vertical straps over the macros to join their M4 supply pins, M6 and M7
+straps, and an M8 and M9 mesh that carries only power, with the block's supply pins on M9. Signals route on M2 to
+M7. Static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The drop analysis takes 3 mW for each
+256x128 and 64x256 macro, 2 mW for each 256x64 and 1.5 mW for each 256x32, 88 mW for all 42 or 140 mA at 0.63 V,
+and the cells' power from the activity of the workload run. The IR figures rest on these macro powers and are
+estimates.
+
+Protocol model checking
+-----------------------
+
+The ordering rules of the index were model-checked in Murphi before the RTL of its ordering logic was written. ``make model`` runs both
+models with the rumur checker (Debian package rumur) on four threads, outside CI, and fails when a model finds an
+error or runs past five minutes. Each model compares the hardware against the sequential rule of this document,
+kept beside it in the model state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 10 18
+
+   * - model
+     - size
+     - states
+     - time on 4 threads
+     - deadlock check
+   * - write-out
+     - 2 buckets on one buffer line, 2 slots a line, 3 check values, 5 anchors, 3 write-out entries with one read
+       ID each, 16 starting DRAM patterns with slots empty or of another tag
+     - 17,209,072
+     - 67-82 s
+     - no state without a move
+   * - look-up
+     - 3 sets in one bank (the third takes one check value and serves to fill the miss table), 2 ways, 3 check
+       values, counts 2 and 3, 4 anchors, reorder depth 3, 2 miss entries, one read ID, DRAM answers after any
+       delay from one cycle, random ready on the result port
+     - 3,825,106
+     - 55-63 s
+     - no state whose every cycle leaves it unchanged
+
+The write-out model passes its messages through a DRAM that serves reads and writes of different IDs in any
+order. It checks that a bucket has one write-out between its read and its write response, that a read or write
+response arrives only in a state that expects it, that the first read of pass 2 finds no write outstanding and
+every index line equal to the sequential rule slot by slot, that lines without anchors are unchanged, and that
+every run completes.
+
+The look-up model is cycle by cycle, with the read, compare and select steps, the miss table, the reorder queue
+and the joined anchors. It checks that every candidate equals the sequential rule, that every look-up hits or
+misses exactly where the sequential rule does, that results leave in anchor order, that a set has one miss entry,
+that no fill is written in a read cycle and no look-up commits data read before a fill of its set, that the cache
+at the end equals the sequential cache way by way, and that no state is stuck. A finished segment starts again
+from an empty cache, as the clear sweep does.
+
+Each rule of the two sections on the index was broken once in a copy of a model, and the model failed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule broken
+     - result
+   * - same-bucket serialization released when the write is issued
+     - index entry differs: DRAM serves the later read before the earlier write, and the later merge overwrites
+       the earlier entries
+   * - waiting write-outs of one bucket started in any order
+     - index entry differs: a later check value takes the lowest slot and an earlier one is dropped
+   * - pass 1 completed at the last write instead of the last response
+     - pass 2 reads before every write response
+   * - drop of an anchor equal to a write-out in flight removed
+     - no error, the final index is the same
+   * - no join at select
+     - two miss entries for one set, and a miss where the sequential rule hits
+   * - fill written with a look-up of its set in flight
+     - a miss where the sequential rule hits
+   * - replays newest first
+     - a miss where the sequential rule hits, and a different cache
+   * - no miss table reservation at issue
+     - select finds no free miss entry
+   * - no replay
+     - deadlock
+
+Two decisions came out of the models. A written index line carries zero in every slot without an entry of the
+current tag, and the reference model writes lines the same way. Since candidates do not depend on the cache,
+a broken look-up order shows only in the number of bucket reads, so the count of pass 2 bucket reads is the
+measure of the look-up rules.
+
+The models leave out the datapath (hash, entry fields beyond check, count and position, the lowest position among
+several equal entries of a DRAM line), DRAM error responses, clear index, more than one buffer line or cache
+bank (they are independent), anchors with counts of 1 or less (they only take a reorder slot), and reset in
+mid-pass. A liveness run of the look-up model at two sets, requiring that every state can still reach a
+finished segment, passed once with 2.8 million states in 264 s. It is not part of ``make model`` because its
+proof alone took 224 s.
+
+The counterexamples correspond to these testbench cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - case and expectation
+   * - serialization and start order of one bucket's write-outs
+     - One bucket receives five anchors with distinct check values in pass 1, so its line fills and is written
+       out and the fifth entry is flushed by a second write-out of the same bucket, under DRAM reordering and AR
+       back-pressure. The DRAM line holds the first four check values in position order and no second read of
+       it is issued before the first write response.
+   * - pass 1 completion
+     - Pass 2 starts right after pass 1 with write responses at the highest latency. No bucket read of pass 2 is
+       issued before the last write response of pass 1.
+   * - join at select
+     - Anchors of one hash at most two cycles apart in pass 2, such as a pattern of 16 bytes with one anchor in
+       each period. The set is read from DRAM once.
+   * - replay order
+     - A set with a miss outstanding receives two later anchors of a second check value with different counts,
+       the lower first. The number of bucket reads equals the reference model's.
+   * - miss table reservation
+     - Random data at 300 cycles of DRAM latency in the workload and latency runs, at full rate.
+   * - fill with a look-up in flight
+     - Not reachable at the testbench's 40 to 300 cycles of latency. The condition is part of the fill logic.
