@@ -38,4 +38,297 @@ module lrm_ctrl (
   output logic status_p1_valid
 );
 
+  import lrm_pkg::*;
+
+  // input skid
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [15:0]  head_keep;
+  logic         head_user;
+  logic         head_last;
+  logic         spare_valid;
+  logic [127:0] spare_data;
+  logic [15:0]  spare_keep;
+  logic         spare_user;
+  logic         spare_last;
+  logic         head_free;
+  logic         head_pop;
+  logic         input_take;
+  logic         head_valid_next;
+  logic         spare_valid_next;
+  logic         head_user_next;
+  logic         spare_user_next;
+  logic         config_held_next;
+
+  assign input_take = s_axis_tvalid & s_axis_tready;
+  assign head_free = ~head_valid | head_pop;
+
+  // the data registers load from the pins whenever they are free, so only the valid flops see tvalid
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_data <= spare_valid ? spare_data : s_axis_tdata;
+      head_keep <= spare_valid ? spare_keep : s_axis_tkeep;
+      head_user <= spare_valid ? spare_user : s_axis_tuser;
+      head_last <= spare_valid ? spare_last : s_axis_tlast;
+    end
+    if (head_free | ~spare_valid) begin
+      spare_data <= s_axis_tdata;
+      spare_keep <= s_axis_tkeep;
+      spare_user <= s_axis_tuser;
+      spare_last <= s_axis_tlast;
+    end
+  end
+
+  assign head_valid_next = head_free ? (spare_valid | input_take) : 1'b1;
+  assign spare_valid_next = head_free ? (spare_valid & input_take) : (spare_valid | input_take);
+  assign head_user_next = head_free ? (spare_valid ? spare_user : s_axis_tuser) : head_user;
+  assign spare_user_next = (head_free | ~spare_valid) ? s_axis_tuser : spare_user;
+
+  // a configuration beat closes the input behind it until it has been carried out
+  assign config_held_next = (head_valid_next & head_user_next) | (spare_valid_next & spare_user_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  // beat decode
+  logic [3:0] opcode;
+  logic       opcode_known;
+  logic [4:0] keep_count;
+
+  assign opcode = head_data[3:0];
+  assign opcode_known = (opcode == OP_PASS1) | (opcode == OP_PASS2) | (opcode == OP_STATUS)
+                      | (opcode == OP_BIST) | (opcode == OP_CLEAR);
+
+  // only the last beat of a segment may be partial; its bytes run from lane 0 up to the first clear keep bit
+  always_comb begin
+    keep_count = 5'd16;
+    for (int i = 15; i >= 0; i--) begin
+      if (!head_keep[i]) begin
+        keep_count = 5'(i);
+      end
+    end
+  end
+
+  assign beat_data = head_data;
+  assign beat_last = head_last;
+  assign beat_count = head_last ? keep_count : 5'd16;
+
+  // sequencing state
+  logic       in_segment;
+  logic       pass1_running;
+  logic       pass2_running;
+  logic       status_wait;
+  logic       clear_wait;
+  logic       bist_wait;
+  logic       bist_hold;
+  logic       presweep_done;
+  logic       pass1_valid;
+  logic [7:0] pass1_tag;
+  logic       idle;
+  logic       execute;
+  logic       tag_mismatch;
+  logic       start_pass1;
+  logic       start_pass2;
+  logic       start_presweep;
+  logic       start_status;
+  logic       start_clear;
+  logic       start_bist;
+  logic       drop_stray;
+  logic       drop_inside;
+  logic       drop_reserved;
+  logic       sweep_start;
+  logic       sweep_active_next;
+
+  assign bist_hold = bist_wait | bist_busy;
+  assign idle = ~pass1_running & ~pass2_running & ~sweep_active & ~status_wait & ~clear_wait & ~bist_hold;
+  assign execute = head_valid & head_user & ~in_segment & opcode_known & idle;
+  assign tag_mismatch = ~pass1_valid | (pass1_tag != head_data[15:8]);
+
+  assign start_pass1 = execute & (opcode == OP_PASS1);
+  assign start_pass2 = execute & (opcode == OP_PASS2) & (~tag_mismatch | presweep_done);
+  assign start_presweep = execute & (opcode == OP_PASS2) & tag_mismatch & ~presweep_done;
+  assign start_status = execute & (opcode == OP_STATUS);
+  assign start_clear = execute & (opcode == OP_CLEAR);
+  assign start_bist = execute & (opcode == OP_BIST);
+
+  assign drop_stray = head_valid & ~head_user & ~in_segment & ~bist_hold;
+  assign drop_inside = head_valid & head_user & in_segment & ~bist_hold;
+  assign drop_reserved = head_valid & head_user & ~in_segment & ~opcode_known & ~bist_hold;
+
+  assign beat_valid = head_valid & ~head_user & in_segment & ~bist_hold;
+  assign beat_take = beat_valid & hash_ready & (dline_ready | (cfg_pass == PASS_ONE));
+
+  // status and clear beats stay at the head until their unit reports completion
+  assign head_pop = beat_take | drop_stray | drop_inside | drop_reserved | start_pass1 | start_pass2 | start_bist
+                  | (status_wait & status_done) | (clear_wait & clear_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_segment <= 1'b0;
+      pass1_running <= 1'b0;
+      pass2_running <= 1'b0;
+      status_wait <= 1'b0;
+      clear_wait <= 1'b0;
+      bist_wait <= 1'b0;
+      presweep_done <= 1'b0;
+      pass1_valid <= 1'b0;
+    end else begin
+      if (start_pass1 | start_pass2) begin
+        in_segment <= 1'b1;
+      end else if (beat_take & beat_last) begin
+        in_segment <= 1'b0;
+      end
+
+      if (start_pass1) begin
+        pass1_running <= 1'b1;
+      end else if (p1_done) begin
+        pass1_running <= 1'b0;
+      end
+
+      if (start_pass2) begin
+        pass2_running <= 1'b1;
+      end else if (p2_done) begin
+        pass2_running <= 1'b0;
+      end
+
+      if (start_status) begin
+        status_wait <= 1'b1;
+      end else if (status_done) begin
+        status_wait <= 1'b0;
+      end
+
+      if (start_clear) begin
+        clear_wait <= 1'b1;
+      end else if (clear_done) begin
+        clear_wait <= 1'b0;
+      end
+
+      // only the functional reset at the end of the run releases the input
+      if (start_bist) begin
+        bist_wait <= 1'b1;
+      end
+
+      if (start_presweep) begin
+        presweep_done <= 1'b1;
+      end else if (start_pass2) begin
+        presweep_done <= 1'b0;
+      end
+
+      if (start_pass1 | start_pass2) begin
+        pass1_valid <= 1'b0;
+      end else if (pass1_running & p1_done) begin
+        pass1_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass1_running & p1_done) begin
+      pass1_tag <= cfg_tag;
+    end
+  end
+
+  // requests to the other units
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_start <= 1'b0;
+      status_req <= 1'b0;
+      clear_req <= 1'b0;
+      bist_req <= 1'b0;
+    end else begin
+      seg_start <= start_pass1 | start_pass2;
+      status_req <= start_status;
+      clear_req <= start_clear;
+      bist_req <= start_bist;
+    end
+  end
+
+  // configuration fields
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_pass <= PASS_IDLE;
+      cfg_bucket_bits <= 5'd10;
+      cfg_tag <= 8'd0;
+    end else begin
+      if (start_pass1 | start_pass2) begin
+        cfg_pass <= start_pass1 ? PASS_ONE : PASS_TWO;
+        cfg_tag <= head_data[15:8];
+      end
+      if (start_pass1 | start_pass2 | start_clear) begin
+        cfg_bucket_bits <= 5'd10 + {2'b00, head_data[6:4]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_pass1 | start_pass2) begin
+      cfg_seg_base[39:5] <= head_data[55:21];
+    end
+    if (start_pass1 | start_pass2 | start_clear) begin
+      cfg_idx_base[39:5] <= head_data[95:61];
+    end
+  end
+
+  assign cfg_seg_base[4:0] = 5'd0;
+  assign cfg_idx_base[4:0] = 5'd0;
+
+  // segment length
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seg_bytes <= 32'd0;
+      seg_closed <= 1'b0;
+    end else if (start_pass1 | start_pass2) begin
+      seg_bytes <= 32'd0;
+      seg_closed <= 1'b0;
+    end else if (beat_take) begin
+      seg_bytes <= seg_bytes + {27'd0, beat_count};
+      seg_closed <= beat_last;
+    end
+  end
+
+  // clear sweep
+  assign sweep_start = (pass2_running & p2_done) | start_presweep;
+  assign sweep_active_next = sweep_start | (sweep_active & (sweep_addr != 8'hff));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_addr <= 8'd0;
+    end else begin
+      sweep_active <= sweep_active_next;
+      sweep_addr <= sweep_active ? sweep_addr + 8'd1 : 8'd0;
+    end
+  end
+
+  // error bits
+  logic [4:0] errors;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      errors <= 5'd0;
+    end else begin
+      errors <= errors | {err_dram, drop_reserved, start_presweep, drop_inside, drop_stray};
+    end
+  end
+
+  assign status_errors = {1'b0, errors};
+
+  assign status_p1_valid = pass1_valid;
+
+  // ready from a flop
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= ~spare_valid_next & ~config_held_next & ~sweep_active_next & ~bist_hold & ~start_bist;
+    end
+  end
+
 endmodule

@@ -25,4 +25,327 @@ module lrm_hist (
   output logic [7:0] bist_fail
 );
 
+  import lrm_pkg::*;
+
+  localparam int ROWS = 8;
+  localparam int SLOTS = 5;
+
+  // counter index of one sketch row
+  function automatic logic [9:0] row_index(input logic [55:0] hash, input int row);
+    logic [55:0] turned;
+    turned = (hash >> (7 * row)) | (hash << ((56 - 7 * row) % 56));
+    return turned[9:0] ^ turned[19:10] ^ turned[29:20] ^ turned[39:30] ^ turned[49:40] ^ {4'b0000, turned[55:50]};
+  endfunction
+
+  logic pass_one;
+
+  assign pass_one = cfg_pass == PASS_ONE;
+
+  // anchor waiting to enter
+  logic        in_valid;
+  logic [31:0] in_pos;
+  logic [55:0] in_hash;
+  logic        in_leave;
+  logic        accept;
+  logic        in_clk;
+
+  assign anc_ready = ~in_valid | in_leave;
+  assign accept = anc_valid & anc_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else if (anc_ready) begin
+      in_valid <= anc_valid;
+    end
+  end
+
+  lrm_clock_gate u_in_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_pos <= anc_pos;
+    in_hash <= anc_hash[63:8];
+  end
+
+  // output slots, reserved when an anchor enters so that a read never waits for room
+  logic [31:0]      slot_pos [SLOTS];
+  logic [55:0]      slot_hash [SLOTS];
+  logic [7:0]       slot_count [SLOTS];
+  logic [SLOTS-1:0] slot_ready;
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] read_slot;
+  logic [2:0]       used;
+  logic             slot_free;
+  logic             slot_pop;
+
+  assign slot_free = used < 3'(SLOTS);
+  assign ha_valid = (used != 3'd0) & |(slot_ready & read_slot);
+  assign slot_pop = ha_valid & ha_ready;
+
+  // macro pipeline: request, data on rd, captured word
+  logic        request_valid;
+  logic [55:0] request_hash;
+  logic [SLOTS-1:0] request_slot;
+  logic        data_valid;
+  logic [SLOTS-1:0] data_slot;
+  logic [1:0]  data_add;
+  logic [7:0]  data_addr [ROWS];
+  logic [1:0]  data_lane [ROWS];
+  logic        capture_valid;
+  logic [SLOTS-1:0] capture_slot;
+  logic [1:0]  capture_add;
+  logic [7:0]  capture_addr [ROWS];
+  logic [1:0]  capture_lane [ROWS];
+  logic [31:0] capture_word [ROWS];
+  logic [9:0]  request_index [ROWS];
+  logic        write_now;
+  logic        request_clk;
+  logic        data_clk;
+  logic        capture_clk;
+
+  // pass 1 adds an anchor to the update in flight with the same hash; a read may not fall on a write cycle
+  logic join_request;
+  logic join_data;
+  logic issue;
+
+  // the hash comparisons are made a cycle ahead, so that anc_ready comes from flops through a few gates
+  logic same_as_request;
+  logic same_as_data;
+
+  always_ff @(posedge clk) begin
+    same_as_request <= anc_hash[63:8] == in_hash;
+    same_as_data <= accept ? (anc_hash[63:8] == request_hash) : (in_hash == request_hash);
+  end
+
+  assign join_request = pass_one & request_valid & same_as_request;
+  assign join_data = pass_one & data_valid & same_as_data & ~join_request;
+  assign in_leave = in_valid & slot_free & ~sweep_active & (join_request | join_data | ~pass_one | ~data_valid);
+  assign issue = in_leave & ~join_request & ~join_data;
+  assign write_now = capture_valid & pass_one;
+
+  always_comb begin
+    for (int k = 0; k < ROWS; k++) begin
+      request_index[k] = row_index(request_hash, k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      data_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      request_valid <= issue;
+      data_valid <= request_valid;
+      capture_valid <= data_valid;
+    end
+  end
+
+  lrm_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(test_en),
+    .gated_clk(request_clk)
+  );
+
+  lrm_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(request_valid),
+    .test_enable(test_en),
+    .gated_clk(data_clk)
+  );
+
+  lrm_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(data_valid),
+    .test_enable(test_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_hash <= in_hash;
+    request_slot <= write_slot;
+  end
+
+  always_ff @(posedge data_clk) begin
+    data_slot <= request_slot;
+    data_add <= join_request & in_leave ? 2'd2 : 2'd1;
+    for (int k = 0; k < ROWS; k++) begin
+      data_addr[k] <= request_index[k][9:2];
+      data_lane[k] <= request_index[k][1:0];
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_slot <= data_slot;
+    capture_add <= data_add + 2'(join_data & in_leave);
+    capture_addr <= data_addr;
+    capture_lane <= data_lane;
+  end
+
+  // sketch rows
+  logic [31:0] merged [ROWS];
+  logic [31:0] read_word [ROWS];
+  logic [7:0]  lane_count [ROWS];
+
+  for (genvar k = 0; k < ROWS; k++) begin : g_row
+    logic [7:0] count;
+    logic [8:0] sum;
+    logic       forward;
+
+    assign lane_count[k] = count;
+    assign sum = {1'b0, count} + {7'd0, capture_add};
+
+    always_comb begin
+      merged[k] = capture_word[k];
+      merged[k][8*capture_lane[k] +: 8] = sum[8] ? 8'hff : sum[7:0];
+    end
+
+    // a read issued one cycle before the write of the same word returns the old word
+    assign forward = write_now & (capture_addr[k] == data_addr[k]);
+
+    always_ff @(posedge capture_clk) begin
+      capture_word[k] <= forward ? merged[k] : read_word[k];
+      count <= forward ? merged[k][8*data_lane[k] +: 8] : read_word[k][8*data_lane[k] +: 8];
+    end
+
+    lrm_sram #(
+      .DEPTH(256),
+      .WIDTH(32)
+    ) u_row_ram (
+      .clk(clk),
+      .bist_rst(bist_rst),
+      .ce(sweep_active | write_now | request_valid),
+      .we(sweep_active | write_now),
+      .addr(sweep_active ? sweep_addr : write_now ? capture_addr[k] : request_index[k][9:2]),
+      .wd(sweep_active ? 32'd0 : merged[k]),
+      .rd(read_word[k]),
+      .bist_active(bist_active),
+      .bist_cmd(bist_cmd),
+      .bist_fail(bist_fail[k])
+    );
+  end
+
+  // minimum over the rows, by comparing every pair at once and taking the first of equal values
+  logic [ROWS-1:0] not_above [ROWS];
+  logic [ROWS-1:0] lowest;
+  logic [7:0]      minimum;
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < ROWS; j++) begin
+        not_above[i][j] = 1'b0;
+        if (i < j) begin
+          not_above[i][j] = lane_count[i] <= lane_count[j];
+        end
+      end
+    end
+    minimum = 8'd0;
+    for (int i = 0; i < ROWS; i++) begin
+      lowest[i] = 1'b1;
+      for (int j = 0; j < ROWS; j++) begin
+        if (j < i && not_above[j][i]) begin
+          lowest[i] = 1'b0;
+        end
+        if (j > i && !not_above[i][j]) begin
+          lowest[i] = 1'b0;
+        end
+      end
+      minimum = minimum | (lowest[i] ? lane_count[i] : 8'd0);
+    end
+  end
+
+  // output slots
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [31:0] stored_pos;
+    logic [55:0] stored_hash;
+
+    lrm_clock_gate u_gate (
+      .clk(clk),
+      .enable(in_leave & write_slot[s]),
+      .test_enable(test_en),
+      .gated_clk(slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      stored_pos <= in_pos;
+      stored_hash <= in_hash;
+    end
+
+    assign slot_pos[s] = stored_pos;
+    assign slot_hash[s] = stored_hash;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_ready[s] <= 1'b0;
+      end else if (in_leave && write_slot[s]) begin
+        slot_ready[s] <= pass_one;
+      end else if (capture_valid && !pass_one && capture_slot[s]) begin
+        slot_ready[s] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_leave && write_slot[s]) begin
+        slot_count[s] <= 8'd0;
+      end else if (capture_valid && !pass_one && capture_slot[s]) begin
+        slot_count[s] <= minimum;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= SLOTS'(1);
+      read_slot <= SLOTS'(1);
+      used <= 3'd0;
+    end else begin
+      if (in_leave) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+      end
+      if (slot_pop) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      end
+      used <= used + 3'(in_leave) - 3'(slot_pop);
+    end
+  end
+
+  // one-hot read pointer
+  logic [31:0] head_pos;
+  logic [55:0] head_hash;
+  logic [7:0]  head_count;
+
+  always_comb begin
+    head_pos = 32'd0;
+    head_hash = 56'd0;
+    head_count = 8'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_pos = head_pos | (read_slot[s] ? slot_pos[s] : 32'd0);
+      head_hash = head_hash | (read_slot[s] ? slot_hash[s] : 56'd0);
+      head_count = head_count | (read_slot[s] ? slot_count[s] : 8'd0);
+    end
+  end
+
+  assign ha_pos = head_pos;
+  assign ha_hash = {head_hash, 8'h00};
+  assign ha_count = head_count;
+
+  // progress seen by the index
+  always_ff @(posedge clk) begin
+    if (rst | seg_start) begin
+      ha_frontier <= 32'd0;
+      ha_end <= 1'b0;
+    end else begin
+      ha_frontier <= (used != 3'd0) ? head_pos : in_valid ? in_pos : anc_frontier;
+      ha_end <= anc_end & ~in_valid & (used == 3'd0) & ~request_valid & ~data_valid & ~capture_valid;
+    end
+  end
+
 endmodule
