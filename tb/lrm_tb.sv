@@ -1,0 +1,1078 @@
+module lrm_tb;
+
+  import lrm_tb_pkg::*;
+
+  localparam int RESET_CYCLES = 16;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_SLACK = 24;
+  localparam int BIST_LIMIT = 40000;
+  localparam int MACROS = 42;
+  localparam int STALL_LIMIT = 10000;
+
+  typedef struct {
+    logic [3:0]  opcode;
+    int          config_beat;
+    int          first_beat;
+    int          stop_beat;
+    int          bytes;
+    logic [39:0] segment_base;
+    logic [39:0] index_base;
+    int          bucket_bits;
+    logic [7:0]  tag;
+    int          first_word;
+    int          stop_word;
+  } operation_t;
+
+  // clock
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.709;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = 1'b1;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  // ports
+  logic         rst_n = 1'b0;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tuser;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] tok_data;
+  logic         tok_valid;
+  logic         tok_ready;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         bist_mode = 1'b0;
+  logic         bist_start = 1'b0;
+  logic         bist_done;
+  logic         bist_pass;
+  logic [5:0]   bist_sel = '0;
+  logic         bist_flag;
+
+  lrm_top dut (.*);
+
+  lrm_tb_stream u_stream (.*);
+
+  lrm_tb_memory u_memory (.*);
+
+  lrm_tb_tokens u_tokens (.*);
+
+  // protocol checks
+  logic armed = 1'b0;
+
+  lrm_tb_handshake #(.WIDTH(146), .NAME("input stream")) u_check_stream (
+    .clk(clk), .armed(armed), .valid(s_axis_tvalid), .ready(s_axis_tready),
+    .payload({s_axis_tdata, s_axis_tkeep, s_axis_tuser, s_axis_tlast})
+  );
+
+  lrm_tb_handshake #(.WIDTH(57), .NAME("write address")) u_check_aw (
+    .clk(clk), .armed(armed), .valid(m_axi_awvalid), .ready(m_axi_awready),
+    .payload({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst})
+  );
+
+  lrm_tb_handshake #(.WIDTH(289), .NAME("write data")) u_check_w (
+    .clk(clk), .armed(armed), .valid(m_axi_wvalid), .ready(m_axi_wready),
+    .payload({m_axi_wdata, m_axi_wstrb, m_axi_wlast})
+  );
+
+  lrm_tb_handshake #(.WIDTH(6), .NAME("write response")) u_check_b (
+    .clk(clk), .armed(armed), .valid(m_axi_bvalid), .ready(m_axi_bready),
+    .payload({m_axi_bid, m_axi_bresp})
+  );
+
+  lrm_tb_handshake #(.WIDTH(57), .NAME("read address")) u_check_ar (
+    .clk(clk), .armed(armed), .valid(m_axi_arvalid), .ready(m_axi_arready),
+    .payload({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst})
+  );
+
+  lrm_tb_handshake #(.WIDTH(263), .NAME("read data")) u_check_r (
+    .clk(clk), .armed(armed), .valid(m_axi_rvalid), .ready(m_axi_rready),
+    .payload({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast})
+  );
+
+  lrm_tb_handshake #(.WIDTH(128), .NAME("token port")) u_check_tok (
+    .clk(clk), .armed(armed), .valid(tok_valid), .ready(tok_ready),
+    .payload(tok_data)
+  );
+
+  // reset window
+  logic   in_reset = 1'b0;
+  logic   sweep_watch = 1'b0;
+  longint reset_edge;
+  longint release_edge;
+  int     resets = 0;
+
+
+  function automatic void check_quiet(input string when);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready is %b %s", s_axis_tready, when));
+    end
+    if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0) begin
+      fail($sformatf("an AXI request is valid %s", when));
+    end
+    if (tok_valid !== 1'b0) begin
+      fail($sformatf("tok_valid is %b %s", tok_valid, when));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_edge = cycle;
+        resets++;
+      end
+      armed = 1'b0;
+      sweep_watch = 1'b1;
+      if (cycle >= reset_edge + 2) begin
+        check_quiet("in reset");
+      end
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_edge = cycle;
+      end
+      armed = 1'b1;
+    end
+
+    if (rst_n && sweep_watch) begin
+      if (s_axis_tready === 1'b1) begin
+        sweep_watch = 1'b0;
+        $display("s_axis_tready rose %0d cycles after reset", cycle - release_edge);
+        if (cycle - release_edge < SWEEP_CYCLES) begin
+          fail($sformatf("s_axis_tready rose %0d cycles after reset, inside the clear sweep", cycle - release_edge));
+        end
+      end else begin
+        check_quiet("during the clear sweep");
+        if (cycle - release_edge > SWEEP_CYCLES + SWEEP_SLACK) begin
+          fail($sformatf("s_axis_tready still low %0d cycles after reset", cycle - release_edge));
+          sweep_watch = 1'b0;
+        end
+      end
+    end
+  end
+
+  // registered outputs
+  realtime edge_time = 0;
+  logic    outputs_watch = 1'b0;
+
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    if (cycle >= 2) begin
+      outputs_watch = 1'b1;
+    end
+  end
+
+  always @(s_axis_tready, m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awvalid,
+           m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_wvalid, m_axi_bready, m_axi_arid, m_axi_araddr,
+           m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arvalid, m_axi_rready, tok_data, tok_valid,
+           scan_out, bist_done, bist_pass, bist_flag) begin
+    if (outputs_watch && $realtime != edge_time) begin
+      fail("an output changed between clock edges, so it does not come from a flop");
+    end
+  end
+
+  // unknown outputs after reset
+  always @(posedge clk) begin
+    if (resets > 0 && cycle >= reset_edge + 2) begin
+      if ($isunknown({s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready,
+                      tok_valid})) begin
+        fail($sformatf({"a handshake output is unknown after reset: ",
+                        "tready %b awvalid %b wvalid %b bready %b arvalid %b rready %b tok_valid %b"},
+                       s_axis_tready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready,
+                       tok_valid));
+      end
+    end
+    if (resets > 0 && cycle >= reset_edge + RESET_CYCLES) begin
+      if ($isunknown({bist_done, bist_pass, bist_flag})) begin
+        fail($sformatf("a BIST output is unknown after reset: bist_done %b bist_pass %b bist_flag %b",
+                       bist_done, bist_pass, bist_flag));
+      end
+    end
+  end
+
+  // run control
+  string        test;
+  string        case_name;
+  string        folder;
+  string        pacing;
+  int           seed;
+  longint       deadline = 64'd400000;
+  logic [31:0]  meta [8];
+  operation_t   operations [$];
+  logic [34:0]  index_lines [$];
+  logic [255:0] index_data [$];
+  int           beat_count;
+  int           word_count;
+
+
+  always @(posedge clk) begin
+    if (cycle >= deadline) begin
+      fail($sformatf("watchdog: run not finished by cycle %0d", deadline));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    $display("memory: %0d reads, %0d writes, %0d error responses, %0d reads overtaken, at most %0d reads in flight",
+             u_memory.read_count, u_memory.write_count, u_memory.error_count, u_memory.reorder_count,
+             u_memory.reads_peak);
+    $write("reads by id:");
+    foreach (u_memory.id_count[i]) begin
+      $write(" %0d", u_memory.id_count[i]);
+    end
+    $display("");
+    $display("checked: %0d token words, %0d input beats, %0d cycles", u_tokens.next, u_stream.next, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL: %0d errors", errors);
+    end
+  endfunction
+
+  // case files
+  function automatic void load_meta(input string path);
+    for (int i = 0; i < 8; i++) begin
+      meta[i] = 0;
+    end
+    $readmemh(path, meta);
+  endfunction
+
+  function automatic int load_index(input string path);
+    int           file;
+    string        text;
+    logic [34:0]  line;
+    logic [255:0] data;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return 0;
+    end
+    line = '0;
+    while ($fgets(text, file) != 0) begin
+      if (text.len() > 1 && text[0] == "@") begin
+        void'($sscanf(text.substr(1, text.len() - 1), "%h", line));
+      end else if ($sscanf(text, "%h", data) == 1) begin
+        index_lines.push_back(line);
+        index_data.push_back(data);
+        line++;
+      end
+    end
+    $fclose(file);
+    return index_lines.size();
+  endfunction
+
+  function automatic void load_case(input string name);
+    int count;
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    folder = {folder, "/", name, "/"};
+    load_meta({folder, "meta.hex"});
+    beat_count = u_stream.load({folder, "in.hex"});
+    word_count = u_tokens.load({folder, "tok.hex"});
+    count = u_memory.load({folder, "dram.hex"});
+    count = load_index({folder, "index.hex"});
+
+    if (beat_count != int'(meta[0]) || word_count != int'(meta[1]) || count != int'(meta[2])) begin
+      fail($sformatf("case %s holds %0d beats, %0d words and %0d index lines, its meta.hex says %0d, %0d and %0d",
+                     name, beat_count, word_count, count, meta[0], meta[1], meta[2]));
+    end
+    if (int'(meta[3]) != lrm_pkg::LANES) begin
+      fail($sformatf("case %s was made for %0d lanes, the design has %0d", name, meta[3], lrm_pkg::LANES));
+    end
+    u_memory.latency_min = int'(meta[4]);
+    u_memory.latency_max = int'(meta[5]);
+    analyse();
+    $display("case %s: %0d beats, %0d token words, %0d index lines, %0d operations, latency %0d to %0d",
+             name, beat_count, word_count, count, operations.size(), meta[4], meta[5]);
+  endfunction
+
+  // operations of the case
+  function automatic int record_end(input int first, input int bytes);
+    int           word;
+    int           covered;
+    int           length;
+    logic [127:0] value;
+    word = first;
+    covered = 0;
+    while (covered < bytes) begin
+      if (word >= u_tokens.expected.size()) begin
+        return -1;
+      end
+      value = u_tokens.expected[word];
+      case (value[1:0])
+        RECORD_LITERAL: begin
+          length = int'(value[12:2]);
+          word += literal_words(length);
+        end
+        RECORD_MATCH: begin
+          length = int'(value[31:8]);
+          word++;
+        end
+        default: begin
+          return -1;
+        end
+      endcase
+      if (length == 0) begin
+        return -1;
+      end
+      covered += length;
+    end
+    return covered == bytes ? word : -1;
+  endfunction
+
+  function automatic void analyse();
+    operation_t        operation;
+    logic [BEAT_W-1:0] beat;
+    bit                open_segment;
+    int                current;
+    int                word;
+
+    operations.delete();
+    open_segment = 1'b0;
+    current = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      beat = u_stream.beats[i];
+      if (beat[BEAT_USER]) begin
+        if (!open_segment) begin
+          operation.opcode = beat[3:0];
+          operation.config_beat = i;
+          operation.first_beat = i + 1;
+          operation.stop_beat = i + 1;
+          operation.bytes = 0;
+          operation.bucket_bits = 10 + int'(beat[6:4]);
+          operation.tag = beat[15:8];
+          operation.segment_base = {beat[55:21], 5'b0};
+          operation.index_base = {beat[95:61], 5'b0};
+          operation.first_word = 0;
+          operation.stop_word = 0;
+          operations.push_back(operation);
+          if (operation.opcode == lrm_pkg::OP_PASS1 || operation.opcode == lrm_pkg::OP_PASS2) begin
+            open_segment = 1'b1;
+            current = operations.size() - 1;
+          end
+        end
+      end else if (open_segment) begin
+        operations[current].bytes += keep_bytes(beat[143:128]);
+        operations[current].stop_beat = i + 1;
+        if (beat[BEAT_LAST]) begin
+          open_segment = 1'b0;
+        end
+      end
+    end
+
+    word = 0;
+    foreach (operations[i]) begin
+      operations[i].first_word = word;
+      if (operations[i].opcode == lrm_pkg::OP_PASS2) begin
+        word = record_end(word, operations[i].bytes);
+        if (word < 0) begin
+          fail($sformatf("tok.hex records do not cover pass 2 segment %0d", i));
+          word = u_tokens.expected.size();
+        end
+      end else if (operations[i].opcode == lrm_pkg::OP_STATUS) begin
+        word += 2;
+      end
+      operations[i].stop_word = word;
+
+      if (operations[i].opcode inside {lrm_pkg::OP_PASS1, lrm_pkg::OP_PASS2, lrm_pkg::OP_CLEAR}) begin
+        u_memory.add_region(operations[i].index_base, 64'd32 << operations[i].bucket_bits, 1'b1);
+      end
+      if (operations[i].opcode == lrm_pkg::OP_PASS2) begin
+        u_memory.add_region(operations[i].segment_base, longint'(operations[i].bytes), 1'b0);
+      end
+    end
+    if (word != u_tokens.expected.size()) begin
+      fail($sformatf("tok.hex holds %0d words, the operations account for %0d", u_tokens.expected.size(), word));
+    end
+  endfunction
+
+  // playback
+  function automatic void set_pacing(input string name);
+    pacing = name;
+    u_memory.ready_toggle = 1'b0;
+    case (name)
+      "steady": begin
+        u_stream.gap_permille = 0;
+        u_tokens.ready_mode = u_tokens.READY_MOSTLY;
+        u_memory.ready_permille = 1000;
+        u_memory.response_permille = 1000;
+      end
+      "heavy": begin
+        u_stream.gap_permille = 250;
+        u_tokens.ready_mode = u_tokens.READY_RANDOM;
+        u_tokens.ready_permille = 500;
+        u_memory.ready_permille = 600;
+        u_memory.response_permille = 700;
+      end
+      "toggle": begin
+        u_stream.gap_permille = 0;
+        u_tokens.ready_mode = u_tokens.READY_TOGGLE;
+        u_memory.ready_toggle = 1'b1;
+        u_memory.response_permille = 1000;
+      end
+      default: begin
+        pacing = "light";
+        u_stream.gap_permille = 50;
+        u_tokens.ready_mode = u_tokens.READY_RANDOM;
+        u_tokens.ready_permille = 900;
+        u_memory.ready_permille = 900;
+        u_memory.response_permille = 900;
+      end
+    endcase
+  endfunction
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bist_mode = 1'b0;
+    bist_start = 1'b0;
+    bist_sel = '0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // the stream holds the restart beat valid through the reset, so the first cycle after it offers a transfer
+  task automatic reset_engine(input int restart_beat, input int restart_word);
+    @(negedge clk);
+    u_stream.restart = restart_beat;
+    u_tokens.restart = restart_word;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic void play(input int first_beat, input int stop_beat, input int first_word, input int stop_word);
+    u_stream.next = first_beat;
+    u_stream.stop = stop_beat;
+    u_stream.restart = first_beat;
+    u_tokens.next = first_word;
+    u_tokens.stop = stop_word;
+    u_tokens.restart = first_word;
+  endfunction
+
+  function automatic bit traffic_done();
+    return u_stream.next >= u_stream.stop && u_tokens.next >= u_tokens.stop && u_memory.outstanding() == 0 && rst_n;
+  endfunction
+
+  // progress watchdog
+  longint progress_cycle;
+  longint progress_mark;
+
+  function automatic void note_progress();
+    longint mark;
+    mark = longint'(u_stream.next) + longint'(u_tokens.next) + u_memory.read_count + u_memory.write_count;
+    if (mark != progress_mark) begin
+      progress_mark = mark;
+      progress_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void check_stall(input string what, input string waiting);
+    note_progress();
+    if (cycle - progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("%s stalled %s: beat %0d of %0d taken, word %0d of %0d received, %0d memory transfers open",
+                     what, waiting, u_stream.next, u_stream.stop, u_tokens.next, u_tokens.stop,
+                     u_memory.outstanding()));
+      finish_run();
+    end
+  endfunction
+
+  task automatic wait_traffic(input string what);
+    progress_cycle = cycle;
+    while (!traffic_done()) begin
+      @(negedge clk);
+      check_stall(what, "");
+    end
+    repeat (200) @(negedge clk);
+    if (!traffic_done()) begin
+      fail($sformatf("%s: the engine started memory transfers after its last record", what));
+    end
+  endtask
+
+  // results
+  function automatic void check_index(input int first_operation);
+    int           mismatches;
+    int           checked;
+    logic [255:0] value;
+    bit           wanted;
+    mismatches = 0;
+    checked = 0;
+    foreach (index_lines[i]) begin
+      wanted = 1'b0;
+      for (int k = first_operation; k < operations.size(); k++) begin
+        if (operations[k].opcode inside {lrm_pkg::OP_PASS1, lrm_pkg::OP_PASS2, lrm_pkg::OP_CLEAR}
+            && index_lines[i] >= operations[k].index_base[39:5]
+            && index_lines[i] < operations[k].index_base[39:5] + (35'd1 << operations[k].bucket_bits)) begin
+          wanted = 1'b1;
+        end
+      end
+      if (wanted) begin
+        checked++;
+        value = u_memory.peek(index_lines[i]);
+        if (value !== index_data[i]) begin
+          mismatches++;
+          if (mismatches <= 5) begin
+            fail($sformatf("index line at %h is %h, expected %h", {index_lines[i], 5'b0}, value, index_data[i]));
+          end
+        end
+      end
+    end
+    if (mismatches > 5) begin
+      fail($sformatf("%0d index lines differ in all", mismatches));
+    end
+    $display("index image: %0d lines compared, %0d differ", checked, mismatches);
+  endfunction
+
+  // records against the input
+  function automatic void check_segment(input int k);
+    operation_t        operation;
+    logic [7:0]        data [];
+    logic [BEAT_W-1:0] beat;
+    logic [127:0]      value;
+    logic [127:0]      part;
+    int                position;
+    int                word;
+    int                length;
+    int                offset;
+    int                fill;
+    bit                short_literal;
+
+    operation = operations[k];
+    data = new[operation.bytes];
+    fill = 0;
+    for (int i = operation.first_beat; i < operation.stop_beat; i++) begin
+      beat = u_stream.beats[i];
+      if (!beat[BEAT_USER]) begin
+        for (int b = 0; b < keep_bytes(beat[143:128]); b++) begin
+          data[fill] = beat[8*b +: 8];
+          fill++;
+        end
+      end
+    end
+
+    position = 0;
+    word = operation.first_word;
+    short_literal = 1'b0;
+    while (position < operation.bytes) begin
+      if (word >= operation.stop_word || !u_tokens.received.exists(word)) begin
+        fail($sformatf("pass 2 segment %0d: records stop at byte %0d of %0d", k, position, operation.bytes));
+        return;
+      end
+      value = u_tokens.received[word];
+      case (value[1:0])
+        RECORD_LITERAL: begin
+          length = int'(value[12:2]);
+          if (length < 1 || length > 2045 || value[23:13] != 0 || position + length > operation.bytes) begin
+            fail($sformatf("literal record at byte %0d has length %0d", position, length));
+            return;
+          end
+          if (!u_tokens.received.exists(word + literal_words(length) - 1)) begin
+            fail($sformatf("pass 2 segment %0d: a literal record at byte %0d is cut short", k, position));
+            return;
+          end
+          if (short_literal) begin
+            fail($sformatf("literal record at byte %0d follows a literal run shorter than 2045 bytes", position));
+          end
+          for (int i = 0; i < length; i++) begin
+            if (i < 13) begin
+              part = value >> (8 * (3 + i));
+            end else begin
+              part = u_tokens.received[word + 1 + (i - 13) / 16] >> (8 * ((i - 13) % 16));
+            end
+            if (part[7:0] !== data[position + i]) begin
+              fail($sformatf("literal byte %0d is %h, the input has %h", position + i, part[7:0], data[position + i]));
+              return;
+            end
+          end
+          part = length < 13 ? value >> (8 * (3 + length)) : u_tokens.received[word + literal_words(length) - 1];
+          if (length < 13 && part != 0
+              || length > 13 && (length - 13) % 16 != 0 && part >> (8 * ((length - 13) % 16)) != 0) begin
+            fail($sformatf("literal record at byte %0d is not padded with zero bytes", position));
+          end
+          word += literal_words(length);
+          position += length;
+          short_literal = length < 2045;
+        end
+        RECORD_MATCH: begin
+          length = int'(value[31:8]);
+          offset = int'(value[63:32]);
+          if (length < 64 || length > 1024 || offset < 1 || offset > position || value[7:2] != 0
+              || value[127:64] != 0 || position + length > operation.bytes) begin
+            fail($sformatf("match record at byte %0d has length %0d offset %0d", position, length, offset));
+            return;
+          end
+          for (int i = 0; i < length; i++) begin
+            if (data[position + i] !== data[position + i - offset]) begin
+              fail($sformatf("match at byte %0d offset %0d differs from the input at byte %0d",
+                             position, offset, position + i));
+              return;
+            end
+          end
+          word++;
+          position += length;
+          short_literal = 1'b0;
+        end
+        default: begin
+          fail($sformatf("record of kind %b at byte %0d of pass 2 segment %0d", value[1:0], position, k));
+          return;
+        end
+      endcase
+    end
+    if (word != operation.stop_word) begin
+      fail($sformatf("pass 2 segment %0d ends at word %0d, its records at %0d", k, word, operation.stop_word));
+    end
+  endfunction
+
+  function automatic void check_segments(input int first_operation);
+    int count;
+    count = 0;
+    for (int k = first_operation; k < operations.size(); k++) begin
+      if (operations[k].opcode == lrm_pkg::OP_PASS2) begin
+        check_segment(k);
+        count++;
+      end
+    end
+    $display("records expanded against the input: %0d pass 2 segments", count);
+  endfunction
+
+  function automatic int last_operation(input logic [3:0] opcode, input int limit);
+    int found;
+    found = -1;
+    for (int k = 0; k < limit && k < operations.size(); k++) begin
+      if (operations[k].opcode == opcode) begin
+        found = k;
+      end
+    end
+    return found;
+  endfunction
+
+  // scenarios
+  task automatic run_whole(input string what);
+    play(0, beat_count, 0, word_count);
+    wait_traffic(what);
+    check_index(0);
+    check_segments(0);
+  endtask
+
+  task automatic scenario_workload();
+    int     pass_two;
+    int     pass_one;
+    longint first;
+    longint last;
+    set_pacing("steady");
+    power_up();
+    run_whole("workload");
+
+    pass_two = -1;
+    foreach (operations[k]) begin
+      if (operations[k].opcode == lrm_pkg::OP_PASS2
+          && (pass_two < 0 || operations[k].bytes > operations[pass_two].bytes)) begin
+        pass_two = k;
+      end
+    end
+    pass_one = last_operation(lrm_pkg::OP_PASS1, pass_two);
+    if (pass_two < 0 || pass_one < 0) begin
+      fail("the workload has no pass 1 and pass 2");
+      return;
+    end
+    first = u_stream.taken_cycle[operations[pass_one].first_beat];
+    last = u_tokens.received_cycle[operations[pass_two].stop_word - 1];
+    $display("FIGURE segment_bytes %0d", operations[pass_two].bytes);
+    $display("FIGURE segment_cycles %0d", last - first);
+    $display("FIGURE lanes %0d", lrm_pkg::LANES);
+  endtask
+
+  task automatic scenario_plain(input string name, input string default_pacing);
+    string chosen;
+    if (!$value$plusargs("ready=%s", chosen)) begin
+      chosen = default_pacing;
+    end
+    set_pacing(chosen);
+    power_up();
+    run_whole(name);
+  endtask
+
+  // shortest and longest latency
+  task automatic scenario_two_latencies(input string name);
+    int shortest;
+    int longest;
+    shortest = u_memory.latency_min;
+    longest = u_memory.latency_max;
+    set_pacing("light");
+    u_memory.latency_max = shortest;
+    power_up();
+    run_whole({name, " at the shortest latency"});
+
+    reset_engine(0, 0);
+    u_memory.clear();
+    void'(u_memory.load({folder, "dram.hex"}));
+    u_memory.latency_min = longest;
+    u_memory.latency_max = longest;
+    run_whole({name, " at the longest latency"});
+  endtask
+
+  function automatic int first_operation_from(input int beat);
+    foreach (operations[k]) begin
+      if (operations[k].config_beat >= beat) begin
+        return k;
+      end
+    end
+    return operations.size();
+  endfunction
+
+  function automatic int next_operation(input logic [3:0] opcode, input int from);
+    for (int k = from; k < operations.size(); k++) begin
+      if (operations[k].opcode == opcode) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_beat(input int beat);
+    progress_cycle = cycle;
+    while (u_stream.next < beat) begin
+      @(negedge clk);
+      check_stall("input", $sformatf("before beat %0d", beat));
+    end
+  endtask
+
+  // resets in the first part
+  task automatic scenario_reset();
+    logic [31:0] split [2];
+    int          second_beat;
+    int          second_word;
+    int          second;
+    int          pass_one;
+    int          pass_two;
+    int          cut;
+    string       where;
+
+    $readmemh({folder, "split.hex"}, split);
+    second_beat = int'(split[0]);
+    second_word = int'(split[1]);
+    second = first_operation_from(second_beat);
+    pass_one = next_operation(lrm_pkg::OP_PASS1, 0);
+    pass_two = next_operation(lrm_pkg::OP_PASS2, 0);
+    if (second_beat <= 0 || second_beat >= beat_count || second_word > word_count || pass_one < 0 || pass_two < 0
+        || pass_two >= second || operations[second].first_word != second_word) begin
+      fail($sformatf("split.hex (%0d, %0d) does not divide the case into two parts", second_beat, second_word));
+      finish_run();
+    end
+
+    set_pacing("light");
+    power_up();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      play(0, second_beat, 0, second_word);
+      case (attempt)
+        0: begin
+          where = "pass 1";
+          cut = random_range(RANDOM_SCENARIO, operations[pass_one].first_beat, operations[pass_one].stop_beat - 1);
+          wait_beat(cut);
+        end
+        1: begin
+          where = "pass 2";
+          cut = random_range(RANDOM_SCENARIO, operations[pass_two].first_beat, operations[pass_two].stop_beat - 1);
+          wait_beat(cut);
+          while (u_memory.outstanding() == 0 && u_stream.next < second_beat) begin
+            @(negedge clk);
+            check_stall("first part", "before a memory transfer");
+          end
+        end
+        default: begin
+          where = "a random cycle";
+          repeat (random_range(RANDOM_SCENARIO, 1, 3000)) @(negedge clk);
+        end
+      endcase
+      $display("reset in %s at cycle %0d, beat %0d, word %0d, %0d memory transfers open",
+               where, cycle, u_stream.next, u_tokens.next, u_memory.outstanding());
+      u_stream.stop = beat_count;
+      u_tokens.stop = word_count;
+      reset_engine(second_beat, second_word);
+      wait_traffic({"second part after a reset in ", where});
+      check_index(second);
+      check_segments(second);
+    end
+  endtask
+
+  task automatic scenario_errors();
+    logic [31:0] line [1];
+    $readmemh({folder, "fail.hex"}, line);
+    u_memory.error_lines[35'(line[0])] = 1'b1;
+    set_pacing("light");
+    power_up();
+    run_whole("errors");
+    if (u_memory.error_count == 0) begin
+      fail($sformatf("no read of the failing line %h was made", line[0]));
+    end
+  endtask
+
+  // flag index of a fault path
+  function automatic string squeeze(input string text);
+    string out;
+    out = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "0" && text[i] <= "9")) begin
+        out = {out, text.substr(i, i)};
+      end
+    end
+    return out;
+  endfunction
+
+  function automatic int fault_index(input string path);
+    string key;
+    key = squeeze(path);
+    for (int k = 0; k < 16; k++) begin
+      if (k < 8 && key == squeeze($sformatf("u_hist.g_row[%0d].u_row_ram", k))) return k;
+      if (k < 8 && key == squeeze($sformatf("u_index.g_wcb[%0d].u_wcb_ram", k))) return 8 + k;
+      if (key == squeeze($sformatf("u_index.g_bucket[%0d].u_bucket_ram", k))) return 16 + k;
+      if (k < 4 && key == squeeze($sformatf("u_verify.g_pool[%0d].u_pool_ram", k))) return 32 + k;
+      if (k < 4 && key == squeeze($sformatf("u_verify.g_dline[%0d].u_dline_ram", k))) return 36 + k;
+      if (k < 2 && key == squeeze($sformatf("u_resolve.g_fifo[%0d].u_fifo_ram", k))) return 40 + k;
+    end
+    return -2;
+  endfunction
+
+  // run from the test pins
+  task automatic pin_run(input int faulty);
+    longint start;
+    while (sweep_watch) begin
+      @(negedge clk);
+    end
+    bist_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    if (bist_done !== 1'b0) begin
+      fail($sformatf("bist_done is %b before the first run", bist_done));
+    end
+    bist_start = 1'b1;
+    start = cycle;
+    while (bist_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > BIST_LIMIT) begin
+        fail($sformatf("the BIST run from the pins took more than %0d cycles", BIST_LIMIT));
+        finish_run();
+      end
+    end
+    $display("BIST run from the pins: %0d cycles", cycle - start);
+    if (bist_pass !== (faulty < 0)) begin
+      fail($sformatf("bist_pass is %b after a run with %s", bist_pass, faulty < 0 ? "no fault" : "a fault"));
+    end
+    for (int k = 0; k < MACROS; k++) begin
+      bist_sel = 6'(k);
+      repeat (4) @(negedge clk);
+      if (bist_flag !== (k == faulty)) begin
+        fail($sformatf("bist_flag of macro %0d is %b", k, bist_flag));
+      end
+    end
+    bist_start = 1'b0;
+    bist_sel = '0;
+    bist_mode = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic wait_memory_idle(input int quiet);
+    int     still;
+    longint limit;
+    still = 0;
+    limit = cycle + 40000;
+    while (still < quiet) begin
+      @(negedge clk);
+      still = u_memory.outstanding() == 0 ? still + 1 : 0;
+      if (cycle > limit) begin
+        fail("memory transfers never stopped after the input paused");
+        finish_run();
+      end
+    end
+  endtask
+
+  // pin run inside a segment
+  task automatic scenario_bist();
+    int     bist;
+    int     pass_one;
+    int     pass_two;
+    int     status;
+    int     middle;
+    longint length;
+
+    bist = next_operation(lrm_pkg::OP_BIST, 0);
+    pass_one = next_operation(lrm_pkg::OP_PASS1, bist);
+    pass_two = next_operation(lrm_pkg::OP_PASS2, bist);
+    status = next_operation(lrm_pkg::OP_STATUS, bist);
+    if (bist < 0 || pass_one < 0 || pass_two < 0 || status < 0) begin
+      fail("the bist case has no BIST beat followed by a status request and a segment");
+      finish_run();
+    end
+
+    set_pacing("light");
+    power_up();
+    middle = (operations[pass_two].first_beat + operations[pass_two].stop_beat) / 2;
+    play(operations[pass_one].config_beat, middle, 0, 0);
+    u_tokens.discard = 1'b1;
+    wait_beat(middle);
+    wait_memory_idle(300);
+    pin_run(-1);
+    u_tokens.discard = 1'b0;
+
+    // the pin run leaves bist done and pass set where the case expects a fresh engine
+    for (int k = 0; k < bist; k++) begin
+      if (operations[k].opcode == lrm_pkg::OP_STATUS) begin
+        u_tokens.mask[operations[k].first_word][4:3] = 2'b00;
+      end
+    end
+    run_whole("bist case after a pin run");
+
+    length = u_tokens.received_cycle[operations[status].first_word]
+             - u_stream.taken_cycle[operations[bist].config_beat];
+    $display("BIST run from a configuration beat to its status record: %0d cycles", length);
+    if (length > BIST_LIMIT) begin
+      fail($sformatf("the BIST run from a configuration beat took %0d cycles", length));
+    end
+  endtask
+
+  // one stuck macro bit
+  task automatic scenario_bist_fault();
+    string        path;
+    int           faulty;
+    int           first;
+    int           word;
+    logic [127:0] status;
+    if (!$value$plusargs("ram_fault=%s", path)) begin
+      fail("bist_fault needs +ram_fault=PATH");
+      finish_run();
+    end
+    faulty = fault_index(path);
+    if (faulty < 0) begin
+      fail($sformatf("+ram_fault=%s names no macro", path));
+      finish_run();
+    end
+    $display("stuck bit planted in macro %0d (%s)", faulty, path);
+
+    set_pacing("steady");
+    u_tokens.ready_mode = u_tokens.READY_HIGH;
+    power_up();
+    pin_run(faulty);
+
+    status = 128'h0b;
+    status[64 + faulty] = 1'b1;
+    first = u_stream.append(128'(lrm_pkg::OP_BIST), 1'b1, 1'b0, '1);
+    void'(u_stream.append(128'(lrm_pkg::OP_STATUS), 1'b1, 1'b0, '1));
+    word = u_tokens.append(status, '1);
+    void'(u_tokens.append('0, '1));
+    play(first, first + 2, word, word + 2);
+    wait_traffic("configuration-beat BIST run");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test;
+    end
+    random_seed(seed);
+    $display("run %s on case %s, seed %0d, %0d lanes", test, case_name, seed, lrm_pkg::LANES);
+
+    case (test)
+      "workload": begin
+        load_case(case_name);
+        scenario_workload();
+      end
+      "latency": begin
+        load_case(case_name);
+        scenario_plain(test, "heavy");
+      end
+      "reset": begin
+        load_case(case_name);
+        scenario_reset();
+      end
+      "errors": begin
+        load_case(case_name);
+        scenario_errors();
+      end
+      "bist": begin
+        load_case(case_name);
+        scenario_bist();
+      end
+      "bist_fault": begin
+        scenario_bist_fault();
+      end
+      "review_edit": begin
+        load_case(case_name);
+        scenario_two_latencies(test);
+      end
+      "ready_toggle": begin
+        if (case_name == test) begin
+          case_name = "review_spans";
+        end
+        load_case(case_name);
+        scenario_plain(test, "toggle");
+      end
+      "review_far", "review_tags", "review_runs", "review_start", "review_spans": begin
+        load_case(case_name);
+        scenario_plain(test, "light");
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+
+    finish_run();
+  end
+
+endmodule
