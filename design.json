@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/lrm_func.sdc"
+      "constraints/lrm_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,11 @@
+create_clock -name clk -period 709 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the macros have a typical view only, so they get twice the derate of the cells
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]

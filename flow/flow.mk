@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lrm/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/lrm/base
+FLOW_THREADS := 8
+
+# the platform overwrites DONT_USE_CELLS from the design's settings, so it goes on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* ASYNC_DFF* DFFASRHQN* DFFLQ*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ROUTER_SETTINGS)
+
+RTL_FILES := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_INPUTS := $(RTL_FILES) $(wildcard rtl/*.svh) $(wildcard constraints/*.sdc) $(wildcard tools/*.tcl)
+FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+
+# A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is
+# rewritten only when it differs, and make goes by the date of that file.
+define content_stamp
+$(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE synth floorplan place cts grt route finish
+FORCE:
+
+$(eval $(call content_stamp,synth,$(RTL_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/sums/floorplan.sum $(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/sums/place.sum $(CTS_INPUTS)))
+$(eval $(call content_stamp,grt,$(FLOW_BUILD)/sums/cts.sum))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/sums/grt.sum))
+$(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/route.sum))
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/sums/synth.sum
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  MACROS="fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeram7_64x256" \
+	  DESIGN_NAME=lrm_top DESIGN_FILES="$(RTL_FILES)" NUM_CORES=$(FLOW_THREADS) \
+	  $(SYNTHESIZE) > $(FLOW_BUILD)/synth.log 2>&1
+	echo "source $(abspath constraints/lrm_flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_REPORTS)/synth_units.txt $(FLOW_BUILD)/synth_units.txt
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sum
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/sums/place.sum
+	$(FLOW_MAKE) do-place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=3_place RUN_LOG_NAME_STEM=3_place_report
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/sums/cts.sum
+	$(FLOW_MAKE) do-cts
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=4_cts RUN_LOG_NAME_STEM=4_cts_report
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/sums/grt.sum
+	$(FLOW_MAKE) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/sums/route.sum
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_route RUN_LOG_NAME_STEM=5_route_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/finish.sum
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) $(abspath $(FLOW_RESULTS)/6_final.gds)
+
+# a stage's database as DEF, for pictures, checks and early sign-off
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=$* RUN_LOG_NAME_STEM=$*_report
