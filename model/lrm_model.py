@@ -214,6 +214,44 @@ def sequential_index(anchors, bucket_bits, tag, image, index_line):
     return {index_line + bucket: slots_line(slots, tag) for bucket, slots in lines.items()}
 
 
+# bucket cache
+
+class BucketCache:
+    def __init__(self, tag):
+        self.tag = tag
+        self.sets = [[0] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.missed = []
+
+    @property
+    def reads(self):
+        return len(self.missed)
+
+    def look_up(self, bucket, check, count, read_bucket):
+        ways = self.sets[bucket % CACHE_SETS]
+        for entry in ways:
+            if entry and split_entry(entry)[0] == check:
+                return split_entry(entry)[2]
+
+        # an errored read is counted once, and its data is taken as zero
+        line = read_bucket(bucket)
+        self.missed.append((bucket, check))
+        source = NEGATIVE_POSITION
+        for entry in line_entries(line):
+            entry_check, field, position = split_entry(entry)
+            if position != EMPTY_POSITION and field == self.tag and entry_check == check:
+                source = min(source, position)
+
+        victim = None
+        for way in range(CACHE_WAYS):
+            if ways[way] == 0:
+                victim = way
+                break
+        if victim is None:
+            victim = min(range(CACHE_WAYS), key=lambda way: (split_entry(ways[way])[1], split_entry(ways[way])[2], way))
+        ways[victim] = make_entry(check, count, source)
+        return source
+
+
 # verifier
 
 class Candidate:
@@ -410,6 +448,7 @@ class Engine:
         self.bist_flags = 0
         self.functional_reset()
         self.segments = []
+        self.bucket_reads = 0
 
     def functional_reset(self):
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(SKETCH_ROWS)]
@@ -530,7 +569,14 @@ class Engine:
     def pass_two(self, data, config):
         anchors = segment_anchors(data, self.lanes)
         index_line = config.index_base >> 5
-        cache = [[0] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        cache = BucketCache(config.tag)
+
+        def read_bucket(bucket):
+            line, failed = self.dram.read(index_line + bucket, "bucket")
+            if failed:
+                self.error(ERROR_DRAM)
+            return line
+
         results = []
         for p, value in anchors:
             if self.pass2_matched:
@@ -541,31 +587,7 @@ class Engine:
                 results.append((p, None, count))
                 continue
             bucket = bucket_of(value, config.bucket_bits)
-            check = check_of(value)
-            ways = cache[bucket % CACHE_SETS]
-            source = None
-            for entry in ways:
-                if entry and split_entry(entry)[0] == check:
-                    source = split_entry(entry)[2]
-                    break
-            if source is None:
-                line, failed = self.dram.read(index_line + bucket, "bucket")
-                if failed:
-                    self.error(ERROR_DRAM)
-                source = NEGATIVE_POSITION
-                for entry in line_entries(line):
-                    entry_check, field, position = split_entry(entry)
-                    if position != EMPTY_POSITION and field == config.tag and entry_check == check:
-                        source = min(source, position)
-                victim = None
-                for way in range(CACHE_WAYS):
-                    if ways[way] == 0:
-                        victim = way
-                        break
-                if victim is None:
-                    victim = min(range(CACHE_WAYS),
-                                 key=lambda way: (split_entry(ways[way])[1], split_entry(ways[way])[2], way))
-                ways[victim] = make_entry(check, count, source)
+            source = cache.look_up(bucket, check_of(value), count, read_bucket)
             results.append((p, source, count))
         candidates = [Candidate(p, source) for p, source, _ in results if source is not None and source < p]
         verifier = Verifier(data, self.dram, config.segment_base, lambda: self.error(ERROR_DRAM))
@@ -575,10 +597,12 @@ class Engine:
         words, counts = emit_records(data, surviving)
         self.tokens.extend(words)
         self.counters = [len(anchors), len(candidates), counts["match"], counts["literal"]]
+        self.bucket_reads += cache.reads
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(SKETCH_ROWS)]
         self.segments.append({"pass": 2, "data": data, "config": config, "anchors": anchors,
                               "results": results, "candidates": candidates, "spans": spans,
-                              "surviving": surviving, "resolver": stats, "words": len(words)})
+                              "surviving": surviving, "resolver": stats, "words": len(words),
+                              "bucket_reads": cache.reads, "missed": cache.missed})
 
 
 # files
@@ -646,13 +670,21 @@ def main(arguments=None):
                        dram_path if os.path.exists(dram_path) else None, lanes, failing)
     for word in engine.tokens:
         print("%032x" % word)
+    print("%d bucket reads in pass 2" % engine.bucket_reads, file=sys.stderr)
+    status = 0
     expected_path = os.path.join(options.case, "tok.hex")
     if os.path.exists(expected_path):
         expected = read_hex_words(expected_path)
         if expected != engine.tokens:
             print("differs from tok.hex", file=sys.stderr)
-            return 1
-    return 0
+            status = 1
+    meta_path = os.path.join(options.case, "meta.hex")
+    if os.path.exists(meta_path):
+        meta = read_hex_words(meta_path)
+        if len(meta) < 8 or meta[7] != engine.bucket_reads:
+            print("differs from meta.hex word 7 (bucket reads)", file=sys.stderr)
+            status = 1
+    return status
 
 
 if __name__ == "__main__":

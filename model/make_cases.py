@@ -41,6 +41,50 @@ def anchor_keys(rng):
                 yield bytes([first]) + middle + bytes([last]), partial ^ model.TABLE[last]
 
 
+def bucket_keys(rng, bucket_bits, count):
+    keys = anchor_keys(rng)
+    by_bucket = {}
+    while True:
+        key, value = next(keys)
+        found = by_bucket.setdefault(model.bucket_of(value, bucket_bits), [])
+        if all(model.check_of(value) != model.check_of(other) for _, other in found):
+            found.append((key, value))
+        if len(found) == count:
+            return model.bucket_of(value, bucket_bits), found
+
+
+def twin_key(rng, value, bucket_bits):
+    # every window byte keeps its base value or takes another one, and the hash is linear over GF(2) in these
+    # 32 choices, so a twin with the same check, bucket and low byte solves a linear system (retried until it can)
+    mask = (((1 << 24) - 1) << 40) | (((1 << bucket_bits) - 1) << 8) | 0xFF
+    while True:
+        base = bytes(rng.randrange(256) for _ in range(32))
+        other = bytes((b + rng.randrange(1, 256)) & 0xFF for b in base)
+        target = (model.window_hash(base) ^ value) & mask
+        basis = {}
+        for i in range(32):
+            vector = model.rotl64(model.TABLE[base[i]] ^ model.TABLE[other[i]], 31 - i) & mask
+            choice = 1 << i
+            while vector and vector.bit_length() - 1 in basis:
+                pivot_vector, pivot_choice = basis[vector.bit_length() - 1]
+                vector ^= pivot_vector
+                choice ^= pivot_choice
+            if vector:
+                basis[vector.bit_length() - 1] = (vector, choice)
+        choice = 0
+        while target and target.bit_length() - 1 in basis:
+            pivot_vector, pivot_choice = basis[target.bit_length() - 1]
+            target ^= pivot_vector
+            choice ^= pivot_choice
+        if target:
+            continue
+        key = bytes(other[i] if choice >> i & 1 else base[i] for i in range(32))
+        twin = model.window_hash(key)
+        if twin != value:
+            assert twin & mask == value & mask
+            return key, twin
+
+
 def put_key(data, end, key):
     assert end % 16 == 0 and end >= 31
     data[end - 31:end + 1] = key
@@ -132,7 +176,7 @@ class Case:
                 index_lines += count
         longest = max([len(s) for s in segments] or [0])
         meta = [len(self.beats), len(engine.tokens), index_lines, self.lanes,
-                self.latency[0], self.latency[1], longest, 0]
+                self.latency[0], self.latency[1], longest, engine.bucket_reads]
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
             for word in meta:
                 handle.write("%08x\n" % word)
@@ -153,6 +197,14 @@ def hex_lines(image):
     return "\n".join(text) + "\n"
 
 
+def bucket_anchors(segment, bucket, bucket_bits):
+    return [p for p, value in segment["anchors"] if model.bucket_of(value, bucket_bits) == bucket]
+
+
+def bucket_reads(segment, bucket):
+    return sum(1 for missed, _ in segment["missed"] if missed == bucket)
+
+
 def pass_two(engine, number=0):
     return [s for s in engine.segments if s["pass"] == 2][number]
 
@@ -169,9 +221,9 @@ def summary(engine):
             for candidate in segment["candidates"]:
                 fates[candidate.fate] = fates.get(candidate.fate, 0) + 1
             covered = sum(e - s for s, e, _ in segment["surviving"])
-            parts.append("%d bytes, %d anchors, %d candidates %s, %d matches over %d bytes"
-                         % (len(segment["data"]), len(segment["anchors"]), len(segment["candidates"]),
-                            fates, len(segment["surviving"]), covered))
+            parts.append("%d bytes, %d anchors, %d bucket reads, %d candidates %s, %d matches over %d bytes"
+                         % (len(segment["data"]), len(segment["anchors"]), segment["bucket_reads"],
+                            len(segment["candidates"]), fates, len(segment["surviving"]), covered))
     return "; ".join(parts)
 
 
@@ -436,6 +488,9 @@ def make_review_runs(lanes, seed):
     covered = sum(e - s for s, e, _ in segment["surviving"])
     if covered < 2500:
         raise CaseRetry("the runs are not matched")
+    run_bucket = model.bucket_of(model.window_hash(bytes([value]) * 32), 10)
+    if bucket_reads(segment, run_bucket) != 1:
+        raise CaseRetry("the run's bucket is read more than once")
     return case, engine
 
 
@@ -487,6 +542,117 @@ def make_review_spans(lanes, seed):
     return case, engine
 
 
+def make_review_bucket(lanes, seed):
+    rng = random.Random(seed)
+    bucket, keys = bucket_keys(rng, 10, 5)
+    more_keys = anchor_keys(rng)
+    while True:
+        other_key, other_value = next(more_keys)
+        other_bucket = model.bucket_of(other_value, 10)
+        if other_bucket % model.WCB_LINES != bucket % model.WCB_LINES:
+            break
+    ends = [320, 384, 448, 512, 576]
+    data = random_bytes(rng, 4096)
+    for end, (key, _) in zip(ends, keys):
+        put_key(data, end, key)
+    put_key(data, 1024, other_key)
+    data[2304:2688] = data[256:640]
+    tag = 0x20
+
+    # entries of another tag in slots 1 and 3 of the bucket and in slots 0 and 2 of the other one
+    def stale():
+        return model.make_entry(rng.randrange(1 << 24), tag + 1, rng.randrange(1, 4096))
+
+    first_line = (INDEX_BASE >> 5) + bucket
+    second_line = (INDEX_BASE >> 5) + other_bucket
+    case = Case("review_bucket", lanes)
+    case.image[first_line] = model.entries_line([0, stale(), 0, stale()])
+    case.image[second_line] = model.entries_line([stale(), 0, stale(), 0])
+    case.both_passes(data, tag, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    first_pass = engine.segments[0]
+    if bucket_anchors(first_pass, bucket, 10) != ends + [end + 2048 for end in ends]:
+        raise CaseRetry("the bucket's anchors are not the five keys twice")
+    if first_pass["writeouts"].get(bucket, 0) < 2:
+        raise CaseRetry("the bucket is written out only once")
+    expected = [model.make_entry(model.check_of(value), tag, end) for end, (_, value) in zip(ends, keys)]
+    if model.line_entries(engine.dram.lines[first_line]) != expected[:4]:
+        raise CaseRetry("the bucket line is not the first four keys")
+    other_entry = model.make_entry(model.check_of(other_value), tag, 1024)
+    if model.line_entries(engine.dram.lines[second_line]) != [other_entry, 0, 0, 0]:
+        raise CaseRetry("the other line keeps an entry of another tag")
+    if not any(s <= 2304 and e >= 2688 and d == 2048 for s, e, d in pass_two(engine)["surviving"]):
+        raise CaseRetry("the copy of the keys is not matched")
+    return case, engine
+
+
+def make_review_replay(lanes, seed):
+    rng = random.Random(seed)
+    bucket, keys = bucket_keys(rng, 10, 5)
+    first, second_key, third, fourth, fifth = [key for key, _ in keys]
+    twin, twin_value = twin_key(rng, keys[1][1], 10)
+    layout = [(320, first), (352, second_key), (384, twin), (448, third), (512, fourth), (576, fourth),
+              (640, fifth), (1056, second_key), (1600, first), (1664, twin), (1728, third),
+              (3200, twin), (3264, fifth)]
+    data = random_bytes(rng, 4096)
+    for end, key in layout:
+        put_key(data, end, key)
+    data[2560:2816] = data[1536:1792]
+    case = Case("review_replay", lanes)
+    case.both_passes(data, 0x30, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    ends = sorted([end for end, _ in layout] + [2624, 2688, 2752])
+    segment = pass_two(engine)
+    if bucket_anchors(segment, bucket, 10) != ends:
+        raise CaseRetry("the bucket's anchors differ from the layout")
+    counts = {p: count for p, _, count in segment["results"]}
+    if [counts[p] for p in ends[:7]] != [3, 2, 4, 3, 2, 2, 2]:
+        raise CaseRetry("the sketch counts differ from the occurrences")
+
+    # the same look-ups with the two anchors of one check taken newest first must read another number of lines
+    values = {p: value for p, value in segment["anchors"]}
+    order = list(ends)
+    order[1], order[2] = order[2], order[1]
+    reads = []
+    for sequence in (ends, order):
+        cache = model.BucketCache(0x30)
+        for p in sequence:
+            cache.look_up(bucket, model.check_of(values[p]), counts[p],
+                          lambda b: engine.dram.lines.get((INDEX_BASE >> 5) + b, bytes(32)))
+        reads.append(cache.reads)
+    if reads[0] != bucket_reads(segment, bucket) or reads[0] == reads[1]:
+        raise CaseRetry("the replay order does not change the bucket reads")
+    return case, engine
+
+
+def make_review_response(lanes, seed):
+    rng = random.Random(seed)
+    key, value = next(anchor_keys(rng))
+    data = random_bytes(rng, 1536)
+    put_key(data, 320, key)
+    data[1024:1280] = data[256:512]
+    case = Case("review_response", lanes, (300, 300))
+    case.both_passes(data, 0x31, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    slots = [model.bucket_of(v, 10) % model.WCB_LINES for _, v in engine.segments[0]["anchors"]]
+    if slots.count(model.bucket_of(value, 10) % model.WCB_LINES) != 2:
+        raise CaseRetry("the key's buffer line is written out before the end of pass 1")
+    segment = pass_two(engine)
+    if segment["missed"] != [(model.bucket_of(value, 10), model.check_of(value))]:
+        raise CaseRetry("the key is not the only look-up that reads")
+    if [(s, e, d) for s, e, d in segment["surviving"]] != [(1024, 1280, 768)]:
+        raise CaseRetry("the copy is not matched exactly")
+    return case, engine
+
+
 def make_bist(lanes, seed):
     rng = random.Random(seed)
     data = repeats(rng, 1024, 100, 300)
@@ -518,6 +684,9 @@ MAKERS = {
     "review_runs": make_review_runs,
     "review_start": make_review_start,
     "review_spans": make_review_spans,
+    "review_bucket": make_review_bucket,
+    "review_replay": make_review_replay,
+    "review_response": make_review_response,
     "bist": make_bist,
 }
 

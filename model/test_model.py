@@ -1,6 +1,9 @@
+import contextlib
+import io
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -140,6 +143,91 @@ class RecordTest(unittest.TestCase):
             check_records.check_stream(words, [self.data])
 
 
+def case_problems(folder, lanes):
+    problems = []
+    meta = model.read_hex_words(os.path.join(folder, "meta.hex"))
+    if len(meta) != 8:
+        return ["meta.hex holds %d words" % len(meta)]
+    if meta[3] != lanes:
+        problems.append("case written for %d lanes" % meta[3])
+    failing = []
+    if os.path.exists(os.path.join(folder, "fail.hex")):
+        failing = model.read_hex_words(os.path.join(folder, "fail.hex"))
+    engine = model.run_files(os.path.join(folder, "in.hex"), os.path.join(folder, "dram.hex"), lanes, failing)
+    expected = model.read_hex_words(os.path.join(folder, "tok.hex"))
+    if len(expected) != meta[1]:
+        problems.append("meta word 1 is %d, tok.hex holds %d words" % (meta[1], len(expected)))
+    if engine.tokens != expected:
+        problems.append("tok.hex differs from the model")
+    index = model.read_hex_lines(os.path.join(folder, "index.hex"))
+    if len(index) != meta[2]:
+        problems.append("meta word 2 is %d, index.hex holds %d lines" % (meta[2], len(index)))
+    for line, content in index.items():
+        if engine.dram.lines.get(line, bytes(32)) != content:
+            problems.append("index line %x differs from the model" % line)
+    if meta[7] != engine.bucket_reads:
+        problems.append("meta word 7 is %d, the model reads %d bucket lines" % (meta[7], engine.bucket_reads))
+    segments = [s["data"] for s in engine.segments if s["pass"] == 2]
+    try:
+        check_records.check_stream(expected, segments)
+    except check_records.RecordError as problem:
+        problems.append(str(problem))
+    return problems
+
+
+class BucketReadTest(unittest.TestCase):
+    def setUp(self):
+        rng = random.Random(8)
+        self.bucket, keys = make_cases.bucket_keys(rng, 10, 5)
+        while True:
+            self.single, self.single_value = next(make_cases.anchor_keys(rng))
+            if model.bucket_of(self.single_value, 10) != self.bucket:
+                break
+        data = bytearray(random_data(9, 4096))
+        self.ends = [320, 384, 448, 512, 576, 2368, 2432, 2496, 2560, 2624]
+        for end, (key, _) in zip(self.ends, keys + keys):
+            make_cases.put_key(data, end, key)
+        for end in (1024, 1536, 3072):
+            make_cases.put_key(data, end, self.single)
+        self.case = make_cases.Case("scratch", 8)
+        self.case.both_passes(data, 4, 0x80000, 0x100000, 10)
+
+    def test_hand_count(self):
+        engine = self.case.run()
+        segment = engine.segments[1]
+        self.assertEqual(make_cases.bucket_anchors(segment, self.bucket, 10), self.ends)
+
+        # all counts are 2, so the lowest position is evicted. the fifth check evicts the first, the first
+        # evicts the second, the second evicts the first again, and the rest hit, the fifth on its negative entry
+        self.assertEqual(make_cases.bucket_reads(segment, self.bucket), 7)
+        self.assertEqual(make_cases.bucket_reads(segment, model.bucket_of(self.single_value, 10)), 1)
+        self.assertEqual(engine.bucket_reads, 8)
+        self.assertEqual(len(segment["missed"]), sum(1 for source, _ in engine.dram.reads if source == "bucket"))
+
+    def test_errored_read_counts_once(self):
+        failing = (0x100000 >> 5) + model.bucket_of(self.single_value, 10)
+        engine = self.case.run([failing])
+        self.assertEqual(engine.bucket_reads, 8)
+        self.assertTrue(engine.errors >> model.ERROR_DRAM & 1)
+
+    def test_wrong_count_rejected(self):
+        lanes = model.lanes_from_package()
+        with tempfile.TemporaryDirectory() as root:
+            make_cases.make("review_response", lanes, root)
+            folder = os.path.join(root, "review_response")
+            self.assertEqual(case_problems(folder, lanes), [])
+            path = os.path.join(folder, "meta.hex")
+            meta = model.read_hex_words(path)
+            meta[7] += 1
+            with open(path, "w") as handle:
+                handle.write("".join("%08x\n" % word for word in meta))
+            problems = case_problems(folder, lanes)
+            self.assertEqual(len(problems), 1)
+            self.assertIn("meta word 7", problems[0])
+            with contextlib.redirect_stdout(io.StringIO()), contextlib.redirect_stderr(io.StringIO()):
+                self.assertEqual(model.main([folder, "--lanes", str(lanes)]), 1)
+
+
 class CaseTest(unittest.TestCase):
     def test_cases_match_the_model(self):
         lanes = model.lanes_from_package()
@@ -147,23 +235,7 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(set(names), set(make_cases.MAKERS))
         for name in names:
             with self.subTest(case=name):
-                folder = os.path.join(CASES, name)
-                meta = model.read_hex_words(os.path.join(folder, "meta.hex"))
-                self.assertEqual(meta[3], lanes, "case written for another LANES")
-                failing = []
-                if os.path.exists(os.path.join(folder, "fail.hex")):
-                    failing = model.read_hex_words(os.path.join(folder, "fail.hex"))
-                engine = model.run_files(os.path.join(folder, "in.hex"), os.path.join(folder, "dram.hex"),
-                                         lanes, failing)
-                expected = model.read_hex_words(os.path.join(folder, "tok.hex"))
-                self.assertEqual(len(expected), meta[1])
-                self.assertEqual(engine.tokens, expected)
-                index = model.read_hex_lines(os.path.join(folder, "index.hex"))
-                self.assertEqual(len(index), meta[2])
-                for line, content in index.items():
-                    self.assertEqual(engine.dram.lines.get(line, bytes(32)), content, "index line %x" % line)
-                segments = [s["data"] for s in engine.segments if s["pass"] == 2]
-                check_records.check_stream(expected, segments)
+                self.assertEqual(case_problems(os.path.join(CASES, name), lanes), [])
 
 
 if __name__ == "__main__":
