@@ -30,6 +30,68 @@ foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
 }
 close $out
 
+# structural checks that the integration run holds to zero
+set checks $::env(REPORTS_DIR)/$::env(STAGE_DB)_checks.txt
+set out [open $checks w]
+puts $out "setup_wns_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+puts $out "hold_wns_ps [format %.1f [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]]"
+
+sta::redirect_file_begin $::env(REPORTS_DIR)/$::env(STAGE_DB)_check_setup.txt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+sta::redirect_file_end
+set unconstrained 0
+set reading 0
+set file [open $::env(REPORTS_DIR)/$::env(STAGE_DB)_check_setup.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Warning: There (is|are) (\d+)} $line -> verb count]} {
+    incr unconstrained $count
+  }
+}
+close $file
+puts $out "setup_check_warnings $unconstrained"
+
+set illegal 0
+if {[catch {check_placement -verbose} message]} {
+  set illegal 1
+}
+puts $out "placement_errors $illegal"
+
+set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+puts $out "unconnected_supply_pins $floating"
+
+set macros_outside 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]
+        || ![$inst isFixed]} {
+      incr macros_outside
+    }
+  }
+}
+puts $out "illegal_macros $macros_outside"
+
+if {[regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts $out "unrouted_nets $unrouted"
+}
+close $out
+
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
 report_design_area >> $report
 write_def $::env(RESULTS_DIR)/$::env(STAGE_DB).def
