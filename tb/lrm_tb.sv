@@ -252,6 +252,28 @@ module lrm_tb;
   int           beat_count;
   int           word_count;
 
+  // pass 2 bucket reads
+  logic [3:0]   beat_pass [];
+  logic [3:0]   running_pass = '0;
+  int           bucket_reads = 0;
+
+
+  // the pass of the last data beat taken owns the index reads, because a pass starts its data only when the
+  // earlier pass has completed
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      running_pass = '0;
+    end else begin
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && m_axi_arid < 8
+          && running_pass == lrm_pkg::OP_PASS2) begin
+        bucket_reads++;
+      end
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && u_stream.shown < beat_pass.size()
+          && beat_pass[u_stream.shown] != 0) begin
+        running_pass = beat_pass[u_stream.shown];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (cycle >= deadline) begin
@@ -316,6 +338,9 @@ module lrm_tb;
       folder = "tests/cases";
     end
     folder = {folder, "/", name, "/"};
+    index_lines.delete();
+    index_data.delete();
+    u_memory.forget_case();
     load_meta({folder, "meta.hex"});
     beat_count = u_stream.load({folder, "in.hex"});
     word_count = u_tokens.load({folder, "tok.hex"});
@@ -378,10 +403,12 @@ module lrm_tb;
     int                word;
 
     operations.delete();
+    beat_pass = new[beat_count];
     open_segment = 1'b0;
     current = 0;
     for (int i = 0; i < beat_count; i++) begin
       beat = u_stream.beats[i];
+      beat_pass[i] = '0;
       if (beat[BEAT_USER]) begin
         if (!open_segment) begin
           operation.opcode = beat[3:0];
@@ -402,6 +429,7 @@ module lrm_tb;
           end
         end
       end else if (open_segment) begin
+        beat_pass[i] = operations[current].opcode;
         operations[current].bytes += keep_bytes(beat[143:128]);
         operations[current].stop_beat = i + 1;
         if (beat[BEAT_LAST]) begin
@@ -675,6 +703,14 @@ module lrm_tb;
     end
   endfunction
 
+  function automatic void check_bucket_reads(input string what);
+    $display("%s: %0d bucket reads in pass 2, the case gives %0d", what, bucket_reads, meta[7]);
+    if (bucket_reads != int'(meta[7])) begin
+      fail($sformatf("%s: %0d bucket reads in pass 2, the sequential cache rule gives %0d", what, bucket_reads,
+                     meta[7]));
+    end
+  endfunction
+
   function automatic void check_segments(input int first_operation);
     int count;
     count = 0;
@@ -700,10 +736,44 @@ module lrm_tb;
 
   // scenarios
   task automatic run_whole(input string what);
+    running_pass = '0;
+    bucket_reads = 0;
     play(0, beat_count, 0, word_count);
     wait_traffic(what);
     check_index(0);
     check_segments(0);
+    check_bucket_reads(what);
+  endtask
+
+  // several cases in one run, with a reset at the minimum length between them
+  task automatic scenario_cases(input string default_pacing);
+    string names [$];
+    int    first;
+    first = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        if (i > first) begin
+          names.push_back(case_name.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+
+    foreach (names[k]) begin
+      if (k == 0) begin
+        load_case(names[k]);
+        scenario_plain(names[k], default_pacing);
+      end else begin
+        play(0, 0, 0, 0);
+        load_case(names[k]);
+        @(negedge clk);
+        rst_n = 1'b0;
+        play(0, beat_count, 0, word_count);
+        repeat (RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        run_whole(names[k]);
+      end
+    end
   endtask
 
   task automatic scenario_workload();
@@ -845,6 +915,7 @@ module lrm_tb;
       check_index(second);
       check_segments(second);
     end
+    $display("bucket reads in pass 2 not compared, because the count of the case holds only without a reset");
   endtask
 
   task automatic scenario_errors();
@@ -1063,9 +1134,8 @@ module lrm_tb;
         load_case(case_name);
         scenario_plain(test, "toggle");
       end
-      "review_far", "review_tags", "review_runs", "review_start", "review_spans": begin
-        load_case(case_name);
-        scenario_plain(test, "light");
+      "review", "review_far", "review_tags", "review_runs", "review_start", "review_spans": begin
+        scenario_cases("light");
       end
       default: begin
         fail($sformatf("unknown test %s", test));

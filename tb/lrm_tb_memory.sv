@@ -133,6 +133,15 @@ module lrm_tb_memory (
     lines.delete();
   endfunction
 
+  function automatic void forget_case();
+    lines.delete();
+    error_lines.delete();
+    regions.delete();
+    for (int i = 0; i < 16; i++) begin
+      latency_until[i] = 0;
+    end
+  endfunction
+
   function automatic logic [255:0] peek(input logic [34:0] line);
     logic [255:0] data;
     data = '0;

@@ -17,6 +17,7 @@ module lrm_tb_stream (
 
   // playback window and pacing
   int          next = 0;
+  int          shown = 0;
   int          stop = 0;
   int          restart = 0;
   int          gap_permille = 0;
@@ -37,6 +38,8 @@ module lrm_tb_stream (
     int          file;
     string       text;
     logic [BEAT_W-1:0] beat;
+    beats.delete();
+    taken_cycle.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -82,6 +85,7 @@ module lrm_tb_stream (
 
   always @(negedge clk) begin
     s_axis_tvalid <= valid_next;
+    shown <= next;
     if (valid_next) begin
       s_axis_tuser <= beats[next][BEAT_USER];
       s_axis_tlast <= beats[next][BEAT_LAST];

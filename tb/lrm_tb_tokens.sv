@@ -38,6 +38,10 @@ module lrm_tb_tokens (
     int           file;
     string        text;
     logic [127:0] word;
+    expected.delete();
+    mask.delete();
+    received.delete();
+    received_cycle.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
