@@ -21,12 +21,12 @@ module xprop_tb;
 
   // control outputs, and the payload of every valid transfer
   logic watching;
-  int   unknown_cycles;
+  int   unknown_count;
   int   cycle;
 
   function automatic void report_unknown(input string what);
-    unknown_cycles++;
-    if (unknown_cycles <= 20) begin
+    unknown_count++;
+    if (unknown_count <= 20) begin
       $display("cycle %0d: %s is unknown", cycle, what);
     end
   endfunction
@@ -57,12 +57,13 @@ module xprop_tb;
   logic [255:0] dram [longint];
   logic [39:0]  write_address [$];
   logic [3:0]   write_id [$];
+  logic [255:0] write_data [$];
   logic [3:0]   response_id [$];
   int           response_due [$];
   logic [39:0]  read_address [$];
   logic [3:0]   read_id [$];
   int           read_due [$];
-  logic [255:0] line;
+  logic [255:0] read_line;
 
   always @(posedge clk) begin
     if (m_axi_awvalid === 1'b1 && m_axi_awready) begin
@@ -70,7 +71,12 @@ module xprop_tb;
       write_id.push_back(m_axi_awid);
     end
     if (m_axi_wvalid === 1'b1 && m_axi_wready) begin
-      wait_address_then_write(m_axi_wdata);
+      write_data.push_back(m_axi_wdata);
+    end
+    while (write_address.size() > 0 && write_data.size() > 0) begin
+      dram[longint'(write_address.pop_front() >> 5)] = write_data.pop_front();
+      response_id.push_back(write_id.pop_front());
+      response_due.push_back(cycle + DRAM_LATENCY);
     end
     if (m_axi_arvalid === 1'b1 && m_axi_arready) begin
       read_address.push_back(m_axi_araddr);
@@ -88,33 +94,17 @@ module xprop_tb;
     end
   end
 
-  // the address may come after its data: hold the data until it does
-  logic [255:0] early_data [$];
-
-  function automatic void wait_address_then_write(input logic [255:0] data);
-    early_data.push_back(data);
-  endfunction
-
-  always @(posedge clk) begin
-    while (early_data.size() > 0 && write_address.size() > 0) begin
-      dram[longint'(write_address[0] >> 5)] = early_data.pop_front();
-      void'(write_address.pop_front());
-      response_id.push_back(write_id.pop_front());
-      response_due.push_back(cycle + DRAM_LATENCY);
-    end
-  end
-
   always @(negedge clk) begin
     m_axi_bvalid = (response_due.size() > 0) && (response_due[0] <= cycle);
     m_axi_bid = m_axi_bvalid ? response_id[0] : '0;
     m_axi_rvalid = (read_due.size() > 0) && (read_due[0] <= cycle);
     m_axi_rid = m_axi_rvalid ? read_id[0] : '0;
     m_axi_rlast = m_axi_rvalid;
-    line = '0;
+    read_line = '0;
     if (m_axi_rvalid && dram.exists(longint'(read_address[0] >> 5))) begin
-      line = dram[longint'(read_address[0] >> 5)];
+      read_line = dram[longint'(read_address[0] >> 5)];
     end
-    m_axi_rdata = line;
+    m_axi_rdata = read_line;
     tok_ready = ($urandom_range(3) != 0);
   end
 
@@ -128,6 +118,7 @@ module xprop_tb;
   int literal_records;
   int match_records;
   int words_left;
+  logic [255:0] segment_line;
 
   task automatic send(input logic user, input logic [127:0] data, input logic last);
     @(negedge clk);
@@ -187,7 +178,7 @@ module xprop_tb;
     m_axi_bvalid = 1'b0;
     m_axi_rvalid = 1'b0;
     watching = 1'b0;
-    unknown_cycles = 0;
+    unknown_count = 0;
     cycle = 0;
     status_records = 0;
     literal_records = 0;
@@ -201,13 +192,15 @@ module xprop_tb;
     end
     for (int i = 0; i < 2 * HALF_BYTES; i += 32) begin
       for (int j = 0; j < 32; j++) begin
-        line[8*j +: 8] = segment[i + j];
+        segment_line[8*j +: 8] = segment[i + j];
       end
-      dram[longint'((SEGMENT_BASE + i) >> 5)] = line;
+      dram[longint'((SEGMENT_BASE + i) >> 5)] = segment_line;
     end
 
     // reset from an unknown state
     @(negedge clk);
+    $display("before reset: tok_valid %b, s_axis_tready %b, m_axi_awvalid %b, bist_done %b", tok_valid, s_axis_tready,
+             m_axi_awvalid, bist_done);
     rst_n = 1'b0;
     repeat (WATCH_FROM) @(negedge clk);
     watching = 1'b1;
@@ -232,8 +225,8 @@ module xprop_tb;
 
     $display("cycles %0d, status records %0d, literal records %0d, match records %0d", cycle, status_records,
              literal_records, match_records);
-    if (unknown_cycles != 0) begin
-      $error("XPROP FAIL: %0d unknown control outputs", unknown_cycles);
+    if (unknown_count != 0) begin
+      $error("XPROP FAIL: %0d unknown control outputs", unknown_count);
     end else if (status_records == 2) begin
       $display("XPROP PASS: no control output unknown from cycle %0d of reset on", WATCH_FROM);
     end
