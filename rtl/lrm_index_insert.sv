@@ -1,0 +1,411 @@
+module lrm_index_insert (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                active,
+  input  logic                seg_start,
+
+  input  logic                anchor_valid,
+  input  logic [31:0]         anchor_pos,
+  input  logic [23:0]         anchor_check,
+  input  logic [16:0]         anchor_bucket,
+  output logic                anchor_ready,
+  input  logic                anchor_end,
+
+  output logic [7:0]          wcb_ce,
+  output logic [7:0]          wcb_we,
+  output logic [1:0][7:0]     wcb_addr,
+  output logic [1:0][3:0][63:0] wcb_wd,
+  input  logic [7:0][63:0]    wcb_rd,
+
+  output logic [15:0]         stage_ce,
+  output logic [15:0]         stage_we,
+  output logic [7:0]          stage_addr,
+  output logic [3:0][63:0]    stage_wd,
+  input  logic [15:0][63:0]   stage_rd,
+  input  logic                stage_other,
+  output logic                stage_writing,
+  output logic                wcb_writing,
+  input  logic                wcb_other,
+  input  logic                wcb_other_bank,
+  output logic                wcb_bank_write,
+
+  output logic                push_valid,
+  output logic [16:0]         push_bucket,
+  output logic                push_slot,
+  output logic                push_wait,
+  output logic                push_flush,
+  input  logic                push_full,
+  input  logic                writeout_quiet,
+  input  logic                zero_event,
+  input  logic [8:0]          zero_line,
+  input  logic                zero_slot,
+
+  output logic                flush_done
+);
+
+  // an operation is an anchor insert or the flush read of one line
+  typedef struct packed {
+    logic        flush;
+    logic [8:0]  line;
+    logic [7:0]  field;
+    logic [23:0] check;
+    logic [31:0] pos;
+  } operation_t;
+
+  operation_t issue_op;
+  operation_t entry_op;
+  operation_t input_op [2];
+  operation_t read_op;
+  operation_t write_op;
+  operation_t retry_op [2];
+  operation_t next_op;
+
+  logic       issue_valid;
+  logic [1:0] input_count;
+  logic       input_head;
+  logic       input_tail;
+  logic       input_push;
+  logic       read_valid;
+  logic       write_valid;
+  logic [1:0] retry_valid;
+  logic [1:0] retry_waiting;
+
+  // previous anchor, whose repeat is dropped at once
+  logic        previous_valid;
+  logic [16:0] previous_bucket;
+  logic [23:0] previous_check;
+  logic        repeat_anchor;
+
+  // flush walk
+  logic       flushing;
+  logic       flush_walked;
+  logic [9:0] flush_line;
+  logic       flush_hold;
+  logic       flush_push;
+  logic       rewind;
+
+  // write stage results
+  logic             write_drop;
+  logic             write_evict;
+  logic [3:0]       write_slot;
+  logic [1:0]       write_busy;
+  logic [1:0]       write_same;
+  logic [7:0]       write_old_field;
+  logic [3:0][63:0] write_entries;
+
+  logic       retry_pick;
+  logic       retry_index;
+  logic       read_go;
+  logic       read_from_retry;
+  logic       write_go;
+  logic       write_retry;
+  logic       write_stage;
+  logic       free_slot;
+  logic       line_conflict;
+  logic       issue_take;
+  logic       anchor_take;
+  logic       walk_take;
+  logic [1:0] zero_here;
+
+  assign repeat_anchor = previous_valid & (anchor_bucket == previous_bucket) & (anchor_check == previous_check);
+
+  // retried operations go first, and hold back new ones until they are through
+  assign retry_pick = (retry_valid[0] & ~retry_waiting[0]) | (retry_valid[1] & ~retry_waiting[1]);
+  assign retry_index = ~(retry_valid[0] & ~retry_waiting[0]);
+  assign read_from_retry = retry_pick & ~push_full;
+  assign next_op = read_from_retry ? retry_op[retry_index] : issue_op;
+
+  // eviction needs a free staging slot of the line and room in the write-out queue
+  assign free_slot = ~write_busy[0] | ~write_busy[1];
+  assign write_go = write_valid & write_evict & free_slot & ~push_full;
+  assign write_retry = write_valid & write_evict & ~write_go;
+  assign write_stage = write_go;
+  assign stage_writing = write_stage;
+
+  assign wcb_writing = write_valid & ~write_op.flush & ~write_drop & ~write_retry;
+  assign line_conflict = (wcb_writing & (write_op.line[0] == next_op.line[0])) | (write_valid & (write_op.line == next_op.line)) | (read_valid & (read_op.line == next_op.line));
+
+  // no read while an operation turns back, so that at most two wait for a retry
+  // the flush walk of the write-out side holds a bank before this read
+  assign wcb_bank_write = write_op.line[0];
+  assign read_go = (read_from_retry | (issue_valid & ~|retry_valid)) & ~line_conflict & ~write_stage & ~write_retry & ~stage_other & ~(wcb_other & (wcb_other_bank == next_op.line[0])) & ~rewind;
+  assign issue_take = read_go & ~read_from_retry;
+
+  // two input registers give a ready that comes from a register
+  assign anchor_ready = active & ~flushing & (input_count != 2'd2);
+  assign anchor_take = anchor_valid & anchor_ready;
+  assign walk_take = flushing & ~flush_walked & ~flush_hold & ~rewind & (input_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst | seg_start) begin
+      previous_valid <= 1'b0;
+    end else if (anchor_take) begin
+      previous_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (anchor_take) begin
+      previous_bucket <= anchor_bucket;
+      previous_check <= anchor_check;
+    end
+  end
+
+  // input registers
+  assign input_push = (anchor_take & ~repeat_anchor) | walk_take;
+  assign issue_valid = (input_count != 2'd0);
+  assign issue_op = input_op[input_head];
+
+  always_ff @(posedge clk) begin
+    if (rst | rewind) begin
+      input_count <= 2'd0;
+      input_head <= 1'b0;
+      input_tail <= 1'b0;
+    end else begin
+      input_count <= input_count + 2'(input_push) - 2'(issue_take);
+      if (input_push) begin
+        input_tail <= ~input_tail;
+      end
+      if (issue_take) begin
+        input_head <= ~input_head;
+      end
+    end
+  end
+
+  always_comb begin
+    if (walk_take) begin
+      entry_op.flush = 1'b1;
+      entry_op.line = flush_line[8:0];
+      entry_op.field = 8'd0;
+      entry_op.check = 24'd0;
+      entry_op.pos = 32'd0;
+    end else begin
+      entry_op.flush = 1'b0;
+      entry_op.line = anchor_bucket[8:0];
+      entry_op.field = anchor_bucket[16:9];
+      entry_op.check = anchor_check;
+      entry_op.pos = anchor_pos;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_push) begin
+      input_op[input_tail] <= entry_op;
+    end
+  end
+
+  // the walk goes back to a line that has to wait, so that flush reads leave in line order
+  always_ff @(posedge clk) begin
+    if (rst | seg_start) begin
+      flushing <= 1'b0;
+      flush_walked <= 1'b0;
+      flush_line <= 10'd0;
+      flush_hold <= 1'b0;
+    end else begin
+      if (active & anchor_end & ~anchor_valid & ~issue_valid & ~flush_walked) begin
+        flushing <= 1'b1;
+      end
+      if (rewind) begin
+        flush_line <= {1'b0, write_op.line};
+        flush_walked <= 1'b0;
+        flush_hold <= |write_same;
+      end else if (walk_take) begin
+        flush_line <= flush_line + 10'd1;
+        if (flush_line == 10'd511) begin
+          flush_walked <= 1'b1;
+        end
+      end else if (writeout_quiet) begin
+        flush_hold <= 1'b0;
+      end
+    end
+  end
+
+  // addresses and data come from registers, and only the enables wait for the read decision
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      wcb_addr[b] = (wcb_writing & (write_op.line[0] == 1'(b))) ? write_op.line[8:1] : next_op.line[8:1];
+    end
+    stage_addr = write_stage ? write_op.line[8:1] : next_op.line[8:1];
+    wcb_ce = 8'd0;
+    wcb_we = 8'd0;
+    stage_ce = 16'd0;
+    stage_we = 16'd0;
+    if (read_go) begin
+      wcb_ce[4*next_op.line[0] +: 4] = 4'hF;
+      stage_ce[8*next_op.line[0] +: 8] = 8'hFF;
+    end
+    if (wcb_writing) begin
+      wcb_ce[4*write_op.line[0] +: 4] = write_evict ? 4'hF : write_slot;
+      wcb_we[4*write_op.line[0] +: 4] = 4'hF;
+    end
+    if (write_stage) begin
+      stage_ce[8*write_op.line[0] + 4*(write_busy[0] ? 1 : 0) +: 4] = 4'hF;
+      stage_we[8*write_op.line[0] + 4*(write_busy[0] ? 1 : 0) +: 4] = 4'hF;
+    end
+  end
+
+  // write data, zero on a bank this pipeline does not write, so that sweeps and clears need no select
+  logic [63:0] new_entry;
+
+  assign new_entry = {write_op.check, write_op.field, write_op.pos};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        wcb_wd[b][s] = (~wcb_writing | (write_op.line[0] != 1'(b)) | (write_evict & (s != 0))) ? 64'd0 : new_entry;
+      end
+    end
+  end
+
+  assign stage_wd = write_stage ? write_entries : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= read_valid & ~(rewind & read_op.flush);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_op <= next_op;
+  end
+
+  // compare the read data
+  logic [3:0][63:0] line_entry;
+  logic [1:0][3:0][63:0] staged_entry;
+  logic [3:0] line_used;
+  logic [3:0] line_equal;
+  logic       line_same;
+  logic [1:0] staged_busy;
+  logic [1:0] staged_hold;
+  logic [1:0] staged_same;
+  logic       capture_drop;
+  logic       capture_evict;
+  logic [3:0] capture_slot;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      line_entry[s] = wcb_rd[{read_op.line[0], 2'(s)}];
+      line_used[s] = |line_entry[s][31:0];
+      line_equal[s] = line_used[s] & (line_entry[s][63:40] == read_op.check);
+    end
+    line_same = line_used[0] & (line_entry[0][39:32] == read_op.field);
+    for (int x = 0; x < 2; x++) begin
+      staged_hold[x] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        staged_entry[x][s] = stage_rd[{read_op.line[0], 1'(x), 2'(s)}];
+        staged_hold[x] = staged_hold[x] | ((|staged_entry[x][s][31:0]) & (staged_entry[x][s][63:40] == read_op.check));
+      end
+      staged_busy[x] = |staged_entry[x][0][31:0];
+      staged_hold[x] = staged_hold[x] & (staged_entry[x][0][39:32] == read_op.field);
+      staged_same[x] = staged_busy[x] & (staged_entry[x][0][39:32] == line_entry[0][39:32]);
+    end
+  end
+
+  // a slot cleared in this cycle is free
+  assign zero_here[0] = zero_event & (zero_line == read_op.line) & ~zero_slot;
+  assign zero_here[1] = zero_event & (zero_line == read_op.line) & zero_slot;
+
+  always_comb begin
+    if (read_op.flush) begin
+      capture_drop = ~line_used[0];
+      capture_evict = 1'b0;
+    end else begin
+      capture_drop = (line_same & (|line_equal)) | (|staged_hold);
+      capture_evict = ~capture_drop & line_used[0] & (~line_same | line_used[3]);
+    end
+  end
+
+  // lowest empty slot, slot 0 for an empty or evicted line
+  always_comb begin
+    if (~line_used[0] | capture_evict) begin
+      capture_slot = 4'b0001;
+    end else if (~line_used[1]) begin
+      capture_slot = 4'b0010;
+    end else if (~line_used[2]) begin
+      capture_slot = 4'b0100;
+    end else begin
+      capture_slot = 4'b1000;
+    end
+  end
+
+  // write stage
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      write_op <= read_op;
+      write_drop <= capture_drop;
+      write_evict <= capture_evict;
+      write_slot <= capture_slot;
+      write_busy <= staged_busy & ~zero_here;
+      write_same <= staged_same;
+      write_old_field <= line_entry[0][39:32];
+      write_entries <= line_entry;
+    end
+  end
+
+  // a staging slot freed while this operation waited makes it try again
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_valid <= 2'b00;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (read_go & read_from_retry & (retry_index == 1'(r))) begin
+          retry_valid[r] <= 1'b0;
+        end
+      end
+      if (write_retry) begin
+        if (~retry_valid[0] | (read_go & read_from_retry & ~retry_index)) begin
+          retry_valid[0] <= 1'b1;
+        end else begin
+          retry_valid[1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~write_retry | ~&retry_valid | (read_go & read_from_retry)) else $error("third retry");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (zero_event) begin
+        retry_waiting[r] <= 1'b0;
+      end
+    end
+    if (write_retry) begin
+      if (~retry_valid[0] | (read_go & read_from_retry & ~retry_index)) begin
+        retry_op[0] <= write_op;
+        retry_waiting[0] <= ~free_slot & ~zero_event;
+      end else begin
+        retry_op[1] <= write_op;
+        retry_waiting[1] <= ~free_slot & ~zero_event;
+      end
+    end
+  end
+
+  // a flush read waits for staged write-outs of its bucket, found in either staging slot
+  assign flush_push = write_valid & write_op.flush & ~write_drop & ~(|write_same) & ~push_full;
+  assign rewind = write_valid & write_op.flush & ~write_drop & ~flush_push;
+
+  // write-out of the evicted line, or the flush read of a whole line
+  assign push_valid = write_stage | flush_push;
+  assign push_flush = write_op.flush;
+  assign push_bucket = {write_old_field, write_op.line};
+  assign push_slot = write_busy[0];
+  assign push_wait = write_busy[0] ? write_same[0] : write_same[1];
+
+  assign flush_done = flush_walked & ~issue_valid & ~read_valid & ~write_valid & ~|retry_valid;
+
+endmodule
