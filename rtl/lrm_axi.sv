@@ -176,7 +176,11 @@ module lrm_axi (
     pin_err <= |m_axi_rresp;
   end
 
-  // two-entry skid behind the pin register
+  // output register, fed by the pin register or the two-entry skid behind it
+  logic         out_valid;
+  logic         out_verify;
+  logic         out_take;
+  logic         out_load;
   logic [1:0]   skid_count;
   logic         skid_read;
   logic         skid_write;
@@ -184,46 +188,28 @@ module lrm_axi (
   logic [2:0]   skid_id [2];
   logic [255:0] skid_data [2];
   logic         skid_err [2];
+  logic         skid_push;
+  logic         skid_pop;
   logic [1:0]   skid_count_next;
+  logic         out_valid_next;
+  logic [1:0]   stored_next;
 
-  logic         head_valid;
-  logic         head_verify;
-  logic [2:0]   head_id;
-  logic [255:0] head_data;
-  logic         head_err;
-  logic         head_take;
-
-  assign head_valid = (skid_count != 2'd0) | pin_valid;
-  assign head_verify = (skid_count != 2'd0) ? skid_verify[skid_read] : pin_verify;
-  assign head_id = (skid_count != 2'd0) ? skid_id[skid_read] : pin_id;
-  assign head_data = (skid_count != 2'd0) ? skid_data[skid_read] : pin_data;
-  assign head_err = (skid_count != 2'd0) ? skid_err[skid_read] : pin_err;
-
-  assign idx_rd_rsp_valid = head_valid & ~head_verify;
-  assign vf_rd_rsp_valid = head_valid & head_verify;
-  assign idx_rd_rsp_id = head_id;
-  assign vf_rd_rsp_id = head_id;
-  assign idx_rd_rsp_data = head_data;
-  assign vf_rd_rsp_data = head_data;
-  assign idx_rd_rsp_err = head_err;
-  assign vf_rd_rsp_err = head_err;
-
-  assign head_take = head_valid & (head_verify ? vf_rd_rsp_ready : idx_rd_rsp_ready);
-
-  // the pin word enters the skid unless it leaves at once
-  logic skid_push;
-  logic skid_pop;
-
-  assign skid_push = pin_valid & ~((skid_count == 2'd0) & head_take);
-  assign skid_pop = (skid_count != 2'd0) & head_take;
+  assign out_take = out_valid & (out_verify ? vf_rd_rsp_ready : idx_rd_rsp_ready);
+  assign out_load = ~out_valid | out_take;
+  assign skid_pop = out_load & (skid_count != 2'd0);
+  assign skid_push = pin_valid & ~(out_load & (skid_count == 2'd0));
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign out_valid_next = out_load ? ((skid_count != 2'd0) | pin_valid) : 1'b1;
+  assign stored_next = skid_count_next + {1'b0, out_valid_next};
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
+      out_valid <= 1'b0;
       skid_count <= 2'd0;
       skid_read <= 1'b0;
       skid_write <= 1'b0;
     end else begin
+      out_valid <= out_valid_next;
       skid_count <= skid_count_next;
       if (skid_pop) begin
         skid_read <= ~skid_read;
@@ -234,8 +220,9 @@ module lrm_axi (
     end
   end
 
+  // the free skid entry takes every pin word, so that its enable stays local
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (pin_valid) begin
       skid_verify[skid_write] <= pin_verify;
       skid_id[skid_write] <= pin_id;
       skid_data[skid_write] <= pin_data;
@@ -243,12 +230,27 @@ module lrm_axi (
     end
   end
 
-  // ready for a beat only if the skid can still take it and the one now at the pins
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_verify <= (skid_count != 2'd0) ? skid_verify[skid_read] : pin_verify;
+      idx_rd_rsp_id <= (skid_count != 2'd0) ? skid_id[skid_read] : pin_id;
+      idx_rd_rsp_data <= (skid_count != 2'd0) ? skid_data[skid_read] : pin_data;
+      idx_rd_rsp_err <= (skid_count != 2'd0) ? skid_err[skid_read] : pin_err;
+    end
+  end
+
+  assign idx_rd_rsp_valid = out_valid & ~out_verify;
+  assign vf_rd_rsp_valid = out_valid & out_verify;
+  assign vf_rd_rsp_id = idx_rd_rsp_id;
+  assign vf_rd_rsp_data = idx_rd_rsp_data;
+  assign vf_rd_rsp_err = idx_rd_rsp_err;
+
+  // ready for a beat only if the output and skid registers can still take it and the one now at the pins
   always_ff @(posedge clk) begin
     if (rst_port) begin
       m_axi_rready <= 1'b0;
     end else begin
-      m_axi_rready <= (m_axi_rvalid & m_axi_rready) ? (skid_count_next == 2'd0) : (skid_count_next != 2'd2);
+      m_axi_rready <= (m_axi_rvalid & m_axi_rready) ? (stored_next <= 2'd1) : (stored_next != 2'd3);
     end
   end
 

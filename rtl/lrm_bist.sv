@@ -34,10 +34,10 @@ module lrm_bist (
     DRAIN
   } state_t;
 
-  // the last command reaches the flags four cycles after it leaves the controller
-  localparam logic [2:0] DRAIN_SAMPLE = 3'd3;
-  localparam logic [2:0] DRAIN_RESET = 3'd4;
-  localparam logic [2:0] DRAIN_LAST = 3'd6;
+  // the last command reaches the flags five cycles after it leaves the controller
+  localparam logic [2:0] DRAIN_SAMPLE = 3'd4;
+  localparam logic [2:0] DRAIN_RESET = 3'd5;
+  localparam logic [2:0] DRAIN_LAST = 3'd7;
 
   state_t state;
   logic [2:0] element;
@@ -60,8 +60,6 @@ module lrm_bist (
 
   logic [BIST_CMD_W-1:0] command;
   logic                  active;
-  logic [BIST_CMD_W-1:0] cmd_stage [4];
-  logic [3:0]            active_stage;
   logic [BIST_CMD_W-1:0] cmd_group [4];
   logic [3:0]            active_group;
 
@@ -144,21 +142,18 @@ module lrm_bist (
     command[BIST_COMPARE] = ~op_write;
   end
 
-  // two stages to each macro group
+  // one stage to each macro group, the second is in every collar
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      cmd_stage[g] <= command;
-      cmd_group[g] <= cmd_stage[g];
+      cmd_group[g] <= command;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_bist) begin
-      active_stage <= 4'b0;
       active_group <= 4'b0;
     end else begin
-      active_stage <= {4{active}};
-      active_group <= active_stage;
+      active_group <= {4{active}};
     end
   end
 

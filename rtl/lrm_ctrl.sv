@@ -116,9 +116,6 @@ module lrm_ctrl (
     end
   end
 
-  assign beat_data = head_data;
-  assign beat_last = head_last;
-  assign beat_count = head_last ? keep_count : 5'd16;
 
   // sequencing state
   logic       in_segment;
@@ -145,6 +142,7 @@ module lrm_ctrl (
   logic       drop_reserved;
   logic       sweep_start;
   logic       sweep_active_next;
+  logic       beat_load;
 
   assign bist_hold = bist_wait | bist_busy;
   assign idle = ~pass1_running & ~pass2_running & ~sweep_active & ~status_wait & ~clear_wait & ~bist_hold;
@@ -162,11 +160,11 @@ module lrm_ctrl (
   assign drop_inside = head_valid & head_user & in_segment & ~bist_hold;
   assign drop_reserved = head_valid & head_user & ~in_segment & ~opcode_known & ~bist_hold;
 
-  assign beat_valid = head_valid & ~head_user & in_segment & ~bist_hold;
   assign beat_take = beat_valid & hash_ready & (dline_ready | (cfg_pass == PASS_ONE));
+  assign beat_load = head_valid & ~head_user & in_segment & ~bist_hold & (~beat_valid | beat_take);
 
   // status and clear beats stay at the head until their unit reports completion
-  assign head_pop = beat_take | drop_stray | drop_inside | drop_reserved | start_pass1 | start_pass2 | start_bist
+  assign head_pop = beat_load | drop_stray | drop_inside | drop_reserved | start_pass1 | start_pass2 | start_bist
                   | (status_wait & status_done) | (clear_wait & clear_done);
 
   always_ff @(posedge clk) begin
@@ -182,7 +180,7 @@ module lrm_ctrl (
     end else begin
       if (start_pass1 | start_pass2) begin
         in_segment <= 1'b1;
-      end else if (beat_take & beat_last) begin
+      end else if (beat_load & head_last) begin
         in_segment <= 1'b0;
       end
 
@@ -232,6 +230,27 @@ module lrm_ctrl (
   always_ff @(posedge clk) begin
     if (pass1_running & p1_done) begin
       pass1_tag <= cfg_tag;
+    end
+  end
+
+  // beat register, so that the byte count and the beat leave the unit from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else if (~beat_valid | beat_take) begin
+      beat_valid <= beat_load;
+    end
+  end
+
+  // the segment length counts from its own copy of the byte count, which stays beside the adder
+  logic [4:0] length_count;
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_data <= head_data;
+      beat_count <= head_last ? keep_count : 5'd16;
+      length_count <= head_last ? keep_count : 5'd16;
+      beat_last <= head_last;
     end
   end
 
@@ -288,7 +307,7 @@ module lrm_ctrl (
       seg_bytes <= 32'd0;
       seg_closed <= 1'b0;
     end else if (beat_take) begin
-      seg_bytes <= seg_bytes + {27'd0, beat_count};
+      seg_bytes <= seg_bytes + {27'd0, length_count};
       seg_closed <= beat_last;
     end
   end

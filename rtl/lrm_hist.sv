@@ -83,9 +83,13 @@ module lrm_hist (
   logic             slot_free;
   logic             slot_pop;
 
+  logic             head_ready;
+  logic             out_load;
+
   assign slot_free = used < 3'(SLOTS);
-  assign ha_valid = (used != 3'd0) & |(slot_ready & read_slot);
-  assign slot_pop = ha_valid & ha_ready;
+  assign head_ready = (used != 3'd0) & |(slot_ready & read_slot);
+  assign out_load = ~ha_valid | ha_ready;
+  assign slot_pop = head_ready & out_load;
 
   // macro pipeline: request, data on rd, captured word
   logic        request_valid;
@@ -124,7 +128,7 @@ module lrm_hist (
 
   assign join_request = pass_one & request_valid & same_as_request;
   assign join_data = pass_one & data_valid & same_as_data & ~join_request;
-  assign in_leave = in_valid & slot_free & ~sweep_active & (join_request | join_data | ~pass_one | ~data_valid);
+  assign in_leave = in_valid & slot_free & ~sweep_active & ~sweeping & (join_request | join_data | ~pass_one | ~data_valid);
   assign issue = in_leave & ~join_request & ~join_data;
   assign write_now = capture_valid & pass_one;
 
@@ -188,6 +192,19 @@ module lrm_hist (
     capture_lane <= data_lane;
   end
 
+  // each row takes its own copy of the sweep, one cycle behind, to keep the broadcast off the macro inputs
+  logic       row_sweep [ROWS];
+  logic [7:0] row_sweep_addr [ROWS];
+  logic       sweeping;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ROWS; k++) begin
+      row_sweep[k] <= sweep_active;
+      row_sweep_addr[k] <= sweep_addr;
+    end
+    sweeping <= sweep_active;
+  end
+
   // sketch rows
   logic [31:0] merged [ROWS];
   logic [31:0] read_word [ROWS];
@@ -220,10 +237,10 @@ module lrm_hist (
     ) u_row_ram (
       .clk(clk),
       .bist_rst(bist_rst),
-      .ce(sweep_active | write_now | request_valid),
-      .we(sweep_active | write_now),
-      .addr(sweep_active ? sweep_addr : write_now ? capture_addr[k] : request_index[k][9:2]),
-      .wd(sweep_active ? 32'd0 : merged[k]),
+      .ce(row_sweep[k] | write_now | request_valid),
+      .we(row_sweep[k] | write_now),
+      .addr(row_sweep[k] ? row_sweep_addr[k] : write_now ? capture_addr[k] : request_index[k][9:2]),
+      .wd(row_sweep[k] ? 32'd0 : merged[k]),
       .rd(read_word[k]),
       .bist_active(bist_active),
       .bist_cmd(bist_cmd),
@@ -333,9 +350,22 @@ module lrm_hist (
     end
   end
 
-  assign ha_pos = head_pos;
-  assign ha_hash = {head_hash, 8'h00};
-  assign ha_count = head_count;
+  // output register, so that the index sees the anchor from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ha_valid <= 1'b0;
+    end else if (out_load) begin
+      ha_valid <= head_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_pop) begin
+      ha_pos <= head_pos;
+      ha_hash <= {head_hash, 8'h00};
+      ha_count <= head_count;
+    end
+  end
 
   // progress seen by the index
   always_ff @(posedge clk) begin
@@ -343,8 +373,8 @@ module lrm_hist (
       ha_frontier <= 32'd0;
       ha_end <= 1'b0;
     end else begin
-      ha_frontier <= (used != 3'd0) ? head_pos : in_valid ? in_pos : anc_frontier;
-      ha_end <= anc_end & ~in_valid & (used == 3'd0) & ~request_valid & ~data_valid & ~capture_valid;
+      ha_frontier <= ha_valid ? ha_pos : (used != 3'd0) ? head_pos : in_valid ? in_pos : anc_frontier;
+      ha_end <= anc_end & ~in_valid & (used == 3'd0) & ~ha_valid & ~request_valid & ~data_valid & ~capture_valid;
     end
   end
 

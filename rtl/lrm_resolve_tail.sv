@@ -186,9 +186,19 @@ module lrm_resolve_tail (
 
   // segment state
   logic all_emitted;
+  logic pass_done;
 
   assign all_emitted = closed & spans_ended & (tail == total_bytes) & ~bottom_valid & ~span_busy & ~engine_busy;
-  assign p2_done = active & all_emitted & drained;
+  assign pass_done = active & all_emitted & drained;
+
+  // the control unit sees the end of the pass from a flop, one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_done <= 1'b0;
+    end else begin
+      p2_done <= pass_done;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,7 +226,7 @@ module lrm_resolve_tail (
       frontier <= (sp_frontier < latest_start) ? latest_start : sp_frontier;
       spans_ended <= sp_end;
       closed <= seg_closed;
-      if (p2_done) begin
+      if (pass_done) begin
         active <= 1'b0;
         issue_phase <= 1'b0;
       end else if (active && !issue_phase) begin

@@ -26,32 +26,46 @@ module lrm_sram #(
   logic [WIDTH-1:0] macro_wd;
   logic          compare_next;
   logic          expect_bit;
+  logic          mismatch;
+  logic          collar_active;
+  logic [BIST_CMD_W-1:0] collar_cmd;
+
+  // last stage of the command broadcast, one copy a macro, so that the collar mux is the only logic before it
+  always_ff @(posedge clk) begin
+    if (bist_rst) begin
+      collar_active <= 1'b0;
+    end else begin
+      collar_active <= bist_active;
+    end
+    collar_cmd <= bist_cmd;
+  end
 
   // collar muxes
   generate
     if (AW < 8) begin : g_narrow
-      assign cmd_in_range = ~|bist_cmd[BIST_ADDR_HI:BIST_ADDR_LO+AW];
+      assign cmd_in_range = ~|collar_cmd[BIST_ADDR_HI:BIST_ADDR_LO+AW];
     end else begin : g_full
       assign cmd_in_range = 1'b1;
     end
   endgenerate
 
-  assign bist_ce = bist_cmd[BIST_VALID] & cmd_in_range;
-  assign macro_ce = bist_active ? bist_ce : ce;
-  assign macro_we = bist_active ? bist_cmd[BIST_WRITE] : we;
-  assign macro_addr = bist_active ? bist_cmd[BIST_ADDR_LO+AW-1:BIST_ADDR_LO] : addr;
-  assign macro_wd = bist_active ? {WIDTH{bist_cmd[BIST_DATA]}} : wd;
+  assign bist_ce = collar_cmd[BIST_VALID] & cmd_in_range;
+  assign macro_ce = collar_active ? bist_ce : ce;
+  assign macro_we = collar_active ? collar_cmd[BIST_WRITE] : we;
+  assign macro_addr = collar_active ? collar_cmd[BIST_ADDR_LO+AW-1:BIST_ADDR_LO] : addr;
+  assign macro_wd = collar_active ? {WIDTH{collar_cmd[BIST_DATA]}} : wd;
 
-  // compare one cycle after the read
+  // compare one cycle after the read, and flag one cycle later, so that the wide compare stays at the macro
   always_ff @(posedge clk) begin
-    compare_next <= bist_active & bist_ce & ~bist_cmd[BIST_WRITE] & bist_cmd[BIST_COMPARE];
-    expect_bit <= bist_cmd[BIST_DATA];
+    compare_next <= collar_active & bist_ce & ~collar_cmd[BIST_WRITE] & collar_cmd[BIST_COMPARE];
+    expect_bit <= collar_cmd[BIST_DATA];
+    mismatch <= compare_next & (rd != {WIDTH{expect_bit}});
   end
 
   always_ff @(posedge clk) begin
-    if (bist_rst | (bist_active & bist_cmd[BIST_CLEAR])) begin
+    if (bist_rst | (collar_active & collar_cmd[BIST_CLEAR])) begin
       bist_fail <= 1'b0;
-    end else if (compare_next & (rd != {WIDTH{expect_bit}})) begin
+    end else if (mismatch) begin
       bist_fail <= 1'b1;
     end
   end
