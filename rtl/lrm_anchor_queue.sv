@@ -15,6 +15,8 @@ module lrm_anchor_queue #(
 
   localparam int STORE = DEPTH - 1;
   localparam int CW = $clog2(DEPTH) + 1;
+  localparam int COPIES = 4;
+  localparam int SHARE = (WIDTH + COPIES - 1) / COPIES;
 
   // the head is a register of its own, so that the consumer sees flops and not the read multiplexer;
   // a pushed entry always passes through the store, which keeps the push path to one set of flops
@@ -22,7 +24,7 @@ module lrm_anchor_queue #(
   logic             from_store;
   logic [CW-1:0]    stored;
   logic [STORE-1:0] write_slot;
-  logic [STORE-1:0] read_slot;
+  logic [STORE-1:0] read_slot [COPIES];
   logic [WIDTH-1:0] entry [STORE];
   logic [WIDTH-1:0] store_head;
   logic             head_clk;
@@ -48,10 +50,13 @@ module lrm_anchor_queue #(
     assign entry[i] = value;
   end
 
+  // each copy of the read pointer selects its own share of the bits, to keep the fanout of a pointer flop low
   always_comb begin
     store_head = '0;
-    for (int i = 0; i < STORE; i++) begin
-      store_head = store_head | (read_slot[i] ? entry[i] : '0);
+    for (int b = 0; b < WIDTH; b++) begin
+      for (int i = 0; i < STORE; i++) begin
+        store_head[b] = store_head[b] | (read_slot[b / SHARE][i] & entry[i][b]);
+      end
     end
   end
 
@@ -71,7 +76,9 @@ module lrm_anchor_queue #(
       head_valid <= 1'b0;
       stored <= '0;
       write_slot <= STORE'(1);
-      read_slot <= STORE'(1);
+      for (int c = 0; c < COPIES; c++) begin
+        read_slot[c] <= STORE'(1);
+      end
     end else begin
       if (head_load) begin
         head_valid <= from_store;
@@ -81,7 +88,9 @@ module lrm_anchor_queue #(
         write_slot <= {write_slot[STORE-2:0], write_slot[STORE-1]};
       end
       if (from_store) begin
-        read_slot <= {read_slot[STORE-2:0], read_slot[STORE-1]};
+        for (int c = 0; c < COPIES; c++) begin
+          read_slot[c] <= {read_slot[c][STORE-2:0], read_slot[c][STORE-1]};
+        end
       end
     end
   end

@@ -40,60 +40,69 @@ module lrm_ctrl (
 
   import lrm_pkg::*;
 
-  // input skid
+  // input skid, two entries in a ring
   logic         head_valid;
   logic [127:0] head_data;
   logic [15:0]  head_keep;
   logic         head_user;
   logic         head_last;
-  logic         spare_valid;
-  logic [127:0] spare_data;
-  logic [15:0]  spare_keep;
-  logic         spare_user;
-  logic         spare_last;
-  logic         head_free;
   logic         head_pop;
   logic         input_take;
-  logic         head_valid_next;
-  logic         spare_valid_next;
-  logic         head_user_next;
-  logic         spare_user_next;
+  logic [1:0]   entry_valid;
+  logic [127:0] entry_data [2];
+  logic [15:0]  entry_keep [2];
+  logic [1:0]   entry_user;
+  logic [1:0]   entry_last;
+  logic         write_entry;
+  logic         read_entry;
+  logic [1:0]   entry_valid_next;
+  logic [1:0]   entry_user_next;
   logic         config_held_next;
 
   assign input_take = s_axis_tvalid & s_axis_tready;
-  assign head_free = ~head_valid | head_pop;
 
-  // the data registers load from the pins whenever they are free, so only the valid flops see tvalid
+  // a free entry loads from the pins in every cycle, so the data enables never see tvalid or a pop
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_data <= spare_valid ? spare_data : s_axis_tdata;
-      head_keep <= spare_valid ? spare_keep : s_axis_tkeep;
-      head_user <= spare_valid ? spare_user : s_axis_tuser;
-      head_last <= spare_valid ? spare_last : s_axis_tlast;
-    end
-    if (head_free | ~spare_valid) begin
-      spare_data <= s_axis_tdata;
-      spare_keep <= s_axis_tkeep;
-      spare_user <= s_axis_tuser;
-      spare_last <= s_axis_tlast;
+    for (int i = 0; i < 2; i++) begin
+      if (!entry_valid[i]) begin
+        entry_data[i] <= s_axis_tdata;
+        entry_keep[i] <= s_axis_tkeep;
+        entry_user[i] <= s_axis_tuser;
+        entry_last[i] <= s_axis_tlast;
+      end
     end
   end
 
-  assign head_valid_next = head_free ? (spare_valid | input_take) : 1'b1;
-  assign spare_valid_next = head_free ? (spare_valid & input_take) : (spare_valid | input_take);
-  assign head_user_next = head_free ? (spare_valid ? spare_user : s_axis_tuser) : head_user;
-  assign spare_user_next = (head_free | ~spare_valid) ? s_axis_tuser : spare_user;
+  assign head_valid = entry_valid[read_entry];
+  assign head_data = entry_data[read_entry];
+  assign head_keep = entry_keep[read_entry];
+  assign head_user = entry_user[read_entry];
+  assign head_last = entry_last[read_entry];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      entry_valid_next[i] = (entry_valid[i] & ~(head_pop & (read_entry == 1'(i))))
+                          | (input_take & (write_entry == 1'(i)));
+      entry_user_next[i] = entry_valid[i] ? entry_user[i] : s_axis_tuser;
+    end
+  end
 
   // a configuration beat closes the input behind it until it has been carried out
-  assign config_held_next = (head_valid_next & head_user_next) | (spare_valid_next & spare_user_next);
+  assign config_held_next = |(entry_valid_next & entry_user_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
+      entry_valid <= entry_valid_next;
+      if (input_take) begin
+        write_entry <= ~write_entry;
+      end
+      if (head_pop) begin
+        read_entry <= ~read_entry;
+      end
     end
   end
 
@@ -298,31 +307,59 @@ module lrm_ctrl (
   assign cfg_seg_base[4:0] = 5'd0;
   assign cfg_idx_base[4:0] = 5'd0;
 
-  // segment length
+  // segment length, counted beside the beat register and sent out a cycle later
+  logic [31:0] length_total;
+  logic        length_closed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      seg_bytes <= 32'd0;
-      seg_closed <= 1'b0;
+      length_closed <= 1'b0;
     end else if (start_pass1 | start_pass2) begin
-      seg_bytes <= 32'd0;
-      seg_closed <= 1'b0;
+      length_closed <= 1'b0;
     end else if (beat_take) begin
-      seg_bytes <= seg_bytes + {27'd0, length_count};
-      seg_closed <= beat_last;
+      length_closed <= beat_last;
     end
   end
 
-  // clear sweep
+  // every beat but the last holds 16 bytes, so only the last beat sets the low four bits. the count clears a
+  // cycle after the start, which is safe because no beat is taken before then and the length is not yet closed.
+  always_ff @(posedge clk) begin
+    if (rst | seg_start) begin
+      length_total <= 32'd0;
+    end else if (beat_take) begin
+      length_total[31:4] <= length_total[31:4] + {27'd0, length_count[4]};
+      length_total[3:0] <= length_count[3:0];
+    end
+  end
+
+  // seg_closed drops at the start itself and rises with the final length, so the two always agree while it is high
+  always_ff @(posedge clk) begin
+    if (rst | start_pass1 | start_pass2) begin
+      seg_closed <= 1'b0;
+    end else begin
+      seg_closed <= length_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seg_bytes <= length_total;
+  end
+
+  // clear sweep, with its last address flagged a cycle ahead
+  logic sweep_last;
+
   assign sweep_start = (pass2_running & p2_done) | start_presweep;
-  assign sweep_active_next = sweep_start | (sweep_active & (sweep_addr != 8'hff));
+  assign sweep_active_next = sweep_start | (sweep_active & ~sweep_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b1;
       sweep_addr <= 8'd0;
+      sweep_last <= 1'b0;
     end else begin
       sweep_active <= sweep_active_next;
       sweep_addr <= sweep_active ? sweep_addr + 8'd1 : 8'd0;
+      sweep_last <= sweep_active & (sweep_addr == 8'hfe);
     end
   end
 
@@ -346,7 +383,7 @@ module lrm_ctrl (
     if (rst_port) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ~spare_valid_next & ~config_held_next & ~sweep_active_next & ~bist_hold & ~start_bist;
+      s_axis_tready <= ~&entry_valid_next & ~config_held_next & ~sweep_active_next & ~bist_hold & ~start_bist;
     end
   end
 

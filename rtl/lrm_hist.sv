@@ -220,7 +220,13 @@ module lrm_hist (
 
     always_comb begin
       merged[k] = capture_word[k];
-      merged[k][8*capture_lane[k] +: 8] = sum[8] ? 8'hff : sum[7:0];
+
+      // constant selects, since a variable part-select target is simulated wrongly from the netlist
+      for (int lane = 0; lane < 4; lane++) begin
+        if (capture_lane[k] == 2'(lane)) begin
+          merged[k][8*lane +: 8] = sum[8] ? 8'hff : sum[7:0];
+        end
+      end
     end
 
     // a read issued one cycle before the write of the same word returns the old word
@@ -359,22 +365,28 @@ module lrm_hist (
     end
   end
 
+  // the word loads whenever the register is free, so that the slot flags stay off its enable
   always_ff @(posedge clk) begin
-    if (slot_pop) begin
+    if (out_load) begin
       ha_pos <= head_pos;
       ha_hash <= {head_hash, 8'h00};
       ha_count <= head_count;
     end
   end
 
-  // progress seen by the index
+  // progress seen by the index. the end is taken a cycle late from a local flop, which is safe because once
+  // the anchors have ended and the unit has drained it stays drained until the next segment.
+  logic drained;
+
   always_ff @(posedge clk) begin
     if (rst | seg_start) begin
       ha_frontier <= 32'd0;
+      drained <= 1'b0;
       ha_end <= 1'b0;
     end else begin
       ha_frontier <= ha_valid ? ha_pos : (used != 3'd0) ? head_pos : in_valid ? in_pos : anc_frontier;
-      ha_end <= anc_end & ~in_valid & (used == 3'd0) & ~ha_valid & ~request_valid & ~data_valid & ~capture_valid;
+      drained <= anc_end & ~in_valid & (used == 3'd0) & ~ha_valid & ~request_valid & ~data_valid & ~capture_valid;
+      ha_end <= drained;
     end
   end
 

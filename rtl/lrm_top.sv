@@ -58,12 +58,16 @@ module lrm_top (
   import lrm_pkg::*;
 
   // resets
-  logic rst_port;
-  logic rst;
-  logic rst_bist;
-  logic func_reset_req;
+  localparam int RESET_COPIES = 8;
 
-  lrm_reset u_reset (
+  logic                    rst_port;
+  logic [RESET_COPIES-1:0] rst;
+  logic                    rst_bist;
+  logic                    func_reset_req;
+
+  lrm_reset #(
+    .COPIES(RESET_COPIES)
+  ) u_reset (
     .clk(clk),
     .rst_n(rst_n),
     .func_reset_req(func_reset_req),
@@ -113,7 +117,7 @@ module lrm_top (
 
   lrm_ctrl u_ctrl (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[0]),
     .rst_port(rst_port),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
@@ -161,7 +165,7 @@ module lrm_top (
 
   lrm_hash u_hash (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[1]),
     .test_en(test_en),
     .cfg_pass(cfg_pass),
     .seg_start(seg_start),
@@ -201,7 +205,7 @@ module lrm_top (
 
   lrm_hist u_hist (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[2]),
     .test_en(test_en),
     .cfg_pass(cfg_pass),
     .seg_start(seg_start),
@@ -253,7 +257,7 @@ module lrm_top (
 
   lrm_index u_index (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[3]),
     .test_en(test_en),
     .cfg_pass(cfg_pass),
     .cfg_bucket_bits(cfg_bucket_bits),
@@ -332,7 +336,7 @@ module lrm_top (
 
   lrm_verify u_verify (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[4]),
     .test_en(test_en),
     .cfg_pass(cfg_pass),
     .cfg_seg_base(cfg_seg_base),
@@ -390,7 +394,7 @@ module lrm_top (
 
   lrm_resolve u_resolve (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[5]),
     .rst_port(rst_port),
     .test_en(test_en),
     .cfg_pass(cfg_pass),
@@ -433,7 +437,7 @@ module lrm_top (
   // dram master
   lrm_axi u_axi (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[6]),
     .rst_port(rst_port),
     .idx_rd_req_valid(idx_rd_req_valid),
     .idx_rd_req_id(idx_rd_req_id),
@@ -493,7 +497,7 @@ module lrm_top (
   // bist controller
   lrm_bist u_bist (
     .clk(clk),
-    .rst(rst),
+    .rst(rst[7]),
     .rst_bist(rst_bist),
     .bist_mode(bist_mode),
     .bist_start(bist_start),
