@@ -188,8 +188,9 @@ module lrm_index_insert (
     end
   end
 
+  // the free register is written on every take, so that the repeat compare only moves the pointers
   always_ff @(posedge clk) begin
-    if (input_push) begin
+    if (anchor_take | walk_take) begin
       input_op[input_tail] <= entry_op;
     end
   end
@@ -230,17 +231,24 @@ module lrm_index_insert (
     wcb_we = 8'd0;
     stage_ce = 16'd0;
     stage_we = 16'd0;
-    if (read_go) begin
-      wcb_ce[4*next_op.line[0] +: 4] = 4'hF;
-      stage_ce[8*next_op.line[0] +: 8] = 8'hFF;
-    end
-    if (wcb_writing) begin
-      wcb_ce[4*write_op.line[0] +: 4] = write_evict ? 4'hF : write_slot;
-      wcb_we[4*write_op.line[0] +: 4] = 4'hF;
-    end
-    if (write_stage) begin
-      stage_ce[8*write_op.line[0] + 4*(write_busy[0] ? 1 : 0) +: 4] = 4'hF;
-      stage_we[8*write_op.line[0] + 4*(write_busy[0] ? 1 : 0) +: 4] = 4'hF;
+
+    // the enables are decoded per bank with constant selects, because a variable part-select target
+    // reaches the netlist as a shift by a negative amount, which the bench simulator evaluates wrongly
+    for (int b = 0; b < 2; b++) begin
+      if (read_go && next_op.line[0] == 1'(b)) begin
+        wcb_ce[4*b +: 4] = 4'hF;
+        stage_ce[8*b +: 8] = 8'hFF;
+      end
+      if (wcb_writing && write_op.line[0] == 1'(b)) begin
+        wcb_ce[4*b +: 4] = write_evict ? 4'hF : write_slot;
+        wcb_we[4*b +: 4] = 4'hF;
+      end
+      for (int x = 0; x < 2; x++) begin
+        if (write_stage && write_op.line[0] == 1'(b) && write_busy[0] == 1'(x)) begin
+          stage_ce[8*b + 4*x +: 4] = 4'hF;
+          stage_we[8*b + 4*x +: 4] = 4'hF;
+        end
+      end
     end
   end
 

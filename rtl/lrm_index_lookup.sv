@@ -68,7 +68,7 @@ module lrm_index_lookup #(
   logic [23:0] s2_check;
   logic [7:0]  s2_count;
   logic [31:0] s2_anchor_pos;
-  logic [3:0]  s2_equal;
+  logic [15:0] s2_macro_hit;
   logic [3:0][39:0] s2_entry;
   logic [DEPTH-1:0] s2_same_set;
   logic [DEPTH-1:0] s2_older;
@@ -85,9 +85,13 @@ module lrm_index_lookup #(
   logic              mark_en;
   logic              mark_joined;
   logic              mark_miss;
-  logic [1:0]        mark_victim;
   logic [31:0]       mark_cand;
-  logic              mark_found;
+  logic              found_write;
+  logic [IW-1:0]     found_index;
+  logic              found_value;
+  logic              victim_write;
+  logic [IW-1:0]     victim_index;
+  logic [1:0]        victim_value;
   logic              replay_issue;
   logic [DEPTH-1:0]  joined;
   logic [DEPTH-1:0]  pending;
@@ -116,12 +120,16 @@ module lrm_index_lookup #(
     .mark_index(s2_index),
     .mark_joined(mark_joined),
     .mark_miss(mark_miss),
-    .mark_victim(mark_victim),
+    .victim_en(victim_write),
+    .victim_index(victim_index),
+    .victim_value(victim_value),
     .mark_count(s2_count),
     .mark_bucket(s2_bucket),
     .mark_check(s2_check),
     .mark_cand(mark_cand),
-    .mark_found(mark_found),
+    .found_en(found_write),
+    .found_index(found_index),
+    .found_value(found_value),
     .pick_en(replay_issue),
     .pick_index(pick_index),
     .joined(joined),
@@ -175,6 +183,8 @@ module lrm_index_lookup #(
   logic        issue_pending;
   logic [16:0] issue_bucket;
   logic        merge_go;
+  logic [IW-1:0] merge_entry;
+  logic [IW-1:0] issue_entry;
 
   logic        fill_issue;
   logic        accept;
@@ -250,9 +260,9 @@ module lrm_index_lookup #(
     if (replay_issue) begin
       info_index = pick_index;
     end else if (merge_go) begin
-      info_index = miss_index[miss_head[IW-1:0]];
+      info_index = merge_entry;
     end else begin
-      info_index = miss_index[miss_issue[IW-1:0]];
+      info_index = issue_entry;
     end
   end
 
@@ -287,20 +297,41 @@ module lrm_index_lookup #(
     end
   end
 
-  // macro access: a read of the four ways of one bank, or the write of one way
-  for (genvar k = 0; k < 4; k++) begin : g_bank
-    for (genvar w = 0; w < 4; w++) begin : g_way
-      assign ram_ce[4*k+w] = s0_valid & (s0_bucket[1:0] == k) & ((s0_kind != OP_FILL) | (fill_victim == w));
-      assign ram_we[4*k+w] = (s0_kind == OP_FILL);
+  // macro access from registers: a read of the four ways of one bank, or the write of one way
+  logic [1:0]  issue_bank;
+  logic [15:0] issue_ce;
+
+  always_comb begin
+    if (fill_issue) begin
+      issue_bank = fill_set[1:0];
+    end else if (replay_issue) begin
+      issue_bank = info_bucket[1:0];
+    end else begin
+      issue_bank = anchor_bucket[1:0];
+    end
+    for (int m = 0; m < 16; m++) begin
+      issue_ce[m] = (issue_bank == 2'(m / 4)) & (~fill_issue | (fill_victim == 2'(m % 4)));
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_ce <= 16'd0;
+      ram_we <= 16'd0;
+    end else begin
+      ram_ce <= (fill_issue | replay_issue | (accept & ~alloc_skip)) ? issue_ce : 16'd0;
+      ram_we <= {16{fill_issue}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_wd <= fill_issue ? {fill_check, fill_count, fill_pos} : 64'd0;
+  end
+
   assign ram_addr = s0_bucket[9:2];
-  assign ram_wd = (s0_valid & (s0_kind == OP_FILL)) ? {fill_check, fill_count, fill_pos} : 64'd0;
 
   // compare stage: every way of every bank is compared, and the bank's results are kept
-  logic [15:0]       macro_equal;
-  logic [3:0]        way_equal;
+  logic [15:0]       macro_hit;
   logic [3:0][39:0]  way_entry;
   logic [DEPTH-1:0]  same_set;
   logic [DEPTH-1:0]  older;
@@ -325,13 +356,13 @@ module lrm_index_lookup #(
     s1_count <= s0_count;
   end
 
+  // an empty way never hits, whatever check bits it holds
   for (genvar m = 0; m < 16; m++) begin : g_compare
-    assign macro_equal[m] = (ram_rd[m][63:40] == s1_check);
+    assign macro_hit[m] = (|ram_rd[m][31:0]) & (ram_rd[m][63:40] == s1_check);
   end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_equal[w] = macro_equal[{s1_bucket[1:0], 2'(w)}];
       way_entry[w] = ram_rd[{s1_bucket[1:0], 2'(w)}][39:0];
     end
   end
@@ -365,7 +396,7 @@ module lrm_index_lookup #(
     s2_check <= s1_check;
     s2_count <= s1_count;
     s2_anchor_pos <= stage_pos;
-    s2_equal <= way_equal;
+    s2_macro_hit <= macro_hit;
     s2_entry <= way_entry;
     s2_same_set <= same_set;
     s2_older <= older;
@@ -377,22 +408,30 @@ module lrm_index_lookup #(
   logic [5:0]  s2_keeps;
   logic [31:0] hit_pos;
   logic [1:0]  victim;
+  logic [3:0]  victim_used;
+  logic [5:0]  victim_keeps;
   logic        decide;
 
   assign older_pending = |(s2_same_set & s2_older & pending);
   assign decide = s2_valid & (s2_kind != OP_FILL);
 
-  // an empty way never hits, whatever check bits it holds
+  // the bank is selected after the compare register
+  logic [3:0] way_below;
+  logic       fill_below;
+
   always_comb begin
     hit_pos = 32'd0;
     for (int w = 0; w < 4; w++) begin
       s2_used[w] = |s2_entry[w][31:0];
-      s2_hit[w] = s2_used[w] & s2_equal[w];
+      s2_hit[w] = s2_macro_hit[{s2_bucket[1:0], 2'(w)}];
+      way_below[w] = (s2_entry[w][31:0] < s2_anchor_pos);
       if (s2_hit[w]) begin
         hit_pos = hit_pos | s2_entry[w][31:0];
       end
     end
   end
+
+  assign fill_below = (fill_pos < s2_anchor_pos);
 
   // eviction order: lower count, then lower position, then lower way
   always_comb begin
@@ -406,21 +445,21 @@ module lrm_index_lookup #(
     end
   end
 
-  // pairs in s2_keeps: 01 02 03 12 13 23
+  // pairs in victim_keeps: 01 02 03 12 13 23
   always_comb begin
-    if (~s2_used[0]) begin
+    if (~victim_used[0]) begin
       victim = 2'd0;
-    end else if (~s2_used[1]) begin
+    end else if (~victim_used[1]) begin
       victim = 2'd1;
-    end else if (~s2_used[2]) begin
+    end else if (~victim_used[2]) begin
       victim = 2'd2;
-    end else if (~s2_used[3]) begin
+    end else if (~victim_used[3]) begin
       victim = 2'd3;
-    end else if (s2_keeps[0] & s2_keeps[1] & s2_keeps[2]) begin
+    end else if (victim_keeps[0] & victim_keeps[1] & victim_keeps[2]) begin
       victim = 2'd0;
-    end else if (~s2_keeps[0] & s2_keeps[3] & s2_keeps[4]) begin
+    end else if (~victim_keeps[0] & victim_keeps[3] & victim_keeps[4]) begin
       victim = 2'd1;
-    end else if (~s2_keeps[1] & ~s2_keeps[3] & s2_keeps[5]) begin
+    end else if (~victim_keeps[1] & ~victim_keeps[3] & victim_keeps[5]) begin
       victim = 2'd2;
     end else begin
       victim = 2'd3;
@@ -431,7 +470,6 @@ module lrm_index_lookup #(
     mark_en = 1'b0;
     mark_joined = 1'b0;
     mark_miss = 1'b0;
-    mark_victim = victim;
     mark_cand = hit_pos;
     miss_push = 1'b0;
     if (s2_valid & (s2_kind == OP_FILL)) begin
@@ -448,8 +486,47 @@ module lrm_index_lookup #(
     end
   end
 
-  // a candidate is used only below the anchor's own position
-  assign mark_found = (mark_cand < s2_anchor_pos);
+  // a candidate is used only below the anchor's own position; a set never holds two ways of one check,
+  // so the compare is made for each way, registered, and written a cycle after the decision
+  logic       found_fill;
+  logic [3:0] found_hit;
+  logic [3:0] found_way;
+  logic       found_below;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      found_write <= 1'b0;
+    end else begin
+      found_write <= mark_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    found_index <= s2_index;
+    found_fill <= (s2_kind == OP_FILL);
+    found_hit <= s2_hit;
+    found_way <= way_below;
+    found_below <= fill_below;
+  end
+
+  assign found_value = found_fill ? found_below : |(found_hit & found_way);
+
+  // the victim way is needed only when the fill arrives, so it is chosen and written a cycle after the decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_write <= 1'b0;
+    end else begin
+      victim_write <= decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_index <= s2_index;
+    victim_used <= s2_used;
+    victim_keeps <= s2_keeps;
+  end
+
+  assign victim_value = victim;
 
   // episodes
   assign replay_in_flight = (s0_valid & (s0_kind == OP_REPLAY)) | (s1_valid & (s1_kind == OP_REPLAY)) | (s2_valid & (s2_kind == OP_REPLAY));
@@ -490,6 +567,18 @@ module lrm_index_lookup #(
   always_ff @(posedge clk) begin
     if (miss_push) begin
       miss_index[miss_tail[IW-1:0]] <= s2_index;
+    end
+  end
+
+  // the entries at the merge and issue pointers are copied a cycle ahead, so that the shared port reads the
+  // reorder queue through one index mux; a merge or an issue never follows one of its own kind directly, and an
+  // entry is merged only after it was issued, so only the issue copy has to bypass a push
+  always_ff @(posedge clk) begin
+    merge_entry <= miss_index[miss_head[IW-1:0]];
+    if (miss_push & (miss_tail[IW-1:0] == miss_issue[IW-1:0])) begin
+      issue_entry <= s2_index;
+    end else begin
+      issue_entry <= miss_index[miss_issue[IW-1:0]];
     end
   end
 
@@ -617,7 +706,7 @@ module lrm_index_lookup #(
 
   always_ff @(posedge clk) begin
     if (merge_go) begin
-      fill_index <= miss_index[miss_head[IW-1:0]];
+      fill_index <= merge_entry;
       fill_check <= info_check;
       fill_count <= info_count;
       fill_victim <= info_victim;
@@ -625,10 +714,17 @@ module lrm_index_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_loading) begin
-      fill_pos <= merge_pos;
-    end
+  logic fill_clk;
+
+  lrm_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_loading),
+    .test_enable(test_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_pos <= merge_pos;
   end
 
   // reorder queue pointers
@@ -665,7 +761,7 @@ module lrm_index_lookup #(
     if (pop) begin
       res_pos <= head_pos;
       res_cand <= head_cand;
-      res_hit <= head_found;
+      res_hit <= (found_write & (found_index == rob_head)) ? found_value : head_found;
     end
   end
 

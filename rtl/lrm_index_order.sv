@@ -15,12 +15,18 @@ module lrm_index_order #(
   input  logic [IW-1:0]     mark_index,
   input  logic              mark_joined,
   input  logic              mark_miss,
-  input  logic [1:0]        mark_victim,
   input  logic [7:0]        mark_count,
   input  logic [16:0]       mark_bucket,
   input  logic [23:0]       mark_check,
   input  logic [31:0]       mark_cand,
-  input  logic              mark_found,
+
+  input  logic              found_en,
+  input  logic [IW-1:0]     found_index,
+  input  logic              found_value,
+
+  input  logic              victim_en,
+  input  logic [IW-1:0]     victim_index,
+  input  logic [1:0]        victim_value,
 
   input  logic              pick_en,
   input  logic [IW-1:0]     pick_index,
@@ -51,17 +57,17 @@ module lrm_index_order #(
   localparam logic [2:0] STATE_MISS = 3'd3;
   localparam logic [2:0] STATE_DONE = 3'd4;
 
-  // the payload holds the look-up fields of a joined or missed entry, or the candidate of a done one
+  // look-up fields and candidate are kept apart, so that the decision only picks the enables
   logic [DEPTH-1:0][31:0] pos;
-  logic [DEPTH-1:0][50:0] payload;
+  logic [DEPTH-1:0][48:0] payload;
+  logic [DEPTH-1:0][31:0] cand;
+  logic [DEPTH-1:0][1:0]  victim;
   logic [DEPTH-1:0][2:0]  state;
   logic [DEPTH-1:0]       found;
 
-  logic [50:0] mark_payload;
-  logic        mark_done;
+  logic [48:0] mark_payload;
 
-  assign mark_done = ~mark_joined & ~mark_miss;
-  assign mark_payload = mark_done ? {19'd0, mark_cand} : {mark_victim, mark_count, mark_bucket, mark_check};
+  assign mark_payload = {mark_count, mark_bucket, mark_check};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        alloc_here;
@@ -70,7 +76,8 @@ module lrm_index_order #(
     logic        pos_clk;
     logic        payload_clk;
     logic [31:0] entry_pos;
-    logic [50:0] entry_payload;
+    logic [48:0] entry_payload;
+    logic [31:0] entry_cand;
 
     assign alloc_here = alloc_en & (alloc_index == i);
     assign mark_here = mark_en & (mark_index == i);
@@ -96,13 +103,20 @@ module lrm_index_order #(
 
     always_ff @(posedge payload_clk) begin
       entry_payload <= mark_payload;
+      entry_cand <= mark_cand;
+    end
+
+    always_ff @(posedge clk) begin
+      if (victim_en & (victim_index == i)) begin
+        victim[i] <= victim_value;
+      end
     end
 
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         found[i] <= 1'b0;
-      end else if (mark_here & mark_done) begin
-        found[i] <= mark_found;
+      end else if (found_en & (found_index == i)) begin
+        found[i] <= found_value;
       end
     end
 
@@ -127,6 +141,7 @@ module lrm_index_order #(
 
     assign pos[i] = entry_pos;
     assign payload[i] = entry_payload;
+    assign cand[i] = entry_cand;
     assign joined[i] = (state[i] == STATE_JOINED);
     assign pending[i] = (state[i] == STATE_JOINED) | (state[i] == STATE_MISS) | (state[i] == STATE_REPLAY);
     assign done[i] = (state[i] == STATE_DONE);
@@ -141,12 +156,12 @@ module lrm_index_order #(
     end
   end
   assign head_pos = pos[head_index];
-  assign head_cand = payload[head_index][31:0];
+  assign head_cand = cand[head_index];
   assign head_found = found[head_index];
 
   assign info_check = payload[info_index][23:0];
   assign info_bucket = payload[info_index][40:24];
   assign info_count = payload[info_index][48:41];
-  assign info_victim = payload[info_index][50:49];
+  assign info_victim = victim[info_index];
 
 endmodule

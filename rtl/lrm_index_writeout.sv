@@ -65,6 +65,7 @@ module lrm_index_writeout #(
   logic        waiting_flush;
 
   logic [3:0]  waiting_count;
+  logic [3:0]  waiting_next;
   logic        waiting_full;
 
   lrm_index_queue #(.WIDTH(20), .DEPTH(8)) u_waiting (
@@ -80,15 +81,17 @@ module lrm_index_writeout #(
   );
 
   // full one entry early, from a register, since the insert pipeline decides on it late in its cycle
+  assign waiting_next = waiting_count + 4'(push_valid) - 4'(waiting_pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_count <= 4'd0;
+      push_full <= 1'b0;
     end else begin
-      waiting_count <= waiting_count + 4'(push_valid) - 4'(waiting_pop);
+      waiting_count <= waiting_next;
+      push_full <= (waiting_next >= 4'd7);
     end
   end
-
-  assign push_full = (waiting_count >= 4'd7);
 
   always_ff @(posedge clk) begin
     if (~rst) begin
