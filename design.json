@@ -14,6 +14,7 @@
     "rtl/lrm_hash_gearbox.sv",
     "rtl/lrm_hist.sv",
     "rtl/lrm_index.sv",
+    "rtl/lrm_index_address.sv",
     "rtl/lrm_index_insert.sv",
     "rtl/lrm_index_lookup.sv",
     "rtl/lrm_index_order.sv",

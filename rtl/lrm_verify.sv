@@ -51,4 +51,702 @@ module lrm_verify (
   output logic [3:0] bist_fail_dline
 );
 
+  import lrm_pkg::*;
+
+  localparam logic [27:0] BEAT_MAX = 28'hfffffff;
+
+  // segment
+  logic        clear;
+  logic        active;
+  logic        mask_valid;
+  logic [27:0] mask_beat;
+  logic        compare;
+  logic        hold_busy;
+  logic        pop_ahead;
+  logic        continuous_pop;
+  logic        jump;
+  logic        window;
+  logic        head_dead;
+
+  assign clear = seg_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (seg_start) begin
+      active <= (cfg_pass == PASS_TWO);
+    end
+  end
+
+  // delay line
+  logic [27:0]  head;
+  logic         closed;
+  logic [31:0]  length;
+  logic [27:0]  last_beat;
+  logic         restart;
+  logic [27:0]  restart_beat;
+  logic         consume;
+  logic         front_valid;
+  logic [127:0] front_data;
+  logic [3:0]   dline_ce;
+  logic [3:0]   dline_we;
+  logic [7:0]   dline_addr [4];
+  logic [127:0] dline_wd;
+  logic [127:0] dline_rd [4];
+
+  assign last_beat = length[31:4];
+
+  lrm_delay_line u_delay_line (
+    .clk(clk),
+    .rst(rst),
+    .test_en(test_en),
+    .clear(clear),
+    .pass_two(cfg_pass == PASS_TWO),
+    .beat_data(beat_data),
+    .beat_count(beat_count),
+    .beat_last(beat_last),
+    .beat_take(beat_take),
+    .dline_ready(dline_ready),
+    .head(head),
+    .closed(closed),
+    .length(length),
+    .restart_beat(restart_beat),
+    .restart(restart),
+    .consume(consume),
+    .front_valid(front_valid),
+    .front_data(front_data),
+    .tl_req_valid(tl_req_valid),
+    .tl_req_beat(tl_req_beat),
+    .tl_req_ready(tl_req_ready),
+    .tl_rsp_valid(tl_rsp_valid),
+    .tl_rsp_data(tl_rsp_data),
+    .tl_free_beat(tl_free_beat),
+    .ram_ce(dline_ce),
+    .ram_we(dline_we),
+    .ram_addr(dline_addr),
+    .ram_wd(dline_wd),
+    .ram_rd(dline_rd)
+  );
+
+  generate
+    for (genvar k = 0; k < 4; k++) begin : g_dline
+      lrm_sram #(
+        .DEPTH(256),
+        .WIDTH(128)
+      ) u_dline_ram (
+        .clk(clk),
+        .bist_rst(bist_rst),
+        .ce(dline_ce[k]),
+        .we(dline_we[k]),
+        .addr(dline_addr[k]),
+        .wd(dline_wd),
+        .rd(dline_rd[k]),
+        .bist_active(bist_active),
+        .bist_cmd(bist_cmd),
+        .bist_fail(bist_fail_dline[k])
+      );
+    end
+  endgenerate
+
+  // candidate line pool
+  logic         pool_alloc;
+  logic [2:0]   pool_tag;
+  logic [2:0]   head_tag;
+  logic [2:0]   stay_tag;
+  logic [2:0]   after_tag;
+  logic [7:0]   pool_slot;
+  logic         pool_space;
+  logic         pool_empty;
+  logic         pool_ready;
+  logic         pop;
+  logic [27:0]  pop_line;
+  logic         line_valid;
+  logic [27:0]  line_index;
+  logic [255:0] line_data;
+  logic         line_error;
+  logic [3:0]   pool_ce;
+  logic [3:0]   pool_we;
+  logic [5:0]   pool_addr [4];
+  logic [255:0] pool_rd [4];
+
+  assign rd_rsp_ready = 1'b1;
+
+  lrm_line_pool u_line_pool (
+    .clk(clk),
+    .rst(rst),
+    .test_en(test_en),
+    .clear(clear),
+    .alloc(pool_alloc),
+    .alloc_tag(pool_tag),
+    .alloc_slot(pool_slot),
+    .space(pool_space),
+    .empty(pool_empty),
+    .fill_valid(rd_rsp_valid),
+    .fill_id(rd_rsp_id),
+    .fill_data(rd_rsp_data),
+    .fill_error(rd_rsp_err),
+    .head_ready(pool_ready),
+    .head_tag(head_tag),
+    .stay_tag(stay_tag),
+    .after_tag(after_tag),
+    .pop(pop),
+    .pop_ahead(continuous_pop & pop_ahead & ~head_dead),
+    .pop_index(pop_line),
+    .compare(compare),
+    .release_hold(jump),
+    .hold_busy(hold_busy),
+    .line_valid(line_valid),
+    .line_index(line_index),
+    .line_data(line_data),
+    .line_error(line_error),
+    .ram_ce(pool_ce),
+    .ram_we(pool_we),
+    .ram_addr(pool_addr),
+    .ram_rd(pool_rd)
+  );
+
+  generate
+    for (genvar k = 0; k < 4; k++) begin : g_pool
+      lrm_sram #(
+        .DEPTH(64),
+        .WIDTH(256)
+      ) u_pool_ram (
+        .clk(clk),
+        .bist_rst(bist_rst),
+        .ce(pool_ce[k]),
+        .we(pool_we[k]),
+        .addr(pool_addr[k]),
+        .wd(rd_rsp_data),
+        .rd(pool_rd[k]),
+        .bist_active(bist_active),
+        .bist_cmd(bist_cmd),
+        .bist_fail(bist_fail_cand[k])
+      );
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_dram <= 1'b0;
+    end else begin
+      err_dram <= rd_rsp_valid & rd_rsp_err;
+    end
+  end
+
+  // fetch order and candidate queue
+  logic [27:0]  beat;
+  logic [27:0]  horizon;
+  logic         queue_valid;
+  logic [7:0]   queue_position;
+  logic [31:0]  queue_offset;
+  logic [2:0]   queue_context;
+  logic [27:0]  queue_beat;
+  logic [27:0]  queue_line;
+  logic         queue_take;
+  logic [3:0]   busy;
+  logic [2:0]   track_context [4];
+  logic         head_start;
+  logic [27:0]  head_need;
+  logic [27:0]  head_line;
+  logic         pop_continuous;
+  logic         fetch_idle;
+
+  lrm_line_fetch u_line_fetch (
+    .clk(clk),
+    .rst(rst),
+    .clear(clear),
+    .count_clear(seg_start & (cfg_pass == PASS_TWO)),
+    .active(active),
+    .seg_base(cfg_seg_base),
+    .closed(closed),
+    .length(length),
+    .head(head),
+    .last_beat(last_beat),
+    .compare_beat(beat),
+    .res_valid(res_valid),
+    .res_pos(res_pos),
+    .res_cand(res_cand),
+    .res_hit(res_hit),
+    .res_ready(res_ready),
+    .res_frontier(res_frontier),
+    .res_end(res_end),
+    .cnt_candidates(cnt_candidates),
+    .horizon(horizon),
+    .queue_valid(queue_valid),
+    .queue_position(queue_position),
+    .queue_offset(queue_offset),
+    .queue_context(queue_context),
+    .queue_beat(queue_beat),
+    .queue_line(queue_line),
+    .queue_take(queue_take),
+    .track_busy(busy),
+    .track_context(track_context),
+    .head_tag(head_tag),
+    .stay_tag(stay_tag),
+    .after_tag(after_tag),
+    .pop(pop),
+    .head_start(head_start),
+    .head_need(head_need),
+    .head_dead(head_dead),
+    .head_line(head_line),
+    .pop_continuous(pop_continuous),
+    .pool_alloc(pool_alloc),
+    .pool_tag(pool_tag),
+    .pool_slot(pool_slot),
+    .pool_space(pool_space),
+    .rd_req_valid(rd_req_valid),
+    .rd_req_id(rd_req_id),
+    .rd_req_addr(rd_req_addr),
+    .rd_req_ready(rd_req_ready),
+    .idle(fetch_idle)
+  );
+
+  // comparators
+  logic [3:0]   alloc;
+  logic [3:0]   ready;
+  logic [31:0]  offset [4];
+  logic [15:0]  equal_mask [4];
+  logic [3:0]   establish;
+  logic [31:0]  establish_start;
+  logic [3:0]   establish_index;
+  logic         finish;
+  logic [3:0]   has_pending;
+  logic [3:0]   chain_active;
+  logic [31:0]  chain_start [4];
+  logic [31:0]  piece_start [4];
+  logic [4:0]   chain_from [4];
+  logic [31:0]  run_start [4];
+  logic [7:0]   stamp;
+  logic [3:0]   piece_valid;
+  logic [31:0]  piece_head_start [4];
+  logic [10:0]  piece_head_length [4];
+  logic [31:0]  piece_head_offset [4];
+  logic [7:0]   piece_head_stamp [4];
+  logic [3:0]   piece_take;
+  logic [3:0]   piece_room;
+  logic [15:0]  beat_inside;
+
+  generate
+    for (genvar t = 0; t < 4; t++) begin : g_track
+      lrm_comparator u_comparator (
+        .clk(clk),
+        .rst(rst),
+        .test_en(test_en),
+        .clear(clear),
+        .alloc(alloc[t]),
+        .alloc_beat(beat),
+        .alloc_offset(queue_offset),
+        .alloc_context(queue_context),
+        .busy(busy[t]),
+        .offset(offset[t]),
+        .context_id(track_context[t]),
+        .line_valid(line_valid),
+        .line_index(line_index),
+        .line_data(line_data),
+        .line_error(line_error),
+        .seg_closed(closed),
+        .seg_bytes(length),
+        .ready(ready[t]),
+        .compare(compare),
+        .beat_data(front_data),
+        .beat_inside(beat_inside),
+        .equal_mask(equal_mask[t]),
+        .establish(establish[t]),
+        .establish_start(establish_start),
+        .establish_index(establish_index),
+        .finish(finish),
+        .finish_beat(mask_beat),
+        .has_pending(has_pending[t]),
+        .chain_active(chain_active[t]),
+        .chain_start(chain_start[t]),
+        .piece_start(piece_start[t]),
+        .chain_from(chain_from[t]),
+        .run_start(run_start[t]),
+        .stamp(stamp),
+        .piece_valid(piece_valid[t]),
+        .piece_head_start(piece_head_start[t]),
+        .piece_head_length(piece_head_length[t]),
+        .piece_head_offset(piece_head_offset[t]),
+        .piece_head_stamp(piece_head_stamp[t]),
+        .piece_take(piece_take[t]),
+        .piece_room(piece_room[t])
+      );
+    end
+  endgenerate
+
+  // allocated candidates waiting for their window beat
+  logic [3:0]  pending_window [32];
+  logic [3:0]  pending_index [32];
+  logic [1:0]  pending_track [32];
+  logic [5:0]  pending_head;
+  logic [5:0]  pending_tail;
+  logic [5:0]  pending_count [4];
+  logic        pending_empty;
+  logic [5:0]  head_next;
+  logic [3:0]  head_window;
+  logic [3:0]  window_index;
+  logic [1:0]  window_track;
+  logic [1:0]  target_track;
+  logic        placed;
+
+  assign pending_empty = (pending_head == pending_tail);
+  assign head_next = pending_head + {5'd0, window};
+
+  // the oldest entry is kept in flops, read one cycle ahead
+  always_ff @(posedge clk) begin
+    if (placed & (pending_tail == head_next)) begin
+      head_window <= queue_position[7:4];
+      window_index <= queue_position[3:0];
+      window_track <= target_track;
+    end else begin
+      head_window <= pending_window[head_next[4:0]];
+      window_index <= pending_index[head_next[4:0]];
+      window_track <= pending_track[head_next[4:0]];
+    end
+  end
+
+  // a window takes two cycles, the first to find its run and reach, the second to test it and start the chain
+  logic        window_due;
+  logic        window_armed;
+  logic [31:0] window_position;
+  logic [31:0] window_low;
+  logic [15:0] window_range;
+  logic [15:0] window_unequal;
+  logic [3:0]  window_last;
+  logic [31:0] window_run;
+  logic [31:0] window_reach;
+  logic [31:0] first_low;
+  logic [31:0] first_run;
+  logic [31:0] first_reach;
+  logic        window_whole;
+  logic [3:0]  covered;
+  logic        finish_ready;
+
+  assign window_due = mask_valid & ~pending_empty & (head_window == mask_beat[3:0]);
+  assign window = window_due & window_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear | window) begin
+      window_armed <= 1'b0;
+    end else if (window_due) begin
+      window_armed <= 1'b1;
+    end
+  end
+
+  // equal run up to the anchor and the earliest byte the span may reach back to
+  assign window_position = {mask_beat, window_index};
+  assign window_low = window_position - 32'd31;
+  assign window_range = 16'hffff >> (4'd15 - window_index);
+  assign window_unequal = ~equal_mask[window_track] & window_range;
+
+  always_comb begin
+    window_last = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (window_unequal[i]) begin
+        window_last = 4'(i);
+      end
+    end
+  end
+
+  assign window_run = (|window_unequal) ? ({mask_beat, window_last} + 32'd1) : run_start[window_track];
+  assign window_reach = ((window_position >= 32'd159) & (window_position - 32'd159 > offset[window_track]))
+                      ? window_position - 32'd159 : offset[window_track];
+
+  always_ff @(posedge clk) begin
+    first_low <= window_low;
+    first_run <= window_run;
+    first_reach <= window_reach;
+  end
+
+  // second cycle: the window must be equal throughout and not inside a chain that still runs at its anchor
+  assign window_whole = (first_run <= first_low);
+  assign establish_start = (first_run > first_reach) ? first_run : first_reach;
+  assign establish_index = window_index;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [15:0] ended;
+      ended = ~equal_mask[t] & window_range & (16'hffff << chain_from[t]);
+      covered[t] = chain_active[t] & (chain_start[t] <= first_low) & ~|ended;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      establish[t] = window & (window_track == 2'(t)) & window_whole & ~|covered;
+    end
+  end
+
+  // end of the beat on every comparator, once each has room for a piece
+  assign finish_ready = &piece_room;
+  assign finish = mask_valid & ~window_due & finish_ready;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      has_pending[t] = (pending_count[t] != 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      stamp <= 8'd0;
+    end else if (finish) begin
+      stamp <= stamp + 8'd1;
+    end
+  end
+
+  // beat engine
+  logic        any_busy;
+  logic        all_ready;
+  logic        past_end;
+  logic        virtual_beat;
+  logic        queue_due;
+  logic [1:0]  start_step;
+  logic [27:0] start_first;
+  logic [27:0] start_line;
+  logic        start_inside;
+  logic        start_skip;
+  logic        start_pop;
+  logic        allocate;
+  logic [27:0] jump_beat;
+  logic        joined;
+  logic [1:0]  join_track;
+  logic        free_found;
+  logic [1:0]  free_track;
+  logic        done;
+
+  assign any_busy = |busy;
+  assign all_ready = &ready;
+  assign past_end = closed & (beat > last_beat);
+  assign virtual_beat = closed & (past_end | ((beat == last_beat) & (length[3:0] == 4'd0)));
+
+  // bytes of the beat before the segment end
+  always_comb begin
+    if (~closed | (beat < last_beat)) begin
+      beat_inside = 16'hffff;
+    end else if (beat == last_beat) begin
+      beat_inside = ~(16'hffff << length[3:0]);
+    end else begin
+      beat_inside = 16'h0000;
+    end
+  end
+
+  assign queue_due = queue_valid & (queue_beat <= beat);
+
+  // start lines of the candidate just allocated, skipped where they lie outside the segment; whether a line lies
+  // inside or past it is known a cycle late and cleared at each step, and both answers only ever turn from no to
+  // yes, so the delay costs a cycle and never a wrong decision
+  logic start_known_in;
+  logic start_known_out;
+
+  assign start_line = start_first + {27'd0, start_step == 2'd2};
+  assign start_inside = ~start_line[27]
+                      & (closed ? ({start_line[26:0], 5'd0} < length)
+                                : ({1'b0, start_line[26:0], 5'd0} + 33'd32 <= {1'b0, head, 4'd0}));
+
+  always_ff @(posedge clk) begin
+    if (rst | clear | allocate | start_pop | start_skip) begin
+      start_known_in <= 1'b0;
+      start_known_out <= 1'b0;
+    end else begin
+      start_known_in <= start_inside;
+      start_known_out <= start_line[27] | (closed & ~start_inside);
+    end
+  end
+
+  assign start_skip = (start_step != 2'd0) & start_known_out;
+  assign start_pop = (start_step != 2'd0) & start_known_in & pool_ready & ~hold_busy & head_start;
+
+  assign allocate = active & (start_step == 2'd0) & queue_due & ~mask_valid;
+
+  assign compare = active & ~past_end & any_busy & (start_step == 2'd0) & ~queue_due & (horizon > beat) & all_ready
+                 & (virtual_beat | front_valid) & (~mask_valid | finish);
+  assign consume = compare & ~virtual_beat;
+
+  // a running offset's line goes out once its comparator is at most one beat from moving onto the line before it
+  assign pop_ahead = (head_need == beat + 28'd1);
+  assign continuous_pop = pool_ready & ~hold_busy & ~head_start & ((head_need <= beat) | pop_ahead | head_dead);
+
+  always_comb begin
+    jump_beat = (queue_valid ? queue_beat : BEAT_MAX);
+    if (horizon < jump_beat) begin
+      jump_beat = horizon;
+    end
+    if (closed & (last_beat + 28'd1 < jump_beat)) begin
+      jump_beat = last_beat + 28'd1;
+    end
+  end
+
+  assign jump = active & ~past_end & ~any_busy & pending_empty & ~mask_valid & (start_step == 2'd0) & ~queue_due
+              & (jump_beat > beat);
+  assign restart = jump;
+  assign restart_beat = jump_beat;
+
+  assign pop = start_pop | continuous_pop;
+  assign pop_line = start_pop ? start_line : head_line;
+  assign pop_continuous = continuous_pop;
+
+  // allocation: join the comparator on the same offset, else take a free one, else drop; one live context serves
+  // each offset, so a busy comparator on the candidate's context runs at its offset
+  always_comb begin
+    joined = 1'b0;
+    join_track = 2'd0;
+    free_found = 1'b0;
+    free_track = 2'd0;
+    for (int t = 3; t >= 0; t--) begin
+      if (busy[t] & (track_context[t] == queue_context)) begin
+        joined = 1'b1;
+        join_track = 2'(t);
+      end
+      if (~busy[t]) begin
+        free_found = 1'b1;
+        free_track = 2'(t);
+      end
+    end
+  end
+
+  assign target_track = joined ? join_track : free_track;
+  assign placed = allocate & (joined | free_found);
+  assign queue_take = allocate;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      alloc[t] = allocate & ~joined & free_found & (free_track == 2'(t));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      beat <= 28'd0;
+      start_step <= 2'd0;
+      mask_valid <= 1'b0;
+    end else begin
+      if (compare) begin
+        beat <= beat + 28'd1;
+      end else if (jump) begin
+        beat <= jump_beat;
+      end
+      if (allocate) begin
+        start_step <= 2'd1;
+      end else if (start_pop | start_skip) begin
+        start_step <= (start_step == 2'd1) ? 2'd2 : 2'd0;
+      end
+      if (compare) begin
+        mask_valid <= 1'b1;
+      end else if (finish) begin
+        mask_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      start_first <= queue_line;
+    end
+    if (compare) begin
+      mask_beat <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      pending_head <= 6'd0;
+      pending_tail <= 6'd0;
+      for (int t = 0; t < 4; t++) begin
+        pending_count[t] <= 6'd0;
+      end
+    end else begin
+      if (placed) begin
+        pending_tail <= pending_tail + 6'd1;
+      end
+      if (window) begin
+        pending_head <= pending_head + 6'd1;
+      end
+      for (int t = 0; t < 4; t++) begin
+        pending_count[t] <= pending_count[t] + {5'd0, placed & (target_track == 2'(t))}
+                          - {5'd0, window & (window_track == 2'(t))};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (placed) begin
+      pending_window[pending_tail[4:0]] <= queue_position[7:4];
+      pending_index[pending_tail[4:0]] <= queue_position[3:0];
+      pending_track[pending_tail[4:0]] <= target_track;
+    end
+  end
+
+  // span order and frontier
+  logic [31:0] bound;
+  logic        merge_empty;
+
+  // the lowest start still possible: a waiting window lies at or after the beat before the compare pointer, so
+  // its span starts at most 175 bytes before that pointer, and a running chain goes on from its piece start; every
+  // term only moves forward, so the register keeps the larger of its old and new value and may lag by a cycle
+  logic [31:0] compare_position;
+  logic [31:0] waiting_start;
+  logic [31:0] chain_low [2];
+  logic [31:0] lowest;
+
+  function automatic logic [31:0] least(input logic [31:0] a, input logic [31:0] b);
+    least = (a < b) ? a : b;
+  endfunction
+
+  assign compare_position = {beat, 4'd0};
+  assign waiting_start = pending_empty ? compare_position
+                       : (compare_position > 32'd175) ? compare_position - 32'd175 : 32'd0;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first = chain_active[2 * h] ? piece_start[2 * h] : 32'hffffffff;
+      second = chain_active[2 * h + 1] ? piece_start[2 * h + 1] : 32'hffffffff;
+      chain_low[h] = least(first, second);
+    end
+  end
+
+  assign lowest = least(waiting_start, least(chain_low[0], chain_low[1]));
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      bound <= 32'd0;
+    end else if (lowest > bound) begin
+      bound <= lowest;
+    end
+  end
+
+  lrm_span_merge u_span_merge (
+    .clk(clk),
+    .rst(rst),
+    .clear(clear),
+    .piece_valid(piece_valid),
+    .piece_start(piece_head_start),
+    .piece_length(piece_head_length),
+    .piece_offset(piece_head_offset),
+    .piece_stamp(piece_head_stamp),
+    .piece_take(piece_take),
+    .bound(bound),
+    .sp_valid(sp_valid),
+    .sp_start(sp_start),
+    .sp_len(sp_len),
+    .sp_offset(sp_offset),
+    .sp_ready(sp_ready),
+    .sp_frontier(sp_frontier),
+    .empty(merge_empty)
+  );
+
+  // the segment ends when every beat is compared, every span sent and every line returned
+  assign done = active & past_end & ~any_busy & ~mask_valid & pending_empty & (start_step == 2'd0)
+              & merge_empty & pool_empty & fetch_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      sp_end <= 1'b0;
+    end else begin
+      sp_end <= done;
+    end
+  end
+
 endmodule

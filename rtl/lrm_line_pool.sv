@@ -1,0 +1,244 @@
+module lrm_line_pool (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic         clear,
+
+  input  logic         alloc,
+  input  logic [2:0]   alloc_tag,
+  output logic [7:0]   alloc_slot,
+  output logic         space,
+  output logic         empty,
+
+  input  logic         fill_valid,
+  input  logic [2:0]   fill_id,
+  input  logic [255:0] fill_data,
+  input  logic         fill_error,
+
+  output logic         head_ready,
+  output logic [2:0]   head_tag,
+  output logic [2:0]   stay_tag,
+  output logic [2:0]   after_tag,
+  input  logic         pop,
+  input  logic         pop_ahead,
+  input  logic [27:0]  pop_index,
+  input  logic         compare,
+  input  logic         release_hold,
+  output logic         hold_busy,
+  output logic         line_valid,
+  output logic [27:0]  line_index,
+  output logic [255:0] line_data,
+  output logic         line_error,
+
+  output logic [3:0]   ram_ce,
+  output logic [3:0]   ram_we,
+  output logic [5:0]   ram_addr [4],
+  input  logic [255:0] ram_rd [4]
+);
+
+  // ring of 256 slots in request order, slot s in macro s mod 4
+  logic [8:0]   alloc_pointer;
+  logic [8:0]   read_pointer;
+  logic [5:0]   fill_unit [8];
+  logic [255:0] slot_error;
+  logic [2:0]   slot_tag [256];
+  logic         head_filled;
+  logic         fill_on_head_bank;
+
+  assign alloc_slot = alloc_pointer[7:0];
+  assign empty = (alloc_pointer == read_pointer);
+  assign space = (alloc_pointer[7:0] != read_pointer[7:0]) | empty;
+
+  // responses of one id arrive in request order, so each id fills its own slots in turn; whether the head is
+  // filled is kept in a flop, worked out a cycle ahead for the head and the slot after it
+  logic [8:0] after_pointer;
+  logic       stay_filled;
+  logic       after_filled;
+
+  assign after_pointer = read_pointer + 9'd1;
+
+  always_comb begin
+    logic [5:0] stay_unit;
+    logic [5:0] after_unit;
+    stay_unit = fill_unit[read_pointer[2:0]] + {5'd0, fill_valid & (fill_id == read_pointer[2:0])};
+    after_unit = fill_unit[after_pointer[2:0]] + {5'd0, fill_valid & (fill_id == after_pointer[2:0])};
+    stay_filled = (stay_unit != read_pointer[8:3]);
+    after_filled = (after_unit != after_pointer[8:3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      head_filled <= 1'b0;
+    end else begin
+      head_filled <= pop ? after_filled : stay_filled;
+    end
+  end
+  assign fill_on_head_bank = fill_valid & (fill_id[1:0] == read_pointer[1:0]);
+  assign head_ready = ~empty & head_filled & ~fill_on_head_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      alloc_pointer <= 9'd0;
+      read_pointer <= 9'd0;
+    end else begin
+      if (alloc) begin
+        alloc_pointer <= alloc_pointer + 9'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+    end
+  end
+
+  // owner of each slot, and of the head one cycle ahead
+
+  // the owner is written a cycle after the slot is taken; a slot is never read that early, but the head copy is
+  logic       tag_write;
+  logic [7:0] tag_slot;
+  logic [2:0] tag_value;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      tag_write <= 1'b0;
+    end else begin
+      tag_write <= alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      tag_slot <= alloc_slot;
+      tag_value <= alloc_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write) begin
+      slot_tag[tag_slot] <= tag_value;
+    end
+  end
+
+  // both possible heads are read before the pop is known
+  logic [7:0] after_slot;
+
+  assign after_slot = read_pointer[7:0] + 8'd1;
+
+  always_comb begin
+    if (alloc & (alloc_slot == read_pointer[7:0])) begin
+      stay_tag = alloc_tag;
+    end else if (tag_write & (tag_slot == read_pointer[7:0])) begin
+      stay_tag = tag_value;
+    end else begin
+      stay_tag = slot_tag[read_pointer[7:0]];
+    end
+    if (alloc & (alloc_slot == after_slot)) begin
+      after_tag = alloc_tag;
+    end else if (tag_write & (tag_slot == after_slot)) begin
+      after_tag = tag_value;
+    end else begin
+      after_tag = slot_tag[after_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_tag <= pop ? after_tag : stay_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (rst | clear) begin
+        fill_unit[i] <= 6'd0;
+      end else if (fill_valid & (fill_id == 3'(i))) begin
+        fill_unit[i] <= fill_unit[i] + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      slot_error[{fill_unit[fill_id][4:0], fill_id}] <= fill_error;
+    end
+  end
+
+  // a line for the next beat that arrives before its comparator has moved on waits here until the next compare;
+  // one popped as the compare pointer jumps is for no comparator and is not kept
+  logic [1:0]   pop_bank;
+  logic [5:0]   fill_address;
+  logic         arrived;
+  logic [27:0]  arrived_index;
+  logic         arrived_error;
+  logic         arrived_early;
+  logic         hold_valid;
+  logic [27:0]  hold_index;
+  logic         hold_error;
+  logic [255:0] hold_data;
+  logic         hold_load;
+  logic         hold_gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      arrived <= 1'b0;
+      arrived_early <= 1'b0;
+    end else begin
+      arrived <= pop;
+      arrived_early <= pop & pop_ahead & ~compare & ~release_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      pop_bank <= read_pointer[1:0];
+      arrived_index <= pop_index;
+      arrived_error <= slot_error[read_pointer[7:0]];
+    end
+  end
+
+  // the data is taken on every early arrival, and kept only when no compare took it at once
+  assign hold_load = arrived & arrived_early;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear | release_hold | compare) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_index <= arrived_index;
+      hold_error <= arrived_error;
+    end
+  end
+
+  lrm_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(test_en),
+    .gated_clk(hold_gated_clk)
+  );
+
+  always_ff @(posedge hold_gated_clk) begin
+    hold_data <= ram_rd[pop_bank];
+  end
+
+  assign line_valid = arrived | hold_valid;
+  assign line_index = hold_valid ? hold_index : arrived_index;
+  assign line_error = hold_valid ? hold_error : arrived_error;
+  assign line_data = hold_valid ? hold_data : ram_rd[pop_bank];
+  assign hold_busy = hold_valid | arrived_early;
+  assign fill_address = {fill_unit[fill_id][4:0], fill_id[2]};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic fill_here;
+      logic pop_here;
+      fill_here = fill_valid & (fill_id[1:0] == 2'(k));
+      pop_here = pop & (read_pointer[1:0] == 2'(k));
+      ram_ce[k] = fill_here | pop_here;
+      ram_we[k] = fill_here;
+      ram_addr[k] = fill_here ? fill_address : read_pointer[7:2];
+    end
+  end
+
+endmodule

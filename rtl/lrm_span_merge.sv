@@ -1,0 +1,134 @@
+module lrm_span_merge (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         clear,
+
+  input  logic [3:0]   piece_valid,
+  input  logic [31:0]  piece_start [4],
+  input  logic [10:0]  piece_length [4],
+  input  logic [31:0]  piece_offset [4],
+  input  logic [7:0]   piece_stamp [4],
+  output logic [3:0]   piece_take,
+  input  logic [31:0]  bound,
+
+  output logic         sp_valid,
+  output logic [31:0]  sp_start,
+  output logic [10:0]  sp_len,
+  output logic [31:0]  sp_offset,
+  input  logic         sp_ready,
+  output logic [31:0]  sp_frontier,
+  output logic         empty
+);
+
+  // equal starts go in the order the pieces were finished
+  function automatic logic earlier(
+    input logic        valid_a,
+    input logic [31:0] start_a,
+    input logic [7:0]  stamp_a,
+    input logic        valid_b,
+    input logic [31:0] start_b,
+    input logic [7:0]  stamp_b
+  );
+    logic [7:0] age;
+    age = stamp_a - stamp_b;
+    if (~valid_b) begin
+      earlier = 1'b1;
+    end else if (~valid_a) begin
+      earlier = 1'b0;
+    end else if (start_a != start_b) begin
+      earlier = (start_a < start_b);
+    end else begin
+      earlier = age[7];
+    end
+  endfunction
+
+  logic        low_pick;
+  logic        high_pick;
+  logic [1:0]  low_index;
+  logic [1:0]  high_index;
+  logic [1:0]  best;
+  logic        best_valid;
+  logic [31:0] best_start;
+  logic [1:0]  choice;
+  logic        choice_ready;
+  logic [31:0] choice_start;
+  logic        choice_valid;
+  logic [31:0] bound_seen;
+  logic        took;
+  logic        load;
+
+  assign low_pick = ~earlier(piece_valid[0], piece_start[0], piece_stamp[0], piece_valid[1], piece_start[1], piece_stamp[1]);
+  assign high_pick = ~earlier(piece_valid[2], piece_start[2], piece_stamp[2], piece_valid[3], piece_start[3], piece_stamp[3]);
+  assign low_index = {1'b0, low_pick};
+  assign high_index = {1'b1, high_pick};
+  assign best = earlier(piece_valid[low_index], piece_start[low_index], piece_stamp[low_index],
+                        piece_valid[high_index], piece_start[high_index], piece_stamp[high_index]) ? low_index : high_index;
+  assign best_valid = piece_valid[best];
+  assign best_start = piece_start[best];
+
+  // the choice is made a cycle ahead and used only while its piece is still at the head, so pieces go out at most
+  // every other cycle, which spans of 64 bytes and more never need
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      choice_valid <= 1'b0;
+      choice_ready <= 1'b0;
+      bound_seen <= 32'd0;
+    end else begin
+      choice_valid <= best_valid;
+      choice_ready <= best_valid & (best_start <= bound);
+      bound_seen <= bound;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice <= best;
+    choice_start <= best_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      took <= 1'b0;
+    end else begin
+      took <= load;
+    end
+  end
+
+  assign load = choice_ready & ~took & (~sp_valid | sp_ready);
+
+  always_comb begin
+    piece_take = 4'd0;
+    piece_take[choice] = load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      sp_valid <= 1'b0;
+    end else if (load) begin
+      sp_valid <= 1'b1;
+    end else if (sp_ready) begin
+      sp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      sp_start <= piece_start[choice];
+      sp_len <= piece_length[choice];
+      sp_offset <= piece_offset[choice];
+    end
+  end
+
+  // one cycle behind its sources, which only move forward
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      sp_frontier <= 32'd0;
+    end else if (choice_valid & (choice_start < bound_seen)) begin
+      sp_frontier <= choice_start;
+    end else begin
+      sp_frontier <= bound_seen;
+    end
+  end
+
+  assign empty = ~sp_valid & (piece_valid == 4'd0);
+
+endmodule
