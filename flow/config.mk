@@ -52,3 +52,6 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/power.tcl

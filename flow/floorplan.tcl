@@ -33,3 +33,4 @@ foreach layer [$tech getLayers] {
 
 source [file join $flow_dir pins.tcl]
 source [file join $flow_dir scan_swap.tcl]
+source [file join $flow_dir regions.tcl]

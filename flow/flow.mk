@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/lrm/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/lrm/base
 FLOW_THREADS := 8
@@ -13,10 +13,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INPUTS := $(RTL_FILES) $(wildcard rtl/*.svh) $(wildcard constraints/*.sdc) $(wildcard tools/*.tcl)
-FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/regions.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+FINISH_INPUTS := flow/power.tcl
 
 # A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is
 # rewritten only when it differs, and make goes by the date of that file.
@@ -27,7 +28,7 @@ $(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route finish
+.PHONY: FORCE synth floorplan place cts grt route finish early ir
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS)))
@@ -36,7 +37,7 @@ $(eval $(call content_stamp,place,$(FLOW_BUILD)/sums/floorplan.sum $(PLACE_INPUT
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/sums/place.sum $(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(FLOW_BUILD)/sums/cts.sum))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/sums/grt.sum))
-$(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/route.sum))
+$(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/route.sum $(FINISH_INPUTS)))
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -56,28 +57,47 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/sums/synth.sum
 	echo "source $(abspath constraints/lrm_flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(FLOW_REPORTS)/synth_units.txt $(FLOW_BUILD)/synth_units.txt
 
+# Each stage removes its own DEF or writes it afresh, so that a DEF never outlives its database.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/sums/floorplan.sum
+	rm -f $(FLOW_RESULTS)/2_floorplan.def
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/sums/place.sum
+	rm -f $(FLOW_RESULTS)/3_place.def
 	$(FLOW_MAKE) do-place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=3_place RUN_LOG_NAME_STEM=3_place_report
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/sums/cts.sum
+	rm -f $(FLOW_RESULTS)/4_cts.def
 	$(FLOW_MAKE) do-cts
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=4_cts RUN_LOG_NAME_STEM=4_cts_report
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/sums/grt.sum
+	rm -f $(FLOW_RESULTS)/5_1_grt.def
 	$(FLOW_MAKE) do-grt
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_1_grt RUN_LOG_NAME_STEM=5_1_grt_report
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/sums/route.sum
+	rm -f $(FLOW_RESULTS)/5_route.def
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_route RUN_LOG_NAME_STEM=5_route_report
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/finish.sum
 	$(FLOW_MAKE) do-finish
-	$(FLOW_MAKE) $(abspath $(FLOW_RESULTS)/6_final.gds)
+	$(FLOW_MAKE) do-gds
 
-# a stage's database as DEF, for pictures, checks and early sign-off
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+# A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
+# and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.
+$(FLOW_RESULTS)/%.def:
+	test -f $(FLOW_RESULTS)/$*.odb || $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) $(FLOW_RESULTS)/$*.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=$* RUN_LOG_NAME_STEM=$*_report
+
+# constraints and taps on the placed layout, with scan stitched
+EARLY_OUT ?= build/signoff/early
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/lrm.toml --early $< --out $(EARLY_OUT)
+
+# static drop estimate at placement
+ir:
+	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=3_place RUN_LOG_NAME_STEM=3_place_ir

@@ -22,6 +22,18 @@ proc place_pairs {insts x y high channel {upward 1}} {
     $inst setPlacementStatus FIRM
   }
   set pairs [expr {($index + 2 * $high - 1) / (2 * $high)}]
+
+  # The placer fills the channels with logic, and the router then overflows at their mouths. A soft blockage
+  # keeps global placement out and leaves room for the repair and hold buffers that follow.
+  set block [ord::get_db_block]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    if {$index <= (2 * $pair + 1) * $high} continue
+    set left [expr {$x + $pair * (2 * $width + $channel) + $width}]
+    set y0 [expr {$upward ? $y : $y - $high * $height}]
+    set y1 [expr {$upward ? $y + $high * $height : $y}]
+    set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $y0] [dbu [expr {$left + $channel}]] [dbu $y1]]
+    $blockage setSoft
+  }
   return [expr {$x + $pairs * (2 * $width + $channel)}]
 }
 
@@ -77,7 +89,7 @@ foreach inst $fifo {
 set centre_x [expr {$histogram_end + 4.0}]
 set pool_top [expr {$core_y0 + 12.0}]
 if {[llength $pool]} {
-  place_pairs $pool $centre_x [expr {$core_y0 + 12.0}] 1 14
+  place_pairs $pool $centre_x [expr {$core_y0 + 12.0}] 1 20
   set pool_top [expr {$core_y0 + 12.0 + [um [[[lindex $pool 0] getMaster] getHeight]]}]
 }
 if {[llength $delay_line]} {

@@ -59,9 +59,60 @@ estimates. Records of the runs that decided something are beside this table.
      - 5,657
      - 
      - 52,790
+   * - 4
+     - 8 lanes
+     - 119,100
+     - global route
+     - -498 (clock tree -433)
+     - -185 (global route)
+     - -130 fast
+     - 11,783
+     - 
+     - 54,989
+   * - 5
+     - as run 4
+     - 119,100
+     - global route
+     - -301 (clock tree -331)
+     - -135 (global route)
+     - -116 fast
+     - 10,654
+     - 
+     - 55,031
+   * - 6
+     - as run 4
+     - 119,100
+     - global route
+     - -357 (clock tree -355)
+     - -109 (global route)
+     - -120 fast
+     - 3,357
+     - 
+     - 55,026
+   * - 7
+     - as run 4
+     - 119,100
+     - global route
+     - -272 (clock tree -385)
+     - -131 (global route)
+     - -272 fast
+     - 4,976
+     - 
+     - 55,094
+   * - 8
+     - 8 lanes
+     - 120,593
+     - global route
+     - -184 (clock tree -281)
+     - -103 (global route)
+     - -137 fast
+     - 3,237
+     - 
+     - 55,228
 
 Records
 -------
 
 * ``r01_trial_synthesis.rst``: cells per unit and the choice of ``LANES``.
 * ``r02_first_layouts.rst``: the first placed and clock-tree runs, the scan enable timing and the macro clock taps.
+* ``r03_congestion.rst``: global-route overflow over the macro block, the strap pitches and the AXI request registers.
