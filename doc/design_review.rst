@@ -146,19 +146,20 @@ index are in the specification, section Protocol model checking.
      - serious
      - When a trimmed span is dropped, the later span is compared again with the span before it, until it
        overlaps nothing.
-     - ``+test=review_spans``, records expanded and compared with the input
+     - ``+test=ready_toggle +case=review_spans``, records expanded and compared with the input
    * - 23
      - A repeated anchor that is missing from a full DRAM bucket is looked up again one DRAM latency at a time.
      - serious
      - A miss with no equal entry fills a negative entry (position FFFFFFFF hex), which answers later anchors of
        that check.
-     - look-up model, ``+test=workload``
+     - look-up model, ``+test=review_runs`` (the run's bucket is read exactly once), bucket-read count in
+       every run
    * - 24
      - Two anchors sharing a write-combining line throttle pass 1 with a write-out each.
      - minor
      - An anchor whose bucket and check equal an entry of a write-out in flight or waiting is dropped. The final
        index is unchanged.
-     - write-out model, ``+test=review_runs``
+     - write-out model; no run yet measures the pass 1 rate on repeated blocks
    * - 25
      - The compare pointer could pass a span's start before the anchor's look-up was done, so the match was lost
        and the result depended on DRAM latency.
