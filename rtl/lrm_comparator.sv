@@ -8,6 +8,7 @@ module lrm_comparator (
   input  logic [27:0]  alloc_beat,
   input  logic [31:0]  alloc_offset,
   input  logic [2:0]   alloc_context,
+  input  logic [27:0]  alloc_line,
   output logic         busy,
   output logic [31:0]  offset,
   output logic [2:0]   context_id,
@@ -68,8 +69,6 @@ module lrm_comparator (
   logic         next_load;
   logic         cur_gated_clk;
   logic         next_gated_clk;
-  logic [32:0]  alloc_distance;
-  logic signed [27:0] alloc_index;
 
   assign next_index = cur_index + 28'sd1;
 
@@ -101,8 +100,6 @@ module lrm_comparator (
 
   assign ready = ~busy | (cur_present & (~line_offset[4] | (line_offset[3:0] == 4'd0) | next_present));
 
-  assign alloc_distance = {1'b0, alloc_beat, 4'd0} - {1'b0, alloc_offset};
-  assign alloc_index = alloc_distance[32:5];
 
   // lines are taken by index, and the comparator moves onto the next line after a beat that ends in it; a line two
   // ahead is taken in the cycle the comparator moves on, for one that left the pool early
@@ -136,7 +133,7 @@ module lrm_comparator (
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      cur_index <= alloc_index;
+      cur_index <= alloc_line;
     end else if (advance) begin
       cur_index <= next_index;
     end
@@ -144,7 +141,7 @@ module lrm_comparator (
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      line_offset <= alloc_distance[4:0];
+      line_offset <= {alloc_beat[0], 4'd0} - alloc_offset[4:0];
     end else if (compare) begin
       line_offset[4] <= ~line_offset[4];
     end
@@ -234,7 +231,6 @@ module lrm_comparator (
   logic [31:0]  end_length;
   logic         chain_next;
   logic         emit;
-  logic [31:0]  emit_start;
   logic [10:0]  emit_length;
 
   assign unequal = ~equal_mask;
@@ -266,7 +262,6 @@ module lrm_comparator (
   always_comb begin
     chain_next = chain_active;
     emit = 1'b0;
-    emit_start = piece_start;
     emit_length = end_length[10:0];
     if (chain_active) begin
       if (end_first) begin
@@ -323,7 +318,7 @@ module lrm_comparator (
   logic [82:0] piece_in;
 
   assign piece_push = finish & emit;
-  assign piece_in = {stamp, emit_start, emit_length, offset};
+  assign piece_in = {stamp, piece_start, emit_length, offset};
   assign piece_valid = (piece_count != 2'd0);
   assign piece_room = (piece_count != 2'd2);
   assign {piece_head_stamp, piece_head_start, piece_head_length, piece_head_offset} = piece_entry[0];

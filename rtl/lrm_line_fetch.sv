@@ -61,7 +61,7 @@ module lrm_line_fetch (
   localparam logic [1:0] DRAIN = 2'd2;
   localparam int CONTEXTS = 7;
   localparam logic [2:0] START_TAG = 3'd7;
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int QW = $clog2(DEPTH);
   localparam logic [27:0] LOOKAHEAD = 28'd288;
 
@@ -77,13 +77,6 @@ module lrm_line_fetch (
     logic [32:0] source;
     source = {1'b0, start_beat, 4'd0} - {1'b0, distance};
     first_line = source[32:5];
-  endfunction
-
-  // a comparator moves onto line j - 1 at the need beat of line j, so j follows from that beat
-  function automatic logic [26:0] need_line(input logic [27:0] need, input logic [31:0] distance);
-    logic [27:0] current;
-    current = first_line(need, distance);
-    need_line = current[26:0] + 27'd1;
   endfunction
 
   // a line is fetched only when it is known to lie inside the segment
@@ -107,6 +100,7 @@ module lrm_line_fetch (
   logic [26:0] fetch_line [CONTEXTS];
   logic        exhausted [CONTEXTS];
   logic [27:0] read_need [CONTEXTS];
+  logic [26:0] read_line [CONTEXTS];
   logic [8:0]  ring_count [CONTEXTS];
   logic [QW:0] references [CONTEXTS];
   logic [CONTEXTS-1:0] bound;
@@ -258,7 +252,7 @@ module lrm_line_fetch (
     end
   end
 
-  // the head's allocation beat is kept in flops, read one cycle ahead
+  // the head entry is kept in flops, read one cycle ahead
   logic [QW:0] read_next;
 
   assign read_next = read_pointer + (QW + 1)'(queue_take);
@@ -266,15 +260,18 @@ module lrm_line_fetch (
   always_ff @(posedge clk) begin
     if (arrival & (write_pointer == read_next)) begin
       queue_beat <= arrival_beat;
+      queue_offset <= arrival_offset;
+      queue_position <= arrival_position[7:0];
+      queue_context <= arrival_context;
+      queue_line <= arrival_line;
     end else begin
       queue_beat <= entry_beat[read_next[QW-1:0]];
+      queue_offset <= entry_offset[read_next[QW-1:0]];
+      queue_position <= entry_position[read_next[QW-1:0]];
+      queue_context <= entry_context[read_next[QW-1:0]];
+      queue_line <= entry_line[read_next[QW-1:0]];
     end
   end
-
-  assign queue_offset = entry_offset[read_pointer[QW-1:0]];
-  assign queue_position = entry_position[read_pointer[QW-1:0]];
-  assign queue_context = entry_context[read_pointer[QW-1:0]];
-  assign queue_line = entry_line[read_pointer[QW-1:0]];
 
   // horizon: no candidate still unknown can be allocated before it
   logic        end_armed;
@@ -376,9 +373,24 @@ module lrm_line_fetch (
   assign issue_stream = any_eligible & line_known[fetch_context] & can_decide;
   assign exhaust = any_eligible & beyond[fetch_context];
 
+  // the entry at the fetch pointer is kept in flops, read one cycle ahead
+  logic [QW:0] fetch_next;
+  logic [27:0] start_first;
+
+  assign fetch_next = fetch_pointer + (QW + 1)'(step_done & fetch_step);
+
+  always_ff @(posedge clk) begin
+    if (arrival & (write_pointer == fetch_next)) begin
+      start_beat <= arrival_beat;
+      start_first <= arrival_line;
+    end else begin
+      start_beat <= entry_beat[fetch_next[QW-1:0]];
+      start_first <= entry_line[fetch_next[QW-1:0]];
+    end
+  end
+
   assign start_valid = (fetch_pointer != write_pointer);
-  assign start_beat = entry_beat[fetch_pointer[QW-1:0]];
-  assign start_line = entry_line[fetch_pointer[QW-1:0]] + {27'd0, fetch_step};
+  assign start_line = start_first + {27'd0, fetch_step};
   assign start_due = beat_open & start_valid & (start_beat == fetch_beat) & ~any_eligible;
   assign start_inside = ~start_line[27] & line_inside(start_line[26:0], closed, length, head);
   assign start_skip = start_line[27] | (closed & ~start_inside);
@@ -402,25 +414,38 @@ module lrm_line_fetch (
     end
   end
 
-  // earliest need of a running offset, and from it the next beat worth visiting, both a cycle or two late; they
-  // can only lag low, because a new offset needs a beat past its candidate's start lines and the horizon bounds
-  // every candidate not yet queued
-  logic [27:0] stream_need_scan;
+  // earliest need of a running offset, and from it the next beat worth visiting, all a few cycles late; they can
+  // only lag low, because the horizon bounds every candidate not yet queued and a new offset needs a beat past its
+  // candidate's start lines, except for the cycles right after an offset is created, in which the fetch beat steps
+  logic [27:0] stream_pair [4];
   logic [27:0] stream_need_min;
+  logic [27:0] fetch_end;
+  logic [2:0]  created_recently;
 
-  always_comb begin
-    logic [27:0] running [CONTEXTS];
+  always_ff @(posedge clk) begin
+    logic [27:0] running [CONTEXTS + 1];
     for (int c = 0; c < CONTEXTS; c++) begin
       running[c] = ((state[c] == LIVE) & ~exhausted[c]) ? fetch_need[c] : BEAT_MAX;
     end
-    stream_need_scan = lower(lower(lower(running[0], running[1]), lower(running[2], running[3])),
-                             lower(lower(running[4], running[5]), running[6]));
+    running[CONTEXTS] = BEAT_MAX;
+    for (int h = 0; h < 4; h++) begin
+      stream_pair[h] <= lower(running[2 * h], running[2 * h + 1]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    stream_need_min <= stream_need_scan;
-    fetch_jump <= lower(lower(lower(horizon, stream_need_min), fetch_limit),
-                        lower(start_valid ? start_beat : BEAT_MAX, closed ? last_beat + 28'd1 : BEAT_MAX));
+    stream_need_min <= lower(lower(stream_pair[0], stream_pair[1]), lower(stream_pair[2], stream_pair[3]));
+    fetch_end <= closed ? last_beat + 28'd1 : BEAT_MAX;
+    fetch_jump <= lower(lower(horizon, stream_need_min),
+                        lower(lower(fetch_limit, fetch_end), start_valid ? start_beat : BEAT_MAX));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      created_recently <= 3'd0;
+    end else begin
+      created_recently <= {created_recently[1:0], create};
+    end
   end
 
   // a beat is done when nothing is due at it, or as its last running line is decided
@@ -435,7 +460,7 @@ module lrm_line_fetch (
       fetch_step <= 1'b0;
     end else begin
       if (beat_done) begin
-        fetch_beat <= (fetch_jump > fetch_beat) ? fetch_jump : fetch_beat + 28'd1;
+        fetch_beat <= ((created_recently == 3'd0) & (fetch_jump > fetch_beat)) ? fetch_jump : fetch_beat + 28'd1;
       end
       if (step_done) begin
         fetch_step <= ~fetch_step;
@@ -467,8 +492,6 @@ module lrm_line_fetch (
   assign idle = ~rd_req_valid & ~decision_valid;
 
   // the head of the ring, a line of a running offset or a start line
-  logic [31:0] head_offset;
-
   assign head_start = (head_tag == START_TAG);
 
   // a line of an offset that no longer runs can go out as soon as it reaches the head
@@ -481,37 +504,35 @@ module lrm_line_fetch (
     end
   end
 
-  always_comb begin
-    head_offset = 32'd0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (head_tag == 3'(c)) begin
-        head_offset = context_offset[c];
-      end
-    end
-  end
-
-  // the head's need beat is kept in a flop, taken a cycle ahead from the owner of the head that follows
+  // the head's need beat and line are kept in flops, taken a cycle ahead from the owner of each head that may follow
   logic [27:0] stay_need;
   logic [27:0] after_need;
+  logic [26:0] stay_line;
+  logic [26:0] after_line;
 
   always_comb begin
     stay_need = 28'd0;
     after_need = 28'd0;
+    stay_line = 27'd0;
+    after_line = 27'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
+      logic again;
+      again = ~head_start & (head_tag == 3'(c));
       if (stay_tag == 3'(c)) begin
         stay_need = read_need[c];
+        stay_line = read_line[c];
       end
       if (after_tag == 3'(c)) begin
-        after_need = read_need[c] + {26'd0, ~head_start & (head_tag == 3'(c)), 1'b0};
+        after_need = read_need[c] + {26'd0, again, 1'b0};
+        after_line = read_line[c] + {26'd0, again};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     head_need <= pop ? after_need : stay_need;
+    head_line <= {1'b0, pop ? after_line : stay_line};
   end
-
-  assign head_line = {1'b0, need_line(head_need, head_offset)};
 
   // context updates
   always_ff @(posedge clk) begin
@@ -556,6 +577,7 @@ module lrm_line_fetch (
         fetch_need[c] <= stream_need;
         fetch_line[c] <= stream_line;
         read_need[c] <= stream_need;
+        read_line[c] <= stream_line;
         exhausted[c] <= 1'b0;
       end else begin
         if (issued) begin
@@ -567,6 +589,7 @@ module lrm_line_fetch (
         end
         if (popped) begin
           read_need[c] <= read_need[c] + 28'd2;
+          read_line[c] <= read_line[c] + 27'd1;
         end
       end
     end

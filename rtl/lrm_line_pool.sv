@@ -73,6 +73,8 @@ module lrm_line_pool (
       head_filled <= pop ? after_filled : stay_filled;
     end
   end
+
+  // a fill takes the macro before a pop
   assign fill_on_head_bank = fill_valid & (fill_id[1:0] == read_pointer[1:0]);
   assign head_ready = ~empty & head_filled & ~fill_on_head_bank;
 
@@ -90,9 +92,8 @@ module lrm_line_pool (
     end
   end
 
-  // owner of each slot, and of the head one cycle ahead
-
-  // the owner is written a cycle after the slot is taken; a slot is never read that early, but the head copy is
+  // owner of each slot, written a cycle after the slot is taken; a slot is never read that early, but the head
+  // copy below is, so it looks at the pending write
   logic       tag_write;
   logic [7:0] tag_slot;
   logic [2:0] tag_value;
@@ -118,31 +119,36 @@ module lrm_line_pool (
     end
   end
 
-  // both possible heads are read before the pop is known
-  logic [7:0] after_slot;
-
-  assign after_slot = read_pointer[7:0] + 8'd1;
+  // owners of the head and the next two slots are kept in flops, so the array is read only into a flop; each
+  // takes the pending write of its slot, and the head ones also a slot taken in this very cycle
+  logic [2:0] near_tag [3];
+  logic [7:0] near_slot [4];
+  logic [2:0] patched [4];
 
   always_comb begin
-    if (alloc & (alloc_slot == read_pointer[7:0])) begin
-      stay_tag = alloc_tag;
-    end else if (tag_write & (tag_slot == read_pointer[7:0])) begin
-      stay_tag = tag_value;
-    end else begin
-      stay_tag = slot_tag[read_pointer[7:0]];
+    for (int n = 0; n < 4; n++) begin
+      logic [2:0] stored;
+      near_slot[n] = read_pointer[7:0] + 8'(n);
+      stored = (n < 3) ? near_tag[n] : slot_tag[near_slot[n]];
+      patched[n] = (tag_write & (tag_slot == near_slot[n])) ? tag_value : stored;
     end
-    if (alloc & (alloc_slot == after_slot)) begin
-      after_tag = alloc_tag;
-    end else if (tag_write & (tag_slot == after_slot)) begin
-      after_tag = tag_value;
-    end else begin
-      after_tag = slot_tag[after_slot];
-    end
+    stay_tag = (alloc & (alloc_slot == near_slot[0])) ? alloc_tag : patched[0];
+    after_tag = (alloc & (alloc_slot == near_slot[1])) ? alloc_tag : patched[1];
   end
 
   always_ff @(posedge clk) begin
-    head_tag <= pop ? after_tag : stay_tag;
+    if (pop) begin
+      near_tag[0] <= after_tag;
+      near_tag[1] <= patched[2];
+      near_tag[2] <= patched[3];
+    end else begin
+      near_tag[0] <= stay_tag;
+      near_tag[1] <= after_tag;
+      near_tag[2] <= patched[2];
+    end
   end
+
+  assign head_tag = near_tag[0];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin

@@ -20,7 +20,7 @@ module lrm_span_merge (
   output logic         empty
 );
 
-  // equal starts go in the order the pieces were finished
+  // equal starts go in the order the pieces were finished, which for equal starts is the order of their anchors
   function automatic logic earlier(
     input logic        valid_a,
     input logic [31:0] start_a,
@@ -57,12 +57,16 @@ module lrm_span_merge (
   logic        took;
   logic        load;
 
-  assign low_pick = ~earlier(piece_valid[0], piece_start[0], piece_stamp[0], piece_valid[1], piece_start[1], piece_stamp[1]);
-  assign high_pick = ~earlier(piece_valid[2], piece_start[2], piece_stamp[2], piece_valid[3], piece_start[3], piece_stamp[3]);
+  // earliest head of the four comparators
+  assign low_pick = ~earlier(piece_valid[0], piece_start[0], piece_stamp[0],
+                             piece_valid[1], piece_start[1], piece_stamp[1]);
+  assign high_pick = ~earlier(piece_valid[2], piece_start[2], piece_stamp[2],
+                              piece_valid[3], piece_start[3], piece_stamp[3]);
   assign low_index = {1'b0, low_pick};
   assign high_index = {1'b1, high_pick};
   assign best = earlier(piece_valid[low_index], piece_start[low_index], piece_stamp[low_index],
-                        piece_valid[high_index], piece_start[high_index], piece_stamp[high_index]) ? low_index : high_index;
+                        piece_valid[high_index], piece_start[high_index], piece_stamp[high_index])
+              ? low_index : high_index;
   assign best_valid = piece_valid[best];
   assign best_start = piece_start[best];
 

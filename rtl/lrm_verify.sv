@@ -337,6 +337,7 @@ module lrm_verify (
         .alloc_beat(beat),
         .alloc_offset(queue_offset),
         .alloc_context(queue_context),
+        .alloc_line(queue_line),
         .busy(busy[t]),
         .offset(offset[t]),
         .context_id(track_context[t]),
@@ -382,7 +383,6 @@ module lrm_verify (
   logic [5:0]  pending_tail;
   logic [5:0]  pending_count [4];
   logic        pending_empty;
-  logic [5:0]  head_next;
   logic [3:0]  head_window;
   logic [3:0]  window_index;
   logic [1:0]  window_track;
@@ -390,18 +390,22 @@ module lrm_verify (
   logic        placed;
 
   assign pending_empty = (pending_head == pending_tail);
-  assign head_next = pending_head + {5'd0, window};
 
-  // the oldest entry is kept in flops, read one cycle ahead
+  // the oldest entry is kept in flops, read a cycle ahead for both heads that may follow; placing and taking an
+  // entry never fall in one cycle
+  logic [5:0] head_after;
+
+  assign head_after = pending_head + 6'd1;
+
   always_ff @(posedge clk) begin
-    if (placed & (pending_tail == head_next)) begin
+    if (placed & (pending_tail == pending_head)) begin
       head_window <= queue_position[7:4];
       window_index <= queue_position[3:0];
       window_track <= target_track;
-    end else begin
-      head_window <= pending_window[head_next[4:0]];
-      window_index <= pending_index[head_next[4:0]];
-      window_track <= pending_track[head_next[4:0]];
+    end else if (window) begin
+      head_window <= pending_window[head_after[4:0]];
+      window_index <= pending_index[head_after[4:0]];
+      window_track <= pending_track[head_after[4:0]];
     end
   end
 
