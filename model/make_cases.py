@@ -653,6 +653,135 @@ def make_review_response(lanes, seed):
     return case, engine
 
 
+def make_review_tracks(lanes, seed):
+    # four overlapping sources of one region give overlapping spans, so the fourth offset needs the last
+    # comparator, and every span ends at byte 7 of a beat and starts at byte 8
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    region = random_bytes(rng, 528)
+    for end in (96, 272, 320, 368):
+        put_key(region, end, next(keys)[0])
+    extents = [(0, 231), (88, 279), (152, 327), (216, 519)]
+    data = random_bytes(rng, 512)
+    places = []
+    for start, end in extents:
+        data.extend(random_bytes(rng, (start - len(data)) % 16 + 320))
+        places.append(len(data))
+        data.extend(region[start:end])
+    data.extend(random_bytes(rng, (-len(data)) % 16 + 256))
+    target = len(data)
+    data.extend(region)
+    data.extend(random_bytes(rng, 4096 - len(data)))
+    case = Case("review_tracks", lanes)
+    case.both_passes(data, 0x44, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    offsets = [target + start - place for place, (start, _) in zip(places, extents)]
+    used = {candidate.offset for candidate in segment["candidates"]
+            if target <= candidate.position < target + 528 and candidate.fate == "span"}
+    if not set(offsets) <= used:
+        raise CaseRetry("the four offsets do not all give spans")
+    if not any(s == target + 216 and e == target + 519 and d == offsets[3] for s, e, d in segment["surviving"]):
+        raise CaseRetry("the fourth source is not matched over its extent")
+    return case, engine
+
+
+def make_review_lookup(lanes, seed):
+    # two entries of the current tag with equal check bits in one line, the lower position in slot 0
+    rng = random.Random(seed)
+    key, value = next(anchor_keys(rng))
+    data = random_bytes(rng, 4096)
+    put_key(data, 512, key)
+    data[2304:2816] = data[256:768]
+    tag = 0x45
+    line = (INDEX_BASE >> 5) + model.bucket_of(value, 10)
+    check = model.check_of(value)
+    case = Case("review_lookup", lanes)
+    case.image[line] = model.entries_line([model.make_entry(check, tag, 512), 0,
+                                           model.make_entry(check, tag, 3008), 0])
+    case.both_passes(data, tag, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    if [s for s in engine.segments[0]["anchors"] if model.bucket_of(s[1], 10) == model.bucket_of(value, 10)] \
+            != [(512, value), (2560, value)]:
+        raise CaseRetry("the key's bucket holds other anchors")
+    if model.line_entries(engine.dram.lines[line])[0::2] != model.line_entries(case.image[line])[0::2]:
+        raise CaseRetry("the two entries do not stay in the line")
+    if not any(s <= 2304 and e >= 2816 and d == 2048 for s, e, d in pass_two(engine)["surviving"]):
+        raise CaseRetry("the copy is not matched from the lower entry")
+    return case, engine
+
+
+def make_review_trim(lanes, seed):
+    # three spans in a row, of which the third cuts the second, after a long literal run, so that the first
+    # span still waits in the resolver while the tokens are held
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    region = random_bytes(rng, 512)
+    for end in (64, 160, 272):
+        put_key(region, end, next(keys)[0])
+    extents = [(0, 100), (112, 240), (200, 500)]
+    data = random_bytes(rng, 256)
+    places = []
+    for start, end in extents:
+        data.extend(random_bytes(rng, (start - len(data)) % 16 + 256))
+        places.append(len(data))
+        data.extend(region[start:end])
+    data.extend(random_bytes(rng, (-len(data)) % 16 + 9216))
+    target = len(data)
+    data.extend(region)
+    data.extend(random_bytes(rng, 12288 - len(data)))
+    case = Case("review_trim", lanes)
+    case.both_passes(data, 0x46, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    offsets = [target + start - place for place, (start, _) in zip(places, extents)]
+    wanted = [(target, target + 100, offsets[0]), (target + 112, target + 200, offsets[1]),
+              (target + 200, target + 500, offsets[2])]
+    if pass_two(engine)["surviving"] != wanted:
+        raise CaseRetry("the spans do not resolve as planned")
+    return case, engine
+
+
+def make_review_cover(lanes, seed):
+    # anchors at the last byte of one group and the first byte of the next take two sources, and the first
+    # one's span starts with its window, one byte below the second window, which it covers
+    rng = random.Random(seed)
+    for key, _ in anchor_keys(rng):
+        follow = [b for b in range(256) if model.window_hash(key[1:] + bytes([b])) & 0xFF == 0]
+        if follow:
+            break
+    region = random_bytes(rng, 512)
+    region[80:112] = key
+    region[112] = follow[0]
+    data = random_bytes(rng, 513)
+    second = len(data)
+    data.extend(region[81:481])
+    data.extend(random_bytes(rng, (-len(data)) % 16 + 256))
+    first = len(data)
+    data.extend(region[80:280])
+    data.extend(random_bytes(rng, (-len(data)) % 16 + 256))
+    target = len(data)
+    data.extend(region)
+    data.extend(random_bytes(rng, 4096 - len(data)))
+    case = Case("review_cover", lanes)
+    case.both_passes(data, 0x47, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    fates = {(candidate.position, candidate.offset): candidate.fate for candidate in segment["candidates"]}
+    if fates.get((target + 111, target + 80 - first)) != "span":
+        raise CaseRetry("the first anchor gives no span")
+    if fates.get((target + 112, target + 81 - second)) != "covered":
+        raise CaseRetry("the second anchor is not covered")
+    return case, engine
+
+
 def make_bist(lanes, seed):
     rng = random.Random(seed)
     data = repeats(rng, 1024, 100, 300)
@@ -687,6 +816,10 @@ MAKERS = {
     "review_bucket": make_review_bucket,
     "review_replay": make_review_replay,
     "review_response": make_review_response,
+    "review_tracks": make_review_tracks,
+    "review_lookup": make_review_lookup,
+    "review_trim": make_review_trim,
+    "review_cover": make_review_cover,
     "bist": make_bist,
 }
 

@@ -257,6 +257,16 @@ module lrm_tb;
   logic [3:0]   running_pass = '0;
   int           bucket_reads = 0;
 
+  // token stall after a pass 2 start, so that spans wait in the resolver behind a full token queue
+  int           hold_cycles = 0;
+
+  always @(posedge clk) begin
+    if (hold_cycles > 0 && rst_n && s_axis_tvalid && s_axis_tready && s_axis_tuser
+        && s_axis_tdata[3:0] == lrm_pkg::OP_PASS2) begin
+      u_tokens.hold_left = hold_cycles;
+    end
+  end
+
 
   // the pass of the last data beat taken owns the index reads, because a pass starts its data only when the
   // earlier pass has completed
@@ -1134,7 +1144,14 @@ module lrm_tb;
         load_case(case_name);
         scenario_plain(test, "toggle");
       end
-      "review", "review_far", "review_tags", "review_runs", "review_start", "review_spans": begin
+      "review_runs": begin
+        if (case_name == test) begin
+          case_name = "review_runs,review_tracks,review_lookup,review_trim,review_cover";
+        end
+        hold_cycles = 1500;
+        scenario_cases("light");
+      end
+      "review", "review_far", "review_tags", "review_start", "review_spans": begin
         scenario_cases("light");
       end
       default: begin

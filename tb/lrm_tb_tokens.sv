@@ -26,6 +26,7 @@ module lrm_tb_tokens (
   int          ready_mode = READY_HIGH;
   int          ready_permille = 500;
   bit          discard = 1'b0;
+  int          hold_left = 0;
 
   int          mismatches = 0;
   logic        ready_next = 1'b0;
@@ -64,6 +65,10 @@ module lrm_tb_tokens (
   endfunction
 
   function automatic logic draw_ready();
+    if (hold_left > 0) begin
+      hold_left--;
+      return 1'b0;
+    end
     case (ready_mode)
       READY_MOSTLY: return !random_chance(RANDOM_TOKENS, 8);
       READY_RANDOM: return random_chance(RANDOM_TOKENS, ready_permille);
