@@ -109,6 +109,16 @@ estimates. Records of the runs that decided something are beside this table.
      - 3,237
      - 
      - 55,228
+   * - 9
+     - commit 03a8fd4, clean checkout
+     - 123,680
+     - global route
+     - -199
+     - -65 (global route)
+     - -122 fast
+     - 3,420
+     - 
+     - 55,652
 
 Records
 -------
@@ -116,3 +126,4 @@ Records
 * ``r01_trial_synthesis.rst``: cells per unit and the choice of ``LANES``.
 * ``r02_first_layouts.rst``: the first placed and clock-tree runs, the scan enable timing and the macro clock taps.
 * ``r03_congestion.rst``: global-route overflow over the macro block, the strap pitches and the AXI request registers.
+* ``r04_integration.rst``: the first integration run from a clean checkout, with every unit in place.
