@@ -35,5 +35,5 @@ What was not run: detailed routing, GDS, the whole sign-off, coverage, gate-leve
 IR drop of the final grid. The mutant survivors were answered afterwards by four new review cases in the bench run
 ``review_runs``. The sign-off run of lock, design, bench and mutants on commit de7b8fe then caught 26 of 30
 mutants over all modules (86.7%, at least 85%) and 14 of 20 in control logic (70%, at least 70%). Four survivors
-remain: one proved-looking shift of 16 or more, a span start bit that matters only beyond 1 MiB, a write-out queue
+remain: a shift of 16 or more that is probably equivalent, a span start bit that matters only beyond 1 MiB, a write-out queue
 entry whose stale data zeroes only an idle staging line, and a line-fetch context read that no short case reaches.
