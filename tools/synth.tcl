@@ -48,6 +48,7 @@ read_sdc -read_dir /opt/signoff -read_dir $root/constraints $root/constraints/lr
 
 synthesize -stages $results/stages
 report_results > $reports/synth_results.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_cell_usage -flat > $reports/synth_stat.txt
 write_netlist -flat -paths $results/1_2_yosys.v
 
