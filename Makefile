@@ -21,7 +21,7 @@ cases-check:
 
 # sign-off checks that need only the sources
 signoff-ci:
-	signoff run signoff/lrm.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/lrm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(ROUTER_BATCH) scripts/check_floorplan.tcl

@@ -159,7 +159,8 @@ index are in the specification, section Protocol model checking.
      - minor
      - An anchor whose bucket and check equal an entry of a write-out in flight or waiting is dropped. The final
        index is unchanged.
-     - write-out model; no run yet measures the pass 1 rate on repeated blocks
+     - write-out model, ``+test=review +case=review_repeat`` (fails below 8 bytes a cycle, prints
+       ``FIGURE pass1_repeat_rate``)
    * - 25
      - The compare pointer could pass a span's start before the anchor's look-up was done, so the match was lost
        and the result depended on DRAM latency.

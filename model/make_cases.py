@@ -30,6 +30,10 @@ for _value in range(256):
     LOW_BYTE.setdefault(model.TABLE[_value] & 0xFF, []).append(_value)
 
 
+# a byte value whose run is an anchor at every position
+RUN_VALUE = next(v for v in range(256) if model.window_hash(bytes([v]) * 32) & 0xFF == 0)
+
+
 def anchor_keys(rng):
     first_zero = model.rotl64(model.TABLE[0], 31)
     while True:
@@ -111,6 +115,7 @@ class Case:
         self.regions = []
         self.marks = {}
         self.extra = {}
+        self.full_rate = False
 
     def place(self, base, data):
         assert base % 32 == 0
@@ -176,7 +181,7 @@ class Case:
                 index_lines += count
         longest = max([len(s) for s in segments] or [0])
         meta = [len(self.beats), len(engine.tokens), index_lines, self.lanes,
-                self.latency[0], self.latency[1], longest, engine.bucket_reads]
+                self.latency[0], self.latency[1], longest, engine.bucket_reads, int(self.full_rate)]
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
             for word in meta:
                 handle.write("%08x\n" % word)
@@ -466,7 +471,7 @@ def make_review_edit(lanes, seed):
 
 def make_review_runs(lanes, seed):
     rng = random.Random(seed)
-    value = next(v for v in range(256) if model.window_hash(bytes([v]) * 32) & 0xFF == 0)
+    value = RUN_VALUE
     while True:
         pattern = bytes(rng.randrange(256) for _ in range(16))
         if model.window_hash(pattern * 2) & 0xFF == 0:
@@ -782,6 +787,190 @@ def make_review_cover(lanes, seed):
     return case, engine
 
 
+def make_review_repeat(lanes, seed):
+    # two anchors of one buffer line alternate in a repeated block, so that each would write the other out in
+    # every period without the drop of an anchor equal to a write-out in flight
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    seen = {}
+    while True:
+        key, value = next(keys)
+        bucket = model.bucket_of(value, 10)
+        partner = seen.get(bucket ^ 0x200)
+        if partner is not None:
+            break
+        seen.setdefault(bucket, (key, value))
+    block = partner[0] + key
+    pair = {partner[1], value}
+
+    # five checks of a third bucket just before the end, on a line that the flush reaches early, so that its full
+    # line is still being written out then
+    while True:
+        last_bucket, last_keys = bucket_keys(rng, 10, 5)
+        if last_bucket % model.WCB_LINES < 128 and last_bucket % model.WCB_LINES != bucket % model.WCB_LINES:
+            break
+    prefix = 256
+    periods = 320
+    data = random_bytes(rng, prefix)
+    data.extend(block * periods)
+    data.extend(random_bytes(rng, 256))
+    data.extend(bytes([RUN_VALUE]) * 1536)
+    tail = random_bytes(rng, 384)
+    ends = [64, 96, 128, 160, 192]
+    for end, (last_key, _) in zip(ends, last_keys):
+        put_key(tail, end, last_key)
+    data.extend(tail)
+
+    case = Case("review_repeat", lanes, (300, 300))
+    case.full_rate = True
+    case.segment(model.OP_PASS1, data, 0x48, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    segment = engine.segments[0]
+    inside = [(p, v) for p, v in segment["anchors"] if prefix + 31 <= p < prefix + 64 * periods]
+    if len(inside) != 2 * periods or {v for _, v in inside} != pair:
+        raise CaseRetry("the repeated block has other anchors")
+    if bucket_anchors(segment, last_bucket, 10) != [len(data) - 384 + end for end in ends]:
+        raise CaseRetry("the third bucket has other anchors")
+    for key_value in pair:
+        line = engine.dram.lines[(INDEX_BASE >> 5) + model.bucket_of(key_value, 10)]
+        positions = [model.split_entry(entry)[2] for entry in model.line_entries(line)]
+        if positions[0] not in (prefix + 31, prefix + 63) or positions[1:] != [0, 0, 0]:
+            raise CaseRetry("a line of the pair holds more than its first anchor")
+    return case, engine
+
+
+class VictimCache(model.BucketCache):
+    # the sequential cache, noting the way that each eviction of a full set takes
+    def __init__(self, tag):
+        super().__init__(tag)
+        self.evicted = []
+
+    def look_up(self, bucket, check, count, read_bucket):
+        ways = list(self.sets[bucket % model.CACHE_SETS])
+        source = super().look_up(bucket, check, count, read_bucket)
+        after = self.sets[bucket % model.CACHE_SETS]
+        if all(ways) and ways != after:
+            self.evicted.append(next(way for way in range(model.CACHE_WAYS) if ways[way] != after[way]))
+        return source
+
+
+def make_review_sets(lanes, seed):
+    # sixteen sets with five check values each, every value two to four times in random order, so that the sets
+    # fill, evict by count and position, and hit again
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    by_bucket = {}
+    while sum(1 for found in by_bucket.values() if len(found) >= 5) < 16:
+        key, value = next(keys)
+        found = by_bucket.setdefault(model.bucket_of(value, 10), [])
+        if len(found) < 5 and all(model.check_of(value) != model.check_of(other) for _, other in found):
+            found.append((key, value))
+    chosen = [found for found in by_bucket.values() if len(found) == 5][:16]
+    occurrences = []
+    for found in chosen:
+        for key, _ in found:
+            occurrences.extend([key] * rng.randint(2, 4))
+    rng.shuffle(occurrences)
+    data = random_bytes(rng, 64 * (len(occurrences) + 2))
+    for number, key in enumerate(occurrences):
+        put_key(data, 64 * (number + 1) + 48, key)
+
+    case = Case("review_sets", lanes)
+    case.both_passes(data, 0x49, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    segment = pass_two(engine)
+    cache = VictimCache(0x49)
+    values = dict(segment["anchors"])
+    for p, source, count in segment["results"]:
+        if source is not None:
+            cache.look_up(model.bucket_of(values[p], 10), model.check_of(values[p]), count,
+                          lambda b: engine.dram.lines.get((INDEX_BASE >> 5) + b, bytes(32)))
+    if cache.reads != segment["bucket_reads"]:
+        raise CaseRetry("the replayed cache reads another number of lines")
+    if any(cache.evicted.count(way) < 4 for way in range(model.CACHE_WAYS)):
+        raise CaseRetry("some way is evicted from a full set fewer than four times")
+    return case, engine
+
+
+def make_review_offsets(lanes, seed):
+    # six candidates at six offsets arrive together, the sixth runs a long span, and the second offset returns
+    # after its own span has ended while that long span still runs
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    target = 8192
+    ends = [target + 48 + 64 * i for i in range(6)]
+    last_end = ends[5] + 3104
+    offsets = [4409, 4096, 4405, 4353, 4101, 7900]
+    extents = [(end - 31, end + 1) for end in ends]
+    extents[1] = (ends[1] - 31, ends[1] + 33)
+    extents[5] = (ends[5] - 31, last_end - 40)
+    data = random_bytes(rng, 12288)
+    for end, offset, (start, stop) in zip(ends, offsets, extents):
+        put_key(data, end, next(keys)[0])
+        data[start - offset:stop - offset] = data[start:stop]
+    put_key(data, last_end, next(keys)[0])
+    data[last_end - 31 - offsets[1]:last_end + 300 - offsets[1]] = data[last_end - 31:last_end + 300]
+
+    case = Case("review_offsets", lanes, (200, 300))
+    case.both_passes(data, 0x4A, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    segment = pass_two(engine)
+    taken = [(candidate.position, candidate.offset, candidate.fate, candidate.chain)
+             for candidate in segment["candidates"] if target <= candidate.position <= last_end + 300]
+    wanted = list(zip(ends, offsets)) + [(last_end, offsets[1])]
+    if [(p, d) for p, d, _, _ in taken if (p, d) in wanted] != wanted:
+        raise CaseRetry("the seven anchors do not give their candidates in order")
+    if any(d not in offsets for _, d, _, _ in taken) or any(p in ends and f != "span" for p, _, f, _ in taken):
+        raise CaseRetry("another offset or a lost candidate among the anchors")
+    chains = {p: chain for p, _, _, chain in taken}
+    if chains[ends[5]][1] != extents[5][1] or chains[ends[1]][1] != extents[1][1] \
+            or chains[last_end][1] < last_end + 300:
+        raise CaseRetry("the spans do not run as planned")
+    return case, engine
+
+
+def make_review_nested(lanes, seed):
+    # the later anchor's span reaches back past the start of the earlier anchor's shorter span, which ends first
+    # and has to wait behind it
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    target = 2560
+    first_end = target + 112
+    second_end = target + 208
+    extents = [(first_end - 31, first_end + 33, 2000), (second_end - 159, second_end + 300, 1200)]
+    data = random_bytes(rng, 4096)
+    put_key(data, first_end, next(keys)[0])
+    put_key(data, second_end, next(keys)[0])
+    for start, stop, offset in extents:
+        data[start - offset:stop - offset] = data[start:stop]
+    early = next(keys)[0]
+    data[0:32] = early
+    data[96:128] = early
+    case = Case("review_nested", lanes)
+    case.both_passes(data, 0x4B, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    spans = [(start, stop, offset) for start, stop, offset in segment["spans"] if start >= target]
+    if spans != [(extents[1][0], extents[1][1], 1200), (extents[0][0], extents[0][1], 2000)]:
+        raise CaseRetry("the two spans do not nest as planned")
+    if (extents[1][0], extents[1][1], 1200) not in segment["surviving"]:
+        raise CaseRetry("the longer span does not survive")
+    if not any(candidate.position == 127 and candidate.offset == 96 for candidate in segment["candidates"]):
+        raise CaseRetry("the repeat at the segment start gives no candidate")
+    return case, engine
+
+
 def make_bist(lanes, seed):
     rng = random.Random(seed)
     data = repeats(rng, 1024, 100, 300)
@@ -820,6 +1009,10 @@ MAKERS = {
     "review_lookup": make_review_lookup,
     "review_trim": make_review_trim,
     "review_cover": make_review_cover,
+    "review_repeat": make_review_repeat,
+    "review_sets": make_review_sets,
+    "review_offsets": make_review_offsets,
+    "review_nested": make_review_nested,
     "bist": make_bist,
 }
 

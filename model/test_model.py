@@ -146,7 +146,7 @@ class RecordTest(unittest.TestCase):
 def case_problems(folder, lanes):
     problems = []
     meta = model.read_hex_words(os.path.join(folder, "meta.hex"))
-    if len(meta) != 8:
+    if len(meta) != 9:
         return ["meta.hex holds %d words" % len(meta)]
     if meta[3] != lanes:
         problems.append("case written for %d lanes" % meta[3])

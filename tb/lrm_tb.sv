@@ -8,6 +8,8 @@ module lrm_tb;
   localparam int BIST_LIMIT = 40000;
   localparam int MACROS = 42;
   localparam int STALL_LIMIT = 10000;
+  localparam int FILL_BEATS = 16;
+  localparam int DRAIN_LIMIT = 4096;
 
   typedef struct {
     logic [3:0]  opcode;
@@ -243,9 +245,10 @@ module lrm_tb;
   string        case_name;
   string        folder;
   string        pacing;
+  string        run_pacing;
   int           seed;
   longint       deadline = 64'd400000;
-  logic [31:0]  meta [8];
+  logic [31:0]  meta [9];
   operation_t   operations [$];
   logic [34:0]  index_lines [$];
   logic [255:0] index_data [$];
@@ -312,7 +315,7 @@ module lrm_tb;
 
   // case files
   function automatic void load_meta(input string path);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       meta[i] = 0;
     end
     $readmemh(path, meta);
@@ -744,6 +747,28 @@ module lrm_tb;
     return found;
   endfunction
 
+  // each pass takes LANES bytes a cycle, so a pass 1 fed without gaps must take its data beats at that rate once
+  // the input buffers have filled, which the first beats do at up to one a cycle
+  function automatic void check_full_rate();
+    int     first;
+    longint bytes;
+    longint cycles;
+    foreach (operations[k]) begin
+      first = operations[k].first_beat + FILL_BEATS;
+      if (operations[k].opcode == lrm_pkg::OP_PASS1 && operations[k].stop_beat - first > 1) begin
+        bytes = 16 * longint'(operations[k].stop_beat - 1 - first);
+        cycles = u_stream.taken_cycle[operations[k].stop_beat - 1] - u_stream.taken_cycle[first];
+        $display("pass 1 segment %0d: %0d bytes in %0d cycles from data beat %0d to its last, %0d index writes",
+                 k, bytes, cycles, FILL_BEATS, u_memory.write_count);
+        $display("FIGURE pass1_repeat_rate %0.3f", real'(bytes) / real'(cycles));
+        if (cycles * lrm_pkg::LANES > bytes) begin
+          fail($sformatf("pass 1 segment %0d took %0d bytes in %0d cycles, below %0d bytes a cycle", k, bytes,
+                         cycles, lrm_pkg::LANES));
+        end
+      end
+    end
+  endfunction
+
   // scenarios
   task automatic run_whole(input string what);
     running_pass = '0;
@@ -753,6 +778,9 @@ module lrm_tb;
     check_index(0);
     check_segments(0);
     check_bucket_reads(what);
+    if (meta[8] != 0) begin
+      check_full_rate();
+    end
   endtask
 
   // several cases in one run, with a reset at the minimum length between them
@@ -776,6 +804,7 @@ module lrm_tb;
       end else begin
         play(0, 0, 0, 0);
         load_case(names[k]);
+        set_pacing(meta[8] != 0 ? "steady" : run_pacing);
         @(negedge clk);
         rst_n = 1'b0;
         play(0, beat_count, 0, word_count);
@@ -791,6 +820,7 @@ module lrm_tb;
     int     pass_one;
     longint first;
     longint last;
+    longint drain;
     set_pacing("steady");
     power_up();
     run_whole("workload");
@@ -809,17 +839,22 @@ module lrm_tb;
     end
     first = u_stream.taken_cycle[operations[pass_one].first_beat];
     last = u_tokens.received_cycle[operations[pass_two].stop_word - 1];
+    drain = last - first - 2 * longint'(operations[pass_two].bytes) / lrm_pkg::LANES;
     $display("FIGURE segment_bytes %0d", operations[pass_two].bytes);
     $display("FIGURE segment_cycles %0d", last - first);
+    $display("FIGURE drain_cycles %0d", drain);
     $display("FIGURE lanes %0d", lrm_pkg::LANES);
+    if (operations[pass_two].bytes >= 262144 && drain >= DRAIN_LIMIT) begin
+      fail($sformatf("both passes took %0d cycles, a drain of %0d cycles beyond 2N/LANES, not below %0d", last - first,
+                     drain, DRAIN_LIMIT));
+    end
   endtask
 
   task automatic scenario_plain(input string name, input string default_pacing);
-    string chosen;
-    if (!$value$plusargs("ready=%s", chosen)) begin
-      chosen = default_pacing;
+    if (!$value$plusargs("ready=%s", run_pacing)) begin
+      run_pacing = default_pacing;
     end
-    set_pacing(chosen);
+    set_pacing(meta[8] != 0 ? "steady" : run_pacing);
     power_up();
     run_whole(name);
   endtask
