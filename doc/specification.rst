@@ -189,9 +189,10 @@ and error bit 4 is set.
 
 Write-outs of one bucket are serialized. A write-out may issue its read only when every earlier write-out of the
 same bucket has received its write response, and write-outs of one bucket start in the order in which their lines
-were emptied. At the end of pass 1 every non-empty line is written out, and pass 1 completes when every write
-response has returned. Pass 2 issues no read before that. Write-outs of different buckets go in any order and
-overlap, and each uses its own read ID from 0 to 7.
+were emptied. At the end of pass 1 every non-empty line is written out by a walk over the buffer, which never
+writes the buffer in the cycle of an insert, and pass 1 completes when every write response has returned.
+Pass 2 issues no read before that. Write-outs of different buckets go in any order and overlap, and each uses its
+own read ID from 0 to 7.
 
 Pass 2 look-up
 --------------
@@ -217,18 +218,19 @@ DRAM. With the rules below, the bucket reads of pass 2 are exactly the misses of
 bucket read is the exception. It fills a negative entry, and later anchors of that check in that set get no
 candidate until the entry is evicted.
 
-The hardware look-up is a pipeline of four steps.
+The hardware look-up is a pipeline of five steps.
 
 ==========  ==============================================================================================
 step        action
 ==========  ==============================================================================================
 issue       choose the next anchor, join it to a miss of its set, or hold
 read        address b[9:2] to the four macros of bank b[1:0] (way w of bank k in macro 4k + w)
+capture     register the read data of the bank, with only the bank multiplexer after the macros
 compare     compare the check bits of the four ways with the read data, choose the victim way
 select      hit: the result is final. Miss: allocate a miss table entry and issue the DRAM read
 ==========  ==============================================================================================
 
-A hit returns its position in the third cycle after the anchor enters the read step, within the limit of five.
+A hit returns its position in the fourth cycle after the anchor enters the read step, within the limit of five.
 Each result goes into a reorder queue, and results leave in anchor order.
 
 The miss table has 32 entries, one per set at most. An anchor whose set has an entry in any state is joined to it
@@ -238,12 +240,12 @@ at issue and reads nothing. The following rules keep every set in position order
   even if it hit. It read the set before the miss was known.
 * Replays leave oldest first and go ahead of new anchors at issue. A replay that misses takes its own entry back
   to the DRAM read, and younger replays still in the pipeline are joined again at select.
-* A new anchor is issued only while the free entries outnumber the new anchors in the read, compare and select
-  steps, so select always finds a free entry.
+* A new anchor is issued only while the free entries outnumber the new anchors in the read, capture, compare and
+  select steps, so select always finds a free entry.
 * A fill is written in a cycle in which its bank is not read. While a fill waits, issue holds, so the fill is
   written within two cycles and look-ups cannot starve it.
-* A fill is written only when no look-up of its set is in the compare or select step. Only a DRAM answer within
-  two cycles could break this, which the testbench's latencies never give, so the rule stays in the fill logic
+* A fill is written only when no look-up of its set is in the capture, compare or select step. Only a DRAM answer
+  within three cycles could break this, which the testbench's latencies never give, so the rule stays in the fill logic
   without a test of its own.
 * The victim way is chosen at select from the data that the missing anchor read, and the miss entry keeps it. The
   set cannot change before its own fill, because a set has one entry at a time.
@@ -496,9 +498,9 @@ output comes from a flop, so each port path is one wire and one buffer. ``tok_re
 ``m_axi_wready`` and ``m_axi_arready`` drive the load enable of their output register slice directly, because a
 registered ready would allow a transfer only every other cycle. These are the port paths with least margin.
 
-The bucket look-up reads the four macros of a bank and compares 24 check bits per way in the cycle of the macro
-read, which leaves 688 - 240 = 448 ps for the wire from the macro pins, the compare and the capture flop's setup.
-Way select comes in the next cycle. A macro input leaves 688 - 55 = 633 ps for the launching flop, the collar
+The bucket look-up reads the four macros of a bank and registers the read data behind the bank multiplexer alone,
+which leaves 688 - 240 = 448 ps for the wire from the macro pins, the multiplexer and the capture flop's setup.
+The compare of 24 check bits per way and the way select each take the next cycle. A macro input leaves 688 - 55 = 633 ps for the launching flop, the collar
 multiplexer and the wire. The paths with least margin are the bucket cache read and compare, the collar
 multiplexers in front of every macro, the 256-bit paths from the delay line and the candidate pool into the
 comparators, and the AXI data paths along the south edge. Hold buffers at the macro inputs are budgeted at two a

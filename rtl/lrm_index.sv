@@ -57,7 +57,8 @@ module lrm_index (
   // the reorder queue and the write-out queues cover one anchor every 256/LANES cycles at 300 cycles of latency
   localparam int ORDER_DEPTH = 1 << $clog2(2 * LANES);
 
-  // configuration is static during a pass, so it is taken from local registers
+  // configuration is static during a pass, so it is taken from local registers; the successor of the upper half
+  // follows a cycle later, still ahead of the first clear write
   logic        pass_one;
   logic        pass_two;
   logic [16:0] bucket_mask;
@@ -75,7 +76,7 @@ module lrm_index (
     end
     base_low <= cfg_idx_base[21:5];
     base_high <= cfg_idx_base[39:22];
-    base_next <= cfg_idx_base[39:22] + 18'd1;
+    base_next <= base_high + 18'd1;
   end
 
   assign anchor_bucket = ha_hash[24:8] & bucket_mask;
@@ -126,6 +127,8 @@ module lrm_index (
   logic [63:0]       lookup_wd;
   logic [15:0][63:0] bucket_rd;
   logic              lookup_rreq_valid;
+  logic [1:0]        lookup_capture_bank;
+  logic [3:0][63:0]  capture_entry;
   logic [39:0]       lookup_rreq_addr;
 
   lrm_index_lookup #(.DEPTH(ORDER_DEPTH)) u_lookup (
@@ -156,7 +159,8 @@ module lrm_index (
     .ram_we(lookup_we),
     .ram_addr(lookup_addr),
     .ram_wd(lookup_wd),
-    .ram_rd(bucket_rd),
+    .capture_bank(lookup_capture_bank),
+    .capture_entry(capture_entry),
     .rreq_valid(lookup_rreq_valid),
     .rreq_addr(lookup_rreq_addr),
     .rreq_ready(rd_req_ready & pass_two),
@@ -171,7 +175,7 @@ module lrm_index (
   logic [7:0]        insert_wcb_ce;
   logic [7:0]        insert_wcb_we;
   logic [1:0][7:0]   insert_wcb_addr;
-  logic [1:0][3:0][63:0] insert_wcb_wd;
+  logic [3:0][63:0]  insert_wcb_wd;
   logic [7:0][63:0]  wcb_rd;
   logic [15:0]       insert_stage_ce;
   logic [15:0]       insert_stage_we;
@@ -186,7 +190,6 @@ module lrm_index (
   logic              push_full;
   logic              writeout_quiet;
   logic              insert_wcb_writing;
-  logic              insert_wcb_bank_write;
   logic              wcb_request;
   logic              wcb_write;
   logic [8:0]        wcb_line;
@@ -204,6 +207,7 @@ module lrm_index (
   lrm_index_insert u_insert (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .active(pass_one),
     .seg_start(seg_start),
     .anchor_valid(ha_valid),
@@ -227,7 +231,6 @@ module lrm_index (
     .wcb_writing(insert_wcb_writing),
     .wcb_other(wcb_grant),
     .wcb_other_bank(wcb_line[0]),
-    .wcb_bank_write(insert_wcb_bank_write),
     .push_valid(push_valid),
     .push_bucket(push_bucket),
     .push_slot(push_slot),
@@ -245,9 +248,13 @@ module lrm_index (
   logic        writeout_rreq_valid;
   logic [39:0] writeout_rreq_addr;
   logic        writeout_idle;
+  logic        writeout_capture;
+  logic        writeout_capture_wcb;
+  logic [1:0]  writeout_capture_bank;
 
   assign stage_grant = stage_request & ~insert_stage_writing;
-  assign wcb_grant = wcb_request & ~(insert_wcb_writing & (insert_wcb_bank_write == wcb_line[0]));
+  // the flush walk never writes in a cycle of an insert write, so that both banks can share the write data
+  assign wcb_grant = wcb_request & ~insert_wcb_writing;
 
   lrm_index_writeout #(.DEPTH(ORDER_DEPTH)) u_writeout (
     .clk(clk),
@@ -278,12 +285,14 @@ module lrm_index (
     .stage_line(stage_line),
     .stage_slot(stage_slot),
     .stage_grant(stage_grant),
-    .stage_rd(bucket_rd),
     .wcb_request(wcb_request),
     .wcb_write(wcb_write),
     .wcb_line(wcb_line),
     .wcb_grant(wcb_grant),
-    .wcb_rd(wcb_rd),
+    .capture(writeout_capture),
+    .capture_wcb(writeout_capture_wcb),
+    .capture_bank(writeout_capture_bank),
+    .capture_data(capture_entry),
     .wreq_valid(wr_req_valid),
     .wreq_addr(wr_req_addr),
     .wreq_data(wr_req_data),
@@ -329,11 +338,19 @@ module lrm_index (
     anchor_restart <= seg_start & (cfg_pass == PASS_TWO);
   end
 
+  // the upper half counts when the lower half wraps, so that no carry runs through all 32 bits
+  logic lower_full;
+
+  assign lower_full = &cnt_anchors[15:0];
+
   always_ff @(posedge clk) begin
     if (rst | anchor_restart) begin
       cnt_anchors <= 32'd0;
     end else if (anchor_counted) begin
-      cnt_anchors <= cnt_anchors + 32'd1;
+      cnt_anchors[15:0] <= cnt_anchors[15:0] + 16'd1;
+      if (lower_full) begin
+        cnt_anchors[31:16] <= cnt_anchors[31:16] + 16'd1;
+      end
     end
   end
 
@@ -361,7 +378,7 @@ module lrm_index (
     assign ce = sweep_active | insert_wcb_ce[k] | flush_here;
     assign we = sweep_active | insert_wcb_we[k] | (flush_here & wcb_write);
     assign addr = sweep_active ? sweep_addr : (flush_here ? wcb_line[8:1] : insert_wcb_addr[k/4]);
-    assign wd = insert_wcb_wd[k/4][k%4];
+    assign wd = insert_wcb_wd[k%4];
 
     lrm_sram #(.DEPTH(256), .WIDTH(64)) u_wcb_ram (
       .clk(clk),
@@ -440,6 +457,28 @@ module lrm_index (
       .bist_cmd(bist_cmd_bucket),
       .bist_fail(bist_fail_bucket[k])
     );
+  end
+
+  // capture register of one bank of four words, loaded every cycle in pass 2 for the look-up and on the fetches
+  // of the write-out in pass 1, which take a staging slot or a buffer line
+  logic       capture_clk;
+  logic       capture_wcb;
+  logic [1:0] capture_bank;
+
+  assign capture_wcb = ~pass_two & writeout_capture_wcb;
+  assign capture_bank = pass_two ? lookup_capture_bank : writeout_capture_bank;
+
+  lrm_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(pass_two | writeout_capture),
+    .test_enable(test_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int w = 0; w < 4; w++) begin
+      capture_entry[w] <= capture_wcb ? wcb_rd[{capture_bank[1], 2'(w)}] : bucket_rd[{capture_bank, 2'(w)}];
+    end
   end
 
 endmodule

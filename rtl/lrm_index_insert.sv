@@ -1,6 +1,7 @@
 module lrm_index_insert (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_en,
   input  logic                active,
   input  logic                seg_start,
 
@@ -14,7 +15,7 @@ module lrm_index_insert (
   output logic [7:0]          wcb_ce,
   output logic [7:0]          wcb_we,
   output logic [1:0][7:0]     wcb_addr,
-  output logic [1:0][3:0][63:0] wcb_wd,
+  output logic [3:0][63:0]    wcb_wd,
   input  logic [7:0][63:0]    wcb_rd,
 
   output logic [15:0]         stage_ce,
@@ -27,7 +28,6 @@ module lrm_index_insert (
   output logic                wcb_writing,
   input  logic                wcb_other,
   input  logic                wcb_other_bank,
-  output logic                wcb_bank_write,
 
   output logic                push_valid,
   output logic [16:0]         push_bucket,
@@ -127,7 +127,6 @@ module lrm_index_insert (
 
   // no read while an operation turns back, so that at most two wait for a retry
   // the flush walk of the write-out side holds a bank before this read
-  assign wcb_bank_write = write_op.line[0];
   assign read_go = (read_from_retry | (issue_valid & ~|retry_valid)) & ~line_conflict & ~write_stage & ~write_retry & ~stage_other & ~(wcb_other & (wcb_other_bank == next_op.line[0])) & ~rewind;
   assign issue_take = read_go & ~read_from_retry;
 
@@ -144,11 +143,18 @@ module lrm_index_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (anchor_take) begin
-      previous_bucket <= anchor_bucket;
-      previous_check <= anchor_check;
-    end
+  logic previous_clk;
+
+  lrm_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(anchor_take),
+    .test_enable(test_en),
+    .gated_clk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_bucket <= anchor_bucket;
+    previous_check <= anchor_check;
   end
 
   // input registers
@@ -189,10 +195,22 @@ module lrm_index_insert (
   end
 
   // the free register is written on every take, so that the repeat compare only moves the pointers
-  always_ff @(posedge clk) begin
-    if (anchor_take | walk_take) begin
-      input_op[input_tail] <= entry_op;
+  for (genvar r = 0; r < 2; r++) begin : g_input
+    logic       input_clk;
+    operation_t input_entry;
+
+    lrm_clock_gate u_input_gate (
+      .clk(clk),
+      .enable((anchor_take | walk_take) & (input_tail == 1'(r))),
+      .test_enable(test_en),
+      .gated_clk(input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      input_entry <= entry_op;
     end
+
+    assign input_op[r] = input_entry;
   end
 
   // the walk goes back to a line that has to wait, so that flush reads leave in line order
@@ -252,16 +270,14 @@ module lrm_index_insert (
     end
   end
 
-  // write data, zero on a bank this pipeline does not write, so that sweeps and clears need no select
+  // write data, zero unless this pipeline writes, so that sweeps and clears need no select
   logic [63:0] new_entry;
 
   assign new_entry = {write_op.check, write_op.field, write_op.pos};
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < 4; s++) begin
-        wcb_wd[b][s] = (~wcb_writing | (write_op.line[0] != 1'(b)) | (write_evict & (s != 0))) ? 64'd0 : new_entry;
-      end
+    for (int s = 0; s < 4; s++) begin
+      wcb_wd[s] = (~wcb_writing | (write_evict & (s != 0))) ? 64'd0 : new_entry;
     end
   end
 
@@ -296,9 +312,10 @@ module lrm_index_insert (
   logic [1:0] staged_busy;
   logic [1:0] staged_hold;
   logic [1:0] staged_same;
-  logic       capture_drop;
-  logic       capture_evict;
-  logic [3:0] capture_slot;
+  logic [3:0] write_used;
+  logic       write_equal;
+  logic       write_same_field;
+  logic       write_hold;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -323,44 +340,57 @@ module lrm_index_insert (
   assign zero_here[0] = zero_event & (zero_line == read_op.line) & ~zero_slot;
   assign zero_here[1] = zero_event & (zero_line == read_op.line) & zero_slot;
 
+  // the compares are registered, and the decision is taken from them in the write stage
   always_comb begin
-    if (read_op.flush) begin
-      capture_drop = ~line_used[0];
-      capture_evict = 1'b0;
+    if (write_op.flush) begin
+      write_drop = ~write_used[0];
+      write_evict = 1'b0;
     end else begin
-      capture_drop = (line_same & (|line_equal)) | (|staged_hold);
-      capture_evict = ~capture_drop & line_used[0] & (~line_same | line_used[3]);
+      write_drop = (write_same_field & write_equal) | write_hold;
+      write_evict = ~write_drop & write_used[0] & (~write_same_field | write_used[3]);
     end
   end
 
   // lowest empty slot, slot 0 for an empty or evicted line
   always_comb begin
-    if (~line_used[0] | capture_evict) begin
-      capture_slot = 4'b0001;
-    end else if (~line_used[1]) begin
-      capture_slot = 4'b0010;
-    end else if (~line_used[2]) begin
-      capture_slot = 4'b0100;
+    if (~write_used[0] | write_evict) begin
+      write_slot = 4'b0001;
+    end else if (~write_used[1]) begin
+      write_slot = 4'b0010;
+    end else if (~write_used[2]) begin
+      write_slot = 4'b0100;
     end else begin
-      capture_slot = 4'b1000;
+      write_slot = 4'b1000;
     end
   end
 
   // write stage
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      write_op <= read_op;
-      write_drop <= capture_drop;
-      write_evict <= capture_evict;
-      write_slot <= capture_slot;
-      write_busy <= staged_busy & ~zero_here;
-      write_same <= staged_same;
-      write_old_field <= line_entry[0][39:32];
-      write_entries <= line_entry;
-    end
+  logic write_clk;
+
+  lrm_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_op <= read_op;
+    write_used <= line_used;
+    write_equal <= |line_equal;
+    write_same_field <= line_same;
+    write_hold <= |staged_hold;
+    write_busy <= staged_busy & ~zero_here;
+    write_same <= staged_same;
+    write_old_field <= line_entry[0][39:32];
+    write_entries <= line_entry;
   end
 
   // a staging slot freed while this operation waited makes it try again
+  logic retry_first;
+
+  assign retry_first = ~retry_valid[0] | (read_go & read_from_retry & ~retry_index);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retry_valid <= 2'b00;
@@ -371,7 +401,7 @@ module lrm_index_insert (
         end
       end
       if (write_retry) begin
-        if (~retry_valid[0] | (read_go & read_from_retry & ~retry_index)) begin
+        if (retry_first) begin
           retry_valid[0] <= 1'b1;
         end else begin
           retry_valid[1] <= 1'b1;
@@ -393,14 +423,30 @@ module lrm_index_insert (
       end
     end
     if (write_retry) begin
-      if (~retry_valid[0] | (read_go & read_from_retry & ~retry_index)) begin
-        retry_op[0] <= write_op;
+      if (retry_first) begin
         retry_waiting[0] <= ~free_slot & ~zero_event;
       end else begin
-        retry_op[1] <= write_op;
         retry_waiting[1] <= ~free_slot & ~zero_event;
       end
     end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_retry
+    logic       retry_clk;
+    operation_t retry_entry;
+
+    lrm_clock_gate u_retry_gate (
+      .clk(clk),
+      .enable(write_retry & (retry_first == (r == 0))),
+      .test_enable(test_en),
+      .gated_clk(retry_clk)
+    );
+
+    always_ff @(posedge retry_clk) begin
+      retry_entry <= write_op;
+    end
+
+    assign retry_op[r] = retry_entry;
   end
 
   // a flush read waits for staged write-outs of its bucket, found in either staging slot

@@ -32,7 +32,8 @@ module lrm_index_lookup #(
   output logic [15:0]         ram_we,
   output logic [7:0]          ram_addr,
   output logic [63:0]         ram_wd,
-  input  logic [15:0][63:0]   ram_rd,
+  output logic [1:0]          capture_bank,
+  input  logic [3:0][63:0]    capture_entry,
 
   output logic                rreq_valid,
   output logic [39:0]         rreq_addr,
@@ -57,21 +58,31 @@ module lrm_index_lookup #(
   logic        s1_valid;
   logic [1:0]  s1_kind;
   logic [IW-1:0] s1_index;
-  logic [DEPTH-1:0] s1_select;
   logic [16:0] s1_bucket;
   logic [23:0] s1_check;
   logic [7:0]  s1_count;
   logic        s2_valid;
   logic [1:0]  s2_kind;
   logic [IW-1:0] s2_index;
+  logic [DEPTH-1:0] s2_select;
   logic [16:0] s2_bucket;
   logic [23:0] s2_check;
   logic [7:0]  s2_count;
-  logic [31:0] s2_anchor_pos;
-  logic [15:0] s2_macro_hit;
-  logic [3:0][39:0] s2_entry;
-  logic [DEPTH-1:0] s2_same_set;
-  logic [DEPTH-1:0] s2_older;
+  logic        s3_valid;
+  logic [1:0]  s3_kind;
+  logic [IW-1:0] s3_index;
+  logic [16:0] s3_bucket;
+  logic [23:0] s3_check;
+  logic [7:0]  s3_count;
+  logic [31:0] s3_pos;
+  logic [3:0]  s3_used;
+  logic        s3_hit;
+  logic [31:0] s3_cand;
+  logic [5:0]  s3_upper_below;
+  logic [5:0]  s3_upper_equal;
+  logic [5:0]  s3_lower_keeps;
+  logic [DEPTH-1:0] s3_same_set;
+  logic [DEPTH-1:0] s3_older;
 
   // reorder queue
   logic [IW-1:0]     rob_head;
@@ -89,9 +100,7 @@ module lrm_index_lookup #(
   logic              found_write;
   logic [IW-1:0]     found_index;
   logic              found_value;
-  logic              victim_write;
-  logic [IW-1:0]     victim_index;
-  logic [1:0]        victim_value;
+  logic [1:0]        victim;
   logic              replay_issue;
   logic [DEPTH-1:0]  joined;
   logic [DEPTH-1:0]  pending;
@@ -117,16 +126,14 @@ module lrm_index_lookup #(
     .alloc_pos(anchor_pos),
     .alloc_skip(alloc_skip),
     .mark_en(mark_en),
-    .mark_index(s2_index),
+    .mark_index(s3_index),
     .mark_joined(mark_joined),
     .mark_miss(mark_miss),
-    .victim_en(victim_write),
-    .victim_index(victim_index),
-    .victim_value(victim_value),
-    .mark_count(s2_count),
-    .mark_bucket(s2_bucket),
-    .mark_check(s2_check),
+    .mark_count(s3_count),
+    .mark_bucket(s3_bucket),
+    .mark_check(s3_check),
     .mark_cand(mark_cand),
+    .mark_victim(victim),
     .found_en(found_write),
     .found_index(found_index),
     .found_value(found_value),
@@ -136,7 +143,7 @@ module lrm_index_lookup #(
     .pending(pending),
     .done(done),
     .set(set),
-    .stage_select(s1_select),
+    .stage_select(s2_select),
     .stage_pos(stage_pos),
     .head_index(rob_head),
     .head_pos(head_pos),
@@ -151,6 +158,7 @@ module lrm_index_lookup #(
 
   // fill register, loaded in two steps from the reorder queue and the bucket line
   logic        fill_loading;
+  logic        fill_choosing;
   logic        fill_valid;
   logic        fill_sent;
   logic [IW-1:0] fill_index;
@@ -180,7 +188,9 @@ module lrm_index_lookup #(
   logic [IW:0] miss_head;
   logic        miss_push;
   logic        issue_go;
+  logic        issue_next;
   logic        issue_pending;
+  logic [17:0] issue_sum;
   logic [16:0] issue_bucket;
   logic        merge_go;
   logic [IW-1:0] merge_entry;
@@ -201,7 +211,7 @@ module lrm_index_lookup #(
   assign alloc = accept;
 
   // replay pick
-  assign episode_start = s2_valid & (s2_kind == OP_FILL);
+  assign episode_start = s3_valid & (s3_kind == OP_FILL);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_episode
     assign episode_match[i] = (set[i] == episode_set);
@@ -253,8 +263,8 @@ module lrm_index_lookup #(
   end
 
   // shared read port of the reorder queue
-  assign merge_go = active & rsp_valid & ~fill_valid & ~fill_loading & ~replay_issue & (miss_head != miss_issue);
-  assign issue_go = active & (miss_issue != miss_tail) & ~issue_pending & ~replay_issue & ~merge_go;
+  assign merge_go = active & rsp_valid & ~fill_valid & ~fill_loading & ~fill_choosing & ~replay_issue & (miss_head != miss_issue);
+  assign issue_go = active & (miss_issue != miss_tail) & ~issue_next & ~issue_pending & ~replay_issue & ~merge_go;
 
   always_comb begin
     if (replay_issue) begin
@@ -329,137 +339,138 @@ module lrm_index_lookup #(
   end
 
   assign ram_addr = s0_bucket[9:2];
+  assign capture_bank = s1_bucket[1:0];
 
-  // compare stage: every way of every bank is compared, and the bank's results are kept
-  logic [15:0]       macro_hit;
-  logic [3:0][39:0]  way_entry;
-  logic [DEPTH-1:0]  same_set;
-  logic [DEPTH-1:0]  older;
-  logic [IW-1:0]     s1_age;
-  logic [DEPTH-1:0]  deciding;
-  logic              deciding_same;
-
+  // capture stage: the four ways of the bank are registered as they leave the macros, in the capture register
+  // beside them
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_kind <= s0_kind;
     s1_index <= s0_index;
-    s1_select <= DEPTH'(1) << s0_index;
     s1_bucket <= s0_bucket;
     s1_check <= s0_check;
     s1_count <= s0_count;
   end
 
-  // an empty way never hits, whatever check bits it holds
-  for (genvar m = 0; m < 16; m++) begin : g_compare
-    assign macro_hit[m] = (|ram_rd[m][31:0]) & (ram_rd[m][63:40] == s1_check);
-  end
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      way_entry[w] = ram_rd[{s1_bucket[1:0], 2'(w)}][39:0];
-    end
-  end
-
-  // the entry decided in this cycle has its fields written only at the end of it
-  assign s1_age = s1_index - rob_head;
-  assign deciding = (s2_valid & (s2_kind != OP_FILL)) ? (DEPTH'(1) << s2_index) : '0;
-  assign deciding_same = (s2_bucket[9:0] == s1_bucket[9:0]);
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_search
-    logic [IW-1:0] age;
-
-    assign age = IW'(i) - rob_head;
-    assign same_set[i] = deciding[i] ? deciding_same : (set[i] == s1_bucket[9:0]);
-    assign older[i] = (age < s1_age);
-  end
-
-  // decision stage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
-  end
-
   always_ff @(posedge clk) begin
     s2_kind <= s1_kind;
     s2_index <= s1_index;
+    s2_select <= DEPTH'(1) << s1_index;
     s2_bucket <= s1_bucket;
     s2_check <= s1_check;
     s2_count <= s1_count;
-    s2_anchor_pos <= stage_pos;
-    s2_macro_hit <= macro_hit;
-    s2_entry <= way_entry;
-    s2_same_set <= same_set;
-    s2_older <= older;
   end
 
-  logic        older_pending;
-  logic [3:0]  s2_used;
-  logic [3:0]  s2_hit;
-  logic [5:0]  s2_keeps;
-  logic [31:0] hit_pos;
-  logic [1:0]  victim;
-  logic [3:0]  victim_used;
-  logic [5:0]  victim_keeps;
-  logic        decide;
+  // compare stage
+  logic [3:0]        way_used;
+  logic [3:0]        way_hit;
+  logic [31:0]       hit_pos;
+  logic [5:0]        upper_below;
+  logic [5:0]        upper_equal;
+  logic [5:0]        lower_keeps;
+  logic [DEPTH-1:0]  same_set;
+  logic [DEPTH-1:0]  older;
+  logic [IW-1:0]     s2_age;
+  logic [DEPTH-1:0]  deciding;
+  logic              deciding_same;
 
-  assign older_pending = |(s2_same_set & s2_older & pending);
-  assign decide = s2_valid & (s2_kind != OP_FILL);
-
-  // the bank is selected after the compare register
-  logic [3:0] way_below;
-  logic       fill_below;
-
+  // an empty way never hits, whatever check bits it holds
   always_comb begin
     hit_pos = 32'd0;
     for (int w = 0; w < 4; w++) begin
-      s2_used[w] = |s2_entry[w][31:0];
-      s2_hit[w] = s2_macro_hit[{s2_bucket[1:0], 2'(w)}];
-      way_below[w] = (s2_entry[w][31:0] < s2_anchor_pos);
-      if (s2_hit[w]) begin
-        hit_pos = hit_pos | s2_entry[w][31:0];
+      way_used[w] = |capture_entry[w][31:0];
+      way_hit[w] = way_used[w] & (capture_entry[w][63:40] == s2_check);
+      if (way_hit[w]) begin
+        hit_pos = hit_pos | capture_entry[w][31:0];
       end
     end
   end
 
-  assign fill_below = (fill_pos < s2_anchor_pos);
-
-  // eviction order: lower count, then lower position, then lower way
+  // eviction order on count and position, compared in two halves; pairs 01 02 03 12 13 23
   always_comb begin
     int n;
     n = 0;
     for (int w = 0; w < 4; w++) begin
       for (int v = w + 1; v < 4; v++) begin
-        s2_keeps[n] = (s2_entry[w] <= s2_entry[v]);
+        upper_below[n] = (capture_entry[w][39:16] < capture_entry[v][39:16]);
+        upper_equal[n] = (capture_entry[w][39:16] == capture_entry[v][39:16]);
+        lower_keeps[n] = (capture_entry[w][15:0] <= capture_entry[v][15:0]);
         n++;
       end
     end
   end
 
-  // pairs in victim_keeps: 01 02 03 12 13 23
+  // the entry decided in this cycle has its fields written only at the end of it
+  assign s2_age = s2_index - rob_head;
+  assign deciding = (s3_valid & (s3_kind != OP_FILL)) ? (DEPTH'(1) << s3_index) : '0;
+  assign deciding_same = (s3_bucket[9:0] == s2_bucket[9:0]);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_search
+    logic [IW-1:0] age;
+
+    assign age = IW'(i) - rob_head;
+    assign same_set[i] = deciding[i] ? deciding_same : (set[i] == s2_bucket[9:0]);
+    assign older[i] = (age < s2_age);
+  end
+
+  // select stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_kind <= s2_kind;
+    s3_index <= s2_index;
+    s3_bucket <= s2_bucket;
+    s3_check <= s2_check;
+    s3_count <= s2_count;
+    s3_pos <= stage_pos;
+    s3_used <= way_used;
+    s3_hit <= |way_hit;
+    s3_cand <= (s2_kind == OP_FILL) ? fill_pos : hit_pos;
+    s3_upper_below <= upper_below;
+    s3_upper_equal <= upper_equal;
+    s3_lower_keeps <= lower_keeps;
+    s3_same_set <= same_set;
+    s3_older <= older;
+  end
+
+  logic        older_pending;
+  logic        decide;
+  logic [5:0]  keeps;
+
+  assign older_pending = |(s3_same_set & s3_older & pending);
+  assign decide = s3_valid & (s3_kind != OP_FILL);
+  assign keeps = s3_upper_below | (s3_upper_equal & s3_lower_keeps);
+
+  // lowest empty way, else the lowest count, then the lowest position, then the lowest way
   always_comb begin
-    if (~victim_used[0]) begin
+    if (~s3_used[0]) begin
       victim = 2'd0;
-    end else if (~victim_used[1]) begin
+    end else if (~s3_used[1]) begin
       victim = 2'd1;
-    end else if (~victim_used[2]) begin
+    end else if (~s3_used[2]) begin
       victim = 2'd2;
-    end else if (~victim_used[3]) begin
+    end else if (~s3_used[3]) begin
       victim = 2'd3;
-    end else if (victim_keeps[0] & victim_keeps[1] & victim_keeps[2]) begin
+    end else if (keeps[0] & keeps[1] & keeps[2]) begin
       victim = 2'd0;
-    end else if (~victim_keeps[0] & victim_keeps[3] & victim_keeps[4]) begin
+    end else if (~keeps[0] & keeps[3] & keeps[4]) begin
       victim = 2'd1;
-    end else if (~victim_keeps[1] & ~victim_keeps[3] & victim_keeps[5]) begin
+    end else if (~keeps[1] & ~keeps[3] & keeps[5]) begin
       victim = 2'd2;
     end else begin
       victim = 2'd3;
@@ -470,28 +481,27 @@ module lrm_index_lookup #(
     mark_en = 1'b0;
     mark_joined = 1'b0;
     mark_miss = 1'b0;
-    mark_cand = hit_pos;
+    mark_cand = s3_cand;
     miss_push = 1'b0;
-    if (s2_valid & (s2_kind == OP_FILL)) begin
+    if (s3_valid & (s3_kind == OP_FILL)) begin
       mark_en = 1'b1;
-      mark_cand = fill_pos;
     end else if (decide) begin
       mark_en = 1'b1;
       if (older_pending) begin
         mark_joined = 1'b1;
-      end else if (~|s2_hit) begin
+      end else if (~s3_hit) begin
         mark_miss = 1'b1;
         miss_push = 1'b1;
       end
     end
   end
 
-  // a candidate is used only below the anchor's own position; a set never holds two ways of one check,
-  // so the compare is made for each way, registered, and written a cycle after the decision
-  logic       found_fill;
-  logic [3:0] found_hit;
-  logic [3:0] found_way;
-  logic       found_below;
+  // a candidate is used only below the anchor's own position; the compare is made in two halves at select and
+  // finished a cycle later, when the flag is written
+  logic found_any;
+  logic found_upper_below;
+  logic found_upper_equal;
+  logic found_lower_below;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -502,35 +512,18 @@ module lrm_index_lookup #(
   end
 
   always_ff @(posedge clk) begin
-    found_index <= s2_index;
-    found_fill <= (s2_kind == OP_FILL);
-    found_hit <= s2_hit;
-    found_way <= way_below;
-    found_below <= fill_below;
+    found_index <= s3_index;
+    found_any <= (s3_kind == OP_FILL) | s3_hit;
+    found_upper_below <= (s3_cand[31:16] < s3_pos[31:16]);
+    found_upper_equal <= (s3_cand[31:16] == s3_pos[31:16]);
+    found_lower_below <= (s3_cand[15:0] < s3_pos[15:0]);
   end
 
-  assign found_value = found_fill ? found_below : |(found_hit & found_way);
-
-  // the victim way is needed only when the fill arrives, so it is chosen and written a cycle after the decision
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      victim_write <= 1'b0;
-    end else begin
-      victim_write <= decide;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    victim_index <= s2_index;
-    victim_used <= s2_used;
-    victim_keeps <= s2_keeps;
-  end
-
-  assign victim_value = victim;
+  assign found_value = found_any & (found_upper_below | (found_upper_equal & found_lower_below));
 
   // episodes
-  assign replay_in_flight = (s0_valid & (s0_kind == OP_REPLAY)) | (s1_valid & (s1_kind == OP_REPLAY)) | (s2_valid & (s2_kind == OP_REPLAY));
-  assign stop_now = decide & (s2_kind == OP_REPLAY) & (mark_miss | mark_joined);
+  assign replay_in_flight = (s0_valid & (s0_kind == OP_REPLAY)) | (s1_valid & (s1_kind == OP_REPLAY)) | (s2_valid & (s2_kind == OP_REPLAY)) | (s3_valid & (s3_kind == OP_REPLAY));
+  assign stop_now = decide & (s3_kind == OP_REPLAY) & (mark_miss | mark_joined);
   assign episode_end = episode_ready & (episode_stop | ~|pick_candidates) & ~replay_in_flight & ~pick_valid;
 
   always_ff @(posedge clk) begin
@@ -550,7 +543,7 @@ module lrm_index_lookup #(
 
   always_ff @(posedge clk) begin
     if (episode_start) begin
-      episode_set <= s2_bucket[9:0];
+      episode_set <= s3_bucket[9:0];
     end
   end
 
@@ -564,10 +557,22 @@ module lrm_index_lookup #(
   end
 
   // miss queue
-  always_ff @(posedge clk) begin
-    if (miss_push) begin
-      miss_index[miss_tail[IW-1:0]] <= s2_index;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_miss
+    logic          miss_clk;
+    logic [IW-1:0] miss_entry;
+
+    lrm_clock_gate u_miss_gate (
+      .clk(clk),
+      .enable(miss_push & (miss_tail[IW-1:0] == IW'(i))),
+      .test_enable(test_en),
+      .gated_clk(miss_clk)
+    );
+
+    always_ff @(posedge miss_clk) begin
+      miss_entry <= s3_index;
     end
+
+    assign miss_index[i] = miss_entry;
   end
 
   // the entries at the merge and issue pointers are copied a cycle ahead, so that the shared port reads the
@@ -576,7 +581,7 @@ module lrm_index_lookup #(
   always_ff @(posedge clk) begin
     merge_entry <= miss_index[miss_head[IW-1:0]];
     if (miss_push & (miss_tail[IW-1:0] == miss_issue[IW-1:0])) begin
-      issue_entry <= s2_index;
+      issue_entry <= s3_index;
     end else begin
       issue_entry <= miss_index[miss_issue[IW-1:0]];
     end
@@ -600,21 +605,37 @@ module lrm_index_lookup #(
     end
   end
 
-  // bucket line read: the bucket leaves the shared port first, the address follows a cycle later
+  // bucket line read: the bucket leaves the shared port first, its low address half is added in the next cycle
+  // and the address follows in the one after
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_next <= 1'b0;
+    end else begin
+      issue_next <= issue_go;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_pending <= 1'b0;
-    end else if (issue_go) begin
+    end else if (issue_next) begin
       issue_pending <= 1'b1;
     end else if (~rreq_valid | rreq_ready) begin
       issue_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_go) begin
-      issue_bucket <= info_bucket;
-    end
+  logic issue_clk;
+
+  lrm_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_go),
+    .test_enable(test_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_bucket <= info_bucket;
   end
 
   always_ff @(posedge clk) begin
@@ -627,27 +648,36 @@ module lrm_index_lookup #(
     end
   end
 
-  logic [39:0] issue_addr;
-
-  lrm_index_address u_issue_address (
-    .base_low(base_low),
-    .base_high(base_high),
-    .base_next(base_next),
-    .bucket(issue_bucket),
-    .address(issue_addr)
-  );
-
   always_ff @(posedge clk) begin
-    if (issue_pending & (~rreq_valid | rreq_ready)) begin
-      rreq_addr <= issue_addr;
-    end
+    issue_sum <= {1'b0, base_low} + {1'b0, issue_bucket};
   end
 
-  // merge: the lowest position among entries of this segment with equal check bits
+  logic address_clk;
+
+  lrm_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(issue_pending & (~rreq_valid | rreq_ready)),
+    .test_enable(test_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    rreq_addr <= {issue_sum[17] ? base_next : base_high, issue_sum[16:0], 5'd0};
+  end
+
+  // merge: the lowest position among entries of this segment with equal check bits, compared in the cycle after
+  // the line is claimed and chosen in the next
   logic [3:0]       line_match;
   logic [3:0][31:0] line_pos;
-  logic [3:0]       line_first;
-  logic [5:0]       line_before;
+  logic [5:0]       upper_before;
+  logic [5:0]       upper_same;
+  logic [5:0]       lower_before;
+  logic [3:0]       merge_match;
+  logic [5:0]       merge_upper_before;
+  logic [5:0]       merge_upper_same;
+  logic [5:0]       merge_lower_before;
+  logic [5:0]       merge_before;
+  logic [3:0]       merge_first;
   logic [31:0]      merge_pos;
 
   always_comb begin
@@ -663,36 +693,49 @@ module lrm_index_lookup #(
     n = 0;
     for (int j = 0; j < 4; j++) begin
       for (int k = j + 1; k < 4; k++) begin
-        line_before[n] = (line_pos[j] <= line_pos[k]);
+        upper_before[n] = (line_pos[j][31:16] < line_pos[k][31:16]);
+        upper_same[n] = (line_pos[j][31:16] == line_pos[k][31:16]);
+        lower_before[n] = (line_pos[j][15:0] <= line_pos[k][15:0]);
         n++;
       end
     end
   end
 
-  assign line_first[0] = line_match[0] & (~line_match[1] | line_before[0]) & (~line_match[2] | line_before[1]) & (~line_match[3] | line_before[2]);
-  assign line_first[1] = line_match[1] & (~line_match[0] | ~line_before[0]) & (~line_match[2] | line_before[3]) & (~line_match[3] | line_before[4]);
-  assign line_first[2] = line_match[2] & (~line_match[0] | ~line_before[1]) & (~line_match[1] | ~line_before[3]) & (~line_match[3] | line_before[5]);
-  assign line_first[3] = line_match[3] & (~line_match[0] | ~line_before[2]) & (~line_match[1] | ~line_before[4]) & (~line_match[2] | ~line_before[5]);
+  always_ff @(posedge clk) begin
+    merge_match <= line_match;
+    merge_upper_before <= upper_before;
+    merge_upper_same <= upper_same;
+    merge_lower_before <= lower_before;
+  end
+
+  assign merge_before = merge_upper_before | (merge_upper_same & merge_lower_before);
+
+  assign merge_first[0] = merge_match[0] & (~merge_match[1] | merge_before[0]) & (~merge_match[2] | merge_before[1]) & (~merge_match[3] | merge_before[2]);
+  assign merge_first[1] = merge_match[1] & (~merge_match[0] | ~merge_before[0]) & (~merge_match[2] | merge_before[3]) & (~merge_match[3] | merge_before[4]);
+  assign merge_first[2] = merge_match[2] & (~merge_match[0] | ~merge_before[1]) & (~merge_match[1] | ~merge_before[3]) & (~merge_match[3] | merge_before[5]);
+  assign merge_first[3] = merge_match[3] & (~merge_match[0] | ~merge_before[2]) & (~merge_match[1] | ~merge_before[4]) & (~merge_match[2] | ~merge_before[5]);
 
   always_comb begin
-    merge_pos = (|line_match) ? 32'd0 : 32'hFFFF_FFFF;
+    merge_pos = (|merge_match) ? 32'd0 : 32'hFFFF_FFFF;
     for (int j = 0; j < 4; j++) begin
-      if (line_first[j]) begin
+      if (merge_first[j]) begin
         merge_pos = merge_pos | line_pos[j];
       end
     end
   end
 
-  assign rsp_take = fill_loading;
+  assign rsp_take = fill_choosing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_loading <= 1'b0;
+      fill_choosing <= 1'b0;
       fill_valid <= 1'b0;
       fill_sent <= 1'b0;
     end else begin
       fill_loading <= merge_go;
-      if (fill_loading) begin
+      fill_choosing <= fill_loading;
+      if (fill_choosing) begin
         fill_valid <= 1'b1;
         fill_sent <= 1'b0;
       end else if (episode_start) begin
@@ -704,21 +747,28 @@ module lrm_index_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_go) begin
-      fill_index <= merge_entry;
-      fill_check <= info_check;
-      fill_count <= info_count;
-      fill_victim <= info_victim;
-      fill_set <= info_bucket[9:0];
-    end
+  logic fill_info_clk;
+
+  lrm_clock_gate u_fill_info_gate (
+    .clk(clk),
+    .enable(merge_go),
+    .test_enable(test_en),
+    .gated_clk(fill_info_clk)
+  );
+
+  always_ff @(posedge fill_info_clk) begin
+    fill_index <= merge_entry;
+    fill_check <= info_check;
+    fill_count <= info_count;
+    fill_victim <= info_victim;
+    fill_set <= info_bucket[9:0];
   end
 
   logic fill_clk;
 
   lrm_clock_gate u_fill_gate (
     .clk(clk),
-    .enable(fill_loading),
+    .enable(fill_choosing),
     .test_enable(test_en),
     .gated_clk(fill_clk)
   );
@@ -757,12 +807,19 @@ module lrm_index_lookup #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      res_pos <= head_pos;
-      res_cand <= head_cand;
-      res_hit <= (found_write & (found_index == rob_head)) ? found_value : head_found;
-    end
+  logic result_clk;
+
+  lrm_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(test_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_pos <= head_pos;
+    res_cand <= head_cand;
+    res_hit <= (found_write & (found_index == rob_head)) ? found_value : head_found;
   end
 
   // frontier and end

@@ -19,14 +19,12 @@ module lrm_index_order #(
   input  logic [16:0]       mark_bucket,
   input  logic [23:0]       mark_check,
   input  logic [31:0]       mark_cand,
+  input  logic [1:0]        mark_victim,
 
   input  logic              found_en,
   input  logic [IW-1:0]     found_index,
   input  logic              found_value,
 
-  input  logic              victim_en,
-  input  logic [IW-1:0]     victim_index,
-  input  logic [1:0]        victim_value,
 
   input  logic              pick_en,
   input  logic [IW-1:0]     pick_index,
@@ -59,15 +57,15 @@ module lrm_index_order #(
 
   // look-up fields and candidate are kept apart, so that the decision only picks the enables
   logic [DEPTH-1:0][31:0] pos;
-  logic [DEPTH-1:0][48:0] payload;
+  logic [DEPTH-1:0][50:0] payload;
   logic [DEPTH-1:0][31:0] cand;
-  logic [DEPTH-1:0][1:0]  victim;
   logic [DEPTH-1:0][2:0]  state;
   logic [DEPTH-1:0]       found;
 
-  logic [48:0] mark_payload;
+  logic [50:0] mark_payload;
 
-  assign mark_payload = {mark_count, mark_bucket, mark_check};
+  // the victim way of a fill's own mark is not read again, since the entry is then done
+  assign mark_payload = {mark_victim, mark_count, mark_bucket, mark_check};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        alloc_here;
@@ -76,7 +74,7 @@ module lrm_index_order #(
     logic        pos_clk;
     logic        payload_clk;
     logic [31:0] entry_pos;
-    logic [48:0] entry_payload;
+    logic [50:0] entry_payload;
     logic [31:0] entry_cand;
 
     assign alloc_here = alloc_en & (alloc_index == i);
@@ -104,12 +102,6 @@ module lrm_index_order #(
     always_ff @(posedge payload_clk) begin
       entry_payload <= mark_payload;
       entry_cand <= mark_cand;
-    end
-
-    always_ff @(posedge clk) begin
-      if (victim_en & (victim_index == i)) begin
-        victim[i] <= victim_value;
-      end
     end
 
     always_ff @(posedge clk) begin
@@ -162,6 +154,6 @@ module lrm_index_order #(
   assign info_check = payload[info_index][23:0];
   assign info_bucket = payload[info_index][40:24];
   assign info_count = payload[info_index][48:41];
-  assign info_victim = victim[info_index];
+  assign info_victim = payload[info_index][50:49];
 
 endmodule

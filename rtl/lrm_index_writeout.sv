@@ -32,13 +32,16 @@ module lrm_index_writeout #(
   output logic [8:0]        stage_line,
   output logic              stage_slot,
   input  logic              stage_grant,
-  input  logic [15:0][63:0] stage_rd,
 
   output logic              wcb_request,
   output logic              wcb_write,
   output logic [8:0]        wcb_line,
   input  logic              wcb_grant,
-  input  logic [7:0][63:0]  wcb_rd,
+
+  output logic              capture,
+  output logic              capture_wcb,
+  output logic [1:0]        capture_bank,
+  input  logic [255:0]      capture_data,
 
   output logic              wreq_valid,
   output logic [39:0]       wreq_addr,
@@ -57,9 +60,11 @@ module lrm_index_writeout #(
 
   // write-outs waiting for their bucket read
   logic        waiting_pop;
-  logic [19:0] waiting_head;
+  logic [17:0] push_sum;
+  logic [29:0] waiting_head;
   logic        waiting_empty;
-  logic [16:0] waiting_bucket;
+  logic [8:0]  waiting_line;
+  logic [17:0] waiting_sum;
   logic        waiting_slot;
   logic        waiting_hold;
   logic        waiting_flush;
@@ -68,12 +73,15 @@ module lrm_index_writeout #(
   logic [3:0]  waiting_next;
   logic        waiting_full;
 
-  lrm_index_queue #(.WIDTH(20), .DEPTH(8)) u_waiting (
+  // the low half of the line address is added as the write-out is queued, so that the read leaves from a mux
+  assign push_sum = {1'b0, base_low} + {1'b0, push_bucket};
+
+  lrm_index_queue #(.WIDTH(30), .DEPTH(8)) u_waiting (
     .clk(clk),
     .rst(rst),
     .test_en(test_en),
     .push(push_valid),
-    .push_data({push_flush, push_wait, push_slot, push_bucket}),
+    .push_data({push_flush, push_wait, push_slot, push_bucket[8:0], push_sum}),
     .pop(waiting_pop),
     .head_data(waiting_head),
     .empty(waiting_empty),
@@ -99,10 +107,11 @@ module lrm_index_writeout #(
     end
   end
 
-  assign waiting_bucket = waiting_head[16:0];
-  assign waiting_slot = waiting_head[17];
-  assign waiting_hold = waiting_head[18];
-  assign waiting_flush = waiting_head[19];
+  assign waiting_sum = waiting_head[17:0];
+  assign waiting_line = waiting_head[26:18];
+  assign waiting_slot = waiting_head[27];
+  assign waiting_hold = waiting_head[28];
+  assign waiting_flush = waiting_head[29];
 
   // write-outs whose bucket read is in flight, answered in order
   logic        reading_pop;
@@ -115,7 +124,7 @@ module lrm_index_writeout #(
     .rst(rst),
     .test_en(test_en),
     .push(waiting_pop & ~waiting_flush),
-    .push_data({waiting_slot, waiting_bucket[8:0]}),
+    .push_data({waiting_slot, waiting_line}),
     .pop(reading_pop),
     .head_data(reading_head),
     .empty(reading_empty),
@@ -179,18 +188,24 @@ module lrm_index_writeout #(
 
   logic [39:0] waiting_addr;
 
-  lrm_index_address u_read_address (
-    .base_low(base_low),
-    .base_high(base_high),
-    .base_next(base_next),
-    .bucket(waiting_bucket),
-    .address(waiting_addr)
-  );
+  assign waiting_addr = {waiting_sum[17] ? base_next : base_high, waiting_sum[16:0], 5'd0};
 
-  always_ff @(posedge clk) begin
-    if (waiting_pop) begin
-      request_addr[request_tail] <= waiting_addr;
+  for (genvar r = 0; r < 2; r++) begin : g_request
+    logic        request_clk;
+    logic [39:0] request_entry;
+
+    lrm_clock_gate u_request_gate (
+      .clk(clk),
+      .enable(waiting_pop & (request_tail == 1'(r))),
+      .test_enable(test_en),
+      .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_entry <= waiting_addr;
     end
+
+    assign request_addr[r] = request_entry;
   end
 
   assign rreq_valid = (request_count != 2'd0);
@@ -212,17 +227,25 @@ module lrm_index_writeout #(
   logic         merge_now;
   logic         zero_want;
   logic         clear_active;
-  logic         line_empty;
+  logic         captured_new;
+  logic         captured_empty;
+  logic         flush_counted;
+  logic         flush_more;
   logic         flush_answer;
   logic [9:0]   flush_unfetched;
 
-  assign merge_now = captured & rsp_valid & ~wreq_valid & (captured_flush | ~writing_full);
-  assign capture_free = ~fetching & (~captured | merge_now);
+  // an empty flush line is found from the capture register and dropped, so that no logic follows the macro read
+  assign captured_empty = captured_flush & ~|captured_data[31:0];
+  assign merge_now = captured & ~captured_empty & rsp_valid & ~wreq_valid & (captured_flush | ~writing_full);
+  assign capture_free = ~fetching & (~captured | captured_empty | merge_now);
 
   // flush answers follow every write-out answer, since their reads were issued after them
   assign zero_want = (unzeroed != 6'd0);
   assign fetch_normal = ~fetching & ~captured & ~reading_empty & ~clear_active & ~zero_want;
-  assign fetch_flush = capture_free & reading_empty & (flush_unfetched != 10'd0);
+  // a line captured in this cycle is counted at its end
+  assign flush_counted = captured_new & captured_flush & ~captured_empty;
+  assign flush_more = (flush_unfetched != 10'd0) & ~(flush_counted & (flush_unfetched == 10'd1));
+  assign fetch_flush = capture_free & reading_empty & flush_more;
   assign stage_request = zero_want | fetch_normal;
   assign stage_write = zero_want;
   assign stage_line = zero_want ? writing_head[8:0] : reading_head[8:0];
@@ -232,7 +255,6 @@ module lrm_index_writeout #(
   assign wcb_request = fetch_flush;
   assign wcb_write = 1'b1;
   assign wcb_line = flush_line;
-  assign line_empty = ~|wcb_rd[{captured_line[0], 2'd0}][31:0];
 
   assign zero_event = stage_grant & zero_want;
   assign zero_line = writing_head[8:0];
@@ -242,12 +264,14 @@ module lrm_index_writeout #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fetching <= 1'b0;
+      captured_new <= 1'b0;
       captured <= 1'b0;
     end else begin
       fetching <= (stage_grant & ~zero_want) | (fetch_flush & wcb_grant);
+      captured_new <= fetching;
       if (fetching) begin
-        captured <= ~(fetched_flush & line_empty);
-      end else if (merge_now) begin
+        captured <= 1'b1;
+      end else if (merge_now | captured_empty) begin
         captured <= 1'b0;
       end
     end
@@ -283,6 +307,24 @@ module lrm_index_writeout #(
   assign writing_push = merge_now & ~captured_flush;
   assign flush_answer = wrsp_valid & ~clear_active & (normal_writes == 7'd0);
 
+  // pops and merges are counted a cycle late, which only holds the flush walk back for that cycle; a write
+  // cannot be answered in the cycle after its merge, and idle is held off by the request and write registers
+  logic popped_flush;
+  logic merged_flush;
+  logic merged_normal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped_flush <= 1'b0;
+      merged_flush <= 1'b0;
+      merged_normal <= 1'b0;
+    end else begin
+      popped_flush <= waiting_pop & waiting_flush;
+      merged_flush <= merge_now & captured_flush;
+      merged_normal <= writing_push;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= 7'd0;
@@ -296,10 +338,10 @@ module lrm_index_writeout #(
       outstanding <= outstanding + {6'd0, waiting_pop & ~waiting_flush} - {6'd0, zero_event};
       unzeroed <= unzeroed + {5'd0, wrsp_valid & ~clear_active & ~flush_answer} - {5'd0, zero_event};
       queued_normal <= queued_normal + {3'd0, push_valid & ~push_flush} - {3'd0, waiting_pop & ~waiting_flush};
-      flush_unfetched <= flush_unfetched + {9'd0, waiting_pop & waiting_flush} - {9'd0, fetching & fetched_flush & ~line_empty};
-      flush_reads <= flush_reads + {9'd0, waiting_pop & waiting_flush} - {9'd0, merge_now & captured_flush};
-      flush_writes <= flush_writes + {9'd0, merge_now & captured_flush} - {9'd0, flush_answer};
-      normal_writes <= normal_writes + {6'd0, writing_push} - {6'd0, wrsp_valid & ~clear_active & ~flush_answer};
+      flush_unfetched <= flush_unfetched + {9'd0, popped_flush} - {9'd0, flush_counted};
+      flush_reads <= flush_reads + {9'd0, popped_flush} - {9'd0, merged_flush};
+      flush_writes <= flush_writes + {9'd0, merged_flush} - {9'd0, flush_answer};
+      normal_writes <= normal_writes + {6'd0, merged_normal} - {6'd0, wrsp_valid & ~clear_active & ~flush_answer};
     end
   end
 
@@ -346,20 +388,15 @@ module lrm_index_writeout #(
     end
   end
 
-  // capture register
-  logic capture_clk;
+  // capture register, shared with the look-up, which uses it only in pass 2
+  assign capture = fetching;
+  assign capture_wcb = fetched_flush;
+  assign capture_bank = {captured_line[0], reading_head[9]};
+  assign captured_data = capture_data;
 
-  lrm_clock_gate u_capture_gate (
-    .clk(clk),
-    .enable(fetching),
-    .test_enable(test_en),
-    .gated_clk(capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    captured_flush <= fetched_flush;
-    for (int s = 0; s < 4; s++) begin
-      captured_data[64*s +: 64] <= fetched_flush ? wcb_rd[{captured_line[0], 2'(s)}] : stage_rd[{captured_line[0], reading_head[9], 2'(s)}];
+  always_ff @(posedge clk) begin
+    if (fetching) begin
+      captured_flush <= fetched_flush;
     end
   end
 
@@ -458,12 +495,17 @@ module lrm_index_writeout #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_now) begin
-      wreq_addr <= merge_addr;
-    end else if (clear_issue) begin
-      wreq_addr <= clear_addr;
-    end
+  logic address_clk;
+
+  lrm_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(merge_now | clear_issue),
+    .test_enable(test_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    wreq_addr <= merge_now ? merge_addr : clear_addr;
   end
 
   assign idle = waiting_empty & reading_empty & writing_empty & (outstanding == 7'd0) & (unzeroed == 6'd0) & (flush_reads == 10'd0) & (flush_writes == 10'd0) & ~fetching & ~captured & ~wreq_valid & ~rreq_valid;
