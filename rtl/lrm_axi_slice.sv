@@ -23,6 +23,8 @@ module lrm_axi_slice #(
     if (SKID) begin : g_skid
       logic             skid_valid;
       logic [WIDTH-1:0] skid_data;
+      logic [WIDTH-1:0] next_data;
+      logic [WIDTH-1:0] held_data;
 
       assign in_ready = ~skid_valid;
 
@@ -38,10 +40,12 @@ module lrm_axi_slice #(
         end
       end
 
+      // the port ready is the last select in front of the data flops, with the rest worked out from flops
+      assign next_data = skid_valid ? skid_data : in_data;
+      assign held_data = out_valid ? out_data : next_data;
+
       always_ff @(posedge clk) begin
-        if (load) begin
-          out_data <= skid_valid ? skid_data : in_data;
-        end
+        out_data <= out_ready ? next_data : held_data;
         if (take) begin
           skid_data <= in_data;
         end

@@ -34,8 +34,8 @@ module lrm_bist (
     DRAIN
   } state_t;
 
-  // the last command reaches the flags five cycles after it leaves the controller
-  localparam logic [2:0] DRAIN_SAMPLE = 3'd4;
+  // the last command reaches the flags five cycles after it leaves the controller, and their summary a cycle later
+  localparam logic [2:0] DRAIN_SAMPLE = 3'd5;
   localparam logic [2:0] DRAIN_RESET = 3'd5;
   localparam logic [2:0] DRAIN_LAST = 3'd7;
 
@@ -170,9 +170,18 @@ module lrm_bist (
   assign bist_busy = (state != IDLE);
   assign func_reset_req = (state == DRAIN) & (drain_count == DRAIN_RESET);
 
-  // flags
+  // flags, with a local copy of the reset and the summary of the collars taken a cycle ahead, since both come
+  // from across the die
+  logic flags_rst;
+  logic fail_any;
+
   always_ff @(posedge clk) begin
-    if (rst_bist) begin
+    flags_rst <= rst_bist;
+    fail_any <= |bist_fail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flags_rst) begin
       flags_done <= 1'b0;
       flags_pass <= 1'b0;
       flags <= '0;
@@ -182,7 +191,7 @@ module lrm_bist (
       flags <= '0;
     end else if ((state == DRAIN) && (drain_count == DRAIN_SAMPLE)) begin
       flags_done <= 1'b1;
-      flags_pass <= ~|bist_fail;
+      flags_pass <= ~fail_any;
       flags <= bist_fail;
     end
   end

@@ -309,6 +309,9 @@ module lrm_ctrl (
 
   // segment length, counted beside the beat register and sent out a cycle later
   logic [31:0] length_total;
+  logic [11:0] beats_low;
+  logic [15:0] beats_high;
+  logic        beats_low_full;
   logic        length_closed;
 
   always_ff @(posedge clk) begin
@@ -323,14 +326,26 @@ module lrm_ctrl (
 
   // every beat but the last holds 16 bytes, so only the last beat sets the low four bits. the count clears a
   // cycle after the start, which is safe because no beat is taken before then and the length is not yet closed.
+  // the upper beat count moves on a registered carry, so no incrementer spans all 28 bits.
   always_ff @(posedge clk) begin
     if (rst | seg_start) begin
-      length_total <= 32'd0;
+      length_total[3:0] <= 4'd0;
+      beats_low <= 12'd0;
+      beats_high <= 16'd0;
+      beats_low_full <= 1'b0;
     end else if (beat_take) begin
-      length_total[31:4] <= length_total[31:4] + {27'd0, length_count[4]};
       length_total[3:0] <= length_count[3:0];
+      if (length_count[4]) begin
+        beats_low <= beats_low + 12'd1;
+        beats_low_full <= beats_low == 12'hffe;
+        if (beats_low_full) begin
+          beats_high <= beats_high + 16'd1;
+        end
+      end
     end
   end
+
+  assign length_total[31:4] = {beats_high, beats_low};
 
   // seg_closed drops at the start itself and rises with the final length, so the two always agree while it is high
   always_ff @(posedge clk) begin

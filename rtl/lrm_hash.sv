@@ -253,18 +253,29 @@ module lrm_hash (
   end
 
   if ((LANES & (LANES - 1)) == 0) begin : g_aligned_position
-    logic [31-LANE_W:0] group_number;
+    localparam int LOW_W = 13;
 
+    logic [LOW_W-1:0]         group_low;
+    logic [31-LANE_W-LOW_W:0] group_high;
+    logic                     low_full;
+
+    // the upper part counts from a registered carry, so no incrementer spans the whole number
     always_ff @(posedge clk) begin
       if (rst | seg_start) begin
-        group_number <= '0;
+        group_low <= '0;
+        group_high <= '0;
+        low_full <= 1'b0;
       end else if (stage_b_valid) begin
-        group_number <= group_number + 1'b1;
+        group_low <= group_low + 1'b1;
+        low_full <= group_low == {{(LOW_W-1){1'b1}}, 1'b0};
+        if (low_full) begin
+          group_high <= group_high + 1'b1;
+        end
       end
     end
 
-    assign scan_position = {group_number, {LANE_W{1'b0}}};
-    assign anchor_position = {group_number, first_lane};
+    assign scan_position = {group_high, group_low, {LANE_W{1'b0}}};
+    assign anchor_position = {group_high, group_low, first_lane};
   end else begin : g_counted_position
     logic [31:0] group_position;
     logic [31:0] position_next;

@@ -37,6 +37,19 @@ module lrm_hist (
     return turned[9:0] ^ turned[19:10] ^ turned[29:20] ^ turned[39:30] ^ turned[49:40] ^ {4'b0000, turned[55:50]};
   endfunction
 
+  function automatic logic [7:0] lane_byte(input logic [31:0] word, input logic [1:0] lane);
+    case (lane)
+      2'd0: return word[7:0];
+      2'd1: return word[15:8];
+      2'd2: return word[23:16];
+      default: return word[31:24];
+    endcase
+  endfunction
+
+  function automatic logic [7:0] lower(input logic [7:0] first, input logic [7:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
   logic pass_one;
 
   assign pass_one = cfg_pass == PASS_ONE;
@@ -102,7 +115,7 @@ module lrm_hist (
   logic [1:0]  data_lane [ROWS];
   logic        capture_valid;
   logic [SLOTS-1:0] capture_slot;
-  logic [1:0]  capture_add;
+  logic [1:0]  add_next;
   logic [7:0]  capture_addr [ROWS];
   logic [1:0]  capture_lane [ROWS];
   logic [31:0] capture_word [ROWS];
@@ -116,6 +129,7 @@ module lrm_hist (
   logic join_request;
   logic join_data;
   logic issue;
+  logic sweeping;
 
   // the hash comparisons are made a cycle ahead, so that anc_ready comes from flops through a few gates
   logic same_as_request;
@@ -185,9 +199,10 @@ module lrm_hist (
     end
   end
 
+  assign add_next = data_add + 2'(join_data & in_leave);
+
   always_ff @(posedge capture_clk) begin
     capture_slot <= data_slot;
-    capture_add <= data_add + 2'(join_data & in_leave);
     capture_addr <= data_addr;
     capture_lane <= data_lane;
   end
@@ -195,7 +210,6 @@ module lrm_hist (
   // each row takes its own copy of the sweep, one cycle behind, to keep the broadcast off the macro inputs
   logic       row_sweep [ROWS];
   logic [7:0] row_sweep_addr [ROWS];
-  logic       sweeping;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ROWS; k++) begin
@@ -208,15 +222,18 @@ module lrm_hist (
   // sketch rows
   logic [31:0] merged [ROWS];
   logic [31:0] read_word [ROWS];
-  logic [7:0]  lane_count [ROWS];
+  logic [7:0]  row_count [ROWS];
 
   for (genvar k = 0; k < ROWS; k++) begin : g_row
     logic [7:0] count;
-    logic [8:0] sum;
+    logic [2:0] low_sum;
+    logic [5:0] count_high;
+    logic [1:0] count_low;
+    logic       carry;
+    logic [6:0] high_sum;
+    logic [7:0] updated;
+    logic       same_word;
     logic       forward;
-
-    assign lane_count[k] = count;
-    assign sum = {1'b0, count} + {7'd0, capture_add};
 
     always_comb begin
       merged[k] = capture_word[k];
@@ -224,18 +241,34 @@ module lrm_hist (
       // constant selects, since a variable part-select target is simulated wrongly from the netlist
       for (int lane = 0; lane < 4; lane++) begin
         if (capture_lane[k] == 2'(lane)) begin
-          merged[k][8*lane +: 8] = sum[8] ? 8'hff : sum[7:0];
+          merged[k][8*lane +: 8] = updated;
         end
       end
     end
 
-    // a read issued one cycle before the write of the same word returns the old word
-    assign forward = write_now & (capture_addr[k] == data_addr[k]);
+    // a read issued one cycle before the write of the same word returns the old word. the addresses are
+    // compared as the read enters the data step.
+    always_ff @(posedge data_clk) begin
+      same_word <= data_addr[k] == request_index[k][9:2];
+    end
+
+    assign forward = write_now & same_word;
+    assign count = forward ? lane_byte(merged[k], data_lane[k]) : lane_byte(read_word[k], data_lane[k]);
+
+    // pass 1 adds in two parts around the capture register, the low bits before it and their carry after it.
+    // pass 2 keeps the plain count there for the minimum.
+    assign low_sum = {1'b0, count[1:0]} + {1'b0, add_next};
 
     always_ff @(posedge capture_clk) begin
       capture_word[k] <= forward ? merged[k] : read_word[k];
-      count <= forward ? merged[k][8*data_lane[k] +: 8] : read_word[k][8*data_lane[k] +: 8];
+      count_high <= count[7:2];
+      count_low <= pass_one ? low_sum[1:0] : count[1:0];
+      carry <= pass_one & low_sum[2];
     end
+
+    assign high_sum = {1'b0, count_high} + {6'd0, carry};
+    assign updated = high_sum[6] ? 8'hff : {high_sum[5:0], count_low};
+    assign row_count[k] = {count_high, count_low};
 
     lrm_sram #(
       .DEPTH(256),
@@ -254,24 +287,31 @@ module lrm_hist (
     );
   end
 
-  // minimum over the rows, by comparing every pair at once and taking the first of equal values
-  logic [ROWS-1:0] not_above [ROWS];
-  logic [ROWS-1:0] lowest;
-  logic [7:0]      minimum;
+  // minimum over the rows, as the lower of each pair and then every pair of those compared at once, taking the
+  // first of equal values
+  localparam int PAIRS = ROWS / 2;
+
+  logic [7:0]       pair_count [PAIRS];
+  logic [PAIRS-1:0] not_above [PAIRS];
+  logic [PAIRS-1:0] lowest;
+  logic [7:0]       minimum;
 
   always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      for (int j = 0; j < ROWS; j++) begin
+    for (int i = 0; i < PAIRS; i++) begin
+      pair_count[i] = lower(row_count[2*i], row_count[2*i+1]);
+    end
+    for (int i = 0; i < PAIRS; i++) begin
+      for (int j = 0; j < PAIRS; j++) begin
         not_above[i][j] = 1'b0;
         if (i < j) begin
-          not_above[i][j] = lane_count[i] <= lane_count[j];
+          not_above[i][j] = pair_count[i] <= pair_count[j];
         end
       end
     end
     minimum = 8'd0;
-    for (int i = 0; i < ROWS; i++) begin
+    for (int i = 0; i < PAIRS; i++) begin
       lowest[i] = 1'b1;
-      for (int j = 0; j < ROWS; j++) begin
+      for (int j = 0; j < PAIRS; j++) begin
         if (j < i && not_above[j][i]) begin
           lowest[i] = 1'b0;
         end
@@ -279,7 +319,7 @@ module lrm_hist (
           lowest[i] = 1'b0;
         end
       end
-      minimum = minimum | (lowest[i] ? lane_count[i] : 8'd0);
+      minimum = minimum | (lowest[i] ? pair_count[i] : 8'd0);
     end
   end
 

@@ -228,6 +228,8 @@ module lrm_resolve (
   logic         slice_valid;
   logic [127:0] slice_data;
   logic         load;
+  logic [127:0] next_token;
+  logic [127:0] held_token;
 
   // the functional reset reaches this logic a cycle after the port flops, so its words are held off then
   assign slice_valid = (held_direct | read_pending) & ~rst;
@@ -246,10 +248,12 @@ module lrm_resolve (
     end
   end
 
+  // tok_ready is the last select in front of the data flops
+  assign next_token = skid_valid ? skid_data : slice_data;
+  assign held_token = tok_valid ? tok_data : next_token;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      tok_data <= skid_valid ? skid_data : slice_data;
-    end
+    tok_data <= tok_ready ? next_token : held_token;
     if (slice_valid) begin
       skid_data <= slice_data;
     end

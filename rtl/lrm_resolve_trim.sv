@@ -25,6 +25,7 @@ module lrm_resolve_trim (
   // span under trim
   logic        span_valid;
   logic [31:0] span_end;
+  logic        end_carry;
   logic [10:0] span_length;
   logic [31:0] span_offset;
   logic        span_take;
@@ -41,10 +42,15 @@ module lrm_resolve_trim (
   logic [31:0] top_start;
   logic [31:0] top_end;
   logic [10:0] top_length;
-  logic        overlap;
-  logic        longer;
   logic signed [11:0] top_kept;
   logic signed [11:0] span_kept;
+
+  // a span is judged against the latest survivor in one cycle and trimmed in the next
+  logic judged;
+  logic overlap;
+  logic longer;
+  logic top_short;
+  logic span_short;
 
   logic push;
   logic cut_top;
@@ -62,14 +68,26 @@ module lrm_resolve_trim (
   assign top_kept = span_start[11:0] - top_start[11:0];
   assign span_kept = span_end[11:0] - top_end[11:0];
 
-  assign overlap = (count != 3'd0) & (span_start < top_end);
-  assign longer = span_length > top_length;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      judged <= 1'b0;
+    end else begin
+      judged <= span_valid & ~judged;
+    end
+  end
 
-  assign push = span_valid & ~overlap & (count != DEPTH[2:0]);
-  assign cut_top = span_valid & overlap & longer;
-  assign pop_top = cut_top & (top_kept < MINIMUM);
-  assign cut_span = span_valid & overlap & ~longer;
-  assign drop_span = cut_span & (span_kept < MINIMUM);
+  always_ff @(posedge clk) begin
+    overlap <= (count != 3'd0) & (span_start < top_end);
+    longer <= span_length > top_length;
+    top_short <= top_kept < MINIMUM;
+    span_short <= span_kept < MINIMUM;
+  end
+
+  assign push = span_valid & judged & ~overlap & (count != DEPTH[2:0]);
+  assign cut_top = span_valid & judged & overlap & longer;
+  assign pop_top = cut_top & top_short;
+  assign cut_span = span_valid & judged & overlap & ~longer;
+  assign drop_span = cut_span & span_short;
 
   // span register
   assign sp_ready = ~span_valid;
@@ -85,15 +103,21 @@ module lrm_resolve_trim (
     end
   end
 
+  // the end's upper part takes its carry in the cycle after the take, before the span can be placed
   always_ff @(posedge clk) begin
     if (span_take) begin
       span_start <= sp_start;
-      span_end <= sp_start + {21'd0, sp_len};
+      {end_carry, span_end[11:0]} <= {1'b0, sp_start[11:0]} + {2'd0, sp_len};
+      span_end[31:12] <= sp_start[31:12];
       span_length <= sp_len;
       span_offset <= sp_offset;
-    end else if (cut_span) begin
-      span_start <= top_end;
-      span_length <= span_kept[10:0];
+    end else begin
+      end_carry <= 1'b0;
+      span_end[31:12] <= span_end[31:12] + {19'd0, end_carry};
+      if (cut_span) begin
+        span_start <= top_end;
+        span_length <= span_kept[10:0];
+      end
     end
   end
 

@@ -66,23 +66,16 @@ module lrm_resolve_words (
   assign command_room = (queue_count != 2'd2);
   assign idle = (queue_count == 2'd0);
 
-  // delay line beats, read two at a time
-  // six entries cover the loop from a request to the use of its beat, so literal runs keep one word a cycle
-  localparam int BEATS = 6;
+  // delay line beats, one taken a cycle
+  // four entries cover the loop from a request to the use of its beat, so literal runs keep one word a cycle
+  localparam int BEATS = 4;
 
   logic [127:0] beat [BEATS];
-  logic [2:0]   beat_write;
-  logic [2:0]   beat_read;
-  logic [2:0]   beat_read_next;
+  logic [1:0]   beat_write;
+  logic [1:0]   beat_read;
   logic [2:0]   beat_count;
   logic [127:0] beat_first;
-  logic [127:0] beat_second;
-
-  function automatic logic [2:0] beat_step(input logic [2:0] slot, input logic [1:0] step);
-    logic [3:0] sum;
-    sum = {1'b0, slot} + {2'b0, step};
-    return (sum >= 4'(BEATS)) ? 3'(sum - 4'(BEATS)) : sum[2:0];
-  endfunction
+  logic         beat_take;
 
   for (genvar k = 0; k < BEATS; k++) begin : g_beat
     logic         beat_clk;
@@ -104,30 +97,18 @@ module lrm_resolve_words (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_write <= 3'd0;
-      beat_read <= 3'd0;
+      beat_write <= 2'd0;
+      beat_read <= 2'd0;
       beat_count <= 3'd0;
     end else begin
-      beat_write <= beat_step(beat_write, {1'b0, tl_rsp_valid});
-      beat_read <= beat_step(beat_read, beats_taken);
-      beat_count <= beat_count + {2'd0, tl_rsp_valid} - {1'b0, beats_taken};
+      beat_write <= beat_write + {1'b0, tl_rsp_valid};
+      beat_read <= beat_read + {1'b0, beat_take};
+      beat_count <= beat_count + {2'd0, tl_rsp_valid} - {2'd0, beat_take};
     end
   end
 
-  assign beat_read_next = beat_step(beat_read, 2'd1);
-
-  always_comb begin
-    beat_first = beat[0];
-    beat_second = beat[0];
-    for (int k = 1; k < BEATS; k++) begin
-      if (beat_read == 3'(k)) begin
-        beat_first = beat[k];
-      end
-      if (beat_read_next == 3'(k)) begin
-        beat_second = beat[k];
-      end
-    end
-  end
+  assign beat_first = beat[beat_read];
+  assign beats_taken = {1'b0, beat_take};
 
   // literal fields of the head command
   logic [3:0]  rotate;
@@ -138,19 +119,23 @@ module lrm_resolve_words (
   assign real_beats = value[11:4];
   assign dummy_low = value[12];
 
-  // literal words, word j holding the bytes from 16 j - 3 past the run start
+  // literal words, word j holding the bytes from 16 j - 3 past the run start. unless the header reaches into
+  // the beat before the run, that first beat is taken into the low half in a cycle of its own.
   logic         in_literal;
+  logic         primed;
   logic [11:0]  remain_held;
+  logic         last_held;
   logic [7:0]   real_held;
+  logic         high_held;
   logic [127:0] previous;
   logic         status_second_word;
 
+  logic         literal_head;
+  logic         prime;
+  logic         low_ready;
   logic [11:0]  remain;
   logic [7:0]   real_left;
-  logic         need_low;
-  logic [7:0]   after_low;
   logic         need_high;
-  logic [1:0]   pops;
   logic         beats_present;
   logic [127:0] low;
   logic [127:0] high;
@@ -159,30 +144,18 @@ module lrm_resolve_words (
   logic [127:0] literal_word;
   logic         literal_last;
 
+  assign literal_head = (queue_count != 2'd0) & (kind == KIND_LITERAL);
+  assign low_ready = in_literal | primed | dummy_low;
+  assign prime = literal_head & ~low_ready & (beat_count != 3'd0);
   assign remain = in_literal ? remain_held : ({1'b0, length} + 12'd3);
-  assign real_left = in_literal ? real_held : real_beats;
-  assign need_low = ~in_literal & ~dummy_low;
-  assign after_low = real_left - {7'd0, need_low};
-  assign need_high = (after_low != 8'd0);
-  assign pops = {1'b0, need_low} + {1'b0, need_high};
-  assign beats_present = (beat_count >= {1'b0, pops});
+  assign real_left = (in_literal | primed) ? real_held : real_beats;
 
-  always_comb begin
-    if (in_literal) begin
-      low = previous;
-    end else if (dummy_low) begin
-      low = '0;
-    end else begin
-      low = beat_first;
-    end
-    if (!need_high) begin
-      high = '0;
-    end else if (need_low) begin
-      high = beat_second;
-    end else begin
-      high = beat_first;
-    end
-  end
+  // the end of the run and the need for another beat come from flops, since the queue pop hangs on them. a run
+  // holds at least one byte, so a first word without a primed low half always takes a beat.
+  assign need_high = (in_literal | primed) ? high_held : 1'b1;
+  assign beats_present = ~need_high | (beat_count != 3'd0);
+  assign low = (in_literal | primed) ? previous : '0;
+  assign high = need_high ? beat_first : '0;
 
   assign pair = {high, low};
   assign shifted = pair[{1'b0, rotate, 3'b000} +: 128];
@@ -196,7 +169,7 @@ module lrm_resolve_words (
     end
   end
 
-  assign literal_last = (remain <= 12'd16);
+  assign literal_last = in_literal ? last_held : (length <= 11'd13);
 
   // word out
   logic emit;
@@ -209,10 +182,10 @@ module lrm_resolve_words (
     endcase
   end
 
-  assign word_valid = (queue_count != 2'd0) & ((kind != KIND_LITERAL) | beats_present);
+  assign word_valid = (queue_count != 2'd0) & ((kind != KIND_LITERAL) | (low_ready & beats_present));
   assign word_status_end = (kind == KIND_STATUS) & status_second_word;
   assign emit = word_valid & word_ready;
-  assign beats_taken = (emit && (kind == KIND_LITERAL)) ? pops : 2'd0;
+  assign beat_take = prime | (emit & (kind == KIND_LITERAL) & need_high);
 
   always_comb begin
     case (kind)
@@ -225,10 +198,14 @@ module lrm_resolve_words (
   always_ff @(posedge clk) begin
     if (rst) begin
       in_literal <= 1'b0;
+      primed <= 1'b0;
       status_second_word <= 1'b0;
+    end else if (prime) begin
+      primed <= 1'b1;
     end else if (emit) begin
       if (kind == KIND_LITERAL) begin
         in_literal <= ~literal_last;
+        primed <= 1'b0;
       end
       if (kind == KIND_STATUS) begin
         status_second_word <= ~status_second_word;
@@ -237,9 +214,15 @@ module lrm_resolve_words (
   end
 
   always_ff @(posedge clk) begin
-    if (emit && (kind == KIND_LITERAL)) begin
+    if (prime) begin
+      real_held <= real_beats - 8'd1;
+      high_held <= real_beats != 8'd1;
+      previous <= beat_first;
+    end else if (emit && (kind == KIND_LITERAL)) begin
       remain_held <= remain - 12'd16;
-      real_held <= after_low - {7'd0, need_high};
+      last_held <= remain <= 12'd32;
+      real_held <= real_left - {7'd0, need_high};
+      high_held <= real_left > {7'd0, need_high};
       previous <= high;
     end
   end

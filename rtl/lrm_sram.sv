@@ -55,11 +55,12 @@ module lrm_sram #(
   assign macro_addr = collar_active ? collar_cmd[BIST_ADDR_LO+AW-1:BIST_ADDR_LO] : addr;
   assign macro_wd = collar_active ? {WIDTH{collar_cmd[BIST_DATA]}} : wd;
 
-  // compare one cycle after the read, and flag one cycle later, so that the wide compare stays at the macro
+  // compare one cycle after the read, and flag one cycle later, so that the wide compare stays at the macro.
+  // every bit expects the same background, so a reduction of the word replaces a compare of each bit.
   always_ff @(posedge clk) begin
     compare_next <= collar_active & bist_ce & ~collar_cmd[BIST_WRITE] & collar_cmd[BIST_COMPARE];
     expect_bit <= collar_cmd[BIST_DATA];
-    mismatch <= compare_next & (rd != {WIDTH{expect_bit}});
+    mismatch <= compare_next & (expect_bit ? ~&rd : |rd);
   end
 
   always_ff @(posedge clk) begin
