@@ -1,5 +1,13 @@
 read_db $::env(EQUIV_DB)
-write_verilog $::env(EQUIV_NETLIST)
+
+# taps, fill and decap cells have no function and stay out of the netlists
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
 
 # the scan outputs leave the checked copy, as they leave the reference, because the source ties them low
 set block [ord::get_db_block]
@@ -13,4 +21,4 @@ foreach bterm [$block getBTerms] {
 if {$removed != 16} {
   error "equivalence netlist: $removed scan outputs found, 16 expected"
 }
-write_verilog $::env(EQUIV_CHECKED)
+write_verilog -remove_cells $physical $::env(EQUIV_CHECKED)
