@@ -6,9 +6,9 @@ include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow equiv-ci signoff clean
+.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock equiv-ci signoff clean
 
-all: grt
+all: route
 
 # reference model and its generated cases
 model-test:
@@ -24,13 +24,31 @@ signoff-ci:
 	signoff run signoff/lrm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	$(ROUTER_BATCH) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(ROUTER_BATCH) scripts/check_floorplan.tcl
 
-check-flow: $(FLOW_RESULTS)/5_1_grt.odb
-	$(PYTHON) scripts/check_flow.py $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lrm/base 5_1_grt signoff/pending
+# the last stage that the integration run reaches, detailed routing with fill
+CHECK_STAGE ?= 5_route
+
+check-flow: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/check_flow.py $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lrm/base $(CHECK_STAGE) signoff/pending
+
+# a miss may only stand as an open row clock_tree of the pending list
+check-clock: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	@status=0; \
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/check_clock.tcl) STAGE_DB=$(CHECK_STAGE) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_clock_$$corner || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  echo "clock check: pass"; \
+	elif grep -q '^clock_tree ' signoff/pending; then \
+	  echo "clock check: missed, open in signoff/pending"; \
+	else \
+	  exit 1; \
+	fi
 
 # an undecided or failed proof is a miss; it may only stand as an open row of the pending list
-equiv-ci: $(FLOW_RESULTS)/5_1_grt.odb
+equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	@if $(MAKE) --no-print-directory equiv; then \
 	  echo "equiv: proved"; \
 	elif grep -q '^equiv ' signoff/pending; then \
@@ -39,7 +57,7 @@ equiv-ci: $(FLOW_RESULTS)/5_1_grt.odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check grt check-flow early check-floorplan equiv-ci netlist-checks signoff-ci
+ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
 
 signoff: finish
 	signoff run signoff/lrm.toml

@@ -27,57 +27,217 @@ proc ungated {net} {
   return 1
 }
 
-# Leaf buffers drive register clock pins. The nets that feed leaf buffers form the level above, and each macro
-# clock pin joins the one of those nets whose driver stands nearest, on an ungated branch. The macros are then clocked
-# a little ahead of the registers around them, which gives the macro read paths time and the macro inputs hold
-# margin. Going by the driver keeps the added wire short: a far one costs the same wire delay at every corner
-# and leaves the macros late at the fast corner.
-set leaves {}
+# the tree net one buffer nearer the root, or the same net at the root
+proc level_above {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+  return [[$driver findITerm A] getNet]
+}
+
+# mean clock arrival at the registers, from every tenth clock pin
+proc register_latency {} {
+  set sum 0.0
+  set count 0
+  set step 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[incr step] % 10} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+estimate_parasitics -placement
+set mean [register_latency]
+
+# Leaf buffers drive register clock pins, and the nets that feed them are the taps one level above.
+set taps {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [output_net $inst]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
+      set leaf 1
       break
     }
   }
-}
-set taps {}
-foreach leaf $leaves {
-  set net [[$leaf findITerm A] getNet]
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [ungated $net]} {
-    dict set taps [$net getName] [$driver getLocation]
+  if {!$leaf} continue
+  set tap [[$inst findITerm A] getNet]
+  set driver [driver_of $tap]
+  if {$driver ne "NULL" && [ungated $tap]} {
+    dict set taps [$tap getName] [$driver getLocation]
   }
 }
-set used {}
+
+# Every macro gets its own clock buffer beside its clock pin, fed from the tap whose driver stands nearest.
+# The buffer gives the macro the slew of a leaf. The wire from the tap to a channel between macros can be long,
+# so a macro still clocked over 10 ps after the registers moves its buffer one level nearer the root, up to
+# three times.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set buffer_width [um [$buffer_master getWidth]]
+set macro_buffers {}
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry name original
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found px py
-  set best ""
+  set best $original
   set best_distance 0
   dict for {net location} $taps {
     lassign $location lx ly
     set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq $original || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} { set best $original }
-  $pin connect [$block findNet $best]
-  dict incr used $best
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $best]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # pins on the left edge, or on the right one when mirrored, with the channel beyond
+  if {[$inst getOrient] eq "MY"} {
+    set bx [expr {[um [[$inst getBBox] xMax]] + 1.6}]
+  } else {
+    set bx [expr {[um [[$inst getBBox] xMin]] - 1.6 - $buffer_width}]
+  }
+  $buffer setLocation [dbu $bx] [dbu [expr {[um $py] - 0.27}]]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $name $buffer]
+  incr index
 }
-puts "clock: [llength $::macro_clock_pins] macro clock pins on [dict size $used] nets above the leaves"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  set late 0
+  foreach entry $macro_buffers {
+    lassign $entry name buffer
+    if {[get_property [get_pins $name/clk] arrival_max_rise] - $mean <= 10.0} continue
+    set input [$buffer findITerm A]
+    set above [level_above [$input getNet]]
+    if {$above eq [$input getNet]} continue
+    $input disconnect
+    $input connect $above
+    incr late
+  }
+  if {$late == 0} break
+  incr moved $late
+  estimate_parasitics -placement
+}
+
+# registers under a clock net, through the buffers of its branch
+proc branch_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      } elseif {[string match BUF* $master]} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $pins
+}
+
+# The tree builder balances gated branches coarsely, and their registers can come 50 ps and more after the rest.
+# A clock gate whose registers are clocked over 20 ps after the register mean takes its clock one level nearer
+# the root, which is about one buffer earlier.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pins [branch_registers [output_net $inst]]
+  if {[llength $pins] == 0} continue
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  if {$sum / [llength $pins] - $mean <= 20.0} continue
+  set input [$inst findITerm CLK]
+  set above [level_above [$input getNet]]
+  if {$above eq [$input getNet]} continue
+  $input disconnect
+  $input connect $above
+  incr gates_moved
+}
+if {$gates_moved} { estimate_parasitics -placement }
+puts "clock: $gates_moved clock gates moved up a level"
+
+set offsets {}
+set slews {}
+foreach entry $macro_buffers {
+  lassign $entry name buffer
+  lappend offsets [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $mean}]
+  lappend slews [get_property [get_pins $name/clk] slew_max_rise]
+}
+puts [format "clock: %d macro clock buffers, %d moves up a level; macros %.1f to %.1f ps from the register mean of %.1f ps, slew %.1f to %.1f ps" \
+  [llength $macro_buffers] $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
+  [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
 
 # port budgets follow the built tree, and repair works against them
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Placement estimates miss the detours of clock wires around the macros, and the registers in the strip under
+# the candidate line macros came out 40 ps late once routed. The layout is therefore routed globally once
+# here. A leaf buffer whose registers are then over 20 ps after the register mean, or a macro buffer over 10 ps,
+# takes its clock one level nearer the root. The global route step repairs hold after these moves.
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route
+estimate_parasitics -global_routing
+set mean [register_latency]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} continue
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0 || $sum / $count - $mean <= 20.0} continue
+  set input [$inst findITerm A]
+  set above [level_above [$input getNet]]
+  if {$above eq [$input getNet]} continue
+  $input disconnect
+  $input connect $above
+  incr leaves_moved
+}
+set late_macros 0
+foreach entry $macro_buffers {
+  lassign $entry name buffer
+  if {[get_property [get_pins $name/clk] arrival_max_rise] - $mean <= 10.0} continue
+  set input [$buffer findITerm A]
+  set above [level_above [$input getNet]]
+  if {$above eq [$input getNet]} continue
+  $input disconnect
+  $input connect $above
+  incr late_macros
+}
+puts "clock: after a global route, $leaves_moved leaf buffers and $late_macros macro buffers moved up a level"

@@ -17,6 +17,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floor
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS := flow/grt_pre.tcl
 FINISH_INPUTS := flow/power.tcl
 
 # A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is
@@ -28,14 +29,14 @@ $(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route finish early ir
+.PHONY: FORCE synth floorplan place cts grt route finish early ir flow-times
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/sums/floorplan.sum $(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/sums/place.sum $(CTS_INPUTS)))
-$(eval $(call content_stamp,grt,$(FLOW_BUILD)/sums/cts.sum))
+$(eval $(call content_stamp,grt,$(FLOW_BUILD)/sums/cts.sum $(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/sums/grt.sum))
 $(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/route.sum $(FINISH_INPUTS)))
 
@@ -82,9 +83,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/sums/rout
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_route RUN_LOG_NAME_STEM=5_route_report
 
+# the final report times both corners on extracted parasitics, and the drop is estimated on the routed grid
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/finish.sum
 	$(FLOW_MAKE) do-finish
 	$(FLOW_MAKE) do-gds
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_report
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir
 
 # A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
 # and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.
@@ -97,7 +101,12 @@ EARLY_OUT ?= build/signoff/early
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/lrm.toml --early $< --out $(EARLY_OUT)
 
-# static drop estimate at placement
+# static drop estimate on a stage with a clock tree, by default the global route
+IR_STAGE ?= 5_1_grt
 ir:
-	test -f $(FLOW_RESULTS)/3_place.odb || $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) place
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=3_place RUN_LOG_NAME_STEM=3_place_ir
+	test -f $(FLOW_RESULTS)/$(IR_STAGE).odb || $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) $(FLOW_RESULTS)/$(IR_STAGE).odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=$(IR_STAGE) RUN_LOG_NAME_STEM=$(IR_STAGE)_ir
+
+# wall time and peak memory of each step, from the logs
+flow-times:
+	$(FLOW_MAKE) elapsed

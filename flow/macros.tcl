@@ -1,10 +1,13 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
+# Macros stacked in a column stand 0.54 um apart, because abutted ones break the M4 spacing at their corners.
+set ::stack_gap 0.54
+
 # Macro pins sit on M4 along the left edge. Columns go in facing pairs, the west one mirrored, so that both
 # pin edges open onto one channel for pin access and hold buffers. Pairs stand back to back.
 proc place_pairs {insts x y high channel {upward 1}} {
   set width [um [[[lindex $insts 0] getMaster] getWidth]]
-  set height [um [[[lindex $insts 0] getMaster] getHeight]]
+  set height [expr {[um [[[lindex $insts 0] getMaster] getHeight]] + $::stack_gap}]
   set index 0
   foreach inst $insts {
     set pair [expr {$index / (2 * $high)}]
@@ -15,7 +18,7 @@ proc place_pairs {insts x y high channel {upward 1}} {
     if {$upward} {
       set bottom [expr {$y + $level * $height}]
     } else {
-      set bottom [expr {$y - ($level + 1) * $height}]
+      set bottom [expr {$y - ($level + 1) * $height + $::stack_gap}]
     }
     set orient [expr {$column == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient
@@ -29,8 +32,8 @@ proc place_pairs {insts x y high channel {upward 1}} {
   for {set pair 0} {$pair < $pairs} {incr pair} {
     if {$index <= (2 * $pair + 1) * $high} continue
     set left [expr {$x + $pair * (2 * $width + $channel) + $width}]
-    set y0 [expr {$upward ? $y : $y - $high * $height}]
-    set y1 [expr {$upward ? $y + $high * $height : $y}]
+    set y0 [expr {$upward ? $y : $y - $high * $height + $::stack_gap}]
+    set y1 [expr {$upward ? $y + $high * $height - $::stack_gap : $y}]
     set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $y0] [dbu [expr {$left + $channel}]] [dbu $y1]]
     $blockage setSoft
   }
@@ -78,14 +81,15 @@ foreach inst $fifo {
 }
 set level 0
 foreach inst $fifo {
-  set bottom [expr {$notch_y + 3.0 + $level * [um [[$inst getMaster] getHeight]]}]
+  set bottom [expr {$notch_y + 3.0 + $level * ([um [[$inst getMaster] getHeight]] + $::stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list $fifo_left $bottom] -orientation MY
   $inst setPlacementStatus FIRM
   incr level
 }
 
 # candidate lines in the south centre over the read data pins, with wide channels for their 521 pins,
-# and the delay line above them, between the hash lanes and the verifier
+# and the delay line above them, between the hash lanes and the verifier. The 6 um between the two rows is
+# a channel for the wires that leave the delay line and candidate line channels sideways.
 set centre_x [expr {$histogram_end + 4.0}]
 set pool_top [expr {$core_y0 + 12.0}]
 if {[llength $pool]} {
@@ -93,5 +97,16 @@ if {[llength $pool]} {
   set pool_top [expr {$core_y0 + 12.0 + [um [[[lindex $pool 0] getMaster] getHeight]]}]
 }
 if {[llength $delay_line]} {
-  place_pairs $delay_line $centre_x [expr {$pool_top + 3.0}] 1 10
+  set delay_line_end [place_pairs $delay_line $centre_x [expr {$pool_top + 6.0}] 1 10]
+  set delay_line_top [expr {$pool_top + 6.0 + [um [[[lindex $delay_line 0] getMaster] getHeight]]}]
+
+  # Between the delay line and the bucket cache lies the only band where wires from the hash lanes to the
+  # index and the resolver can cross on every layer. Global placement stays out of it, so that its lower
+  # layers are left to those wires and to repair buffers.
+  if {[llength $bucket]} {
+    set bucket_bottom [expr {$core_y1 - 2 * [um [[[lindex $bucket 0] getMaster] getHeight]] - $::stack_gap}]
+    set band [odb::dbBlockage_create [ord::get_db_block] [dbu [expr {$centre_x - 10.0}]] [dbu $delay_line_top] \
+      [dbu $delay_line_end] [dbu $bucket_bottom]]
+    $band setSoft
+  }
 }

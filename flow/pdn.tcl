@@ -4,19 +4,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. Rails on M1 and M2 rise through M5 and M6 straps to M7, and an M8/M9 mesh that carries only
-# power spreads the supply from the block pins on M9.
+# Core grid. Rails on M1 and M2 rise through M5, M6 and M7 straps to an M8/M9 mesh that carries only power,
+# with the block pins on M9. The drop is set mostly by how far current runs along the thin straps: along M5 to
+# the next M6 strap, and along M6 to the next M7 one. M5 straps stand at the 2.7 um pitch of the macro grid,
+# M6 straps every 10.8 um at the narrowest width, since M6 is the only horizontal signal layer over the
+# macros, and M7 straps are narrow and close, so that no M6 piece is long.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.32 -pitch 5.4 -offset 2.0
 
-# M6 is the only horizontal signal layer over the macros, so its straps stand at twice the M5 pitch. M7 and
-# the power-only M8 are doubled in density instead, which keeps the static drop at what the 10.8 um M6 pitch gave.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 4.0
+# Wide M8 and M9 straps need 1 um to their neighbours.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

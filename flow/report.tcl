@@ -1,9 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 
-# placement estimates up to the global route, extraction once routed
-if {[regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]} {
+# Placement estimates before the global route, its own estimates after it, and extraction once routed. The
+# extracted parasitics are read back for each corner, since one read serves only the first corner.
+set routed [regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]
+if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string match 5_1_grt* $::env(STAGE_DB)] && [grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -35,6 +44,10 @@ set checks $::env(REPORTS_DIR)/$::env(STAGE_DB)_checks.txt
 set out [open $checks w]
 puts $out "setup_wns_ps [format %.1f [sta::worst_slack -max -corner slow]]"
 puts $out "hold_wns_ps [format %.1f [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]]"
+foreach corner {slow fast} {
+  puts $out "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+  puts $out "hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min -corner $corner]]"
+}
 
 sta::redirect_file_begin $::env(REPORTS_DIR)/$::env(STAGE_DB)_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -81,7 +94,7 @@ foreach inst [$block getInsts] {
 }
 puts $out "illegal_macros $macros_outside"
 
-if {[regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]} {
+if {$routed} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
@@ -89,9 +102,22 @@ if {[regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]} {
     }
   }
   puts $out "unrouted_nets $unrouted"
+
+  # markers of the detailed router's last pass, and antenna faults by the technology's rules
+  set markers -1
+  if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+    set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts $out "router_violations $markers"
+  puts $out "antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/$::env(STAGE_DB)_antennas.txt]"
 }
 close $out
 
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
 report_design_area >> $report
-write_def $::env(RESULTS_DIR)/$::env(STAGE_DB).def
+# the finish step writes the final DEF itself, without the routing obstructions
+if {$::env(STAGE_DB) ne "6_final"} {
+  write_def $::env(RESULTS_DIR)/$::env(STAGE_DB).def
+}

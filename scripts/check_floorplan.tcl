@@ -9,6 +9,8 @@ if {[info exists ::env(CHECK_DEF)]} {
     read_lef $platform/lef/$macro.lef
   }
   read_def $::env(CHECK_DEF)
+} elseif {[info exists ::env(CHECK_DB)]} {
+  read_db $::env(CHECK_DB)
 } else {
   read_db build/flow/results/asap7/lrm/base/3_place.odb
 }
@@ -64,7 +66,8 @@ result [expr {[llength $open] == 0}] "routing blockage over the notch on every l
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] <= $notch_x + $tolerance && [$box yMin] <= $notch_y + $tolerance} { set placement_blocked 1 }
+  if {![$blockage isSoft] && [$box xMin] <= $notch_x + $tolerance && [$box yMin] <= $notch_y + $tolerance
+      && [$box xMax] >= [$die xMax] - $tolerance && [$box yMax] >= [$die yMax] - $tolerance} { set placement_blocked 1 }
 }
 result $placement_blocked "placement blockage over the notch"
 

@@ -6,8 +6,10 @@ import pathlib
 import re
 import sys
 
-ZERO_KEYS = ("setup_check_warnings", "placement_errors", "unconnected_supply_pins", "illegal_macros",
-             "unrouted_nets", "router_violations")
+ALWAYS = ("setup_wns_ps", "hold_wns_ps", "setup_check_warnings", "placement_errors", "unconnected_supply_pins",
+          "illegal_macros")
+ROUTED = ("unrouted_nets", "router_violations", "antenna_violations")
+ZERO_KEYS = ("setup_check_warnings", "placement_errors", "unconnected_supply_pins", "illegal_macros") + ROUTED
 
 
 def main(reports, logs, stage, pending):
@@ -24,8 +26,8 @@ def main(reports, logs, stage, pending):
             print(f"FAIL: unreadable line in {summary}: {line!r}")
             return 1
         figures[fields[0]] = float(fields[1])
-    for key in ("setup_wns_ps", "hold_wns_ps", "setup_check_warnings", "placement_errors",
-                "unconnected_supply_pins", "illegal_macros"):
+    needed = ALWAYS + (ROUTED if re.match(r"(5_2|5_route|6_)", stage) else ())
+    for key in needed:
         if key not in figures:
             print(f"FAIL: {summary} has no {key}")
             return 1
@@ -47,7 +49,7 @@ def main(reports, logs, stage, pending):
     unmatched = []
     for log in sorted(logs.glob("*.log")):
         for line in log.read_text(errors="replace").splitlines():
-            if re.search(r"Warning: .*(not found|matches nothing|no objects)", line):
+            if re.search(r"(\[WARNING STA-\d+\]|Warning:) .*(not found|does nothing|matches nothing|no objects)", line):
                 unmatched.append(f"{log.name}: {line.strip()}")
     failures += bool(unmatched)
     print(f"{'pass' if not unmatched else 'FAIL'}: constraints that match nothing {len(unmatched)}")
