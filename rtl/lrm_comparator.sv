@@ -15,11 +15,13 @@ module lrm_comparator (
 
   input  logic         line_valid,
   input  logic [27:0]  line_index,
+  input  logic [27:0]  line_back_one,
+  input  logic [27:0]  line_back_two,
   input  logic [255:0] line_data,
   input  logic         line_error,
 
-  input  logic         seg_closed,
-  input  logic [31:0]  seg_bytes,
+  input  logic [27:0]  line_limit,
+  input  logic         limit_closed,
 
   output logic         ready,
   input  logic         compare,
@@ -82,8 +84,8 @@ module lrm_comparator (
       cur_beyond <= 1'b0;
       next_beyond <= 1'b0;
     end else begin
-      cur_beyond <= seg_closed & ~cur_index[27] & ({cur_index[26:0], 5'd0} >= seg_bytes);
-      next_beyond <= seg_closed & ~next_index[27] & ({next_index[26:0], 5'd0} >= seg_bytes);
+      cur_beyond <= limit_closed & ~cur_index[27] & (cur_index >= line_limit);
+      next_beyond <= limit_closed & ~next_index[27] & (next_index >= line_limit);
     end
   end
 
@@ -103,14 +105,12 @@ module lrm_comparator (
 
   // lines are taken by index, and the comparator moves onto the next line after a beat that ends in it; a line two
   // ahead is taken in the cycle the comparator moves on, for one that left the pool early
-  logic signed [27:0] after_index;
   logic         capture_after;
 
-  assign after_index = cur_index + 28'sd2;
   assign capture_cur = line_valid & busy & ~cur_valid & (line_index == cur_index);
-  assign capture_next = line_valid & busy & ~next_valid & (line_index == next_index);
+  assign capture_next = line_valid & busy & ~next_valid & (line_back_one == cur_index);
   assign advance = compare & line_offset[4];
-  assign capture_after = line_valid & busy & advance & (line_index == after_index);
+  assign capture_after = line_valid & busy & advance & (line_back_two == cur_index);
   assign cur_load = advance | capture_cur;
   assign next_load = (capture_next & ~advance) | capture_after;
 
@@ -172,31 +172,58 @@ module lrm_comparator (
     .gated_clk(next_gated_clk)
   );
 
+  // a line is never taken as the current one while the comparator can compare, since its current line is then
+  // missing; the choice of source therefore needs no compare
   always_ff @(posedge cur_gated_clk) begin
-    cur_line <= (advance & ~capture_next) ? next_line : line_data;
+    cur_line <= (~capture_cur & ~capture_next) ? next_line : line_data;
   end
 
   always_ff @(posedge next_gated_clk) begin
     next_line <= line_data;
   end
 
-  // byte rotator over the two lines
+  // byte rotator over the two lines; each group of eight output bytes has its own copy of the rotation
+  logic [4:0]   rotate [4];
   logic [375:0] window;
-  logic [247:0] shift_16;
-  logic [183:0] shift_8;
-  logic [151:0] shift_4;
-  logic [135:0] shift_2;
+  logic [7:0]   shift_16 [31];
+  logic [7:0]   shift_8 [23];
+  logic [7:0]   shift_4 [19];
+  logic [7:0]   shift_2 [17];
   logic [127:0] source;
   logic         cur_usable;
   logic         next_usable;
   logic [15:0]  mask;
 
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (alloc) begin
+        rotate[q] <= {alloc_beat[0], 4'd0} - alloc_offset[4:0];
+      end else if (compare) begin
+        rotate[q][4] <= ~rotate[q][4];
+      end
+    end
+  end
+
   assign window = {next_line[119:0], cur_line};
-  assign shift_16 = line_offset[4] ? window[375:128] : window[247:0];
-  assign shift_8 = line_offset[3] ? shift_16[247:64] : shift_16[183:0];
-  assign shift_4 = line_offset[2] ? shift_8[183:32] : shift_8[151:0];
-  assign shift_2 = line_offset[1] ? shift_4[151:16] : shift_4[135:0];
-  assign source = line_offset[0] ? shift_2[135:8] : shift_2[127:0];
+
+  always_comb begin
+    for (int b = 0; b < 31; b++) begin
+      shift_16[b] = rotate[b / 8][4] ? window[8 * (b + 16) +: 8] : window[8 * b +: 8];
+    end
+    for (int b = 0; b < 23; b++) begin
+      shift_8[b] = rotate[b / 8][3] ? shift_16[b + 8] : shift_16[b];
+    end
+    for (int b = 0; b < 19; b++) begin
+      shift_4[b] = rotate[b / 8][2] ? shift_8[b + 4] : shift_8[b];
+    end
+    for (int b = 0; b < 17; b++) begin
+      shift_2[b] = rotate[b / 8][1] ? shift_4[b + 2] : shift_4[b];
+    end
+    for (int b = 0; b < 16; b++) begin
+      source[8 * b +: 8] = rotate[b / 8][0] ? shift_2[b + 1] : shift_2[b];
+    end
+  end
+
   assign cur_usable = cur_valid & ~cur_error & ~cur_virtual;
   assign next_usable = next_valid & ~next_error & ~next_virtual;
 
@@ -224,11 +251,10 @@ module lrm_comparator (
   logic [3:0]   end_index;
   logic         last_found;
   logic [3:0]   last_index;
-  logic [31:0]  cap;
+  logic [27:0]  cap_beat;
   logic         cap_here;
   logic         end_first;
-  logic [31:0]  end_position;
-  logic [31:0]  end_length;
+  logic [10:0]  end_length;
   logic         chain_next;
   logic         emit;
   logic [10:0]  emit_length;
@@ -237,11 +263,12 @@ module lrm_comparator (
   assign end_search = unequal & (16'hffff << chain_from);
   assign end_found = |end_search & ~chain_from[4];
   assign last_found = |unequal;
-  assign cap = piece_start + 32'd1024;
-  assign cap_here = (cap[31:4] == finish_beat);
-  assign end_first = end_found & (~cap_here | (end_index <= cap[3:0]));
-  assign end_position = {finish_beat, end_index};
-  assign end_length = end_position - piece_start;
+
+  // the cap lies 64 beats after the piece start, in the same byte of its beat; a piece is at most 1,024 bytes
+  // long, so its length needs only the low bits of the positions
+  assign cap_here = (cap_beat == finish_beat);
+  assign end_first = end_found & (~cap_here | (end_index <= piece_start[3:0]));
+  assign end_length = {finish_beat[6:0], end_index} - piece_start[10:0];
 
   always_comb begin
     end_index = 4'd0;
@@ -262,7 +289,7 @@ module lrm_comparator (
   always_comb begin
     chain_next = chain_active;
     emit = 1'b0;
-    emit_length = end_length[10:0];
+    emit_length = end_length;
     if (chain_active) begin
       if (end_first) begin
         chain_next = 1'b0;
@@ -299,6 +326,7 @@ module lrm_comparator (
     end else if (establish) begin
       chain_start <= establish_start;
       piece_start <= establish_start;
+      cap_beat <= establish_start[31:4] + 28'd64;
       chain_from <= {1'b0, establish_index} + 5'd1;
     end else if (finish) begin
       chain_from <= 5'd0;
@@ -306,7 +334,8 @@ module lrm_comparator (
         run_start <= {finish_beat, last_index} + 32'd1;
       end
       if (chain_active & ~end_first & cap_here) begin
-        piece_start <= cap;
+        piece_start <= {cap_beat, piece_start[3:0]};
+        cap_beat <= cap_beat + 28'd64;
       end
     end
   end

@@ -78,10 +78,20 @@ module lrm_delay_line (
     write_data <= beat_data;
   end
 
-  // ready from a flop, so it allows for the beat that may be taken while it falls
+  // ready from a flop, so it allows for the beat that may be taken while it falls; the tail's free beat is taken
+  // into a flop first, which only counts a freed beat a cycle later
+  logic [27:0] free_beat;
   logic [28:0] occupancy;
 
-  assign occupancy = {1'b0, head} + {28'd0, head_take} - {1'b0, tl_free_beat};
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      free_beat <= 28'd0;
+    end else begin
+      free_beat <= tl_free_beat;
+    end
+  end
+
+  assign occupancy = {1'b0, head} + {28'd0, head_take} - {1'b0, free_beat};
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -103,42 +113,62 @@ module lrm_delay_line (
   assign tl_req_ready = ~(write_valid & (write_bank == tail_bank));
   assign tail_read = tl_req_valid & tl_req_ready;
 
-  // compare beats, three deep, read ahead in beat order from the compare pointer; the third entry lets a read
-  // issue without looking at this cycle's compare
+  // compare beats, three deep in a ring, read ahead in beat order from the compare pointer; the third entry lets a
+  // read issue without looking at this cycle's compare. An arriving beat is written whether or not it is kept, so
+  // that the compare decision drives only the pointers.
   logic [1:0]   queued;
   logic         in_flight;
   logic [1:0]   in_flight_bank;
   logic         beat_exists;
-  logic [127:0] queue_first;
-  logic [127:0] queue_second;
-  logic [127:0] queue_third;
-  logic [127:0] arriving;
+  logic [127:0] queue_data [3];
+  logic [1:0]   queue_read;
+  logic [1:0]   queue_write;
   logic         push;
-  logic [2:0]   load;
+
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    ring_next = (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
 
   assign beat_exists = (read_beat < written) & (~closed | ({read_beat, 4'd0} < length));
   assign compare_read = ~restart & beat_exists & ({1'b0, queued} + {2'd0, in_flight} < 3'd3)
                       & ~(write_valid & (write_bank == read_beat[1:0]))
                       & ~(tail_read & (tail_bank == read_beat[1:0]));
-  assign arriving = ram_rd[in_flight_bank];
   assign push = in_flight & ~restart;
   assign front_valid = (queued != 2'd0);
-  assign front_data = queue_first;
+
+  always_comb begin
+    front_data = queue_data[0];
+    for (int q = 1; q < 3; q++) begin
+      if (queue_read == 2'(q)) begin
+        front_data = queue_data[q];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       queued <= 2'd0;
       in_flight <= 1'b0;
       read_beat <= 28'd0;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
     end else if (restart) begin
       queued <= 2'd0;
       in_flight <= 1'b0;
       read_beat <= restart_beat;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
     end else begin
       queued <= queued + {1'b0, push} - {1'b0, consume};
       in_flight <= compare_read;
       if (compare_read) begin
         read_beat <= read_beat + 28'd1;
+      end
+      if (push) begin
+        queue_write <= ring_next(queue_write);
+      end
+      if (consume) begin
+        queue_read <= ring_next(queue_read);
       end
     end
   end
@@ -149,25 +179,11 @@ module lrm_delay_line (
     end
   end
 
-  // entry q takes the next one up on a consume, or the arriving beat when that lands on it
-  always_comb begin
-    for (int q = 0; q < 3; q++) begin
-      logic [1:0] after;
-      after = queued - {1'b0, consume};
-      load[q] = (consume & (queued > 2'(q + 1))) | (push & (after == 2'(q)));
-    end
-  end
-
-  // plain enables here, since they follow the compare decision late in the cycle
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      queue_first <= (consume & (queued > 2'd1)) ? queue_second : arriving;
-    end
-    if (load[1]) begin
-      queue_second <= (consume & (queued > 2'd2)) ? queue_third : arriving;
-    end
-    if (load[2]) begin
-      queue_third <= arriving;
+    for (int q = 0; q < 3; q++) begin
+      if (in_flight & (queue_write == 2'(q))) begin
+        queue_data[q] <= ram_rd[in_flight_bank];
+      end
     end
   end
 

@@ -37,9 +37,11 @@ module lrm_line_fetch (
   input  logic [2:0]   stay_tag,
   input  logic [2:0]   after_tag,
   input  logic         pop,
+  input  logic         compare,
   output logic         head_start,
   output logic [27:0]  head_line,
-  output logic [27:0]  head_need,
+  output logic         need_reached,
+  output logic         need_ahead,
   output logic         head_dead,
   input  logic         pop_continuous,
 
@@ -47,6 +49,9 @@ module lrm_line_fetch (
   output logic [2:0]   pool_tag,
   input  logic [7:0]   pool_slot,
   input  logic         pool_space,
+
+  output logic [27:0]  line_limit,
+  output logic         limit_closed,
 
   output logic         rd_req_valid,
   output logic [2:0]   rd_req_id,
@@ -79,16 +84,6 @@ module lrm_line_fetch (
     first_line = source[32:5];
   endfunction
 
-  // a line is fetched only when it is known to lie inside the segment
-  function automatic logic line_inside(input logic [26:0] line, input logic known, input logic [31:0] known_length,
-                                       input logic [27:0] received);
-    if (known) begin
-      line_inside = ({line, 5'd0} < known_length);
-    end else begin
-      line_inside = ({1'b0, line, 5'd0} + 33'd32 <= {1'b0, received, 4'd0});
-    end
-  endfunction
-
   function automatic logic [27:0] lower(input logic [27:0] a, input logic [27:0] b);
     lower = (a < b) ? a : b;
   endfunction
@@ -119,7 +114,6 @@ module lrm_line_fetch (
 
   // candidate queue
   logic [27:0] entry_beat [DEPTH];
-  logic [31:0] entry_offset [DEPTH];
   logic [7:0]  entry_position [DEPTH];
   logic [27:0] entry_line [DEPTH];
   logic [2:0]  entry_context [DEPTH];
@@ -137,19 +131,27 @@ module lrm_line_fetch (
   assign occupied = (unfetched > queued) ? unfetched : queued;
   assign queue_valid = (queued != '0);
 
-  // arrivals, one register stage after the port
+  // arrivals, three register stages after the port: the port itself, the offset, then the lines
   logic        take;
   logic        hit_take;
+  logic        port_valid;
+  logic [31:0] port_position;
+  logic [31:0] port_candidate;
+  logic        offset_valid;
+  logic [31:0] offset_position;
+  logic [31:0] offset_value;
+  logic [27:0] offset_beat;
+  logic [27:0] offset_line;
   logic        arrival;
   logic [31:0] arrival_position;
   logic [31:0] arrival_offset;
   logic [27:0] arrival_beat;
-  logic [4:0]  arrival_phase;
-  logic        arrival_early;
-  logic [31:0] early_need;
-  logic [27:0] stream_need;
   logic [27:0] arrival_line;
+  logic [4:0]  arrival_phase;
+  logic [31:0] early_need;
   logic [27:0] arrival_stream;
+  logic        arrival_early;
+  logic [27:0] stream_need;
   logic [26:0] stream_line;
   logic        matched;
   logic [2:0]  match_context;
@@ -164,44 +166,85 @@ module lrm_line_fetch (
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
+      port_valid <= 1'b0;
+      offset_valid <= 1'b0;
       arrival <= 1'b0;
     end else begin
-      arrival <= hit_take;
+      port_valid <= hit_take;
+      offset_valid <= port_valid;
+      arrival <= offset_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hit_take) begin
-      arrival_position <= res_pos;
-      arrival_offset <= res_pos - res_cand;
-      arrival_beat <= reach_beat(res_pos);
+      port_position <= res_pos;
+      port_candidate <= res_cand;
+    end
+    if (port_valid) begin
+      offset_position <= port_position;
+      offset_value <= port_position - port_candidate;
+      offset_beat <= reach_beat(port_position);
+    end
+  end
+
+  assign offset_line = first_line(offset_beat, offset_value);
+
+  always_ff @(posedge clk) begin
+    if (offset_valid) begin
+      arrival_position <= offset_position;
+      arrival_offset <= offset_value;
+      arrival_beat <= offset_beat;
+      arrival_line <= offset_line;
     end
   end
 
   // the offset's first running line follows the two start lines, or is line 0 when they lie before the segment
   assign arrival_phase = {arrival_beat[0], 4'd0} - arrival_offset[4:0];
   assign early_need = arrival_offset - 32'd17;
-  assign arrival_line = first_line(arrival_beat, arrival_offset);
   assign arrival_stream = arrival_line + 28'd2;
   assign arrival_early = arrival_stream[27];
   assign stream_line = arrival_early ? 27'd0 : arrival_stream[26:0];
-  assign stream_need = arrival_early ? early_need[31:4] : arrival_beat + {26'd0, ~arrival_phase[4], arrival_phase[4]};
+  assign stream_need = arrival_early ? early_need[31:4]
+                     : arrival_beat + {26'd0, ~arrival_phase[4], arrival_phase[4]};
+
+  // the offset is matched against the live contexts a stage early, and against the one created meanwhile; a
+  // context so matched is kept live for the arrival
+  logic [CONTEXTS-1:0] offset_match;
+  logic [CONTEXTS-1:0] arrival_match;
 
   always_comb begin
-    matched = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic live;
+      logic born;
+      live = (state[c] == LIVE) & (context_offset[c] == offset_value);
+      born = create & (free_context == 3'(c)) & (arrival_offset == offset_value);
+      offset_match[c] = offset_valid & (live | born);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      arrival_match <= '0;
+    end else begin
+      arrival_match <= offset_match;
+    end
+  end
+
+  always_comb begin
+    matched = |arrival_match;
     match_context = 3'd0;
     free_context = 3'd0;
     free_count = 4'd0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if ((state[c] == LIVE) & (context_offset[c] == arrival_offset)) begin
-        matched = 1'b1;
-        match_context = 3'(c);
-      end
       if (state[c] == FREE) begin
         free_context = 3'(c);
       end
     end
     for (int c = 0; c < CONTEXTS; c++) begin
+      if (arrival_match[c]) begin
+        match_context = match_context | 3'(c);
+      end
       free_count = free_count + {3'd0, state[c] == FREE};
     end
   end
@@ -210,13 +253,18 @@ module lrm_line_fetch (
   assign create = arrival & ~matched;
   assign arrival_context = matched ? match_context : free_context;
 
-  // room for the entry in the stage, the one taken now and one more
+  // room for every entry in the stages, the one taken now and one more
+  logic [QW+2:0] inbound;
+  logic [3:0]    reserved;
+
+  assign inbound = (QW + 3)'(arrival) + (QW + 3)'(offset_valid) + (QW + 3)'(port_valid) + (QW + 3)'(hit_take);
+  assign reserved = {3'd0, create} + {3'd0, offset_valid} + {3'd0, port_valid} + {3'd0, hit_take};
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       res_ready <= 1'b0;
     end else begin
-      res_ready <= ({1'b0, occupied} + (QW + 2)'(arrival) + (QW + 2)'(hit_take) <= (QW + 2)'(DEPTH - 1))
-                 & (free_count > {3'd0, create} + {3'd0, hit_take});
+      res_ready <= ({2'd0, occupied} + inbound <= (QW + 3)'(DEPTH - 1)) & (free_count > reserved);
     end
   end
 
@@ -231,7 +279,6 @@ module lrm_line_fetch (
   always_ff @(posedge clk) begin
     if (arrival) begin
       entry_beat[write_pointer[QW-1:0]] <= arrival_beat;
-      entry_offset[write_pointer[QW-1:0]] <= arrival_offset;
       entry_position[write_pointer[QW-1:0]] <= arrival_position[7:0];
       entry_line[write_pointer[QW-1:0]] <= arrival_line;
       entry_context[write_pointer[QW-1:0]] <= arrival_context;
@@ -257,6 +304,21 @@ module lrm_line_fetch (
 
   assign read_next = read_pointer + (QW + 1)'(queue_take);
 
+  // an entry's offset is that of its context, which stays live until the entry is taken
+  logic [2:0]  next_context;
+  logic [31:0] next_offset;
+
+  assign next_context = entry_context[read_next[QW-1:0]];
+
+  always_comb begin
+    next_offset = 32'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (next_context == 3'(c)) begin
+        next_offset = context_offset[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (arrival & (write_pointer == read_next)) begin
       queue_beat <= arrival_beat;
@@ -266,7 +328,7 @@ module lrm_line_fetch (
       queue_line <= arrival_line;
     end else begin
       queue_beat <= entry_beat[read_next[QW-1:0]];
-      queue_offset <= entry_offset[read_next[QW-1:0]];
+      queue_offset <= next_offset;
       queue_position <= entry_position[read_next[QW-1:0]];
       queue_context <= entry_context[read_next[QW-1:0]];
       queue_line <= entry_line[read_next[QW-1:0]];
@@ -286,16 +348,27 @@ module lrm_line_fetch (
     end
   end
 
-  assign horizon_raw = (end_armed & res_end) ? BEAT_MAX : reach_beat(res_valid ? res_pos : res_frontier);
-  assign horizon_cap = (end_armed & res_end) ? BEAT_MAX : reach_beat(closed ? length : {head, 4'd0});
+  // the port's horizon goes through as many stages as a candidate does, so it never passes one still on its way
+  logic [31:0] horizon_position;
+  logic        horizon_end;
+  logic [27:0] horizon_port;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
+      horizon_position <= 32'd0;
+      horizon_end <= 1'b0;
+      horizon_port <= 28'd0;
       horizon <= 28'd0;
     end else begin
-      horizon <= lower(horizon_raw, horizon_cap);
+      horizon_position <= res_valid ? res_pos : res_frontier;
+      horizon_end <= end_armed & res_end;
+      horizon_port <= horizon_raw;
+      horizon <= lower(horizon_port, horizon_cap);
     end
   end
+
+  assign horizon_raw = horizon_end ? BEAT_MAX : reach_beat(horizon_position);
+  assign horizon_cap = horizon_end ? BEAT_MAX : reach_beat(closed ? length : {head, 4'd0});
 
   // fetch order: per beat of need, running offsets by context number, then new candidates in order
   logic [27:0] fetch_beat;
@@ -319,13 +392,25 @@ module lrm_line_fetch (
   logic        step_done;
   logic        beat_done;
   logic [27:0] fetch_jump;
-  logic        line_known [CONTEXTS];
-  logic        beyond [CONTEXTS];
+  logic [CONTEXTS-1:0] line_known;
+  logic [CONTEXTS-1:0] beyond;
 
   // a decided line waits in one register until the request slice takes it, and gets its ring slot then
   assign pool_alloc = decision_valid & (~rd_req_valid | rd_req_ready) & pool_space;
   assign pool_tag = decision_tag;
   assign can_decide = ~decision_valid | pool_alloc;
+
+  // first line not known to lie inside the segment, from the length once it is known, else from the lines
+  // received; it lags the delay line by a cycle, which only delays a fetch
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      line_limit <= 28'd0;
+      limit_closed <= 1'b0;
+    end else begin
+      line_limit <= closed ? 28'(({1'b0, length} + 33'd31) >> 5) : {1'b0, head[27:1]};
+      limit_closed <= closed;
+    end
+  end
 
   // lines are fetched at most 288 beats ahead of the compare pointer, which covers 300 cycles of latency with the
   // compare pointer slowed by the lines it pops; fetching further only adds lines past span ends that nothing reads
@@ -335,65 +420,141 @@ module lrm_line_fetch (
     fetch_limit <= compare_beat + LOOKAHEAD;
   end
 
-  assign beat_open = active & (~closed | (fetch_beat <= last_beat)) & (fetch_beat <= fetch_limit);
+  // where the fetch beat stands against the segment end, the lookahead limit and the horizon, kept in flops for
+  // the beat it moves to; the limit and the horizon only grow while the segment is open, so flags taken a cycle
+  // early can only hold the beat back a cycle, and the segment end is known long before the fetch beat nears it
+  logic        beat_inside;
+  logic        beat_allowed;
+  logic        beat_movable;
+  logic        jump_taken;
+  logic [27:0] step_beat;
+  logic [3:0]  created_recently;
 
+  assign jump_taken = (created_recently == '0) & (fetch_jump > fetch_beat);
+  assign step_beat = jump_taken ? fetch_jump : fetch_beat + 28'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      beat_inside <= 1'b0;
+      beat_allowed <= 1'b0;
+      beat_movable <= 1'b0;
+    end else if (beat_done & jump_taken) begin
+      beat_inside <= ~closed | (fetch_jump <= last_beat);
+      beat_allowed <= (fetch_jump <= fetch_limit);
+      beat_movable <= (fetch_jump < horizon) & (fetch_jump < fetch_limit);
+    end else if (beat_done) begin
+      beat_inside <= ~closed | (fetch_beat < last_beat);
+      beat_allowed <= (fetch_beat < fetch_limit);
+      beat_movable <= (fetch_beat < horizon) & (step_beat != horizon) & (fetch_beat < fetch_limit)
+                    & (step_beat != fetch_limit);
+    end else begin
+      beat_inside <= ~closed | (fetch_beat <= last_beat);
+      beat_allowed <= (fetch_beat <= fetch_limit);
+      beat_movable <= (fetch_beat < horizon) & (fetch_beat < fetch_limit);
+    end
+  end
+
+  // as the segment closes the horizon may step back to the segment end, so the flags are taken twice anew
+  logic [1:0] closed_seen;
+  logic       steady;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      closed_seen <= 2'b00;
+    end else begin
+      closed_seen <= {closed_seen[0], closed};
+    end
+  end
+
+  assign steady = (closed_seen == {2{closed}});
+  assign beat_open = active & steady & beat_inside & beat_allowed;
+
+  // the lowest eligible context goes first
   logic [CONTEXTS-1:0] eligible;
+  logic [CONTEXTS-1:0] chosen;
   logic                last_eligible;
 
   always_comb begin
-    any_eligible = 1'b0;
-    fetch_context = 3'd0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
       eligible[c] = beat_open & (state[c] == LIVE) & ~exhausted[c] & (fetch_need[c] == fetch_beat);
-      if (eligible[c]) begin
-        any_eligible = 1'b1;
-        fetch_context = 3'(c);
-      end
     end
-    last_eligible = ((eligible & (eligible - 1'b1)) == '0);
   end
 
-  // where the next line of an offset lies, a cycle late and cleared when the line moves on; a context fetches at
-  // most every second beat, so the delay never holds it back
+  assign chosen = eligible & ~(eligible - 1'b1);
+  assign any_eligible = |eligible;
+  assign last_eligible = (eligible == chosen);
+
+  always_comb begin
+    fetch_context = 3'd0;
+    next_fetch_line = 27'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (chosen[c]) begin
+        fetch_context = fetch_context | 3'(c);
+        next_fetch_line = next_fetch_line | fetch_line[c];
+      end
+    end
+  end
+
+  // where the next line of an offset lies, a cycle late and cleared while the line moves on; a context fetches at
+  // most every second beat, so the delay seldom holds it back. The line of an issued context moves on a cycle
+  // after the issue, from the decision register.
+  logic [CONTEXTS-1:0] issued_last;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      issued_last <= '0;
+    end else begin
+      issued_last <= issue_stream ? chosen : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic moved;
-      moved = (create & (free_context == 3'(c))) | (issue_stream & (fetch_context == 3'(c)));
+      logic below;
+      moved = (create & (free_context == 3'(c))) | (issue_stream & chosen[c]) | issued_last[c];
+      below = ({1'b0, fetch_line[c]} < line_limit);
       if (rst | clear | moved) begin
         line_known[c] <= 1'b0;
         beyond[c] <= 1'b0;
       end else begin
-        line_known[c] <= line_inside(fetch_line[c], closed, length, head);
-        beyond[c] <= closed & ~line_inside(fetch_line[c], closed, length, head);
+        line_known[c] <= below;
+        beyond[c] <= limit_closed & ~below;
       end
     end
   end
 
-  assign next_fetch_line = fetch_line[fetch_context];
-  assign issue_stream = any_eligible & line_known[fetch_context] & can_decide;
-  assign exhaust = any_eligible & beyond[fetch_context];
+  assign issue_stream = |(chosen & line_known) & can_decide;
+  assign exhaust = |(chosen & beyond);
 
-  // the entry at the fetch pointer is kept in flops, read one cycle ahead
-  logic [QW:0] fetch_next;
+  // the entry at the fetch pointer is kept in flops; once the pointer moves on they are a cycle stale, and the
+  // entry is neither started nor passed over until they hold it
   logic [27:0] start_first;
-
-  assign fetch_next = fetch_pointer + (QW + 1)'(step_done & fetch_step);
+  logic        start_fresh;
 
   always_ff @(posedge clk) begin
-    if (arrival & (write_pointer == fetch_next)) begin
+    if (rst | clear) begin
+      start_fresh <= 1'b0;
+    end else begin
+      start_fresh <= ~(step_done & fetch_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival & (write_pointer == fetch_pointer)) begin
       start_beat <= arrival_beat;
       start_first <= arrival_line;
     end else begin
-      start_beat <= entry_beat[fetch_next[QW-1:0]];
-      start_first <= entry_line[fetch_next[QW-1:0]];
+      start_beat <= entry_beat[fetch_pointer[QW-1:0]];
+      start_first <= entry_line[fetch_pointer[QW-1:0]];
     end
   end
 
   assign start_valid = (fetch_pointer != write_pointer);
   assign start_line = start_first + {27'd0, fetch_step};
-  assign start_due = beat_open & start_valid & (start_beat == fetch_beat) & ~any_eligible;
-  assign start_inside = ~start_line[27] & line_inside(start_line[26:0], closed, length, head);
-  assign start_skip = start_line[27] | (closed & ~start_inside);
+  assign start_due = beat_open & start_valid & start_fresh & (start_beat == fetch_beat) & ~any_eligible;
+  assign start_inside = ~start_line[27] & (start_line < line_limit);
+  assign start_skip = start_line[27] | (limit_closed & ~start_inside);
   assign issue_start = start_due & ~start_skip & start_inside & can_decide;
   assign step_done = start_due & (start_skip | issue_start);
 
@@ -418,9 +579,10 @@ module lrm_line_fetch (
   // only lag low, because the horizon bounds every candidate not yet queued and a new offset needs a beat past its
   // candidate's start lines, except for the cycles right after an offset is created, in which the fetch beat steps
   logic [27:0] stream_pair [4];
+  logic [27:0] stream_half [2];
   logic [27:0] stream_need_min;
   logic [27:0] fetch_end;
-  logic [2:0]  created_recently;
+  logic [27:0] limit_end;
 
   always_ff @(posedge clk) begin
     logic [27:0] running [CONTEXTS + 1];
@@ -434,24 +596,25 @@ module lrm_line_fetch (
   end
 
   always_ff @(posedge clk) begin
-    stream_need_min <= lower(lower(stream_pair[0], stream_pair[1]), lower(stream_pair[2], stream_pair[3]));
+    stream_half[0] <= lower(stream_pair[0], stream_pair[1]);
+    stream_half[1] <= lower(stream_pair[2], stream_pair[3]);
+    stream_need_min <= lower(stream_half[0], stream_half[1]);
     fetch_end <= closed ? last_beat + 28'd1 : BEAT_MAX;
-    fetch_jump <= lower(lower(horizon, stream_need_min),
-                        lower(lower(fetch_limit, fetch_end), start_valid ? start_beat : BEAT_MAX));
+    limit_end <= lower(fetch_limit, fetch_end);
+    fetch_jump <= lower(lower(horizon, stream_need_min), lower(limit_end, start_valid ? start_beat : BEAT_MAX));
   end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      created_recently <= 3'd0;
+      created_recently <= 4'd0;
     end else begin
-      created_recently <= {created_recently[1:0], create};
+      created_recently <= {created_recently[2:0], create};
     end
   end
 
   // a beat is done when nothing is due at it, or as its last running line is decided
-  assign beat_done = active & (~any_eligible | (issue_stream & last_eligible))
-                   & ~(start_valid & (start_beat == fetch_beat)) & (fetch_beat < horizon)
-                   & (~closed | (fetch_beat <= last_beat)) & (fetch_beat < fetch_limit);
+  assign beat_done = active & steady & (~any_eligible | (issue_stream & last_eligible))
+                   & ~(start_valid & (~start_fresh | (start_beat == fetch_beat))) & beat_movable & beat_inside;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -460,7 +623,7 @@ module lrm_line_fetch (
       fetch_step <= 1'b0;
     end else begin
       if (beat_done) begin
-        fetch_beat <= ((created_recently == 3'd0) & (fetch_jump > fetch_beat)) ? fetch_jump : fetch_beat + 28'd1;
+        fetch_beat <= step_beat;
       end
       if (step_done) begin
         fetch_step <= ~fetch_step;
@@ -482,10 +645,17 @@ module lrm_line_fetch (
     end
   end
 
+  // the base is taken into a local flop, long before the first line of a segment is fetched
+  logic [34:0] line_base;
+
+  always_ff @(posedge clk) begin
+    line_base <= seg_base[39:5];
+  end
+
   always_ff @(posedge clk) begin
     if (pool_alloc) begin
       rd_req_id <= pool_slot[2:0];
-      rd_req_addr <= {seg_base[39:5] + {8'd0, decision_line}, 5'd0};
+      rd_req_addr <= {line_base + {8'd0, decision_line}, 5'd0};
     end
   end
 
@@ -504,11 +674,20 @@ module lrm_line_fetch (
     end
   end
 
-  // the head's need beat and line are kept in flops, taken a cycle ahead from the owner of each head that may follow
+  // the head's need beat and line are kept in flops, taken a cycle ahead from the owner of each head that may
+  // follow; the need equals that of the head's owner, so a pop moves the owner on from the head's own values
+  logic [27:0] head_need;
+  logic [27:0] popped_need;
+  logic [26:0] popped_line;
+  logic        again;
   logic [27:0] stay_need;
   logic [27:0] after_need;
   logic [26:0] stay_line;
   logic [26:0] after_line;
+
+  assign popped_need = head_need + 28'd2;
+  assign popped_line = head_line[26:0] + 27'd1;
+  assign again = ~head_start & (after_tag == head_tag);
 
   always_comb begin
     stay_need = 28'd0;
@@ -516,25 +695,55 @@ module lrm_line_fetch (
     stay_line = 27'd0;
     after_line = 27'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic again;
-      again = ~head_start & (head_tag == 3'(c));
       if (stay_tag == 3'(c)) begin
         stay_need = read_need[c];
         stay_line = read_line[c];
       end
       if (after_tag == 3'(c)) begin
-        after_need = read_need[c] + {26'd0, again, 1'b0};
-        after_line = read_line[c] + {26'd0, again};
+        after_need = read_need[c];
+        after_line = read_line[c];
       end
+    end
+    if (again) begin
+      after_need = popped_need;
+      after_line = popped_line;
     end
   end
 
+  // the next head's need against the compare pointer of the next cycle: reached, or one beat ahead of it; both
+  // heads that may follow are tested, so that the pop and the compare only select. Without a pop the head keeps
+  // its need, except where its slot was taken just now, and such a head is not yet filled.
+  logic [27:0] beat_next;
+  logic [27:0] beat_after;
+  logic [2:0]  stay_test;
+  logic [2:0]  after_test;
+
+  assign beat_next = compare_beat + 28'd1;
+  assign beat_after = compare_beat + 28'd2;
+  assign stay_test = {head_need <= compare_beat, head_need == beat_next, head_need == beat_after};
+  assign after_test = {after_need <= compare_beat, after_need == beat_next, after_need == beat_after};
+
   always_ff @(posedge clk) begin
+    logic [2:0] test;
+    test = pop ? after_test : stay_test;
     head_need <= pop ? after_need : stay_need;
     head_line <= {1'b0, pop ? after_line : stay_line};
+    if (compare) begin
+      need_reached <= test[2] | test[1];
+      need_ahead <= test[0];
+    end else begin
+      need_reached <= test[2];
+      need_ahead <= test[1];
+    end
   end
 
-  // context updates
+  // context updates; the chosen context's need is the fetch beat, and its line the one decided a cycle before
+  logic [27:0] issued_need;
+  logic [26:0] issued_line;
+
+  assign issued_need = fetch_beat + 28'd2;
+  assign issued_line = decision_line + 27'd1;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic created;
@@ -545,14 +754,18 @@ module lrm_line_fetch (
       created = create & (free_context == 3'(c));
       attached = attach & (match_context == 3'(c));
       taken = queue_take & (queue_context == 3'(c));
-      issued = issue_stream & (fetch_context == 3'(c));
+      issued = issue_stream & chosen[c];
       popped = pop_continuous & (head_tag == 3'(c));
       if (rst | clear) begin
         state[c] <= FREE;
         ring_count[c] <= 9'd0;
         references[c] <= '0;
       end else begin
-        ring_count[c] <= ring_count[c] + {8'd0, issued} - {8'd0, popped};
+        if (issued & ~popped) begin
+          ring_count[c] <= ring_count[c] + 9'd1;
+        end else if (popped & ~issued) begin
+          ring_count[c] <= ring_count[c] - 9'd1;
+        end
         references[c] <= references[c] + (QW + 1)'(created | attached) - (QW + 1)'(taken);
         case (state[c])
           FREE: begin
@@ -561,7 +774,7 @@ module lrm_line_fetch (
             end
           end
           LIVE: begin
-            if ((references[c] == '0) & ~bound[c] & ~attached) begin
+            if ((references[c] == '0) & ~bound[c] & ~attached & ~offset_match[c]) begin
               state[c] <= DRAIN;
             end
           end
@@ -581,15 +794,17 @@ module lrm_line_fetch (
         exhausted[c] <= 1'b0;
       end else begin
         if (issued) begin
-          fetch_need[c] <= fetch_need[c] + 28'd2;
-          fetch_line[c] <= fetch_line[c] + 27'd1;
+          fetch_need[c] <= issued_need;
         end
-        if (exhaust & (fetch_context == 3'(c))) begin
+        if (issued_last[c]) begin
+          fetch_line[c] <= issued_line;
+        end
+        if (exhaust & chosen[c]) begin
           exhausted[c] <= 1'b1;
         end
         if (popped) begin
-          read_need[c] <= read_need[c] + 28'd2;
-          read_line[c] <= read_line[c] + 27'd1;
+          read_need[c] <= popped_need;
+          read_line[c] <= popped_line;
         end
       end
     end

@@ -27,6 +27,8 @@ module lrm_line_pool (
   output logic         hold_busy,
   output logic         line_valid,
   output logic [27:0]  line_index,
+  output logic [27:0]  line_back_one,
+  output logic [27:0]  line_back_two,
   output logic [255:0] line_data,
   output logic         line_error,
 
@@ -74,9 +76,10 @@ module lrm_line_pool (
     end
   end
 
-  // a fill takes the macro before a pop
+  // a fill takes the macro before a pop; a filled head is never the free slot at the alloc pointer, whose id has
+  // every earlier slot filled and this one not yet
   assign fill_on_head_bank = fill_valid & (fill_id[1:0] == read_pointer[1:0]);
-  assign head_ready = ~empty & head_filled & ~fill_on_head_bank;
+  assign head_ready = head_filled & ~fill_on_head_bank;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -124,31 +127,48 @@ module lrm_line_pool (
   logic [2:0] near_tag [3];
   logic [7:0] near_slot [4];
   logic [2:0] patched [4];
+  logic [2:0] head_next;
+  logic [2:0] after_next;
+
+  // the slot three past the head has its own pointer, so the array read starts from a flop
+  logic [7:0] far_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      far_slot <= 8'd3;
+    end else if (pop) begin
+      far_slot <= far_slot + 8'd1;
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       logic [2:0] stored;
-      near_slot[n] = read_pointer[7:0] + 8'(n);
+      near_slot[n] = (n < 3) ? read_pointer[7:0] + 8'(n) : far_slot;
       stored = (n < 3) ? near_tag[n] : slot_tag[near_slot[n]];
       patched[n] = (tag_write & (tag_slot == near_slot[n])) ? tag_value : stored;
     end
-    stay_tag = (alloc & (alloc_slot == near_slot[0])) ? alloc_tag : patched[0];
-    after_tag = (alloc & (alloc_slot == near_slot[1])) ? alloc_tag : patched[1];
+    head_next = (alloc & (alloc_slot == near_slot[0])) ? alloc_tag : patched[0];
+    after_next = (alloc & (alloc_slot == near_slot[1])) ? alloc_tag : patched[1];
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      near_tag[0] <= after_tag;
+      near_tag[0] <= after_next;
       near_tag[1] <= patched[2];
       near_tag[2] <= patched[3];
     end else begin
-      near_tag[0] <= stay_tag;
-      near_tag[1] <= after_tag;
+      near_tag[0] <= head_next;
+      near_tag[1] <= after_next;
       near_tag[2] <= patched[2];
     end
   end
 
+  // the owners given out for the next head are the flops alone; they miss only a slot taken in this cycle, which
+  // cannot be filled, let alone popped, in the next one
   assign head_tag = near_tag[0];
+  assign stay_tag = near_tag[0];
+  assign after_tag = near_tag[1];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
@@ -172,11 +192,11 @@ module lrm_line_pool (
   logic [5:0]   fill_address;
   logic         arrived;
   logic [27:0]  arrived_index;
+  logic [27:0]  arrived_back_one;
+  logic [27:0]  arrived_back_two;
   logic         arrived_error;
   logic         arrived_early;
   logic         hold_valid;
-  logic [27:0]  hold_index;
-  logic         hold_error;
   logic [255:0] hold_data;
   logic         hold_load;
   logic         hold_gated_clk;
@@ -191,10 +211,13 @@ module lrm_line_pool (
     end
   end
 
+  // the index less one and less two is kept beside it, so that a comparator tests it against its own line alone
   always_ff @(posedge clk) begin
     if (pop) begin
       pop_bank <= read_pointer[1:0];
       arrived_index <= pop_index;
+      arrived_back_one <= pop_index - 28'd1;
+      arrived_back_two <= pop_index - 28'd2;
       arrived_error <= slot_error[read_pointer[7:0]];
     end
   end
@@ -210,13 +233,6 @@ module lrm_line_pool (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_index <= arrived_index;
-      hold_error <= arrived_error;
-    end
-  end
-
   lrm_clock_gate u_hold_gate (
     .clk(clk),
     .enable(hold_load),
@@ -228,9 +244,12 @@ module lrm_line_pool (
     hold_data <= ram_rd[pop_bank];
   end
 
+  // no line is popped while one is held, so the index and error of a held line stay in the arrival flops
   assign line_valid = arrived | hold_valid;
-  assign line_index = hold_valid ? hold_index : arrived_index;
-  assign line_error = hold_valid ? hold_error : arrived_error;
+  assign line_index = arrived_index;
+  assign line_back_one = arrived_back_one;
+  assign line_back_two = arrived_back_two;
+  assign line_error = arrived_error;
   assign line_data = hold_valid ? hold_data : ram_rd[pop_bank];
   assign hold_busy = hold_valid | arrived_early;
   assign fill_address = {fill_unit[fill_id][4:0], fill_id[2]};

@@ -44,60 +44,84 @@ module lrm_span_merge (
 
   logic        low_pick;
   logic        high_pick;
-  logic [1:0]  low_index;
-  logic [1:0]  high_index;
+  logic [1:0]  pair_index [2];
+  logic        pair_valid [2];
+  logic [31:0] pair_start [2];
+  logic [7:0]  pair_stamp [2];
+  logic [31:0] pair_bound;
+  logic        final_pick;
   logic [1:0]  best;
-  logic        best_valid;
-  logic [31:0] best_start;
+  logic        best_ready;
   logic [1:0]  choice;
   logic        choice_ready;
   logic [31:0] choice_start;
   logic        choice_valid;
   logic [31:0] bound_seen;
-  logic        took;
+  logic [1:0]  took;
   logic        load;
 
-  // earliest head of the four comparators
+  // earliest head of each pair of comparators
   assign low_pick = ~earlier(piece_valid[0], piece_start[0], piece_stamp[0],
                              piece_valid[1], piece_start[1], piece_stamp[1]);
   assign high_pick = ~earlier(piece_valid[2], piece_start[2], piece_stamp[2],
                               piece_valid[3], piece_start[3], piece_stamp[3]);
-  assign low_index = {1'b0, low_pick};
-  assign high_index = {1'b1, high_pick};
-  assign best = earlier(piece_valid[low_index], piece_start[low_index], piece_stamp[low_index],
-                        piece_valid[high_index], piece_start[high_index], piece_stamp[high_index])
-              ? low_index : high_index;
-  assign best_valid = piece_valid[best];
-  assign best_start = piece_start[best];
 
-  // the choice is made a cycle ahead and used only while its piece is still at the head, so pieces go out at most
-  // every other cycle, which spans of 64 bytes and more never need
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      pair_valid[0] <= 1'b0;
+      pair_valid[1] <= 1'b0;
+      pair_bound <= 32'd0;
+    end else begin
+      pair_valid[0] <= piece_valid[{1'b0, low_pick}];
+      pair_valid[1] <= piece_valid[{1'b1, high_pick}];
+      pair_bound <= bound;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_index[0] <= {1'b0, low_pick};
+    pair_index[1] <= {1'b1, high_pick};
+    pair_start[0] <= piece_start[{1'b0, low_pick}];
+    pair_start[1] <= piece_start[{1'b1, high_pick}];
+    pair_stamp[0] <= piece_stamp[{1'b0, low_pick}];
+    pair_stamp[1] <= piece_stamp[{1'b1, high_pick}];
+  end
+
+  // earliest of the two, and whether it lies at or below the bound taken with the heads
+  assign final_pick = ~earlier(pair_valid[0], pair_start[0], pair_stamp[0],
+                               pair_valid[1], pair_start[1], pair_stamp[1]);
+  assign best = pair_index[final_pick];
+  assign best_ready = final_pick ? (pair_valid[1] & (pair_start[1] <= pair_bound))
+                                 : (pair_valid[0] & (pair_start[0] <= pair_bound));
+
+  // the choice is two cycles behind the heads and used only while its piece is still at the head, so pieces go
+  // out at most every third cycle, which spans of 64 bytes and more never need
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       choice_valid <= 1'b0;
       choice_ready <= 1'b0;
       bound_seen <= 32'd0;
     end else begin
-      choice_valid <= best_valid;
-      choice_ready <= best_valid & (best_start <= bound);
-      bound_seen <= bound;
+      choice_valid <= pair_valid[final_pick];
+      choice_ready <= best_ready;
+      bound_seen <= pair_bound;
     end
   end
 
   always_ff @(posedge clk) begin
     choice <= best;
-    choice_start <= best_start;
+    choice_start <= pair_start[final_pick];
   end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      took <= 1'b0;
+      took <= 2'd0;
     end else begin
-      took <= load;
+      took <= {took[0], load};
     end
   end
 
-  assign load = choice_ready & ~took & (~sp_valid | sp_ready);
+  assign load = choice_ready & ~|took & (~sp_valid | sp_ready);
 
   always_comb begin
     piece_take = 4'd0;
@@ -122,7 +146,7 @@ module lrm_span_merge (
     end
   end
 
-  // one cycle behind its sources, which only move forward
+  // a few cycles behind its sources, which only move forward
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       sp_frontier <= 32'd0;

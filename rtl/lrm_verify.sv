@@ -162,6 +162,8 @@ module lrm_verify (
   logic [27:0]  pop_line;
   logic         line_valid;
   logic [27:0]  line_index;
+  logic [27:0]  line_back_one;
+  logic [27:0]  line_back_two;
   logic [255:0] line_data;
   logic         line_error;
   logic [3:0]   pool_ce;
@@ -197,6 +199,8 @@ module lrm_verify (
     .hold_busy(hold_busy),
     .line_valid(line_valid),
     .line_index(line_index),
+    .line_back_one(line_back_one),
+    .line_back_two(line_back_two),
     .line_data(line_data),
     .line_error(line_error),
     .ram_ce(pool_ce),
@@ -246,7 +250,9 @@ module lrm_verify (
   logic [3:0]   busy;
   logic [2:0]   track_context [4];
   logic         head_start;
-  logic [27:0]  head_need;
+  logic         need_reached;
+  logic [27:0]  line_limit;
+  logic         limit_closed;
   logic [27:0]  head_line;
   logic         pop_continuous;
   logic         fetch_idle;
@@ -286,7 +292,9 @@ module lrm_verify (
     .after_tag(after_tag),
     .pop(pop),
     .head_start(head_start),
-    .head_need(head_need),
+    .compare(compare),
+    .need_reached(need_reached),
+    .need_ahead(pop_ahead),
     .head_dead(head_dead),
     .head_line(head_line),
     .pop_continuous(pop_continuous),
@@ -294,6 +302,8 @@ module lrm_verify (
     .pool_tag(pool_tag),
     .pool_slot(pool_slot),
     .pool_space(pool_space),
+    .line_limit(line_limit),
+    .limit_closed(limit_closed),
     .rd_req_valid(rd_req_valid),
     .rd_req_id(rd_req_id),
     .rd_req_addr(rd_req_addr),
@@ -343,10 +353,12 @@ module lrm_verify (
         .context_id(track_context[t]),
         .line_valid(line_valid),
         .line_index(line_index),
+        .line_back_one(line_back_one),
+        .line_back_two(line_back_two),
         .line_data(line_data),
         .line_error(line_error),
-        .seg_closed(closed),
-        .seg_bytes(length),
+        .line_limit(line_limit),
+        .limit_closed(limit_closed),
         .ready(ready[t]),
         .compare(compare),
         .beat_data(front_data),
@@ -409,21 +421,19 @@ module lrm_verify (
     end
   end
 
-  // a window takes two cycles, the first to find its run and reach, the second to test it and start the chain
+  // a window takes two cycles, the first to test its run and its cover and to find its reach, the second to start
+  // the chain; nothing that these read changes between the two
   logic        window_due;
   logic        window_armed;
   logic [31:0] window_position;
   logic [31:0] window_low;
   logic [15:0] window_range;
   logic [15:0] window_unequal;
-  logic [3:0]  window_last;
-  logic [31:0] window_run;
   logic [31:0] window_reach;
-  logic [31:0] first_low;
   logic [31:0] first_run;
   logic [31:0] first_reach;
-  logic        window_whole;
-  logic [3:0]  covered;
+  logic        first_whole;
+  logic [3:0]  first_covered;
   logic        finish_ready;
 
   assign window_due = mask_valid & ~pending_empty & (head_window == mask_beat[3:0]);
@@ -437,47 +447,33 @@ module lrm_verify (
     end
   end
 
-  // equal run up to the anchor and the earliest byte the span may reach back to
+  // the window is equal throughout when its beat has no unequal byte up to the anchor and the run before the beat
+  // reaches back past its first byte; the earliest byte the span may reach back to follows from the offset
   assign window_position = {mask_beat, window_index};
   assign window_low = window_position - 32'd31;
   assign window_range = 16'hffff >> (4'd15 - window_index);
   assign window_unequal = ~equal_mask[window_track] & window_range;
-
-  always_comb begin
-    window_last = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (window_unequal[i]) begin
-        window_last = 4'(i);
-      end
-    end
-  end
-
-  assign window_run = (|window_unequal) ? ({mask_beat, window_last} + 32'd1) : run_start[window_track];
   assign window_reach = ((window_position >= 32'd159) & (window_position - 32'd159 > offset[window_track]))
                       ? window_position - 32'd159 : offset[window_track];
 
+  // a chain that still runs at the anchor covers the window when it started at or before the window's first byte
   always_ff @(posedge clk) begin
-    first_low <= window_low;
-    first_run <= window_run;
+    first_run <= run_start[window_track];
     first_reach <= window_reach;
+    first_whole <= ~|window_unequal & (run_start[window_track] <= window_low);
+    for (int t = 0; t < 4; t++) begin
+      logic [15:0] ended;
+      ended = ~equal_mask[t] & window_range & (16'hffff << chain_from[t]);
+      first_covered[t] <= chain_active[t] & (chain_start[t] <= window_low) & ~|ended;
+    end
   end
 
-  // second cycle: the window must be equal throughout and not inside a chain that still runs at its anchor
-  assign window_whole = (first_run <= first_low);
   assign establish_start = (first_run > first_reach) ? first_run : first_reach;
   assign establish_index = window_index;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [15:0] ended;
-      ended = ~equal_mask[t] & window_range & (16'hffff << chain_from[t]);
-      covered[t] = chain_active[t] & (chain_start[t] <= first_low) & ~|ended;
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      establish[t] = window & (window_track == 2'(t)) & window_whole & ~|covered;
+      establish[t] = window & (window_track == 2'(t)) & first_whole & ~|first_covered;
     end
   end
 
@@ -521,21 +517,75 @@ module lrm_verify (
 
   assign any_busy = |busy;
   assign all_ready = &ready;
-  assign past_end = closed & (beat > last_beat);
-  assign virtual_beat = closed & (past_end | ((beat == last_beat) & (length[3:0] == 4'd0)));
+
+  // where the compare pointer stands against the segment end, the horizon and the queue head, kept in flops for
+  // the beat it moves to. The horizon only grows while the segment is open, and a queue head that arrives
+  // meanwhile lies at or after the horizon, so these flags are never wrong for a compare. After a jump they are
+  // taken again before the next decision, and as the segment closes, when the horizon may step back to the
+  // segment end, twice.
+  logic [27:0] beat_step;
+  logic        beat_below;
+  logic        beat_at_last;
+  logic        beat_at_horizon;
+  logic        beat_at_queue;
+  logic        flag_before;
+  logic        flag_last;
+  logic        flag_past;
+  logic        flag_horizon;
+  logic        flag_queue;
+  logic        flag_jumped;
+  logic [1:0]  flag_closed;
+  logic        settled;
+
+  assign beat_step = beat + 28'd1;
+  assign beat_below = (beat < last_beat);
+  assign beat_at_last = (beat_step == last_beat);
+  assign beat_at_horizon = (beat_step == horizon);
+  assign beat_at_queue = (beat_step == queue_beat);
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      flag_before <= 1'b0;
+      flag_last <= 1'b0;
+      flag_past <= 1'b0;
+      flag_horizon <= 1'b0;
+      flag_queue <= 1'b0;
+      flag_jumped <= 1'b1;
+      flag_closed <= 2'b00;
+    end else begin
+      flag_jumped <= jump;
+      flag_closed <= {flag_closed[0], closed};
+      if (compare) begin
+        flag_before <= beat_below & ~beat_at_last;
+        flag_last <= beat_at_last;
+        flag_past <= closed & ~beat_below;
+        flag_horizon <= (horizon > beat) & ~beat_at_horizon;
+        flag_queue <= queue_valid & ((queue_beat <= beat) | beat_at_queue);
+      end else begin
+        flag_before <= beat_below;
+        flag_last <= (beat == last_beat);
+        flag_past <= closed & (beat > last_beat);
+        flag_horizon <= (horizon > beat);
+        flag_queue <= queue_valid & (queue_beat <= beat);
+      end
+    end
+  end
+
+  assign settled = ~flag_jumped & (flag_closed == {2{closed}});
+  assign past_end = flag_past;
+  assign virtual_beat = closed & (flag_past | (flag_last & (length[3:0] == 4'd0)));
+  assign queue_due = flag_queue;
 
   // bytes of the beat before the segment end
   always_comb begin
-    if (~closed | (beat < last_beat)) begin
+    if (~closed | flag_before) begin
       beat_inside = 16'hffff;
-    end else if (beat == last_beat) begin
+    end else if (flag_last) begin
       beat_inside = ~(16'hffff << length[3:0]);
     end else begin
       beat_inside = 16'h0000;
     end
   end
-
-  assign queue_due = queue_valid & (queue_beat <= beat);
 
   // start lines of the candidate just allocated, skipped where they lie outside the segment; whether a line lies
   // inside or past it is known a cycle late and cleared at each step, and both answers only ever turn from no to
@@ -544,9 +594,7 @@ module lrm_verify (
   logic start_known_out;
 
   assign start_line = start_first + {27'd0, start_step == 2'd2};
-  assign start_inside = ~start_line[27]
-                      & (closed ? ({start_line[26:0], 5'd0} < length)
-                                : ({1'b0, start_line[26:0], 5'd0} + 33'd32 <= {1'b0, head, 4'd0}));
+  assign start_inside = ~start_line[27] & (start_line < line_limit);
 
   always_ff @(posedge clk) begin
     if (rst | clear | allocate | start_pop | start_skip) begin
@@ -554,37 +602,61 @@ module lrm_verify (
       start_known_out <= 1'b0;
     end else begin
       start_known_in <= start_inside;
-      start_known_out <= start_line[27] | (closed & ~start_inside);
+      start_known_out <= start_line[27] | (limit_closed & ~start_inside);
     end
   end
 
   assign start_skip = (start_step != 2'd0) & start_known_out;
   assign start_pop = (start_step != 2'd0) & start_known_in & pool_ready & ~hold_busy & head_start;
 
-  assign allocate = active & (start_step == 2'd0) & queue_due & ~mask_valid;
+  assign allocate = active & settled & (start_step == 2'd0) & queue_due & ~mask_valid;
 
-  assign compare = active & ~past_end & any_busy & (start_step == 2'd0) & ~queue_due & (horizon > beat) & all_ready
-                 & (virtual_beat | front_valid) & (~mask_valid | finish);
+  assign compare = active & settled & ~past_end & any_busy & (start_step == 2'd0) & ~queue_due & flag_horizon
+                 & all_ready & (virtual_beat | front_valid) & (~mask_valid | finish);
   assign consume = compare & ~virtual_beat;
 
   // a running offset's line goes out once its comparator is at most one beat from moving onto the line before it
-  assign pop_ahead = (head_need == beat + 28'd1);
-  assign continuous_pop = pool_ready & ~hold_busy & ~head_start & ((head_need <= beat) | pop_ahead | head_dead);
+  assign continuous_pop = settled & pool_ready & ~hold_busy & ~head_start & (need_reached | pop_ahead | head_dead);
+
+  // the jump target is taken a cycle early; a candidate queued since then lies at or after the horizon of that
+  // cycle, and the other terms only grow, but for the segment end, which holds decisions two cycles as it closes
+  logic [27:0] jump_target;
+
+  // least of the next queued candidate, the horizon and the beat after the segment, each pair compared at once
+  logic [27:0] queue_term;
+  logic [27:0] end_term;
+  logic        queue_below_horizon;
+  logic        queue_below_end;
+  logic        horizon_below_end;
+
+  assign queue_term = queue_valid ? queue_beat : BEAT_MAX;
+
+  always_ff @(posedge clk) begin
+    end_term <= closed ? last_beat + 28'd1 : BEAT_MAX;
+  end
+
+  assign queue_below_horizon = (queue_term <= horizon);
+  assign queue_below_end = (queue_term <= end_term);
+  assign horizon_below_end = (horizon <= end_term);
 
   always_comb begin
-    jump_beat = (queue_valid ? queue_beat : BEAT_MAX);
-    if (horizon < jump_beat) begin
+    if (queue_below_horizon & queue_below_end) begin
+      jump_beat = queue_term;
+    end else if (horizon_below_end & ~queue_below_horizon) begin
       jump_beat = horizon;
-    end
-    if (closed & (last_beat + 28'd1 < jump_beat)) begin
-      jump_beat = last_beat + 28'd1;
+    end else begin
+      jump_beat = end_term;
     end
   end
 
-  assign jump = active & ~past_end & ~any_busy & pending_empty & ~mask_valid & (start_step == 2'd0) & ~queue_due
-              & (jump_beat > beat);
+  always_ff @(posedge clk) begin
+    jump_target <= jump_beat;
+  end
+
+  assign jump = active & settled & ~past_end & ~any_busy & pending_empty & ~mask_valid & (start_step == 2'd0)
+              & ~queue_due & (jump_target > beat);
   assign restart = jump;
-  assign restart_beat = jump_beat;
+  assign restart_beat = jump_target;
 
   assign pop = start_pop | continuous_pop;
   assign pop_line = start_pop ? start_line : head_line;
@@ -628,7 +700,7 @@ module lrm_verify (
       if (compare) begin
         beat <= beat + 28'd1;
       end else if (jump) begin
-        beat <= jump_beat;
+        beat <= jump_target;
       end
       if (allocate) begin
         start_step <= 2'd1;
@@ -687,9 +759,11 @@ module lrm_verify (
 
   // the lowest start still possible: a waiting window lies at or after the beat before the compare pointer, so
   // its span starts at most 175 bytes before that pointer, and a running chain goes on from its piece start; every
-  // term only moves forward, so the register keeps the larger of its old and new value and may lag by a cycle
+  // term only moves forward, so the bound keeps the larger of its old and new value and may lag by a few cycles,
+  // as long as all terms are taken in the same cycle
   logic [31:0] compare_position;
   logic [31:0] waiting_start;
+  logic [31:0] waiting_low;
   logic [31:0] chain_low [2];
   logic [31:0] lowest;
 
@@ -701,17 +775,24 @@ module lrm_verify (
   assign waiting_start = pending_empty ? compare_position
                        : (compare_position > 32'd175) ? compare_position - 32'd175 : 32'd0;
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      logic [31:0] first;
-      logic [31:0] second;
-      first = chain_active[2 * h] ? piece_start[2 * h] : 32'hffffffff;
-      second = chain_active[2 * h + 1] ? piece_start[2 * h + 1] : 32'hffffffff;
-      chain_low[h] = least(first, second);
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      waiting_low <= 32'd0;
+      chain_low[0] <= 32'd0;
+      chain_low[1] <= 32'd0;
+      lowest <= 32'd0;
+    end else begin
+      waiting_low <= waiting_start;
+      for (int h = 0; h < 2; h++) begin
+        logic [31:0] first;
+        logic [31:0] second;
+        first = chain_active[2 * h] ? piece_start[2 * h] : 32'hffffffff;
+        second = chain_active[2 * h + 1] ? piece_start[2 * h + 1] : 32'hffffffff;
+        chain_low[h] <= least(first, second);
+      end
+      lowest <= least(waiting_low, least(chain_low[0], chain_low[1]));
     end
   end
-
-  assign lowest = least(waiting_start, least(chain_low[0], chain_low[1]));
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
