@@ -34,8 +34,8 @@ index are in the specification, section Protocol model checking.
      - Random data at 16 lanes with every pass 2 anchor missing. Eight outstanding misses at 170 to 300 cycles
        of latency give 44 to 78% of full rate, less with head-of-line waits on a pending set.
      - serious
-     - A 32-entry miss table, anchors to a pending set join its miss and replay in order, and anchors with a
-       sketch count of 1 skip the look-up.
+     - A 32-entry miss table. An anchor that reaches select while an older anchor of its set is pending joins it,
+       and the joined anchors replay in order after the fill. Anchors with a sketch count of 1 skip the look-up.
      - ``+test=workload``, ``+test=latency``, look-up model
    * - 4
      - A long match at 16 lanes needs 150 lines in flight at 300 cycles, and a 64-line buffer per comparator

@@ -132,7 +132,7 @@ the 709 ps cycle taken outside the block, with a ``BUFx2_ASAP7_75t_R`` driver an
      - 4
      - south
      - 390 ps
-     - 0 to 7 index bucket reads, 8 to 15 candidate line reads
+     - 0 index reads, 8 to 15 candidate line reads
    * - ``m_axi_araddr``
      - out
      - 40
@@ -262,7 +262,7 @@ The engine makes four kinds of transfer.
      - address
      - when
    * - index merge read
-     - 0 to 7
+     - 0
      - index base + 32b
      - pass 1, before each write-out of bucket b
    * - index write
@@ -270,7 +270,7 @@ The engine makes four kinds of transfer.
      - index base + 32b
      - pass 1 write-out, and every line of a clear index
    * - bucket read
-     - 0 to 7
+     - 0
      - index base + 32b
      - pass 2, each miss of the sequential look-up rule
    * - candidate line read
@@ -435,9 +435,14 @@ it changes only timing.
      - The clear completes when every write response has returned, and the next configuration beat waits for
        it.
    * - two pass 2 anchors of one cache set
-     - Looked up in position order, with one outstanding bucket read for the set. Later anchors of the set join
-       the miss and are replayed in order. The candidates do not depend on the order, and the number of bucket
-       reads equals the misses of the sequential rule. Results leave in anchor order.
+     - Both read the set. The later one is joined if it reaches select while the earlier one is pending, and it
+       is replayed after the earlier one's fill, so the set is looked up in position order with one outstanding
+       bucket read.
+       The candidates do not depend on the order, and the number of bucket reads equals the misses of the
+       sequential rule. Results leave in anchor order.
+   * - a fill, replays and new anchors at the look-up's issue
+     - The fill goes first, except during a replay episode, which it waits for. Replays go ahead of new anchors.
+       A look-up that read the fill's set before the fill is joined, so no result uses data from before the fill.
    * - bucket reads and candidate line reads
      - Different IDs, in any order. Responses may return in any order between IDs and in order within an ID.
    * - AW and W of one index write

@@ -191,8 +191,8 @@ Write-outs of one bucket are serialized. A write-out may issue its read only whe
 same bucket has received its write response, and write-outs of one bucket start in the order in which their lines
 were emptied. At the end of pass 1 every non-empty line is written out by a walk over the buffer, which never
 writes the buffer in the cycle of an insert, and pass 1 completes when every write response has returned.
-Pass 2 issues no read before that. Write-outs of different buckets go in any order and overlap, and each uses its
-own read ID from 0 to 7.
+Pass 2 issues no read before that. Write-outs of different buckets overlap. Every index read, of a write-out or
+of a pass 2 look-up, uses read ID 0, so the answers return in the order of the reads.
 
 Pass 2 look-up
 --------------
@@ -218,45 +218,62 @@ DRAM. With the rules below, the bucket reads of pass 2 are exactly the misses of
 bucket read is the exception. It fills a negative entry, and later anchors of that check in that set get no
 candidate until the entry is evicted.
 
-The hardware look-up is a pipeline of five steps.
+The hardware look-up is a pipeline of five steps. The issue step gives each cycle's slot to a fill, to a replay of
+a joined anchor or to a new anchor.
 
 ==========  ==============================================================================================
 step        action
 ==========  ==============================================================================================
-issue       choose the next anchor, join it to a miss of its set, or hold
-read        address b[9:2] to the four macros of bank b[1:0] (way w of bank k in macro 4k + w)
+issue       take the waiting fill, else the picked replay, else the next anchor, or hold
+read        address b[9:2] to the four macros of bank b[1:0] (way w of bank k in macro 4k + w), or write the
+            victim way of a fill
 capture     register the read data of the bank, with only the bank multiplexer after the macros
 compare     compare the check bits of the four ways with the read data, choose the victim way
-select      hit: the result is final. Miss: allocate a miss table entry and issue the DRAM read
+select      join the anchor, or take its hit as final, or queue its miss for the bucket read
 ==========  ==============================================================================================
 
 A hit returns its position in the fourth cycle after the anchor enters the read step, within the limit of five.
-Each result goes into a reorder queue, and results leave in anchor order.
+Every anchor takes an entry of a 32-entry reorder queue when it is accepted, and one with a count of 1 or less
+takes it already done. The look-up accepts no anchor while the queue is full. Results leave the queue in anchor
+order.
 
-The miss table has 32 entries, one per set at most. An anchor whose set has an entry in any state is joined to it
-at issue and reads nothing. The following rules keep every set in position order with one outstanding miss.
+An anchor is pending while it is joined, waits for its fill or is replayed. The following rules keep every set in
+position order with one outstanding miss.
 
-* An anchor that reaches select while its set has a miss waiting for DRAM or for its fill is joined to that miss,
-  even if it hit. It read the set before the miss was known.
-* Replays leave oldest first and go ahead of new anchors at issue. A replay that misses takes its own entry back
-  to the DRAM read, and younger replays still in the pipeline are joined again at select.
-* A new anchor is issued only while the free entries outnumber the new anchors in the read, capture, compare and
-  select steps, so select always finds a free entry.
-* A fill is written in a cycle in which its bank is not read. While a fill waits, issue holds, so the fill is
-  written within two cycles and look-ups cannot starve it.
-* A fill is written only when no look-up of its set is in the capture, compare or select step. Only a DRAM answer
-  within three cycles could break this, which the testbench's latencies never give, so the rule stays in the fill logic
-  without a test of its own.
-* The victim way is chosen at select from the data that the missing anchor read, and the miss entry keeps it. The
-  set cannot change before its own fill, because a set has one entry at a time.
-* The missing anchor's candidate is known when the read data arrives, before the fill is written.
-* An entry whose fill has been written replays its joined anchors and is freed when no anchor of its set is
-  joined or in the pipeline.
-* Bucket reads use IDs 0 to 7. Read data belongs to the oldest outstanding bucket read of its ID, because AXI4
-  keeps one ID in order.
+* Issue does not look at the set. Every anchor with a count of 2 or more reads its set when it is issued.
+* At select, an anchor is joined when an older anchor of its set is pending, even if it hit, because it may have
+  read the set before that anchor's fill. Otherwise a hit is final and a miss is queued for its bucket read. The
+  sets of the older anchors are compared in the compare step from their reorder entries. The anchor at select in
+  that cycle has its entry written only at the end of the cycle, so its set is taken from the select step.
+* A missing anchor stays pending until its fill reaches select, and only then is its result final. A set therefore
+  has one outstanding miss at most, and every look-up of the set that reaches select before the fill is joined.
+* The miss table holds the reorder entries of the misses in the order of their bucket reads and has 32 entries.
+  Issue reserves no entry. Every miss keeps its reorder entry until its fill reaches select, so the reorder queue
+  limits the misses to 32.
+* Bucket reads carry ID 0, in the range 0 to 7 that the interface gives to index reads, so their data returns in
+  the order of the reads and belongs to the oldest outstanding bucket read.
+* The fill register takes the read data of one bucket read at a time. It chooses the lowest matching position in
+  the two cycles after it claims the data, and the fill is ready in the third. The next read data waits at the port
+  until this fill has reached select.
+* The victim way is chosen at select from the data that the missing anchor read, and the reorder entry keeps it.
+  The set cannot change before its own fill, because every other look-up of the set in between is joined.
+* A ready fill takes the slot ahead of replays and new anchors and is written in the read step, so its bank is not
+  read in that cycle. No look-up is held back for it, so a look-up of its set can be in the capture, compare or
+  select step when the fill is written, at any DRAM latency. That look-up reaches select while the missing anchor
+  is still pending, so it is joined and the data that it read is not used.
+* A fill reaching select starts a replay episode of its set, and the fill's anchor is done. From the third cycle
+  after, the joined anchors of the set are replayed oldest first, ahead of new anchors at issue. An anchor that
+  joins the set during the episode is replayed in it too. A replay that misses or is joined again stops the
+  replays, and the episode ends when none of its replays is left in the pipeline. Anchors of the set that are
+  still joined wait for the fill of the replay that missed.
+* A fill waits while an episode of any set is active. Outside an episode it takes the slot in the cycle in which it
+  is ready. An episode lasts as long as joined anchors of its set remain, and anchors of the set that keep arriving
+  can join it, so the wait of a fill has no fixed bound.
 
-The table covers one anchor every 16 cycles at 300 cycles of DRAM latency with margin. At 8 lanes random data
-gives one anchor every 32 cycles, so about 10 misses are outstanding at that latency.
+Outside episodes, fills pass at most one every eight cycles, because the next read data is taken only after the
+previous fill has reached select. The reorder queue covers one anchor every 16 cycles at 300 cycles of DRAM latency
+with margin. At 8 lanes random data gives one anchor every 32 cycles, so about 10 misses are outstanding at that
+latency.
 
 Candidates and the verifier
 ---------------------------
@@ -586,10 +603,11 @@ estimates.
 Protocol model checking
 -----------------------
 
-The ordering rules of the index were model-checked in Murphi before the RTL of its ordering logic was written. ``make model`` runs both
-models with the rumur checker (Debian package rumur) on four threads, outside CI, and fails when a model finds an
-error or runs past five minutes. Each model compares the hardware against the sequential rule of this document,
-kept beside it in the model state.
+The ordering rules of the index were model-checked in Murphi before the RTL of its ordering logic was written,
+and the look-up model now follows the rules of the look-up RTL as the section Pass 2 look-up gives them.
+``make model`` runs both models with the rumur checker (Debian package rumur) on four threads, outside CI, and
+fails when a model finds an error or runs past five minutes. Each model compares the hardware against the
+sequential rule of this document, kept beside it in the model state.
 
 .. list-table::
    :header-rows: 1
@@ -607,11 +625,11 @@ kept beside it in the model state.
      - 67-82 s
      - no state without a move
    * - look-up
-     - 3 sets in one bank (the third takes one check value and serves to fill the miss table), 2 ways, 3 check
-       values, counts 2 and 3, 4 anchors, reorder depth 3, 2 miss entries, one read ID, DRAM answers after any
-       delay from one cycle, random ready on the result port
-     - 3,825,106
-     - 55-63 s
+     - 2 sets in one bank, 2 ways, 3 check values, counts 2 and 3, 4 anchors, reorder depth 3, 2 miss entries,
+       one read ID, one fill register, DRAM answers after any delay from one cycle, random ready on the result
+       port
+     - 9,840,713
+     - 104-118 s
      - no state whose every cycle leaves it unchanged
 
 The write-out model passes its messages through a DRAM that serves reads and writes of different IDs in any
@@ -620,14 +638,24 @@ response arrives only in a state that expects it, that the first read of pass 2 
 every index line equal to the sequential rule slot by slot, that lines without anchors are unchanged, and that
 every run completes.
 
-The look-up model is cycle by cycle, with the read, compare and select steps, the miss table, the reorder queue
-and the joined anchors. It checks that every candidate equals the sequential rule, that every look-up hits or
-misses exactly where the sequential rule does, that results leave in anchor order, that a set has one miss entry,
-that no fill is written in a read cycle and no look-up commits data read before a fill of its set, that the cache
-at the end equals the sequential cache way by way, and that no state is stuck. A finished segment starts again
-from an empty cache, as the clear sweep does.
+The look-up model is cycle by cycle, with the issue, read, capture, compare and select steps, the reorder queue
+and its pending anchors, the miss table, the fill register and the replay episode. It checks that every candidate
+equals the sequential rule, that every look-up hits or misses exactly where the sequential rule does, that
+results leave in anchor order, that a set has one outstanding miss, that a fill is written only outside an episode
+and that no look-up which read its set before a fill of the set is taken as final, that an episode replays no
+anchor twice, so that every episode ends, that the cache at the end equals the sequential cache way by way, and
+that no state is stuck. A finished segment starts again from an empty cache, as the clear sweep does.
+
+The look-up model leaves out the exact latency of the replay pick. In every cycle of an episode it lets issue take
+either the replay or a waiting new anchor, which covers the cycles in which the hardware has no replay picked. It
+also leaves out the request pipeline of the bucket reads and the cycles of the fill register, since DRAM may
+answer in any cycle after the miss, the wrap of the reorder pointers, since anchors are numbered in arrival
+order, and the bypass for the anchor decided at select in the same cycle, since the model knows every anchor's
+set from its arrival. With a third set that takes one check value, and 3 miss entries, it explored 13,844,127
+states in 221 s, too close to the limit, so it runs at 2 sets.
 
 Each rule of the two sections on the index was broken once in a copy of a model, and the model failed as listed.
+The checker's threads search in a different order in each run, so a broken copy can stop at a different error.
 
 .. list-table::
    :header-rows: 1
@@ -645,15 +673,25 @@ Each rule of the two sections on the index was broken once in a copy of a model,
    * - drop of an anchor equal to a write-out in flight removed
      - no error, the final index is the same
    * - no join at select
-     - two miss entries for one set, and a miss where the sequential rule hits
-   * - fill written with a look-up of its set in flight
+     - second miss of a set, or in another run a miss where the sequential rule hits
+   * - join only behind an anchor that waits for its fill, not behind a joined or replayed one
      - a miss where the sequential rule hits
+   * - missing anchor not pending, so look-ups in flight at its fill are not joined
+     - second miss of a set
+   * - missing anchor done when its read data arrives instead of when its fill reaches select
+     - second miss of a set, or in another run a look-up that read its set before the fill is taken as final
    * - replays newest first
-     - a miss where the sequential rule hits, and a different cache
-   * - no miss table reservation at issue
-     - select finds no free miss entry
+     - deadlock: the newest replay is joined behind an older joined anchor, the episode stops, and the anchors
+       left joined have no miss outstanding
    * - no replay
      - deadlock
+   * - fill written during an episode
+     - deadlock: the fill's episode replaces the active one, and an anchor joined to the first set is left
+       without a miss
+   * - replays not stopped when one misses
+     - no error, the next replay is joined behind the new miss and stops the replays
+   * - replays stopped neither by a miss nor by a join
+     - an anchor is replayed twice in one episode, and the episode does not end
 
 Two decisions came out of the models. A written index line carries zero in every slot without an entry of the
 current tag, and the reference model writes lines the same way. Since candidates do not depend on the cache,
@@ -663,9 +701,10 @@ measure of the look-up rules.
 The models leave out the datapath (hash, entry fields beyond check, count and position, the lowest position among
 several equal entries of a DRAM line), DRAM error responses, clear index, more than one buffer line or cache
 bank (they are independent), anchors with counts of 1 or less (they only take a reorder slot), and reset in
-mid-pass. A liveness run of the look-up model at two sets, requiring that every state can still reach a
-finished segment, passed once with 2.8 million states in 264 s. It is not part of ``make model`` because its
-proof alone took 224 s.
+mid-pass. ``make model`` checks no liveness beyond the deadlock checks and the look-up model's bound on replays.
+A liveness run of the look-up model, requiring that every state can still reach a finished segment, passed at 3
+anchors with 690,265 states in 50 s, and a copy without replays failed it. A run at 4 anchors had proved less than
+a tenth of its states after six minutes and was stopped.
 
 The counterexamples correspond to these testbench cases.
 
@@ -683,13 +722,15 @@ The counterexamples correspond to these testbench cases.
    * - pass 1 completion
      - Pass 2 starts right after pass 1 with write responses at the highest latency. No bucket read of pass 2 is
        issued before the last write response of pass 1.
-   * - join at select
+   * - join at select, and look-ups of a set in flight when its fill is written
      - Anchors of one hash at most two cycles apart in pass 2, such as a pattern of 16 bytes with one anchor in
-       each period. The set is read from DRAM once.
+       each period. The set is read from DRAM once. When the fill of the first miss is written while anchors of
+       the run still arrive, later anchors of the set are in the capture, compare and select steps and are joined.
+       The random DRAM latency decides whether a run reaches this, and the testbench does not report it.
    * - replay order
      - A set with a miss outstanding receives two later anchors of a second check value with different counts,
        the lower first. The number of bucket reads equals the reference model's.
-   * - miss table reservation
+   * - misses limited by the reorder queue
      - Random data at 300 cycles of DRAM latency in the workload and latency runs, at full rate.
-   * - fill with a look-up in flight
-     - Not reachable at the testbench's 40 to 300 cycles of latency. The condition is part of the fill logic.
+   * - fill waiting for an episode
+     - No case aims at it, and no run reports whether it is reached.

@@ -1,7 +1,7 @@
--- every set in one bank, so each look-up read blocks every fill
+-- both sets in one bank, so a fill takes the slot of a read
 const
   ANCHORS: 4;
-  SETS: 3;
+  SETS: 2;
   WAYS: 2;
   CHECKS: 3;
   ORDER_DEPTH: 3;
@@ -29,7 +29,8 @@ type
   SetLine: array [WayId] of Way;
   CacheTable: array [SetId] of SetLine;
 
-  AnchorState: enum { a_absent, a_waiting, a_joined, a_issued, a_missed, a_done, a_emitted };
+  AnchorState: enum { a_absent, a_waiting, a_issued, a_replaying, a_joined, a_missed, a_done, a_emitted };
+  Operation: enum { op_new, op_replay, op_fill };
 
   Anchor: record
     state: AnchorState;
@@ -39,31 +40,34 @@ type
     candidate: Position;
     expected: Position;
     expected_miss: boolean;
+    replayed: boolean;
   end;
 
   Stage: record
     valid: boolean;
     anchor: AnchorId;
-    replay: boolean;
+    operation: Operation;
   end;
 
-  CompareStage: record
+  DataStage: record
     valid: boolean;
     anchor: AnchorId;
-    replay: boolean;
+    operation: Operation;
+    stale: boolean;
     data: SetLine;
   end;
 
   SelectStage: record
     valid: boolean;
     anchor: AnchorId;
-    replay: boolean;
+    operation: Operation;
+    stale: boolean;
     hit: boolean;
     hit_position: Position;
     victim: WayId;
   end;
 
-  MissState: enum { m_free, m_reading, m_filling, m_replaying };
+  MissState: enum { m_free, m_reading, m_filling, m_sent };
 
   Miss: record
     state: MissState;
@@ -81,12 +85,18 @@ var
   arrived: AnchorCount;
   emitted: AnchorCount;
   read_stage: Stage;
-  compare_stage: CompareStage;
+  capture_stage: DataStage;
+  compare_stage: DataStage;
   select_stage: SelectStage;
   cache: CacheTable;
   misses: MissTable;
   dram_queue: array [MissId] of MissId;
   dram_queued: MissCount;
+  episode_active: boolean;
+  episode_ready: boolean;
+  episode_stop: boolean;
+  episode_set: SetId;
+  episode_vector: array [AnchorId] of boolean;
 
   -- sequential rule, kept beside the hardware
   reference: CacheTable;
@@ -96,10 +106,8 @@ function DramPosition(set: SetId; check: Check): Position;
 begin
   if set = 0 then
     if check = 0 then return 1; elsif check = 1 then return 2; else return NEGATIVE; end;
-  elsif set = 1 then
-    if check = 2 then return 1; else return NEGATIVE; end;
   else
-    return 2;
+    if check = 2 then return 1; else return NEGATIVE; end;
   end;
 end;
 
@@ -171,52 +179,107 @@ begin
   return found;
 end;
 
-function SetInPipeline(set: SetId): boolean;
+-- the fill register holds one fill at a time
+function SentMiss(table: MissTable): MissCount;
+var found: MissCount;
 begin
-  return (read_stage.valid & anchors[read_stage.anchor].set = set)
-    | (compare_stage.valid & anchors[compare_stage.anchor].set = set)
-    | (select_stage.valid & anchors[select_stage.anchor].set = set);
+  found := MISSES;
+  for m: MissId do
+    if table[m].state = m_sent then
+      found := m;
+    end;
+  end;
+  return found;
 end;
 
-function NewInPipeline(read: Stage; compare: CompareStage; select: SelectStage): MissCount;
-var n: MissCount;
+function Pending(state: AnchorState): boolean;
 begin
-  n := 0;
-  if read.valid & !read.replay then n := n + 1; end;
-  if compare.valid & !compare.replay & n < MISSES then n := n + 1; end;
-  if select.valid & !select.replay & n < MISSES then n := n + 1; end;
-  return n;
+  return state = a_joined | state = a_missed | state = a_replaying;
 end;
 
 procedure ClearStage(var stage: Stage);
 begin
   stage.valid := false;
   undefine stage.anchor;
-  undefine stage.replay;
+  undefine stage.operation;
 end;
 
-procedure Cycle(arrive: boolean; set: SetId; check: Check; count: Count; respond: boolean; ready: boolean);
+procedure ClearDataStage(var stage: DataStage);
+begin
+  stage.valid := false;
+  undefine stage.anchor;
+  undefine stage.operation;
+  undefine stage.stale;
+  for w: WayId do ClearWay(stage.data[w]); end;
+end;
+
+procedure ClearSelectStage(var stage: SelectStage);
+begin
+  stage.valid := false;
+  undefine stage.anchor;
+  undefine stage.operation;
+  undefine stage.stale;
+  undefine stage.hit;
+  undefine stage.hit_position;
+  undefine stage.victim;
+end;
+
+-- choices that change nothing in a state are not fired, so each state is reached once per outcome
+function CanRespond(): boolean;
+begin
+  return dram_queued > 0
+         & !exists f: MissId do misses[f].state = m_filling | misses[f].state = m_sent endexists;
+end;
+
+function CanEmit(): boolean;
+begin
+  return emitted < ANCHORS & anchors[emitted].state = a_done;
+end;
+
+function CanDeferReplay(): boolean;
+begin
+  return episode_active & episode_ready & !episode_stop
+         & exists i: AnchorId do episode_vector[i] & anchors[i].state = a_joined endexists
+         & exists i: AnchorId do anchors[i].state = a_waiting endexists;
+end;
+
+procedure Cycle(arrive: boolean; set: SetId; check: Check; count: Count; respond: boolean; ready: boolean;
+                replay_first: boolean);
 var old_anchors: AnchorTable;
 var old_misses: MissTable;
 var old_read: Stage;
-var old_compare: CompareStage;
+var old_capture: DataStage;
+var old_compare: DataStage;
 var old_select: SelectStage;
-var old_cache: CacheTable;
 var old_queued: MissCount;
-var write_done: boolean;
+var old_active: boolean;
+var old_ready: boolean;
+var old_stop: boolean;
+var old_set: SetId;
+var old_vector: array [AnchorId] of boolean;
+var written: boolean;
+var written_set: SetId;
+var stale: boolean;
+var older_pending: boolean;
+var start: boolean;
 var m: MissCount;
 var a: AnchorId;
 var s: SetId;
 var chosen: AnchorCount;
-var free: MissCount;
 begin
   old_anchors := anchors;
   old_misses := misses;
   old_read := read_stage;
+  old_capture := capture_stage;
   old_compare := compare_stage;
   old_select := select_stage;
-  old_cache := cache;
   old_queued := dram_queued;
+  old_active := episode_active;
+  old_ready := episode_ready;
+  old_stop := episode_stop;
+  if episode_active then old_set := episode_set; else undefine old_set; end;
+  old_vector := episode_vector;
+  start := false;
 
   -- result port, in anchor order
   if ready & emitted < ANCHORS then
@@ -229,31 +292,25 @@ begin
       undefine anchors[emitted].candidate;
       undefine anchors[emitted].expected;
       undefine anchors[emitted].expected_miss;
+      anchors[emitted].replayed := false;
       emitted := emitted + 1;
     end;
   end;
 
-  -- fill write, only in a cycle without a read and with no look-up of its set in flight
-  write_done := false;
-  if !old_read.valid then
-    for f: MissId do
-      if !write_done & old_misses[f].state = m_filling then
-        s := old_misses[f].set;
-        if !(old_compare.valid & old_anchors[old_compare.anchor].set = s)
-           & !(old_select.valid & old_anchors[old_select.anchor].set = s) then
-          cache[s][old_misses[f].victim] := old_misses[f].fill;
-          misses[f].state := m_replaying;
-          undefine misses[f].owner;
-          undefine misses[f].victim;
-          ClearWay(misses[f].fill);
-          write_done := true;
-        end;
-      end;
-    end;
+  -- fill write in the read step
+  written := false;
+  undefine written_set;
+  if old_read.valid & old_read.operation = op_fill then
+    m := SentMiss(old_misses);
+    assert m < MISSES & old_misses[m].owner = old_read.anchor "fill write without its miss";
+    written := true;
+    written_set := old_misses[m].set;
+    cache[written_set][old_misses[m].victim] := old_misses[m].fill;
   end;
 
-  -- dram read data, one id so in request order
-  if respond & old_queued > 0 then
+  -- dram read data, one id so in request order, into the one fill register
+  if respond & old_queued > 0
+     & !exists f: MissId do old_misses[f].state = m_filling | old_misses[f].state = m_sent endexists then
     m := dram_queue[0];
     assert old_misses[m].state = m_reading "read data for no outstanding miss";
     a := old_misses[m].owner;
@@ -262,9 +319,6 @@ begin
     misses[m].fill.check := old_anchors[a].check;
     misses[m].fill.count := old_anchors[a].count;
     misses[m].fill.position := DramPosition(misses[m].set, old_anchors[a].check);
-    assert old_anchors[a].state = a_missed "fill for an anchor that is not waiting";
-    anchors[a].state := a_done;
-    anchors[a].candidate := misses[m].fill.position;
     for q: MissId do
       if q + 1 < old_queued then
         dram_queue[q] := dram_queue[q + 1];
@@ -274,83 +328,125 @@ begin
     undefine dram_queue[dram_queued];
   end;
 
-  -- select, a look-up behind an outstanding miss of its set is joined to it
-  if old_select.valid then
+  -- select, the missing anchor stays pending until its fill is here
+  if old_select.valid & old_select.operation = op_fill then
+    a := old_select.anchor;
+    m := SentMiss(old_misses);
+    assert m < MISSES & old_misses[m].owner = a "fill select without its miss";
+    assert old_anchors[a].state = a_missed "fill for an anchor that is not waiting";
+    assert !old_active "fill during a replay episode";
+    anchors[a].state := a_done;
+    anchors[a].candidate := old_misses[m].fill.position;
+    misses[m].state := m_free;
+    undefine misses[m].set;
+    undefine misses[m].owner;
+    undefine misses[m].victim;
+    ClearWay(misses[m].fill);
+    start := true;
+    episode_set := old_misses[m].set;
+  elsif old_select.valid then
     a := old_select.anchor;
     s := old_anchors[a].set;
-    m := MissOf(old_misses, s);
-    if m < MISSES & (old_misses[m].state = m_reading | old_misses[m].state = m_filling) then
+    stale := old_select.stale | (written & written_set = s);
+    older_pending := exists i: AnchorId do
+      i < a & !isundefined(old_anchors[i].set) & old_anchors[i].set = s & Pending(old_anchors[i].state) endexists;
+    if older_pending then
       anchors[a].state := a_joined;
-    elsif old_select.hit then
-      assert m = MISSES | old_select.replay "look-up read before a fill of its set";
-      assert !old_anchors[a].expected_miss "hit where the sequential rule misses";
-      anchors[a].state := a_done;
-      anchors[a].candidate := old_select.hit_position;
+      if old_select.operation = op_replay then episode_stop := true; end;
     else
-      assert m = MISSES | old_select.replay "look-up read before a fill of its set";
-      assert old_anchors[a].expected_miss "miss where the sequential rule hits";
-      if m = MISSES then
+      assert !stale "look-up read before a fill of its set";
+      if old_select.hit then
+        assert !old_anchors[a].expected_miss "hit where the sequential rule misses";
+        anchors[a].state := a_done;
+        anchors[a].candidate := old_select.hit_position;
+      else
+        assert old_anchors[a].expected_miss "miss where the sequential rule hits";
+        assert MissOf(old_misses, s) = MISSES "second miss of a set";
+        m := MISSES;
         for f: MissId do
           if m = MISSES & misses[f].state = m_free then
             m := f;
           end;
         end;
-        assert m < MISSES "miss without a free miss table entry";
+        assert m < MISSES "miss without a free miss entry";
+        misses[m].state := m_reading;
+        misses[m].set := s;
+        misses[m].owner := a;
+        misses[m].victim := old_select.victim;
+        anchors[a].state := a_missed;
+        dram_queue[dram_queued] := m;
+        dram_queued := dram_queued + 1;
+        if old_select.operation = op_replay then episode_stop := true; end;
       end;
-      misses[m].state := m_reading;
-      misses[m].set := s;
-      misses[m].owner := a;
-      misses[m].victim := old_select.victim;
-      anchors[a].state := a_missed;
-      dram_queue[dram_queued] := m;
-      dram_queued := dram_queued + 1;
     end;
   end;
 
-  -- compare, read data of the set as it stood in the read cycle
+  -- compare
   if old_compare.valid then
     a := old_compare.anchor;
     select_stage.valid := true;
     select_stage.anchor := a;
-    select_stage.replay := old_compare.replay;
-    select_stage.hit := Hits(old_compare.data, old_anchors[a].check);
-    if select_stage.hit then
-      select_stage.hit_position := old_compare.data[HitWay(old_compare.data, old_anchors[a].check)].position;
-    else
+    select_stage.operation := old_compare.operation;
+    if old_compare.operation = op_fill then
+      undefine select_stage.stale;
+      undefine select_stage.hit;
       undefine select_stage.hit_position;
+      undefine select_stage.victim;
+    else
+      select_stage.stale := old_compare.stale | (written & written_set = old_anchors[a].set);
+      select_stage.hit := Hits(old_compare.data, old_anchors[a].check);
+      if select_stage.hit then
+        select_stage.hit_position := old_compare.data[HitWay(old_compare.data, old_anchors[a].check)].position;
+      else
+        undefine select_stage.hit_position;
+      end;
+      select_stage.victim := Victim(old_compare.data);
     end;
-    select_stage.victim := Victim(old_compare.data);
   else
-    select_stage.valid := false;
-    undefine select_stage.anchor;
-    undefine select_stage.replay;
-    undefine select_stage.hit;
-    undefine select_stage.hit_position;
-    undefine select_stage.victim;
+    ClearSelectStage(select_stage);
+  end;
+
+  -- capture
+  compare_stage := old_capture;
+  if old_capture.valid & old_capture.operation != op_fill then
+    compare_stage.stale := old_capture.stale | (written & written_set = old_anchors[old_capture.anchor].set);
   end;
 
   -- read
-  if old_read.valid then
-    assert !write_done "fill write in a read cycle";
-    compare_stage.valid := true;
-    compare_stage.anchor := old_read.anchor;
-    compare_stage.replay := old_read.replay;
-    compare_stage.data := old_cache[old_anchors[old_read.anchor].set];
+  if old_read.valid & old_read.operation != op_fill then
+    capture_stage.valid := true;
+    capture_stage.anchor := old_read.anchor;
+    capture_stage.operation := old_read.operation;
+    capture_stage.stale := false;
+    capture_stage.data := cache[old_anchors[old_read.anchor].set];
+  elsif old_read.valid then
+    ClearDataStage(capture_stage);
+    capture_stage.valid := true;
+    capture_stage.anchor := old_read.anchor;
+    capture_stage.operation := op_fill;
   else
-    compare_stage.valid := false;
-    undefine compare_stage.anchor;
-    undefine compare_stage.replay;
-    for w: WayId do ClearWay(compare_stage.data[w]); end;
+    ClearDataStage(capture_stage);
   end;
 
-  -- issue, replays first, a waiting fill holds the issue
+  -- issue, a fill outside an episode, then a replay, then a new anchor
   ClearStage(read_stage);
-  if !exists f: MissId do old_misses[f].state = m_filling endexists then
-    chosen := ANCHORS;
-    for i: AnchorId do
-      if chosen = ANCHORS & old_anchors[i].state = a_joined then
-        m := MissOf(old_misses, old_anchors[i].set);
-        if m < MISSES & old_misses[m].state = m_replaying then
+  chosen := ANCHORS;
+  m := MISSES;
+  for f: MissId do
+    if m = MISSES & old_misses[f].state = m_filling then
+      m := f;
+    end;
+  end;
+  if m < MISSES & !old_active then
+    read_stage.valid := true;
+    read_stage.anchor := old_misses[m].owner;
+    read_stage.operation := op_fill;
+    misses[m].state := m_sent;
+  else
+    if old_active & old_ready & !old_stop
+       & (replay_first | !exists i: AnchorId do old_anchors[i].state = a_waiting endexists) then
+      for i: AnchorId do
+        if chosen = ANCHORS & old_vector[i] & old_anchors[i].state = a_joined then
           chosen := i;
         end;
       end;
@@ -358,8 +454,10 @@ begin
     if chosen < ANCHORS then
       read_stage.valid := true;
       read_stage.anchor := chosen;
-      read_stage.replay := true;
-      anchors[chosen].state := a_issued;
+      read_stage.operation := op_replay;
+      assert !old_anchors[chosen].replayed "anchor replayed twice in one episode";
+      anchors[chosen].state := a_replaying;
+      anchors[chosen].replayed := true;
     else
       for i: AnchorId do
         if chosen = ANCHORS & old_anchors[i].state = a_waiting then
@@ -367,20 +465,40 @@ begin
         end;
       end;
       if chosen < ANCHORS then
-        free := 0;
-        for f: MissId do
-          if old_misses[f].state = m_free then free := free + 1; end;
-        end;
-        if MissOf(old_misses, old_anchors[chosen].set) < MISSES then
-          anchors[chosen].state := a_joined;
-        elsif free > NewInPipeline(old_read, old_compare, old_select) then
-          read_stage.valid := true;
-          read_stage.anchor := chosen;
-          read_stage.replay := false;
-          anchors[chosen].state := a_issued;
-        end;
+        read_stage.valid := true;
+        read_stage.anchor := chosen;
+        read_stage.operation := op_new;
+        anchors[chosen].state := a_issued;
       end;
     end;
+  end;
+
+  -- episode, its joined anchors are gathered a cycle ahead and its end waits for the replays in flight
+  for i: AnchorId do
+    episode_vector[i] := old_active & !isundefined(old_anchors[i].set) & old_anchors[i].set = old_set
+                         & old_anchors[i].state = a_joined;
+  end;
+  if start then
+    episode_active := true;
+    episode_ready := false;
+    episode_stop := false;
+  elsif old_active & old_ready
+        & (old_stop | !exists i: AnchorId do old_vector[i] & old_anchors[i].state = a_joined endexists)
+        & !(old_read.valid & old_read.operation = op_replay)
+        & !(old_capture.valid & old_capture.operation = op_replay)
+        & !(old_compare.valid & old_compare.operation = op_replay)
+        & !(old_select.valid & old_select.operation = op_replay)
+        & !(read_stage.valid & read_stage.operation = op_replay) then
+    episode_active := false;
+    episode_ready := false;
+    episode_stop := false;
+    undefine episode_set;
+    for i: AnchorId do
+      episode_vector[i] := false;
+      anchors[i].replayed := false;
+    end;
+  elsif old_active then
+    episode_ready := true;
   end;
 
   -- anchor input, position order
@@ -395,23 +513,11 @@ begin
     anchors[a].expected := ReferenceStep(reference[set], check, count, set);
     arrived := arrived + 1;
   end;
-
-  -- a replaying entry is freed once its set has nothing joined or in flight
-  for f: MissId do
-    if misses[f].state = m_replaying then
-      s := misses[f].set;
-      if !(exists i: AnchorId do anchors[i].state = a_joined & anchors[i].set = s endexists)
-         & !SetInPipeline(s) then
-        misses[f].state := m_free;
-        undefine misses[f].set;
-      end;
-    end;
-  end;
 end;
 
 function Finished(): boolean;
 begin
-  return emitted = ANCHORS & forall m: MissId do misses[m].state = m_free endforall;
+  return emitted = ANCHORS & !episode_active & forall m: MissId do misses[m].state = m_free endforall;
 end;
 
 procedure Restart();
@@ -424,20 +530,15 @@ begin
     undefine anchors[i].candidate;
     undefine anchors[i].expected;
     undefine anchors[i].expected_miss;
+    anchors[i].replayed := false;
+    episode_vector[i] := false;
   end;
   arrived := 0;
   emitted := 0;
   ClearStage(read_stage);
-  compare_stage.valid := false;
-  undefine compare_stage.anchor;
-  undefine compare_stage.replay;
-  for w: WayId do ClearWay(compare_stage.data[w]); end;
-  select_stage.valid := false;
-  undefine select_stage.anchor;
-  undefine select_stage.replay;
-  undefine select_stage.hit;
-  undefine select_stage.hit_position;
-  undefine select_stage.victim;
+  ClearDataStage(capture_stage);
+  ClearDataStage(compare_stage);
+  ClearSelectStage(select_stage);
   for s: SetId do
     for w: WayId do
       ClearWay(cache[s][w]);
@@ -453,29 +554,34 @@ begin
     undefine dram_queue[m];
   end;
   dram_queued := 0;
-end;
-
--- set 2 takes one check value only, enough to fill the miss table
-ruleset set: SetId; check: Check; count: Count; respond: boolean; ready: boolean do
-  rule "cycle with an anchor"
-    arrived < ANCHORS & arrived - emitted < ORDER_DEPTH & (set < 2 | (check = 0 & count = 2))
-  ==>
-  begin
-    Cycle(true, set, check, count, respond, ready);
-  end;
+  episode_active := false;
+  episode_ready := false;
+  episode_stop := false;
+  undefine episode_set;
 end;
 
 -- one firing is one clock cycle
-ruleset respond: boolean; ready: boolean do
-  rule "cycle"
-    !Finished()
+ruleset set: SetId; check: Check; count: Count; respond: boolean; ready: boolean; replay_first: boolean do
+  rule "cycle with an anchor"
+    arrived < ANCHORS & arrived - emitted < ORDER_DEPTH
+    & (!respond | CanRespond()) & (!ready | CanEmit()) & (replay_first | CanDeferReplay())
   ==>
   begin
-    Cycle(false, 0, 0, 2, respond, ready);
+    Cycle(true, set, check, count, respond, ready, replay_first);
   end;
 end;
 
-invariant "one miss table entry a set"
+ruleset respond: boolean; ready: boolean; replay_first: boolean do
+  rule "cycle"
+    !Finished()
+    & (!respond | CanRespond()) & (!ready | CanEmit()) & (replay_first | CanDeferReplay())
+  ==>
+  begin
+    Cycle(false, 0, 0, 2, respond, ready, replay_first);
+  end;
+end;
+
+invariant "one miss entry a set"
   forall m: MissId do forall n: MissId do
     m = n | misses[m].state = m_free | misses[n].state = m_free | misses[m].set != misses[n].set
   endforall endforall;
