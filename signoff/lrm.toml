@@ -41,6 +41,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL only carries the ports"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every DRAM transfer is one 32-byte line, so the low five address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast",
+         "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "single-beat INCR transfers of 32 bytes with all strobes on ID 0 for writes, fixed by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rlast"]
+reason = "all writes use ID 0, and every read is a single beat, so these carry nothing the engine needs"
+
 [power]
 mode = "func"
 workload = "test=workload"
