@@ -2,6 +2,7 @@ module lrm_axi (
   input  logic clk,
   input  logic rst,
   input  logic rst_port,
+  input  logic test_en,
   input  logic idx_rd_req_valid,
   input  logic [2:0] idx_rd_req_id,
   input  logic [39:0] idx_rd_req_addr,
@@ -102,20 +103,73 @@ module lrm_axi (
     .out_ready(m_axi_arready)
   );
 
-  // writes, address and data taken together
-  logic aw_ready;
-  logic w_ready;
-  logic wr_take;
+  // writes, address and data taken together. two front registers come first, because the write-out sits about
+  // two clock periods of wire from the port; each loads in every cycle in which it is free, so that its clock
+  // gate sees only a local flop
+  logic         front_valid;
+  logic [34:0]  front_addr;
+  logic [255:0] front_data;
+  logic         middle_valid;
+  logic [34:0]  middle_addr;
+  logic [255:0] middle_data;
+  logic         middle_clk;
+  logic         front_clk;
+  logic         aw_ready;
+  logic         w_ready;
+  logic         wr_take;
 
-  assign idx_wr_req_ready = aw_ready & w_ready;
-  assign wr_take = idx_wr_req_valid & idx_wr_req_ready;
+  assign idx_wr_req_ready = ~middle_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      middle_valid <= 1'b0;
+      front_valid <= 1'b0;
+    end else begin
+      if (middle_valid) begin
+        middle_valid <= front_valid;
+      end else begin
+        middle_valid <= idx_wr_req_valid;
+      end
+      if (front_valid) begin
+        front_valid <= ~(aw_ready & w_ready);
+      end else begin
+        front_valid <= middle_valid;
+      end
+    end
+  end
+
+  lrm_clock_gate u_middle_gate (
+    .clk(clk),
+    .enable(~middle_valid),
+    .test_enable(test_en),
+    .gated_clk(middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_addr <= idx_wr_req_addr[39:5];
+    middle_data <= idx_wr_req_data;
+  end
+
+  lrm_clock_gate u_front_gate (
+    .clk(clk),
+    .enable(~front_valid),
+    .test_enable(test_en),
+    .gated_clk(front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    front_addr <= middle_addr;
+    front_data <= middle_data;
+  end
+
+  assign wr_take = front_valid & aw_ready & w_ready;
 
   // index writes are rare, so these slices run at half rate without a skid register
   lrm_axi_slice #(.WIDTH(35), .SKID(1'b0)) u_aw (
     .clk(clk),
     .rst(rst_port),
     .in_valid(wr_take),
-    .in_data(idx_wr_req_addr[39:5]),
+    .in_data(front_addr),
     .in_ready(aw_ready),
     .out_valid(m_axi_awvalid),
     .out_data(m_axi_awaddr[39:5]),
@@ -126,7 +180,7 @@ module lrm_axi (
     .clk(clk),
     .rst(rst_port),
     .in_valid(wr_take),
-    .in_data(idx_wr_req_data),
+    .in_data(front_data),
     .in_ready(w_ready),
     .out_valid(m_axi_wvalid),
     .out_data(m_axi_wdata),

@@ -172,9 +172,20 @@ module lrm_ctrl (
   assign beat_take = beat_valid & hash_ready & (dline_ready | (cfg_pass == PASS_ONE));
   assign beat_load = head_valid & ~head_user & in_segment & ~bist_hold & (~beat_valid | beat_take);
 
+  // the completion of a status record is taken from a local flop, because it comes from the far side of the die
+  logic status_finished;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_finished <= 1'b0;
+    end else begin
+      status_finished <= status_done;
+    end
+  end
+
   // status and clear beats stay at the head until their unit reports completion
   assign head_pop = beat_load | drop_stray | drop_inside | drop_reserved | start_pass1 | start_pass2 | start_bist
-                  | (status_wait & status_done) | (clear_wait & clear_done);
+                  | (status_wait & status_finished) | (clear_wait & clear_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,7 +218,7 @@ module lrm_ctrl (
 
       if (start_status) begin
         status_wait <= 1'b1;
-      end else if (status_done) begin
+      end else if (status_finished) begin
         status_wait <= 1'b0;
       end
 

@@ -45,6 +45,14 @@ module lrm_hash (
   logic               stage_a_valid;
   logic               stage_b_valid;
 
+  // the wide registers clear from a local copy of the segment start, a cycle late, which is safe because the first
+  // group arrives later still. the position and the end flag are seen by the histogram at once and keep the start.
+  logic restart;
+
+  always_ff @(posedge clk) begin
+    restart <= seg_start;
+  end
+
   // every group in flight may still add one anchor, so the queue is reserved ahead
   if (LANES == 16) begin : g_direct
     logic [5:0] occupancy_next;
@@ -139,7 +147,7 @@ module lrm_hash (
       early_position <= 6'd0;
     end else begin
       stage_a_valid <= group_valid;
-      if (seg_start) begin
+      if (restart) begin
         early_position <= 6'd0;
       end else if (group_valid && early_position < 6'(WINDOW)) begin
         early_position <= early_position + 6'(LANES);
@@ -245,7 +253,7 @@ module lrm_hash (
   assign push = stage_b_valid & (|hit);
 
   always_ff @(posedge clk) begin
-    if (seg_start) begin
+    if (restart) begin
       previous_hash <= 64'd0;
     end else if (stage_b_valid) begin
       previous_hash <= prefix_q[LANES-1] ^ lane_carried[LANES-1];
@@ -347,7 +355,7 @@ module lrm_hash (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | seg_start) begin
+    if (rst | restart) begin
       frontier <= 32'd0;
     end else begin
       frontier <= anc_frontier;

@@ -142,7 +142,8 @@ module lrm_hist (
 
   assign join_request = pass_one & request_valid & same_as_request;
   assign join_data = pass_one & data_valid & same_as_data & ~join_request;
-  assign in_leave = in_valid & slot_free & ~sweep_active & ~sweeping & (join_request | join_data | ~pass_one | ~data_valid);
+  // a sweep starts only with the pipeline empty, so its local copy a cycle behind is enough to hold anchors back
+  assign in_leave = in_valid & slot_free & ~sweeping & (join_request | join_data | ~pass_one | ~data_valid);
   assign issue = in_leave & ~join_request & ~join_data;
   assign write_now = capture_valid & pass_one;
 

@@ -364,6 +364,19 @@ module lrm_index (
 
   assign ha_ready = pass_two ? lookup_ready : insert_ready;
 
+  // each macro group takes its own copy of the sweep, a cycle behind, to keep the broadcast off the macro inputs
+  logic       wcb_sweep;
+  logic [7:0] wcb_sweep_addr;
+  logic       bucket_sweep;
+  logic [7:0] bucket_sweep_addr;
+
+  always_ff @(posedge clk) begin
+    wcb_sweep <= sweep_active;
+    wcb_sweep_addr <= sweep_addr;
+    bucket_sweep <= sweep_active;
+    bucket_sweep_addr <= sweep_addr;
+  end
+
   // write-combining macros, bank k/4 and slot k%4
   for (genvar k = 0; k < 8; k++) begin : g_wcb
     logic        ce;
@@ -375,9 +388,9 @@ module lrm_index (
 
     // the flush walk owns a bank in the cycles it is granted
     assign flush_here = wcb_grant & (wcb_line[0] == 1'(k / 4));
-    assign ce = sweep_active | insert_wcb_ce[k] | flush_here;
-    assign we = sweep_active | insert_wcb_we[k] | (flush_here & wcb_write);
-    assign addr = sweep_active ? sweep_addr : (flush_here ? wcb_line[8:1] : insert_wcb_addr[k/4]);
+    assign ce = wcb_sweep | insert_wcb_ce[k] | flush_here;
+    assign we = wcb_sweep | insert_wcb_we[k] | (flush_here & wcb_write);
+    assign addr = wcb_sweep ? wcb_sweep_addr : (flush_here ? wcb_line[8:1] : insert_wcb_addr[k/4]);
     assign wd = insert_wcb_wd[k%4];
 
     lrm_sram #(.DEPTH(256), .WIDTH(64)) u_wcb_ram (
@@ -409,8 +422,8 @@ module lrm_index (
   logic [3:0][63:0] bucket_wd;
 
   always_comb begin
-    if (sweep_active) begin
-      bucket_addr = sweep_addr;
+    if (bucket_sweep) begin
+      bucket_addr = bucket_sweep_addr;
     end else if (pass_two) begin
       bucket_addr = lookup_addr;
     end else if (stage_grant) begin
@@ -430,7 +443,7 @@ module lrm_index (
     logic we;
 
     always_comb begin
-      if (sweep_active) begin
+      if (bucket_sweep) begin
         ce = 1'b1;
         we = 1'b1;
       end else if (pass_two) begin

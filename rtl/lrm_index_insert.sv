@@ -56,6 +56,7 @@ module lrm_index_insert (
   operation_t entry_op;
   operation_t input_op [2];
   operation_t read_op;
+  operation_t compare_op;
   operation_t write_op;
   operation_t retry_op [2];
   operation_t next_op;
@@ -66,6 +67,7 @@ module lrm_index_insert (
   logic       input_tail;
   logic       input_push;
   logic       read_valid;
+  logic       compare_valid;
   logic       write_valid;
   logic [1:0] retry_valid;
   logic [1:0] retry_waiting;
@@ -88,10 +90,9 @@ module lrm_index_insert (
   logic             write_drop;
   logic             write_evict;
   logic [3:0]       write_slot;
+  logic [3:0][63:0] line_entry;
   logic [1:0]       write_busy;
   logic [1:0]       write_same;
-  logic [7:0]       write_old_field;
-  logic [3:0][63:0] write_entries;
 
   logic       retry_pick;
   logic       retry_index;
@@ -123,11 +124,12 @@ module lrm_index_insert (
   assign stage_writing = write_stage;
 
   assign wcb_writing = write_valid & ~write_op.flush & ~write_drop & ~write_retry;
-  assign line_conflict = (wcb_writing & (write_op.line[0] == next_op.line[0])) | (write_valid & (write_op.line == next_op.line)) | (read_valid & (read_op.line == next_op.line));
+  assign line_conflict = (wcb_writing & (write_op.line[0] == next_op.line[0])) | (write_valid & (write_op.line == next_op.line)) | (compare_valid & (compare_op.line == next_op.line));
 
   // no read while an operation turns back, so that at most two wait for a retry
   // the flush walk of the write-out side holds a bank before this read
-  assign read_go = (read_from_retry | (issue_valid & ~|retry_valid)) & ~line_conflict & ~write_stage & ~write_retry & ~stage_other & ~(wcb_other & (wcb_other_bank == next_op.line[0])) & ~rewind;
+  // a read waits while the one before it returns, so that the captured line stays with the operation to its write
+  assign read_go = (read_from_retry | (issue_valid & ~|retry_valid)) & ~read_valid & ~line_conflict & ~write_stage & ~write_retry & ~stage_other & ~(wcb_other & (wcb_other_bank == next_op.line[0])) & ~rewind;
   assign issue_take = read_go & ~read_from_retry;
 
   // two input registers give a ready that comes from a register
@@ -143,18 +145,12 @@ module lrm_index_insert (
     end
   end
 
-  logic previous_clk;
-
-  lrm_clock_gate u_previous_gate (
-    .clk(clk),
-    .enable(anchor_take),
-    .test_enable(test_en),
-    .gated_clk(previous_clk)
-  );
-
-  always_ff @(posedge previous_clk) begin
-    previous_bucket <= anchor_bucket;
-    previous_check <= anchor_check;
+  // a plain enable rather than a clock gate, because a gate for these few flops lands far from them
+  always_ff @(posedge clk) begin
+    if (anchor_take) begin
+      previous_bucket <= anchor_bucket;
+      previous_check <= anchor_check;
+    end
   end
 
   // input registers
@@ -281,7 +277,7 @@ module lrm_index_insert (
     end
   end
 
-  assign stage_wd = write_stage ? write_entries : '0;
+  assign stage_wd = write_stage ? line_entry : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -293,9 +289,11 @@ module lrm_index_insert (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      compare_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_valid <= read_valid & ~(rewind & read_op.flush);
+      compare_valid <= read_valid & ~(rewind & read_op.flush);
+      write_valid <= compare_valid & ~(rewind & compare_op.flush);
     end
   end
 
@@ -303,9 +301,43 @@ module lrm_index_insert (
     read_op <= next_op;
   end
 
-  // compare the read data
-  logic [3:0][63:0] line_entry;
-  logic [1:0][3:0][63:0] staged_entry;
+  // capture the read data of the bank, next to the macros
+  logic [1:0][3:0]       staged_used;
+  logic [1:0][3:0][23:0] staged_check;
+  logic [1:0][7:0]       staged_field;
+  logic [1:0]            zero_seen;
+  logic [1:0]            zero_early;
+  logic                  capture_clk;
+
+  // a slot cleared while the operation is read or compared is free
+  assign zero_early[0] = zero_event & (zero_line == read_op.line) & ~zero_slot;
+  assign zero_early[1] = zero_event & (zero_line == read_op.line) & zero_slot;
+  assign zero_here[0] = zero_event & (zero_line == compare_op.line) & ~zero_slot;
+  assign zero_here[1] = zero_event & (zero_line == compare_op.line) & zero_slot;
+
+  lrm_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(test_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    compare_op <= read_op;
+    zero_seen <= zero_early;
+    for (int s = 0; s < 4; s++) begin
+      line_entry[s] <= wcb_rd[{read_op.line[0], 2'(s)}];
+    end
+    for (int x = 0; x < 2; x++) begin
+      for (int s = 0; s < 4; s++) begin
+        staged_used[x][s] <= |stage_rd[{read_op.line[0], 1'(x), 2'(s)}][31:0];
+        staged_check[x][s] <= stage_rd[{read_op.line[0], 1'(x), 2'(s)}][63:40];
+      end
+      staged_field[x] <= stage_rd[{read_op.line[0], 1'(x), 2'b00}][39:32];
+    end
+  end
+
+  // compare the captured data
   logic [3:0] line_used;
   logic [3:0] line_equal;
   logic       line_same;
@@ -319,26 +351,20 @@ module lrm_index_insert (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      line_entry[s] = wcb_rd[{read_op.line[0], 2'(s)}];
       line_used[s] = |line_entry[s][31:0];
-      line_equal[s] = line_used[s] & (line_entry[s][63:40] == read_op.check);
+      line_equal[s] = line_used[s] & (line_entry[s][63:40] == compare_op.check);
     end
-    line_same = line_used[0] & (line_entry[0][39:32] == read_op.field);
+    line_same = line_used[0] & (line_entry[0][39:32] == compare_op.field);
     for (int x = 0; x < 2; x++) begin
       staged_hold[x] = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        staged_entry[x][s] = stage_rd[{read_op.line[0], 1'(x), 2'(s)}];
-        staged_hold[x] = staged_hold[x] | ((|staged_entry[x][s][31:0]) & (staged_entry[x][s][63:40] == read_op.check));
+        staged_hold[x] = staged_hold[x] | (staged_used[x][s] & (staged_check[x][s] == compare_op.check));
       end
-      staged_busy[x] = |staged_entry[x][0][31:0];
-      staged_hold[x] = staged_hold[x] & (staged_entry[x][0][39:32] == read_op.field);
-      staged_same[x] = staged_busy[x] & (staged_entry[x][0][39:32] == line_entry[0][39:32]);
+      staged_busy[x] = staged_used[x][0];
+      staged_hold[x] = staged_hold[x] & (staged_field[x] == compare_op.field);
+      staged_same[x] = staged_busy[x] & (staged_field[x] == line_entry[0][39:32]);
     end
   end
-
-  // a slot cleared in this cycle is free
-  assign zero_here[0] = zero_event & (zero_line == read_op.line) & ~zero_slot;
-  assign zero_here[1] = zero_event & (zero_line == read_op.line) & zero_slot;
 
   // the compares are registered, and the decision is taken from them in the write stage
   always_comb begin
@@ -369,21 +395,19 @@ module lrm_index_insert (
 
   lrm_clock_gate u_write_gate (
     .clk(clk),
-    .enable(read_valid),
+    .enable(compare_valid),
     .test_enable(test_en),
     .gated_clk(write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_op <= read_op;
+    write_op <= compare_op;
     write_used <= line_used;
     write_equal <= |line_equal;
     write_same_field <= line_same;
     write_hold <= |staged_hold;
-    write_busy <= staged_busy & ~zero_here;
+    write_busy <= staged_busy & ~zero_seen & ~zero_here;
     write_same <= staged_same;
-    write_old_field <= line_entry[0][39:32];
-    write_entries <= line_entry;
   end
 
   // a staging slot freed while this operation waited makes it try again
@@ -456,10 +480,10 @@ module lrm_index_insert (
   // write-out of the evicted line, or the flush read of a whole line
   assign push_valid = write_stage | flush_push;
   assign push_flush = write_op.flush;
-  assign push_bucket = {write_old_field, write_op.line};
+  assign push_bucket = {line_entry[0][39:32], write_op.line};
   assign push_slot = write_busy[0];
   assign push_wait = write_busy[0] ? write_same[0] : write_same[1];
 
-  assign flush_done = flush_walked & ~issue_valid & ~read_valid & ~write_valid & ~|retry_valid;
+  assign flush_done = flush_walked & ~issue_valid & ~read_valid & ~compare_valid & ~write_valid & ~|retry_valid;
 
 endmodule

@@ -439,6 +439,7 @@ module lrm_top (
     .clk(clk),
     .rst(rst[6]),
     .rst_port(rst_port),
+    .test_en(test_en),
     .idx_rd_req_valid(idx_rd_req_valid),
     .idx_rd_req_id(idx_rd_req_id),
     .idx_rd_req_addr(idx_rd_req_addr),
