@@ -13,7 +13,7 @@ SIMULATE = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -nospecify \
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the real folder of
 # build with its inputs one folder below. Scan shift is held off and the tied-low scan outputs are left out.
 # An x of the source, as from a read past the end of an array, may take any value in the netlist.
-EQUIV_STAGE ?= 5_route
+EQUIV_STAGE ?= 5_4_eco
 EQUIV_THREADS := 8
 EQUIV_WALL_S ?= 780
 EQUIV_DIR = $(shell readlink -f build)/equiv/$(EQUIV_STAGE)
