@@ -26,8 +26,8 @@ signoff-ci:
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(ROUTER_BATCH) scripts/check_floorplan.tcl
 
-# the last stage that the integration run reaches, detailed routing with fill
-CHECK_STAGE ?= 5_route
+# the last stage that the integration run reaches, detailed routing with the hold repair and fill
+CHECK_STAGE ?= 5_4_eco
 
 check-flow: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	$(PYTHON) scripts/check_flow.py $(FLOW_REPORTS) $(FLOW_BUILD)/logs/asap7/lrm/base $(CHECK_STAGE) signoff/pending

@@ -1,21 +1,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set block [ord::get_db_block]
-
-# the net a cell's output drives, and the cell that drives a net
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
 
 # a clock net fed from the port through buffers alone, with no clock gate on the way
 proc ungated {net} {
@@ -32,22 +18,6 @@ proc level_above {net} {
   set driver [driver_of $net]
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
   return [[$driver findITerm A] getNet]
-}
-
-# mean clock arrival at the registers, from every tenth clock pin
-proc register_latency {} {
-  set sum 0.0
-  set count 0
-  set step 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[incr step] % 10} continue
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$sum / max(1, $count)}]
 }
 
 estimate_parasitics -placement
@@ -202,42 +172,27 @@ detailed_placement
 check_placement -verbose
 
 # Placement estimates miss the detours of clock wires around the macros, and the registers in the strip under
-# the candidate line macros came out 40 ps late once routed. The layout is therefore routed globally once
-# here. A leaf buffer whose registers are then over 20 ps after the register mean, or a macro buffer over 10 ps,
-# takes its clock one level nearer the root. The global route step repairs hold after these moves.
+# the candidate line macros came out 40 ps late once routed. The layout is therefore routed globally once here,
+# and branches, port registers and macros are balanced on its estimates. Leaf buffers are not simply moved up a
+# level: that loaded small buffers higher in the tree and left whole branches 100 ps late.
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route
 estimate_parasitics -global_routing
 set mean [register_latency]
-set leaves_moved 0
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [output_net $inst]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} continue
-  set sum 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
-    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0 || $sum / $count - $mean <= 20.0} continue
-  set input [$inst findITerm A]
-  set above [level_above [$input getNet]]
-  if {$above eq [$input getNet]} continue
-  $input disconnect
-  $input connect $above
-  incr leaves_moved
-}
-set late_macros 0
+read_tree_nets
+
+lassign [balance_branches $mean] branches_moved
+puts "clock: after a global route, $branches_moved branches moved to another tree net"
+
+lassign [balance_port_registers [port_register_pins] $mean] moved spread
+puts [format "clock: after a global route, %d port registers moved to another leaf, from up to %.1f ps off the register mean" \
+  $moved $spread]
+
+set entries {}
 foreach entry $macro_buffers {
   lassign $entry name buffer
-  if {[get_property [get_pins $name/clk] arrival_max_rise] - $mean <= 10.0} continue
-  set input [$buffer findITerm A]
-  set above [level_above [$input getNet]]
-  if {$above eq [$input getNet]} continue
-  $input disconnect
-  $input connect $above
-  incr late_macros
+  lappend entries [list $name $buffer [macro_neighbours $name]]
 }
-puts "clock: after a global route, $leaves_moved leaf buffers and $late_macros macro buffers moved up a level"
+lassign [balance_macros $entries 60.0] moved spread
+puts [format "clock: after a global route, %d macro buffers moved to another tree net, from up to %.1f ps off their registers" \
+  $moved $spread]

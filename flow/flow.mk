@@ -16,8 +16,9 @@ RTL_INPUTS := $(RTL_FILES) $(wildcard rtl/*.svh) $(wildcard constraints/*.sdc) $
 FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/regions.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
 GRT_INPUTS := flow/grt_pre.tcl
+ECO_INPUTS := flow/eco.tcl flow/grt_pre.tcl
 FINISH_INPUTS := flow/power.tcl
 
 # A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is
@@ -29,7 +30,7 @@ $(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route finish early ir flow-times
+.PHONY: FORCE synth floorplan place cts grt route eco finish early ir flow-times
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS)))
@@ -38,7 +39,8 @@ $(eval $(call content_stamp,place,$(FLOW_BUILD)/sums/floorplan.sum $(PLACE_INPUT
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/sums/place.sum $(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,$(FLOW_BUILD)/sums/cts.sum $(GRT_INPUTS)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/sums/grt.sum))
-$(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/route.sum $(FINISH_INPUTS)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/sums/route.sum $(ECO_INPUTS)))
+$(eval $(call content_stamp,finish,$(FLOW_BUILD)/sums/eco.sum $(FINISH_INPUTS)))
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -46,6 +48,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/sums/synth.sum
@@ -83,9 +86,18 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/sums/rout
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_route RUN_LOG_NAME_STEM=5_route_report
 
-# the final report times both corners on extracted parasitics, and the drop is estimated on the routed grid
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/finish.sum
-	$(FLOW_MAKE) do-finish
+# Hold is mended on the routed and extracted layout, and the routing is completed around the new cells.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/eco.sum
+	rm -f $(FLOW_RESULTS)/5_4_eco.def
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) STAGE_DB=5_route RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_4_eco RUN_LOG_NAME_STEM=5_4_eco_report
+
+# The finish takes the repaired layout, which has its fill already, in place of the routed one. The final
+# report times both corners on extracted parasitics, and the drop is estimated on the routed grid.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/finish.sum
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(FLOW_MAKE) do-6_final.sdc do-6_report elapsed
 	$(FLOW_MAKE) do-gds
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_report
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir

@@ -3,7 +3,7 @@ load_design $::env(STAGE_DB).odb $::env(STAGE_DB).sdc
 
 # Placement estimates before the global route, its own estimates after it, and extraction once routed. The
 # extracted parasitics are read back for each corner, since one read serves only the first corner.
-set routed [regexp {^(5_2|5_route|6_)} $::env(STAGE_DB)]
+set routed [regexp {^(5_2|5_route|5_4|6_)} $::env(STAGE_DB)]
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
@@ -103,10 +103,15 @@ if {$routed} {
   }
   puts $out "unrouted_nets $unrouted"
 
-  # markers of the detailed router's last pass, and antenna faults by the technology's rules
+  # Markers of the detailed router's last pass, and antenna faults by the technology's rules. From the repair
+  # on, the last pass is that of the repair, if it routed.
   set markers -1
-  if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-    set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![regexp {^5_[23]|^5_route} $::env(STAGE_DB)] && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  }
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
     set markers [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
   }

@@ -26,7 +26,7 @@ def main(reports, logs, stage, pending):
             print(f"FAIL: unreadable line in {summary}: {line!r}")
             return 1
         figures[fields[0]] = float(fields[1])
-    needed = ALWAYS + (ROUTED if re.match(r"(5_2|5_route|6_)", stage) else ())
+    needed = ALWAYS + (ROUTED if re.match(r"(5_2|5_route|5_4|6_)", stage) else ())
     for key in needed:
         if key not in figures:
             print(f"FAIL: {summary} has no {key}")

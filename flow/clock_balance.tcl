@@ -1,0 +1,352 @@
+# the net a cell's output drives, and the cell that drives a net
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# mean clock arrival at the registers, from every tenth clock pin
+proc register_latency {} {
+  set sum 0.0
+  set count 0
+  set step 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[incr step] % 10} continue
+    set arrival [pin_arrival [$inst findITerm CLK]]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+# clock source of a tree net: the port, or the clock gate that its branch hangs from
+proc branch_source {net} {
+  set name [$net getName]
+  if {[info exists ::branch_sources($name)]} { return $::branch_sources($name) }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set source port
+  } elseif {![string match BUF* [[$driver getMaster] getName]]} {
+    set source [$driver getName]
+  } else {
+    set source [branch_source [[$driver findITerm A] getNet]]
+  }
+  set ::branch_sources($name) $source
+  return $source
+}
+
+# Change of arrival foretold below branches that moved to another tree net, by the name of the net that each
+# drives. It stays empty where the arrivals are timed afresh.
+set ::branch_shift {}
+proc shift_of {net} {
+  set shift 0.0
+  while {$net ne "NULL"} {
+    if {[dict exists $::branch_shift [$net getName]]} {
+      set shift [expr {$shift + [dict get $::branch_shift [$net getName]]}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $shift
+}
+
+# Tree nets by mean arrival at their loads, from up to eight of them, with the place of their driver. Leaf nets
+# are those that clock registers.
+proc read_tree_nets {} {
+  array unset ::branch_sources
+  set ::tree_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} continue
+    set arrivals {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+      if {[llength $arrivals] < 8} { lappend arrivals [pin_arrival $iterm] }
+    }
+    if {[llength $arrivals] == 0} continue
+    lassign [$inst getLocation] x y
+    dict set ::tree_nets [$net getName] [dict create arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      x [um $x] y [um $y] leaf $leaf source [branch_source $net] added 0]
+  }
+}
+
+# The tree net of one branch, near a point, whose arrival plus a given delay lies closest to a target, of a
+# kind: leaf, trunk (no leaf) or any. A micron away counts as a tenth of a picosecond, and a net takes at most
+# four new loads.
+proc nearest_in_time {x y source delay target reach kind} {
+  set best ""
+  set best_cost 0
+  dict for {name data} $::tree_nets {
+    if {[dict get $data source] ne $source || [dict get $data added] >= 4} continue
+    if {($kind eq "leaf" && ![dict get $data leaf]) || ($kind eq "trunk" && [dict get $data leaf])} continue
+    set distance [expr {abs([dict get $data x] - $x) + abs([dict get $data y] - $y)}]
+    if {$distance > $reach} continue
+    set cost [expr {abs([dict get $data arrival] + $delay - $target) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc register_clock_pin {pin} {
+  set clock [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+  if {[llength $clock] && [get_property $clock is_register_clock]} { return $clock }
+  return ""
+}
+
+# registers behind the inputs and ahead of the outputs, the clock and the test enables aside
+proc port_register_pins {} {
+  set pins {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] in {clk scan_en test_mode}} continue
+    foreach end [get_fanout -from $port -endpoints_only] {
+      set clock [register_clock_pin $end]
+      if {$clock ne ""} { dict set pins [get_full_name $clock] 1 }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {[get_property $start is_register_clock]} { dict set pins [get_full_name $start] 1 }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Port budgets count from the register mean, so a port register over 10 ps from it moves to the leaf net
+# nearby whose registers are clocked closest to the mean. Returns the count of moves, the largest offset
+# before them, and the nets that changed.
+proc balance_port_registers {pins mean} {
+  set block [ord::get_db_block]
+  set moved 0
+  set spread 0.0
+  set changed {}
+  foreach name $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [shift_of $net]}]
+    set offset [expr {$arrival - $mean}]
+    set spread [expr {max($spread, abs($offset))}]
+    if {abs($offset) <= 10.0 || ![dict exists $::tree_nets [$net getName]]} continue
+    set own [dict get $::tree_nets [$net getName]]
+    lassign [$iterm getAvgXY] found x y
+    set target [nearest_in_time [um $x] [um $y] [dict get $own source] [expr {$arrival - [dict get $own arrival]}] \
+      $mean 40.0 leaf]
+    if {$target eq "" || $target eq [$net getName]} continue
+    set predicted [expr {[dict get $::tree_nets $target arrival] + $arrival - [dict get $own arrival]}]
+    if {abs($predicted - $mean) > abs($offset) - 8.0} continue
+    $iterm disconnect
+    $iterm connect [$block findNet $target]
+    dict set ::tree_nets $target added [expr {[dict get $::tree_nets $target added] + 1}]
+    lappend changed $net [$block findNet $target]
+    incr moved
+  }
+  return [list $moved $spread $changed]
+}
+
+# registers that a macro exchanges data with
+proc macro_neighbours {name} {
+  set neighbours {}
+  foreach pin [get_pins $name/*] {
+    if {[get_name $pin] eq "clk" || [get_property $pin direction] ne "input"} continue
+    foreach start [get_fanin -to $pin -startpoints_only] {
+      if {[get_property $start is_register_clock]} { dict set neighbours [get_full_name $start] 1 }
+    }
+  }
+  foreach end [get_fanout -from [get_pins $name/rd_out*] -endpoints_only] {
+    set clock [register_clock_pin $end]
+    if {$clock ne ""} { dict set neighbours [get_full_name $clock] 1 }
+  }
+  return [dict keys $neighbours]
+}
+
+# A macro over 10 ps after the registers that it exchanges data with, or over 30 ps before them, takes its
+# buffer's clock from the tree net nearby that brings it closest to 15 ps before them, higher or lower in the
+# tree. Leaf nets are left to their registers. Macros are aimed early because their read paths are the long
+# ones, and the macro limits allow 30 ps early against 20 late. Entries are the macro's name, its
+# clock buffer and its neighbours. Returns the count of moves, the largest offset before them, the nets that
+# changed, and the macros that stay early, with their offsets.
+proc balance_macros {entries reach} {
+  set block [ord::get_db_block]
+  set moved 0
+  set spread 0.0
+  set changed {}
+  set early {}
+  foreach entry $entries {
+    lassign $entry name buffer neighbours
+    if {[llength $neighbours] == 0} continue
+    set target 0.0
+    foreach pin $neighbours {
+      set register [get_pins $pin]
+      set target [expr {$target + [get_property $register arrival_max_rise] \
+        + [shift_of [[sta::sta_to_db_pin $register] getNet]]}]
+    }
+    set target [expr {$target / [llength $neighbours] - 15.0}]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    if {[string match macro_clock_delay* [$net getName]]} continue
+    set shift [shift_of $net]
+    set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $shift}]
+    set delay [expr {$arrival - [pin_arrival $input] - $shift}]
+    set spread [expr {max($spread, abs($arrival - $target))}]
+    if {$arrival - $target <= 25.0 && $arrival - $target >= -15.0} continue
+    lassign [$input getAvgXY] found x y
+    set best [nearest_in_time [um $x] [um $y] port $delay $target $reach trunk]
+    if {$best eq "" || $best eq [$net getName]
+        || abs([dict get $::tree_nets $best arrival] + $delay - $target) > abs($arrival - $target) - 8.0} {
+      if {$arrival < $target} { lappend early [list $name $buffer [expr {$arrival - $target}]] }
+      continue
+    }
+    $input disconnect
+    $input connect [$block findNet $best]
+    dict set ::tree_nets $best added [expr {[dict get $::tree_nets $best added] + 1}]
+    lappend changed $net [$block findNet $best]
+    incr moved
+  }
+  return [list $moved $spread $changed $early]
+}
+
+# Registers below each tree net, as a sum of arrivals and a count, and the tree nets one level down
+proc subtree_arrivals {net} {
+  set name [$net getName]
+  if {[info exists ::subtree_sum($name)]} { return }
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+      set sum [expr {$sum + [pin_arrival $iterm]}]
+      incr count
+    } elseif {[string match BUF* $master]} {
+      set below [output_net $inst]
+      if {$below eq "NULL" || [string match macro_clock_* [$below getName]]} continue
+      subtree_arrivals $below
+      set sum [expr {$sum + $::subtree_sum([$below getName])}]
+      incr count $::subtree_count([$below getName])
+      lappend ::children($name) $below
+    }
+  }
+  set ::subtree_sum($name) $sum
+  set ::subtree_count($name) $count
+}
+
+proc drive_strength {inst} {
+  if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> strength]} { return $strength }
+  return 0
+}
+
+# whether a net lies in the branch below another
+proc lies_below {net above} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq $above} { return 1 }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# A branch whose registers are clocked over 15 ps from the register mean takes its clock from the tree net
+# nearby that brings it closest, higher or lower in the tree by up to 60 ps. Branches that clock only gated
+# registers stay, since their gates were balanced before. Only nets with a driver of BUFx6 or more take
+# new loads, and at most two each, so that no small buffer slows its own branch. Branches are taken from the
+# root down, and none below one that moved. Returns the count of moves and the nets that changed, and keeps
+# the foretold change of each branch.
+proc balance_branches {mean} {
+  set block [ord::get_db_block]
+  set changed {}
+  array unset ::subtree_sum
+  array unset ::subtree_count
+  array unset ::children
+  set queue {}
+  foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    subtree_arrivals [output_net $inst]
+    lappend queue [[output_net $inst] getName]
+  }
+  set branch_shift {}
+  set branches_moved 0
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$::subtree_count($name) == 0} continue
+    set offset [expr {$::subtree_sum($name) / $::subtree_count($name) - $mean}]
+    set driver [driver_of $net]
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set moved 0
+    if {abs($offset) > 15.0 && [dict exists $::tree_nets [$parent getName]]} {
+      lassign [$driver getLocation] x y
+      set x [um $x]
+      set y [um $y]
+      set best ""
+      set best_cost 0
+      set parent_arrival [dict get $::tree_nets [$parent getName] arrival]
+      dict for {candidate data} $::tree_nets {
+        if {$candidate eq [$parent getName] || [dict get $data source] ne "port" || [dict get $data added] >= 2} continue
+        set distance [expr {abs([dict get $data x] - $x) + abs([dict get $data y] - $y)}]
+        if {$distance > 60.0} continue
+        set predicted [expr {$offset + [dict get $data arrival] - $parent_arrival}]
+        if {abs($predicted - $offset) > 60.0} continue
+        set cost [expr {abs($predicted) + 0.1 * $distance}]
+        if {$best ne "" && $cost >= $best_cost} continue
+        set candidate_net [$block findNet $candidate]
+        if {[drive_strength [driver_of $candidate_net]] < 6 || [lies_below $candidate_net $name]} continue
+        set best $candidate
+        set best_cost $cost
+        set best_predicted $predicted
+      }
+      if {$best ne "" && abs($best_predicted) <= abs($offset) - 8.0} {
+        puts [format "clock: %s with %d registers %+.1f ps off the mean, from %s to %s, foretold %+.1f ps" \
+          $name $::subtree_count($name) $offset [$parent getName] $best $best_predicted]
+        $input disconnect
+        $input connect [$block findNet $best]
+        dict set ::tree_nets $best added [expr {[dict get $::tree_nets $best added] + 1}]
+        set shift [expr {$best_predicted - $offset}]
+        dict set branch_shift $name $shift
+        set below [list $name]
+        while {[llength $below]} {
+          set below [lassign $below next]
+          if {[dict exists $::tree_nets $next]} {
+            dict set ::tree_nets $next arrival [expr {[dict get $::tree_nets $next arrival] + $shift}]
+          }
+          if {[info exists ::children($next)]} {
+            foreach child $::children($next) { lappend below [$child getName] }
+          }
+        }
+        incr branches_moved
+        set moved 1
+      }
+    }
+    if {!$moved && [info exists ::children($name)]} {
+      foreach child $::children($name) { lappend queue [$child getName] }
+    }
+  }
+  set ::branch_shift $branch_shift
+  return [list $branches_moved $changed]
+}

@@ -1,0 +1,118 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source [file join [file dirname [info script]] grt_pre.tcl]
+set block [ord::get_db_block]
+
+# Hold is mended on extracted wires at both corners once it comes within 2 ps of failing, with a little in
+# hand for the wires of the new cells' neighbours, which the router moves too. Ends that the repair leaves, in
+# practice scan inputs straight from the next register, get a buffer of their own where setup has room.
+set hold_floor 2
+set hold_margin 5
+set hold_buffer BUFx2_ASAP7_75t_R
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_report
+
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc hold_slack {} {
+  return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+proc report_slack {label} {
+  puts [format "eco: %s, setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast" $label \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
+proc detailed_route_args {drc_report} {
+  return [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+}
+
+proc route_again {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route {*}[detailed_route_args $drc_report]
+
+  # antennas of the new wires
+  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas
+    detailed_route {*}[detailed_route_args $drc_report]
+  }
+}
+
+extract $spef
+report_slack "routed"
+
+remove_fillers
+set buffers_added 0
+set round 0
+
+while {[hold_slack] < $hold_floor && $round < 3} {
+  incr round
+
+  # Existing cells are locked, so that legalization moves only the new ones.
+  set before {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_pin_swap \
+    -match_cell_footprint -verbose
+
+  set index 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 50} continue
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_end_${round}_$index \
+      -net_name hold_end_${round}_$index
+    incr index
+  }
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a new or resized cell are removed and routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    if {![dict exists $before $name]} { incr buffers_added }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: hold round $round, [dict size $touched] nets to route again, $index ends buffered by hand"
+  route_again [dict values $touched] $drc_report
+  extract $spef
+  report_slack "hold round $round"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+puts "eco: $round hold rounds, $buffers_added hold buffers"
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
