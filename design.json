@@ -72,7 +72,7 @@
       "+test=errors +seed=4",
       "+test=bist +seed=5",
       "+test=bist_fault +ram_fault=u_verify.g_pool[2].u_pool_ram",
-      "+test=review +case=review_far,review_bucket,review_offsets +seed=6",
+      "+test=review +case=review_far,review_bucket,review_offsets,review_sketch,review_high +seed=6",
       "+test=review +case=review_tags,review_replay,review_sets +seed=7",
       "+test=review_edit +seed=8",
       "+test=review_runs +seed=9",

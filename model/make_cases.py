@@ -11,12 +11,16 @@ import lrm_model as model
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# dram layout shared by the cases, all below 2 MiB
+# dram layout shared by the cases, all below 2 MiB but for review_high
 WORKLOAD_BASE = 0x040000
 SEGMENT_BASES = [0x080000, 0x090000, 0x0A0000, 0x0B0000]
 INDEX_BASE = 0x100000
 INDEX_BASE_SECOND = 0x140000
 INDEX_BASE_THIRD = 0x180000
+
+# upper address bits set, with the low 22 bits near their carry
+HIGH_INDEX_BASE = (0x35A5A << 22) | 0x3FC000
+HIGH_SEGMENT_BASE = (0x0A5A5 << 22) | 0x3FF800
 
 
 class CaseRetry(Exception):
@@ -991,6 +995,189 @@ def make_bist(lanes, seed):
     return case, engine
 
 
+def make_review_sketch(lanes, seed):
+    # for each pair of sketch rows an anchor that occurs once, whose second row alone keeps the count 1 while
+    # colliding anchors raise its other seven counters to 2. DRAM holds an older entry of its check, which a
+    # look-up would take as a candidate
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    singles = []
+    while len(singles) < 4:
+        key, value = next(keys)
+        if all(model.bucket_of(value, 10) != model.bucket_of(other, 10) for _, other in singles):
+            singles.append((key, value))
+    wanted = {}
+    for number, (_, value) in enumerate(singles):
+        indices = model.sketch_indices(value)
+        for row in range(model.SKETCH_ROWS):
+            if row != 2 * number + 1:
+                wanted[(row, indices[row])] = (number, indices[2 * number + 1])
+    colliders = {}
+    while len(colliders) < len(wanted):
+        key, value = next(keys)
+        indices = model.sketch_indices(value)
+        for row in range(model.SKETCH_ROWS):
+            goal = wanted.get((row, indices[row]))
+            if goal is not None and (row, indices[row]) not in colliders and indices[2 * goal[0] + 1] != goal[1]:
+                colliders[(row, indices[row])] = key
+                break
+
+    ends = []
+    data = random_bytes(rng, 64 * (len(colliders) + len(singles) + 2))
+    order = [key for key, _ in singles] + list(colliders.values())
+    rng.shuffle(order)
+    for number, key in enumerate(order):
+        ends.append(64 * (number + 1) + 48)
+        put_key(data, ends[-1], key)
+
+    tag = 0x4C
+    case = Case("review_sketch", lanes)
+    for number, (_, value) in enumerate(singles):
+        line = (INDEX_BASE >> 5) + model.bucket_of(value, 10)
+        case.image[line] = model.entries_line([model.make_entry(model.check_of(value), tag, 40 + number), 0, 0, 0])
+    case.both_passes(data, tag, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    first_pass = engine.segments[0]
+    sketch = [[0] * model.SKETCH_COUNTERS for _ in range(model.SKETCH_ROWS)]
+    for _, value in first_pass["anchors"]:
+        for row, index in enumerate(model.sketch_indices(value)):
+            sketch[row][index] += 1
+    for number, (_, value) in enumerate(singles):
+        counts = [sketch[row][index] for row, index in enumerate(model.sketch_indices(value))]
+        odd = 2 * number + 1
+        if counts[odd] != 1 or min(counts[:odd] + counts[odd + 1:]) < 2:
+            raise CaseRetry("an anchor's rows do not give the planned counts")
+    segment = pass_two(engine)
+    if segment["bucket_reads"] != 0 or segment["candidates"]:
+        raise CaseRetry("some anchor is looked up")
+    return case, engine
+
+
+def make_review_high(lanes, seed):
+    # index and segment bases with high address bits set on both sides of a carry out of the low part, so the
+    # clear, the write-outs, the bucket reads and the line fetches all use every upper address bit
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    data = random_bytes(rng, 4096)
+    for end in (320, 1200, 1904):
+        put_key(data, end, next(keys)[0])
+    data[2304:2560] = data[192:448]
+    data[3072:3584] = data[1024:1536]
+    data[3600:4000] = data[1700:2100]
+    index_base = HIGH_INDEX_BASE
+    segment_base = HIGH_SEGMENT_BASE
+    tag = 0x4D
+    case = Case("review_high", lanes)
+    first = index_base >> 5
+    for line in range(first, first + 1024, 37):
+        case.image[line] = model.entries_line([model.make_entry(rng.randrange(1 << 24), tag, rng.randrange(1, 4096))
+                                               for _ in range(model.SLOTS)])
+    case.config(model.OP_CLEAR, 10, 0, 0, index_base)
+    case.both_passes(data, tag, segment_base, index_base, 10)
+    case.config(model.OP_STATUS)
+    case.region(index_base, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    buckets = {model.bucket_of(value, 10) for _, value in segment["anchors"]}
+    if not any(b < 512 for b in buckets) or not any(b >= 512 for b in buckets):
+        raise CaseRetry("the anchors do not reach both sides of the carry")
+    if len(segment["surviving"]) < 3:
+        raise CaseRetry("too few matches")
+    return case, engine
+
+
+CLUSTER = 8 * model.LITERAL_CUT + 256
+
+
+def clean_block(rng, keys, length, ends, lanes):
+    # random bytes with anchors only at the given window ends
+    while True:
+        block = random_bytes(rng, length)
+        for end in ends:
+            put_key(block, end, next(keys)[0])
+        if [p for p, _ in model.segment_anchors(bytes(block), lanes)] == list(ends):
+            return block
+
+
+def make_review_cluster(lanes, seed):
+    # six short repeats close together, eight full literal runs after the segment start, so that behind a held
+    # token port four spans wait for the tail, a fifth waits for room and the literal run before them must still
+    # go out. the spans after them wait in the comparators until the port is released
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+
+    # spans A and B start together under the longer span P, which cuts A to nothing and B to 100 bytes. A ends
+    # before the window of B and comes first, so B survives. B takes a lower comparator than A, because the
+    # window of X, covered by P, frees one just before B is allocated
+    block = clean_block(rng, keys, 400, (96, 176, 320, 352), lanes)
+
+    # four pairs in which the longer R cuts Q to 64 bytes, with a Q alone between the second and third pair, so
+    # that the cuts fall on each of the four resolver entries
+    pair = clean_block(rng, keys, 224, (48, 192), lanes)
+
+    # the sources come first, so that the one repeat among them, of A in the source of B, ends early
+    data = bytearray()
+    sources = {}
+    for name, content, first, stop in (("x", block, 140, 190), ("p", block, 0, 300), ("a", block, 200, 350),
+                                       ("b", block, 200, 400), ("q", pair, 0, 112), ("r", pair, 64, 224)):
+        data.extend(random_bytes(rng, 64 + (-len(data)) % 16))
+        sources[name] = len(data) - first
+        data.extend(content[first:stop])
+    regions = []
+    for number in range(6):
+        regions.append(len(data) + (-len(data)) % 16)
+        data.extend(random_bytes(rng, regions[-1] + 160 - len(data)))
+        put_key(data, regions[-1] + 64, next(keys)[0])
+    data.extend(random_bytes(rng, CLUSTER - len(data)))
+
+    starts = []
+    for source in regions:
+        starts.append(len(data))
+        data.extend(data[source + 16:source + 112])
+        data.extend(random_bytes(rng, 32))
+    data.extend(random_bytes(rng, 96 + (-len(data)) % 16))
+    target = len(data)
+    data.extend(block)
+    pairs = []
+    for number in range(5):
+        data.extend(random_bytes(rng, 32 + (-len(data)) % 16))
+        pairs.append(len(data))
+        data.extend(pair[:112] if number == 2 else pair)
+    data.extend(random_bytes(rng, CLUSTER + 2560 - len(data)))
+
+    case = Case("review_cluster", lanes, (40, 100))
+    case.both_passes(data, 0x4E, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    offsets = {name: target - source for name, source in sources.items()}
+    cluster = [(start, start + 96, start - source - 16) for start, source in zip(starts, regions)]
+    p_span = (target, target + 300, offsets["p"])
+    a_span = (target + 200, target + 350, offsets["a"])
+    b_span = (target + 200, target + 400, offsets["b"])
+    cuts = []
+    for number, place in enumerate(pairs):
+        if number == 2:
+            cuts.append((place, place + 112, place - sources["q"]))
+        else:
+            cuts.append((place, place + 64, place - sources["q"]))
+            cuts.append((place + 64, place + 224, place - sources["r"]))
+    late = [span for span in segment["surviving"] if span[0] >= CLUSTER]
+    if late != cluster + [p_span, (target + 300, target + 400, offsets["b"])] + cuts:
+        raise CaseRetry("the repeats do not resolve as planned")
+    fates = {(candidate.position, candidate.offset): candidate.fate for candidate in segment["candidates"]}
+    if fates.get((target + 176, offsets["x"])) != "covered" \
+            or [s for s in segment["spans"] if target <= s[0] < target + 400] != [p_span, a_span, b_span]:
+        raise CaseRetry("the candidates after the repeats do not act as planned")
+    if model.resolve_spans([p_span, b_span, a_span]) == model.resolve_spans([p_span, a_span, b_span]):
+        raise CaseRetry("the order of the two spans that start together changes nothing")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1013,6 +1200,9 @@ MAKERS = {
     "review_sets": make_review_sets,
     "review_offsets": make_review_offsets,
     "review_nested": make_review_nested,
+    "review_sketch": make_review_sketch,
+    "review_high": make_review_high,
+    "review_cluster": make_review_cluster,
     "bist": make_bist,
 }
 

@@ -1181,9 +1181,9 @@ module lrm_tb;
       end
       "review_runs": begin
         if (case_name == test) begin
-          case_name = "review_runs,review_tracks,review_lookup,review_trim,review_cover";
+          case_name = "review_runs,review_tracks,review_lookup,review_trim,review_cover,review_cluster";
         end
-        hold_cycles = 1500;
+        hold_cycles = 3000;
         scenario_cases("light");
       end
       "review", "review_far", "review_tags", "review_start", "review_spans": begin
