@@ -59,8 +59,15 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 
 ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
 
+# The whole sign-off and the project's own checks on the final layout; every one runs, and any miss fails.
+SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
-	signoff run signoff/lrm.toml
+	@status=0; \
+	signoff run signoff/lrm.toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv-ci || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

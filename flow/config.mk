@@ -20,9 +20,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# outline, from the synthesized area until the outline is frozen
+# Outline frozen with the RTL at 398.952 x 249.480 um, the size that 62% of the L-shaped core gave for the frozen
+# netlist; the utilization stays as the figure the width came from.
 export OUTLINE_UTILIZATION = 62
-export OUTLINE_WIDTH =
+export OUTLINE_WIDTH = 398.952
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

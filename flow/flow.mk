@@ -30,7 +30,7 @@ $(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route eco finish early ir flow-times
+.PHONY: FORCE synth floorplan place cts grt route eco finish early ir flow-times pictures
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS)))
@@ -122,3 +122,12 @@ ir:
 # wall time and peak memory of each step, from the logs
 flow-times:
 	$(FLOW_MAKE) elapsed
+
+# the pictures of the final layout in doc/images: all layers, and the macros and outline alone
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
+pictures:
+	test -f $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/images/layout.png PICTURE_NETS=1 \
+	  openroad -no_init -no_splash -exit -threads 4 flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/images/macros.png PICTURE_NETS=0 \
+	  openroad -no_init -no_splash -exit -threads 4 flow/picture.tcl

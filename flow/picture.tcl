@@ -9,5 +9,9 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros over the outline, without the supply straps
-save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+# cells, macros and signal wires over the outline, or the macros alone, without the supply straps
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {!$::env(PICTURE_NETS)} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -resolution 0.4 {*}$options $::env(PICTURE_FILE)
