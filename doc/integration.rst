@@ -8,8 +8,9 @@ long-range match preprocessor*.
 Views
 -----
 
-The hand-off views are written from the routed block at the frozen outline. The block has not been routed yet, so
-none of them exists today; this table gives what the package will hold.
+The hand-off views are written from the routed block at the frozen outline. The block routes to GDS, but the
+views other than the GDS, the routed netlist and the SPEF of each corner are not written yet; this table gives
+what the package will hold.
 
 ==============  ==============================================================
 view            contents
@@ -30,8 +31,8 @@ Outline and pins
 ----------------
 
 The outline is a 1.6:1 rectangle with a notch at the north-east corner, one third of the width by 40% of the
-height, for the LZ stage's history SRAMs. No cell, wire or strap of the block lies in the notch. The outline is
-frozen at RTL freeze from the frozen design's area at 62% utilization.
+height, for the LZ stage's history SRAMs. No cell, wire or strap of the block lies in the notch. The outline was
+frozen at RTL freeze from the frozen design's area at 62% utilization: 398.952 by 249.480 um.
 
 =====================================  ============================================
 pins                                   edge

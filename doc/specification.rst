@@ -563,8 +563,8 @@ starting utilization
 
 With the plan's 13,000 um2 of cells this gives H = 231 um and W = 370 um. The trial synthesis at 8 lanes gives
 17,850 um2 of cells, counting every flop at the size of its scan flop, and with a margin of 2.16 um between die
-and core a die of 395.3 by 246.8 um with a notch of 131.8 by 98.7 um. The outline is fixed from the frozen RTL's
-area at RTL freeze, and the README gives the frozen figures. The macros then take about 40% of the core.
+and core a die of 395.3 by 246.8 um with a notch of 131.8 by 98.7 um. The outline was fixed from the frozen RTL's
+area (18,788 um2 of cells counted so) at RTL freeze: a die of 398.952 by 249.480 um with a notch of 133.0 by 99.8 um. The macros then take about 40% of the core.
 
 Macro pins are on M4 at the macro's left edge, so the macros stand in columns, in facing pairs with one mirrored,
 around a channel of at least 10 um for pin access and hold buffers. Where rows would be too short for taps they

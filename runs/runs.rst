@@ -119,6 +119,56 @@ estimates. Records of the runs that decided something are beside this table.
      - 3,420
      - 
      - 55,652
+   * - 10
+     - commit fb094a1, as run 9
+     - 123,680
+     - global route
+     - -199
+     - -65 (global route)
+     - +2.8 fast with global-route parasitics (-122 with placement estimates)
+     - 3,420
+     - 
+     - 
+   * - f1 to f4
+     - commit fb094a1, flow changes of commit b2ebb3c
+     - 123,680
+     - GDS
+     - -157 to -208 (routed, extracted)
+     - 
+     - -3.8 to +10.2 (routed)
+     - 32 to 420
+     - 0 to 13
+     - 
+   * - 11
+     - commit 7baaa93, every unit pipelined
+     - 115,540
+     - global route
+     - -68
+     - -8.5 (global route)
+     - -0.6 fast
+     - 245
+     - 
+     - 
+   * - 12
+     - commit 4d02803, RTL frozen at 9dfa70f
+     - 117,473
+     - GDS, whole sign-off
+     - -10.4 (routed, after hold repair; -33.6 at global route)
+     - -0.24 (routed)
+     - +12.5 fast, +17.4 slow (routed)
+     - 109
+     - 0
+     - 
+   * - 13
+     - commit 633cfca, placement regions apart
+     - 117,473
+     - GDS
+     - -8.4 (routed; -39.5 at global route)
+     - -0.03 (routed)
+     - +12.7 fast, +29.8 slow (routed)
+     - 168
+     - 0
+     - 
 
 Records
 -------
@@ -127,3 +177,5 @@ Records
 * ``r02_first_layouts.rst``: the first placed and clock-tree runs, the scan enable timing and the macro clock taps.
 * ``r03_congestion.rst``: global-route overflow over the macro block, the strap pitches and the AXI request registers.
 * ``r04_integration.rst``: the first integration run from a clean checkout, with every unit in place.
+* ``r05_timing_closure.rst``: the macro clocks, the routed flow, the grid, the pipelining of every unit and the
+  final run with its sign-off.

@@ -8,47 +8,59 @@ and match tokens to the LZ stage. The size parameter `LANES` is 8.
 
 ![layout](doc/images/layout.png)
 
-The picture shows run 8 at global routing (run 9 has the same floorplan): the 42 macros by region, the notch at the north-east corner (filled),
-the input stream on the west edge, the DRAM master on the south edge, the token port on the notch's vertical edge
-and the AXI register regions over their pins. Standard cells are not drawn at this scale.
+The picture is the routed layout of the final run on commit 4d02803 (`make pictures`): cells, macros and signal
+wires without the supply straps, with the notch at the north-east corner. `doc/images/macros.png` shows the 42
+macros and the outline alone.
 
-**Status: not signed off.** The RTL is complete at full size and the testbench passes all 12 runs. The design is
-placed and taken through the clock tree and global routing, but setup still misses 709 ps. Nothing has been
-detail-routed, and no whole sign-off run has been made. The RTL is not frozen. Layout figures come from run 9 of
-`runs/runs.rst`, the integration run on a clean checkout of commit 03a8fd4; bench and mutant figures from the
-sign-off run on commit de7b8fe, which changed only the bench and its cases.
+**Status: not signed off.** The RTL is frozen at commit 9dfa70f and the outline at 398.952 x 249.480 um. The
+design runs from a clean checkout to GDS, routes without DRC markers or antenna faults, and is proved equal to
+the RTL after routing. Setup at SS misses 709 ps by 10 ps or less after routing, and the registers at the input
+ports are clocked up to 39 ps away from the register mean. The whole sign-off run was made once, on the final
+run's layout (commit 4d02803), and failed as listed under Closed and open. Layout figures come from run 12 of
+`runs/runs.rst` (commit 4d02803, the layout that sign-off judged) and run 13 (commit 633cfca, the flow as it now
+stands, whose only change is the placement regions). Bench and mutant figures come from sign-off runs on commit
+9dfa70f with the bench of commit dadd33c.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | WNS -199 ps at global route | run 9 |
-| hold at SS and FF | 8 ps uncertainty, no negative slack | -122 ps at FF after global route, +5.8 ps at SS | run 9 |
-| synthesized cells | 160,000 ceiling, 80,000 planned | 123,680 | run 9 |
-| utilization of the L-shaped core | 62% at the start | 63.8% placed, die 399.6 x 249.5 um | run 9, floorplan check |
-| SLVT share | at most 25% | 18.3% | run 9, floorplan check |
-| signal layers | M1 to M7, M8 and M9 power only | no signal on M8 or M9 | run 9, floorplan check |
-| global-route overflow | none | 3,420 gcell edges | run 9 |
-| scan | 16 chains within 10% | 16 chains of 1,614 to 1,615 flops, shift simulation passes | run 9, global-route netlist |
-| BIST over 42 macros | under 40,000 cycles | 2,568 cycles, all flags pass, a planted fault flags its own macro | bench run bist, netlist BIST check |
-| segment of 256 KiB, drain | at most 4,096 cycles | 67,555 cycles for 262,144 bytes at 8 lanes, drain 2,019 | bench run workload |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 70% of 20 in control | sign-off mutants at de7b8fe |
-| static IR drop | 3% a rail | 11.5% VDD, 12.8% VSS, estimate at placement with default activity | run 8 |
-| equivalence, layout netlist and RTL | proved | proved at global route, scan shift held off | run 9 |
-| routing, DRC, LVS, antennas | clean | not run | |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | WNS -10.4 ps routed (TNS -0.24 ns); -8.4 ps in run 13 | runs 12 and 13, flow timing on extracted parasitics |
+| placed timing | within 5% of 709 ps | -33.6 ps at global route (run 13: -39.5) | run 12 |
+| hold at SS and FF | 8 ps uncertainty, no negative slack | +17.4 ps at SS, +12.5 ps at FF routed | run 12 |
+| synthesized cells | 160,000 ceiling, 80,000 planned | 117,473 | run 12 |
+| utilization of the L-shaped core | 62% at the start | 63.3% placed, die 398.952 x 249.480 um | run 12, floorplan check |
+| SLVT share | at most 25% | 12.0% | run 12, floorplan check |
+| signal layers | M1 to M7, M8 and M9 power only | no signal on M8 or M9 | run 12, floorplan check |
+| global-route overflow | none | 109 gcell edges, routed with no DRC marker | run 12 |
+| router DRC, antennas, unrouted nets | none | none | run 12, flow check |
+| clock at the port registers | within 30 ps of the register mean | 73.1 ps at SS, 40.8 ps at FF; run 13 38.7 ps and 29.8 ps | runs 12 and 13, clock check |
+| scan | 16 chains within 10% | 16 chains of 1,706 to 1,707 flops, shift simulation passes | run 12, routed netlist |
+| BIST over 42 macros | under 40,000 cycles | 2,570 cycles on the routed netlist, six planted faults each flag their macro | run 12, netlist BIST check |
+| segment of 256 KiB, drain | at most 4,096 cycles | 67,831 cycles for 262,144 bytes at 8 lanes, drain 2,295 | bench run workload |
+| pass 1 rate on a repeated block | full rate | 8 bytes a cycle | bench run review, case review_repeat |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 95% of 20 in control | sign-off mutants on 9dfa70f |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.3% of branches | sign-off coverage on 9dfa70f |
+| static IR drop | 3% a rail | 1.62% VDD, 1.56% VSS (flow estimate, default activity; run 13 1.94% and 1.62%) | run 12 |
+| equivalence, routed netlist and RTL | proved | proved after routing and hold repair, scan shift held off | run 12 |
 
-Timing and IR figures rest on the abstract SRAM models and are estimates.
+Timing, power and drop figures rest on the abstract SRAM models and are estimates.
 
 ## Closed and open
 
-Closed: the specification with its design-review table, the Murphi models of the index, the reference model and
-its 14 cases, the RTL of every unit at full size, the testbench with all 12 runs passing, the constraints of the
-three modes, the notched floorplan with macro regions, pins and power grid, scan insertion, and the own checks on
-the layout netlist (scan shift, unknown outputs after reset, BIST with planted faults).
+Closed: the specification with its design-review table, the Murphi models of the index (the look-up model now
+follows the RTL's rules), the reference model and its generated cases, the RTL of every unit at full size and
+pipelined, the testbench with all 12 runs passing, coverage and mutants above their bars, the constraints of the
+three modes, the notched floorplan with macro regions, pins and power grid, scan insertion and stitching, the
+clock tree with a buffer at every macro, routing to GDS with a hold repair on the routed layout, equivalence of
+the routed netlist, and the own checks on the routed netlist (scan shift, unknown outputs after reset, BIST with
+planted faults) and on the layout (floorplan targets, flow results, clock at the port registers and macros).
 
 Open, each listed in `signoff/pending` with its figure:
-- setup and hold timing at 709 ps: the verifier, the index insert and write-out, and the resolver compares still
-  need pipelining;
-- the static IR drop of the power grid;
-- detailed routing, GDS, the hand-off views and the whole sign-off run, which follow timing closure.
+- setup at SS misses by about 10 ps after routing;
+- the port registers and a few macros are clocked outside their bounds (own clock check, and sign-off's clocks
+  check);
+- the placement regions of run 12 overlapped; run 13 with the present flow is legal, but sign-off has not judged
+  it;
+- the hand-off views are not written yet.
 
 ## Building
 
@@ -58,11 +70,12 @@ layout, simulation and equivalence programs and which step each one runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the integration test: model self-test, case check, the flow through global route, the flow check, the early sign-off on the placed DEF, the floorplan check, equivalence, the netlist checks, and `signoff run --only lock,design,bench,mutants` |
-| `make synth floorplan place cts grt route finish` | the flow by stage; a stage reruns only when the content of its inputs changes |
+| `make ci` | the integration test: model self-test, case check, the flow through detailed routing and hold repair, the flow check, the clock check, the early sign-off on the placed DEF, the floorplan check, equivalence of the routed netlist, the netlist checks, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make synth floorplan place cts grt route eco finish` | the flow by stage; a stage reruns only when the content of its inputs changes |
+| `make pictures` | the pictures of the final layout in `doc/images` |
 | `make model` | the Murphi models (outside CI) |
 | `make netlist-checks` | scan shift, unknown outputs after reset and BIST on the newest layout netlist |
-| `make signoff` | every level from a clean checkout to GDS and the whole sign-off |
+| `make signoff` | the block from a clean checkout to GDS, the whole sign-off and every own check |
 
 `make ci` is the test command that CI runs.
 
