@@ -76,3 +76,32 @@ write-address slice overlapped its neighbours' strips. Run 13 (commit 633cfca) k
 input stream's registers in a strip at their pins. It routed at -8.4 ps at SS (TNS -0.03 ns), with the port
 registers within 38.7 ps of the mean at SS and 29.8 ps at FF, and OpenROAD's placement check on its DEF found no
 fault. Sign-off has not judged run 13.
+
+Run 12 at global route, from the stage report:
+
+.. code-block:: text
+
+   slow  setup wns    -33.6 tns       -177.1   hold wns     18.2 tns        0.0
+   fast  setup wns    104.8 tns          0.0   hold wns     -0.9 tns       -1.1
+   failing setup endpoints by unit: u_verify 7, u_index 6, u_hist 2, u_axi 1, u_index -> scan_out 1,
+   u_resolve 1, m_axi_rdata -> u_axi 1
+
+After routing and the hold repair the worst setup paths are DRAM read inputs into their pin registers, which carry
+the hold buffers that the fast corner asked for, because those registers are clocked later than the mean from
+which the port budget counts:
+
+.. code-block:: text
+
+   slow  setup wns    -10.4 tns       -237.4   hold wns     17.4 tns        0.0
+   fast  setup wns    139.4 tns          0.0   hold wns     12.5 tns        0.0
+   Startpoint: m_axi_rdata[149] (input port clocked by clk)
+   Endpoint: u_axi.pin_data[149]$_DFF_P_
+                         323.8  323.8   clock network delay (propagated)
+                         390.0  713.8 v input external delay
+        1    6.0   38.7   45.5  763.7 v input129/Y (BUFx2_ASAP7_75t_R)
+        1    0.6   11.2   40.3  804.1 v hold34055/Y (BUFx2_ASAP7_75t_R)
+        ...  five more hold buffers
+                                990.3   data arrival time
+                         302.3 1011.3   clock network delay (propagated)
+                                979.9   data required time
+                                -10.4   slack (VIOLATED)
