@@ -105,3 +105,23 @@ which the port budget counts:
                          302.3 1011.3   clock network delay (propagated)
                                 979.9   data required time
                                 -10.4   slack (VIOLATED)
+
+The whole sign-off run on run 12's layout (``signoff run signoff/lrm.toml -j 4``, started 04:19 UTC) was stopped
+after 91 minutes, before it ended, because its DRC had finished 18 of 200 windows. Checks that had ended by then:
+
+.. code-block:: text
+
+   PASS  size, design, structure, grid, equiv, crossings, coverage, bench, lvs, rtl, macros, electrical,
+         parasitics, corners
+   PASS  power        3 of 3 items passed (309 mW at SS on the workload; abstract macro models, estimate)
+   PASS  ir           2 of 2 items passed (VDD 1.69%, VSS 1.79%, fed at the 37 M9 pin shapes of each rail)
+   FAIL  placement    3 of 4 items passed
+         fail legal: check_placement: region placement (36): hold32934, hold46089 and 34 more
+   N/A   antenna      the kit has no antenna rules
+
+Its timing runs had written their reports: setup -15.6 ps at SS in func and bist, +89.8 ps at TT and +138.2 ps at
+FF; hold +17.6 ps at SS, +16.0 ps at TT and +11.9 ps at FF in every mode. The slack, clocks, sdc, constrained,
+exceptions, routing, gatesim, mutants and drc checks gave no verdict. The 18 DRC windows held about 41,000
+markers, most of them via enclosure rules (V7.M8.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2) and M4 and M5 spacing; whether
+these are classes that a stock block also shows is not yet known. The next sign-off run is on run 13's layout,
+with drc left out until the rest passes.

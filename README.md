@@ -16,16 +16,18 @@ macros and the outline alone.
 design runs from a clean checkout to GDS, routes without DRC markers or antenna faults, and is proved equal to
 the RTL after routing. Setup at SS misses 709 ps by 10 ps or less after routing, and the registers at the input
 ports are clocked up to 39 ps away from the register mean. The whole sign-off run was made once, on the final
-run's layout (commit 4d02803), and failed as listed under Closed and open. Layout figures come from run 12 of
+run's layout (commit 4d02803); it was stopped after 91 minutes with its DRC 18 of 200 windows in, and the
+checks that ended are listed in `runs/r05_timing_closure.rst`: placement failed on its regions, and power, IR,
+LVS, equivalence, the bench, coverage and the other ended checks passed. Layout figures come from run 12 of
 `runs/runs.rst` (commit 4d02803, the layout that sign-off judged) and run 13 (commit 633cfca, the flow as it now
 stands, whose only change is the placement regions). Bench and mutant figures come from sign-off runs on commit
 9dfa70f with the bench of commit dadd33c.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | WNS -10.4 ps routed (TNS -0.24 ns); -8.4 ps in run 13 | runs 12 and 13, flow timing on extracted parasitics |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | WNS -15.6 ps in sign-off's timing of run 12; the flow's own -10.4 ps (run 12) and -8.4 ps (run 13) | sign-off run on run 12, runs 12 and 13 |
 | placed timing | within 5% of 709 ps | -33.6 ps at global route (run 13: -39.5) | run 12 |
-| hold at SS and FF | 8 ps uncertainty, no negative slack | +17.4 ps at SS, +12.5 ps at FF routed | run 12 |
+| hold at SS and FF | 8 ps uncertainty, no negative slack | +17.6 ps at SS, +11.9 ps at FF, every mode | sign-off run on run 12 |
 | synthesized cells | 160,000 ceiling, 80,000 planned | 117,473 | run 12 |
 | utilization of the L-shaped core | 62% at the start | 63.3% placed, die 398.952 x 249.480 um | run 12, floorplan check |
 | SLVT share | at most 25% | 12.0% | run 12, floorplan check |
@@ -39,7 +41,9 @@ stands, whose only change is the placement regions). Bench and mutant figures co
 | pass 1 rate on a repeated block | full rate | 8 bytes a cycle | bench run review, case review_repeat |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 95% of 20 in control | sign-off mutants on 9dfa70f |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.3% of branches | sign-off coverage on 9dfa70f |
-| static IR drop | 3% a rail | 1.62% VDD, 1.56% VSS (flow estimate, default activity; run 13 1.94% and 1.62%) | run 12 |
+| static IR drop | 3% a rail | 1.69% VDD, 1.79% VSS on the workload at SS, 309 mW | sign-off run on run 12 |
+| LVS, equivalence, structure, crossings, electrical | pass | pass | sign-off run on run 12 |
+| DRC | no class beyond a stock block's | not judged: 18 of 200 windows run, about 41,000 markers, mostly via enclosure | sign-off run on run 12, stopped |
 | equivalence, routed netlist and RTL | proved | proved after routing and hold repair, scan shift held off | run 12 |
 
 Timing, power and drop figures rest on the abstract SRAM models and are estimates.
@@ -60,6 +64,7 @@ Open, each listed in `signoff/pending` with its figure:
   check);
 - the placement regions of run 12 overlapped; run 13 with the present flow is legal, but sign-off has not judged
   it;
+- DRC has no verdict yet: the sign-off run was stopped with 18 of 200 windows done;
 - the hand-off views are not written yet.
 
 ## Building
