@@ -135,10 +135,10 @@ proc port_register_pins {} {
   return [dict keys $pins]
 }
 
-# Port budgets count from the register mean, so a port register over 10 ps from it moves to the leaf net
-# nearby whose registers are clocked closest to the mean. Returns the count of moves, the largest offset
-# before them, and the nets that changed.
-proc balance_port_registers {pins mean} {
+# Port budgets count from the register mean, so a port register over a limit (10 ps unless given) from it moves
+# to the leaf net nearby whose registers are clocked closest to the mean. Returns the count of moves, the largest
+# offset before them, and the nets that changed.
+proc balance_port_registers {pins mean {limit 10.0}} {
   set block [ord::get_db_block]
   set moved 0
   set spread 0.0
@@ -149,7 +149,7 @@ proc balance_port_registers {pins mean} {
     set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [shift_of $net]}]
     set offset [expr {$arrival - $mean}]
     set spread [expr {max($spread, abs($offset))}]
-    if {abs($offset) <= 10.0 || ![dict exists $::tree_nets [$net getName]]} continue
+    if {abs($offset) <= $limit || ![dict exists $::tree_nets [$net getName]]} continue
     set own [dict get $::tree_nets [$net getName]]
     lassign [$iterm getAvgXY] found x y
     set target [nearest_in_time [um $x] [um $y] [dict get $own source] [expr {$arrival - [dict get $own arrival]}] \

@@ -24,6 +24,13 @@ proc extract {spef} {
   }
 }
 
+# cells that differ only in threshold: the same name but for the suffix _R, _L or _SL
+proc same_layout {a b} {
+  regsub {_(R|L|SL)$} $a {} a
+  regsub {_(R|L|SL)$} $b {} b
+  return [expr {$a eq $b}]
+}
+
 proc hold_slack {} {
   return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 }
@@ -55,27 +62,69 @@ proc route_again {nets drc_report} {
 extract $spef
 report_slack "routed"
 
+# Port budgets count from the register mean. The tree was balanced on estimates, and a port register that
+# still stands over 20 ps from the mean on the extracted wires moves to the leaf nearby that brings it closest;
+# the two clock nets of each move are routed again.
+source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set mean [register_latency]
+read_tree_nets
+global_route -start_incremental
+lassign [balance_port_registers [port_register_pins] $mean 20.0] moved spread changed
+puts [format "eco: %d port registers moved to another leaf, from up to %.1f ps off the register mean of %.1f ps" \
+  $moved $spread $mean]
+if {$moved} {
+  set nets {}
+  foreach net $changed { dict set nets [$net getName] $net }
+  route_again [dict values $nets] $drc_report
+  extract $spef
+  report_slack "port registers moved"
+} else {
+  global_route -end_incremental
+}
+
 remove_fillers
 set buffers_added 0
 set round 0
 
-while {[hold_slack] < $hold_floor && $round < 3} {
+# Setup misses of a few picoseconds are mended in the first round, on the extracted wires, by threshold swaps
+# alone: a cell of another threshold has the same layout and pins, so its wires stay, and the clock tree is left
+# as it is. The repair may pad a hold end on the way; that buffer is placed and routed like the others.
+set setup_swapped 0
+set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
+
+while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
   incr round
 
-  # Existing cells are locked, so that legalization moves only the new ones.
   set before {}
-  set locked {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+  global_route -start_incremental
+
+  if {$mend_setup} {
+    repair_timing -setup -sequence vt_swap -setup_margin 2 -skip_last_gasp -verbose
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr setup_swapped }
+    }
+    report_slack "round $round, after $setup_swapped threshold swaps"
+    set mend_setup 0
+  }
+
+  # Cells that stood before the round are locked, so that legalization moves only the new ones.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
 
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_pin_swap \
-    -match_cell_footprint -verbose
+  if {[hold_slack] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_pin_swap \
+      -match_cell_footprint -verbose
+  }
 
   set index 0
   foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 200 -endpoint_path_count 1] {
@@ -96,6 +145,7 @@ while {[hold_slack] < $hold_floor && $round < 3} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $before $name] && [same_layout [dict get $before $name] [[$inst getMaster] getName]]} continue
     if {![dict exists $before $name]} { incr buffers_added }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -103,16 +153,16 @@ while {[hold_slack] < $hold_floor && $round < 3} {
       dict set touched [$net getName] $net
     }
   }
-  puts "eco: hold round $round, [dict size $touched] nets to route again, $index ends buffered by hand"
+  puts "eco: round $round, [dict size $touched] nets to route again, $index ends buffered by hand"
   route_again [dict values $touched] $drc_report
   extract $spef
-  report_slack "hold round $round"
+  report_slack "round $round"
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-puts "eco: $round hold rounds, $buffers_added hold buffers"
+puts "eco: $setup_swapped threshold swaps for setup, $round hold rounds, $buffers_added hold buffers"
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -41,6 +41,34 @@ proc free_tied_output {bterm} {
   }
 }
 
+# A port that switches needs a buffer of its own. Where the chain's last flop also feeds logic, or the tied-low
+# port had no buffer, a buffer goes between them, just inside the core at the pin; placement legalizes it.
+proc buffer_output_port {bterm name} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+  }
+  if {$driver ne "" && $loads == 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [dict get [outline] core] x0 y0 x1 y1
+  lassign [dict get [outline] core_notch] nx ny
+  set box [$bterm getBBox]
+  set x [expr {min(max([um [$box xMin]], $x0 + 1.0), $x1 - 2.0)}]
+  set top [expr {$x > $nx - 2.0 ? $ny : $y1}]
+  set y [expr {min(max([um [$box yMin]], $y0 + 1.0), $top - 1.0)}]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 set block [ord::get_db_block]
 set chains 16
 set band [dbu 10.0]
@@ -69,6 +97,7 @@ foreach stripe [split_even [lsort -integer -index 1 $flops] 4] {
 }
 
 set lengths {}
+set port_buffers 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
@@ -100,6 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
     odb::dbNet_destroy $tied
   }
+  incr port_buffers [buffer_output_port [$block findBTerm "scan_out\[$chain\]"] scan_out_buffer_$chain]
   lappend lengths [llength [lindex $groups $chain]]
 }
-puts "scan stitch: $chains chains, lengths [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"
+puts "scan stitch: $chains chains, lengths [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $port_buffers scan outputs given a buffer"
