@@ -2,10 +2,14 @@ include = "signoff/lrm.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another one is judged with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lrm/base/1_2_yosys.v"
-def = "build/flow/results/asap7/lrm/base/6_final.def"
-gds = "build/flow/results/asap7/lrm/base/6_final.gds"
+synth = "$flow/results/asap7/lrm/base/1_2_yosys.v"
+def = "$flow/results/asap7/lrm/base/6_final.def"
+gds = "$flow/results/asap7/lrm/base/6_final.gds"
 
 [[mode]]
 name = "func"
