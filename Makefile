@@ -63,7 +63,7 @@ ci: model-test cases-check route check-flow check-clock early check-floorplan eq
 SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
 	@status=0; \
-	signoff run signoff/lrm.toml -j 4 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/lrm.toml -j 6 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \

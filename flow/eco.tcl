@@ -62,25 +62,105 @@ proc route_again {nets drc_report} {
 extract $spef
 report_slack "routed"
 
-# Port budgets count from the register mean. The tree was balanced on estimates, and a port register that
-# still stands over 20 ps from the mean on the extracted wires moves to the leaf nearby that brings it closest;
-# the two clock nets of each move are routed again.
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
-set mean [register_latency]
-read_tree_nets
-global_route -start_incremental
-lassign [balance_port_registers [port_register_pins] $mean 20.0] moved spread changed
-puts [format "eco: %d port registers moved to another leaf, from up to %.1f ps off the register mean of %.1f ps" \
-  $moved $spread $mean]
-if {$moved} {
+
+# An early macro slows its own clock buffer: first the same buffer in a higher threshold, which has the same layout
+# and pins, then a smaller buffer at the same place, whose nets are routed again. The choice is the one that
+# brings the macro nearest to 5 ps before its registers, no later than 16 ps after them, with a clock slew of
+# 50 ps at most. Returns the nets to route again.
+proc slow_macro_buffer {name buffer registers offset} {
+  set master [[$buffer getMaster] getName]
+  regexp {^(BUFx\d+f?)_ASAP7_75t_} $master -> size
+  set best $master
+  set best_offset $offset
+  foreach candidate [list ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R BUFx6f_ASAP7_75t_R] {
+    set other [[ord::get_db] findMaster $candidate]
+    if {$other eq "NULL"} continue
+    $buffer swapMaster $other
+    set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $registers}]
+    set slew [get_property [get_pins $name/clk] slew_max_rise]
+    if {$now <= 16.0 && $slew <= 50.0 && abs($now + 5.0) < abs($best_offset + 5.0) - 1.0} {
+      set best $candidate
+      set best_offset $now
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  puts [format "eco: %s %+.1f ps from its registers, its clock buffer now %s, %+.1f ps" $name $offset $best $best_offset]
+  if {[same_layout $master $best]} { return {} }
+  return [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
+}
+
+proc balance_macros_routed {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set changed {}
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set buffer [driver_of [[$inst findITerm clk] getNet]]
+    set neighbours [macro_neighbours $name]
+    if {$buffer eq "NULL" || [llength $neighbours] == 0} continue
+    set sum 0.0
+    foreach pin $neighbours { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    set registers [expr {$sum / [llength $neighbours]}]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set offset [expr {$arrival - $registers}]
+    lappend offsets $offset
+    if {$offset >= -26.0 && $offset <= 16.0} continue
+    set input [$buffer findITerm A]
+    set delay [expr {$arrival - [pin_arrival $input]}]
+    set target [expr {$registers - 5.0}]
+    lassign [$input getAvgXY] found x y
+    set best [nearest_in_time [um $x] [um $y] port $delay $target 60.0 trunk]
+    set predicted 0.0
+    if {$best ne "" && $best ne [[$input getNet] getName]} {
+      set predicted [expr {[dict get $::tree_nets $best arrival] + $delay - $registers}]
+    }
+    if {$best eq "" || $best eq [[$input getNet] getName] || abs($predicted + 5.0) > abs($offset + 5.0) - 8.0} {
+      # An early macro with no better net nearby slows its own buffer instead: the same buffer in a higher
+      # threshold has the same layout and pins, so no wire changes.
+      if {$offset < -26.0} { lappend changed {*}[slow_macro_buffer $name $buffer $registers $offset] }
+      continue
+    }
+    puts [format "eco: %s %+.1f ps from its registers, from %s to %s, foretold %+.1f ps" \
+      $name $offset [[$input getNet] getName] $best $predicted]
+    lappend changed [$input getNet] [$block findNet $best]
+    $input disconnect
+    $input connect [$block findNet $best]
+    dict set ::tree_nets $best added [expr {[dict get $::tree_nets $best added] + 1}]
+    incr moved
+  }
+  return [list $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $changed]
+}
+
+# Port budgets count from the register mean. The tree was balanced on estimates, and a port register that
+# still stands over 15 ps from the mean on the extracted wires moves to the leaf nearby that brings it closest.
+# Likewise a macro that stands outside 26 ps before to 16 ps after the registers it exchanges data with (the
+# limits are 30 and 20) takes its clock buffer's input from the trunk net nearby, within 60 um, that brings it
+# nearest to 5 ps before them, if that gains 8 ps or more.
+# The two clock nets of each move are routed again, and a second pass mends what the new wires moved.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set mean [register_latency]
+  read_tree_nets
+  global_route -start_incremental
+  lassign [balance_port_registers [port_register_pins] $mean 15.0] moved spread changed
+  puts [format "eco: pass %d, %d port registers moved to another leaf, from up to %.1f ps off the register mean of %.1f ps" \
+    $pass $moved $spread $mean]
+  lassign [balance_macros_routed] macros_moved earliest latest macro_changed
+  puts [format "eco: pass %d, %d macro clock buffers moved to another tree net; macros stood %.1f to %.1f ps from their registers" \
+    $pass $macros_moved $earliest $latest]
+  lappend changed {*}$macro_changed
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    break
+  }
   set nets {}
   foreach net $changed { dict set nets [$net getName] $net }
   route_again [dict values $nets] $drc_report
   extract $spef
-  report_slack "port registers moved"
-} else {
-  global_route -end_incremental
+  report_slack "clock pass $pass"
 }
 
 remove_fillers
@@ -88,9 +168,11 @@ set buffers_added 0
 set round 0
 
 # Setup misses of a few picoseconds are mended in the first round, on the extracted wires, by threshold swaps
-# alone: a cell of another threshold has the same layout and pins, so its wires stay, and the clock tree is left
-# as it is. The repair may pad a hold end on the way; that buffer is placed and routed like the others.
+# and sizes, with the clock tree left as it is. A cell of another threshold has the same layout and pins, so its
+# wires stay; a resized cell is legalized near its place and its nets are routed again, as are those of a hold
+# buffer that the repair may add on the way.
 set setup_swapped 0
+set setup_resized 0
 set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
 
 while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
@@ -103,19 +185,27 @@ while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
   global_route -start_incremental
 
   if {$mend_setup} {
-    repair_timing -setup -sequence vt_swap -setup_margin 2 -skip_last_gasp -verbose
+    repair_timing -setup -sequence {vt_swap size} -setup_margin 2 -skip_last_gasp -verbose
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr setup_swapped }
+      if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} continue
+      if {[same_layout [dict get $before $name] [[$inst getMaster] getName]]} {
+        incr setup_swapped
+      } else {
+        incr setup_resized
+      }
     }
-    report_slack "round $round, after $setup_swapped threshold swaps"
+    report_slack "round $round, after $setup_swapped threshold swaps and $setup_resized sizes"
     set mend_setup 0
   }
 
-  # Cells that stood before the round are locked, so that legalization moves only the new ones.
+  # Cells that stood before the round in the same layout are locked, so that legalization moves only the new and
+  # the resized ones.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [same_layout [dict get $before $name] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -162,7 +252,7 @@ while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-puts "eco: $setup_swapped threshold swaps for setup, $round hold rounds, $buffers_added hold buffers"
+puts "eco: $setup_swapped threshold swaps and $setup_resized sizes for setup, $round rounds, $buffers_added buffers added"
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

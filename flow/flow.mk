@@ -30,7 +30,7 @@ $(FLOW_BUILD)/sums/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts grt route eco finish early ir flow-times pictures
+.PHONY: FORCE synth floorplan place cts grt route eco finish early ir flow-times pictures views
 FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_INPUTS)))
@@ -101,6 +101,21 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/fini
 	$(FLOW_MAKE) do-gds
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_report
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir
+
+# Hand-off views of the final layout in build/flow/views: a timing view for each corner, each written in a
+# session of its own, the LEF abstract, the functional constraints as timed, the GDS, the netlist and the SPEF.
+VIEWS_DIR := $(FLOW_BUILD)/views
+views: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    VIEWS_SDC=$(abspath constraints/lrm_func.sdc) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lrm_top.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lrm_top.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lrm_top.spef
+	ls -l $(VIEWS_DIR)
 
 # A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
 # and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.
