@@ -104,6 +104,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/fini
 
 # Hand-off views of the final layout in build/flow/views: a timing view for each corner, each written in a
 # session of its own, the LEF abstract, the functional constraints as timed, the GDS, the netlist and the SPEF.
+# The views check then holds them to each other and to the frozen outline.
 VIEWS_DIR := $(FLOW_BUILD)/views
 views: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR)
@@ -116,6 +117,8 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lrm_top.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lrm_top.spef
 	ls -l $(VIEWS_DIR)
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR)/lrm_top.lef $(VIEWS_DIR)/lrm_top_slow.lib $(VIEWS_DIR)/lrm_top_fast.lib \
+	  398.952 249.480 signoff/lrm.toml
 
 # A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
 # and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.
