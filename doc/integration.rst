@@ -8,24 +8,33 @@ long-range match preprocessor*.
 Views
 -----
 
-The hand-off views are written from the routed block at the frozen outline. The block routes to GDS, but the
-views other than the GDS, the routed netlist and the SPEF of each corner are not written yet; this table gives
-what the package will hold.
+The hand-off views are written from the routed block at the frozen outline by ``make views``, into
+``build/flow/views``. Run 14 (commit 84f85b2) wrote the set below; the views check
+(``scripts/check_views.py``) then passed all seven of its items on them.
 
-==============  ==============================================================
-view            contents
-==============  ==============================================================
-GDS             the block with its macros as references, pins on datatype 20
-LEF             the outline, pins and obstructions; M1 to M9 are obstructed
-Liberty         one timing view for each corner, written from the routed block
-netlist         the routed Verilog netlist with scan chains stitched
-SPEF            extracted parasitics for the slow and the fast corner
-SDC             one file for each mode: ``func``, ``shift`` and ``bist``
-==============  ==============================================================
+====================  =========================================================================
+file                  contents
+====================  =========================================================================
+``lrm_top.gds``       the block with its macros as references
+``lrm_top.lef``       the outline, pins and obstructions; M1 to M9 are obstructed
+``lrm_top_slow.lib``  timing view at SS, written from the routed and extracted block
+``lrm_top_fast.lib``  timing view at FF, written in a session of its own
+``lrm_top.v``         the routed Verilog netlist with scan chains stitched
+``lrm_top.spef``      extracted parasitics; ASAP7 has one set of RC rules for both corners
+``lrm_top_func.sdc``  the functional constraints as the timer holds them, every number resolved
+====================  =========================================================================
 
-The timing views are written in a session for each corner, from constraints without a driving cell on the clock
-port, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at
-the top.
+Each timing view is written in a session with only its corner loaded, because with several corners loaded the
+fast view takes the slow clock-to-output and hides hold misses at the top. The clock port carries no driving
+cell while they are written, so that no driver's delay is counted into every arc; the other inputs keep the
+constraints' driver. The views hold the clock tree's own latency and no source latency. The views check holds
+the LEF to the outline, both views to the LEF's pins and directions, every output except the 73 constant ones
+that the sign-off configuration allows to a clock-to-output arc, and the fast view's clock-to-output to below
+80% of the slow one's on every output (run 14: at most 0.67). Given the slow view in place of the fast one, the
+check fails on that last item. The constraints of the ``shift`` and ``bist`` modes are those in
+``constraints/``; they use the sign-off command's port-budget helper, so a chip flow without it takes the
+resolved functional file as its model. Timing figures in the views rest on the abstract SRAM models and are
+estimates.
 
 Outline and pins
 ----------------
@@ -34,28 +43,28 @@ The outline is a 1.6:1 rectangle with a notch at the north-east corner, one thir
 height, for the LZ stage's history SRAMs. No cell, wire or strap of the block lies in the notch. The outline was
 frozen at RTL freeze from the frozen design's area at 62% utilization: 398.952 by 249.480 um.
 
-=====================================  ============================================
-pins                                   edge
-=====================================  ============================================
-``s_axis_*``                           west
-``m_axi_*``                            south, read side west of the write side
-``tok_*``                              the notch's vertical edge, facing the LZ stage
+======================================  ============================================
+pins                                    edge
+======================================  ============================================
+``s_axis_*``                            west
+``m_axi_*``                             south, read side west of the write side
+``tok_*``                               the notch's vertical edge, facing the LZ stage
 ``clk``, ``rst_n``, test and BIST pins  north, west of the notch
-supplies ``VDD``, ``VSS``              M9 straps over the whole L-shaped core
-=====================================  ============================================
+supplies ``VDD``, ``VSS``               M9 straps over the whole L-shaped core
+======================================  ============================================
 
 Signal routing uses M2 to M7. M8 and M9 carry power only.
 
 Modes and test pins
 -------------------
 
-======  ==============  =============================================  =============================
-mode    clock           pins held                                      use
-======  ==============  =============================================  =============================
+======  ==============  ===============================================  =============================
+mode    clock           pins held                                        use
+======  ==============  ===============================================  =============================
 func    709 ps          ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0  operation
-shift   10 ns           ``test_mode`` 1, ``scan_en`` 1                  scan load and unload
+shift   10 ns           ``test_mode`` 1, ``scan_en`` 1                    scan load and unload
 bist    709 ps          ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0  memory BIST from the pins
-======  ==============  =============================================  =============================
+======  ==============  ===============================================  =============================
 
 Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan flop whose output is inverted, so
 a chain inverts the data an odd or an even number of times; the chain lengths and inversions are written by
