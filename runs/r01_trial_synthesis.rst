@@ -14,8 +14,8 @@ span resolver     8,589    8,696
 histogram         4,923    4,941
 DRAM master       2,245    2,230
 control           1,378    1,374
-BIST                  470      470
-top and reset       2,776    2,709
+BIST                470      470
+top and reset     2,776    2,709
 total           130,604  115,161
 =============  ========  =======
 
