@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
+# OpenROAD-flow-scripts, where the machine installs them; the environment may name another place
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/flow.mk

@@ -169,6 +169,16 @@ estimates. Records of the runs that decided something are beside this table.
      - 168
      - 0
      - 
+   * - 14
+     - commit 84f85b2, scan outputs buffered, clocks balanced and setup mended on the routed layout
+     - 117,473
+     - GDS, views, whole sign-off
+     - +2.0 (routed, after the routed-layout repair; -11.7 routed before it, -48.5 at global route)
+     - 0 (routed)
+     - +13.7 fast, +26.1 slow (routed)
+     - 153
+     - 0
+     - 
 
 Records
 -------
@@ -179,3 +189,5 @@ Records
 * ``r04_integration.rst``: the first integration run from a clean checkout, with every unit in place.
 * ``r05_timing_closure.rst``: the macro clocks, the routed flow, the grid, the pipelining of every unit and the
   final run with its sign-off.
+* ``r06_signoff.rst``: sign-off of run 13's timing and DRC, the repair on the routed layout, and the whole
+  sign-off of run 14.
