@@ -129,3 +129,67 @@ The hand-off views of run 14 (``make views``) passed the views check:
    pass: fast clock-to-output below 80% of the slow one on 484 of 484 outputs; highest ratio 0.67 at scan_out[2]
 
 Given the slow view as the fast one, the check failed its last item (ratio 1.00), as it should.
+
+Whole sign-off of run 14
+------------------------
+
+``signoff run signoff/lrm.toml -j 6 --record`` on run 14's layout (commit 2046293, whose flow is that of
+84f85b2), started 07:41 UTC, ended after 8,215 s with every check in all three modes:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 106 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  bench        15 of 15 items passed, 137 s
+   PASS  structure    7 of 7 items passed, 175 s
+   PASS  placement    4 of 4 items passed, 179 s
+   PASS  grid         7 of 7 items passed, 368 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  crossings    4 of 4 items passed, 414 s
+   PASS  equiv        6 of 6 items passed, 725 s
+   PASS  lvs          7 of 7 items passed, 1744 s
+   PASS  rtl          6 of 6 items passed, 1783 s
+   PASS  electrical   19 of 19 items passed, 2095 s
+   PASS  parasitics   3 of 3 items passed, 2104 s
+   PASS  slack        54 of 54 items passed, 2122 s
+   PASS  corners      14 of 14 items passed, 2126 s
+   PASS  macros       19 of 19 items passed, 2583 s
+   PASS  power        3 of 3 items passed, 2814 s
+   PASS  gatesim      24 of 24 items passed, 4428 s
+   PASS  ir           2 of 2 items passed, 4443 s
+   PASS  routing      6 of 6 items passed, 5770 s
+   PASS  drc          3 of 3 items passed, 6648 s
+   PASS  mutants      2 of 2 items passed, 6728 s
+   PASS  exceptions   3 of 3 items passed, 8207 s
+   PASS  clocks       15 of 15 items passed, 8212 s
+   PASS  constrained  26 of 26 items passed, 8212 s
+   PASS  sdc          29 of 29 items passed, 8215 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, from the report: setup +1.9 ps at SS in func and bist (+72.6 ps at TT, +103.7 ps at FF), hold
++12.8 ps at FF (+20.5 ps at TT, +27.1 ps at SS) in every mode; port registers within 17.4 ps of the register
+mean, clock latency 331.8 ps, clock slew 50.1 ps; 309.6 mW on the workload at SS, of which 253.6 mW is the
+macros' stated power, and a static drop of 1.79% on the worse rail (11.3 mV), fed at the 37 M9 pin shapes of
+each rail; no DRC marker beyond the 286,902 stock ones on 200 of 1,000 windows; 117,431 synthesized cells. Power
+and drop rest on the abstract SRAM models and are estimates. The run wrote its main figures to
+``runs/signoff.csv`` (``--record``), against which the next whole run is compared.
+
+The mutant survivors are the four listed before (``u_index.u_insert.zero_early``, ``u_resolve.u_tail.limit_span``,
+``u_verify.end_term[23]``, ``u_hash.g_aligned_position.group_high`` bit 12); the check passed with them.
+
+Sign-off judges the macros' clocks only as registers of the tree; the requirement's bound of -30/+20 ps from the
+registers that each macro exchanges data with is the own clock check's, and three macros miss it (above). That
+item stays open under ``clock_tree``; it is the only open item.
+
+The own checks ran on run 14 after the sign-off: the flow, floorplan and clock checks (above), equivalence of
+the routed netlist to the RTL (proved), the scan trace and shift through all 16 chains (1,907 cycles), no
+control output unknown from cycle 4 of reset on, in the RTL and the routed netlist, and BIST on the routed
+netlist with each of six planted faults flagged on its own macro (2,570 cycles).
