@@ -182,8 +182,9 @@ each rail; no DRC marker beyond the 286,902 stock ones on 200 of 1,000 windows; 
 and drop rest on the abstract SRAM models and are estimates. The run wrote its main figures to
 ``runs/signoff.csv`` (``--record``), against which the next whole run is compared.
 
-The mutant survivors are the four listed before (``u_index.u_insert.zero_early``, ``u_resolve.u_tail.limit_span``,
-``u_verify.end_term[23]``, ``u_hash.g_aligned_position.group_high`` bit 12); the check passed with them.
+The mutant survivors are the five listed before (``u_index.u_insert.zero_early``, ``u_resolve.u_tail.limit_span``,
+``u_verify.end_term[23]``, ``u_hash.g_aligned_position.group_high`` bit 12, and in control
+``u_resolve.u_tail.bottom_first`` with ``~seen_closed``); the check passed with them.
 
 Sign-off judges the macros' clocks only as registers of the tree; the requirement's bound of -30/+20 ps from the
 registers that each macro exchanges data with is the own clock check's, and three macros miss it (above). That

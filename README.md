@@ -38,7 +38,7 @@ a picosecond), and sign-off figures from the whole sign-off run on run 14's layo
 | BIST over 42 macros | under 40,000 cycles | 2,570 cycles on the routed netlist, planted faults each flag their macro | run 14, netlist BIST check |
 | segment of 256 KiB, drain | at most 4,096 cycles | 67,831 cycles for 262,144 bytes at 8 lanes, drain 2,295 | bench run workload |
 | pass 1 rate on a repeated block | full rate | 8 bytes a cycle | bench run review, case review_repeat |
-| mutants | 85% of 30, 70% of 20 in control | passed, four survivors listed in `runs/r06_signoff.rst` | whole sign-off on run 14 |
+| mutants | 85% of 30, 70% of 20 in control | passed, five survivors (four of the 30, one of the 20 in control) listed in `runs/r06_signoff.rst` | whole sign-off on run 14 |
 | coverage | 90% of lines and branches | passed | whole sign-off on run 14 |
 | power, workload at SS | | 309.6 mW, of which 253.6 mW the macros' stated power | whole sign-off on run 14 |
 | static IR drop | 3% a rail | 1.79% on the worse rail (11.3 mV), fed at the M9 pins | whole sign-off on run 14 |
@@ -65,8 +65,8 @@ Open, each listed in `signoff/pending` with its figure:
   `u_verify.g_dline[0]`, `g_dline[1]` at +29.6 and +29.7 ps (SS), +21.8 and +22.0 ps (FF), own clock check;
   sign-off's clocks check passes.
 
-Weaknesses, listed: four mutants survive (one in unreached logic, one probably timing-only, two that need
-segments beyond 128 MiB or 2^28 bytes); the routed layout depends on a repair on the extracted wires, and a
+Weaknesses, listed: five mutants survive (one in unreached logic, one probably timing-only, two that need
+segments beyond 128 MiB or 2^28 bytes, one in control that is equivalent in the reachable states but not proved so); the routed layout depends on a repair on the extracted wires, and a
 small placement change (16 buffers in run 14) moved the clock tree's mean latency by 26 ps.
 
 ## Building
