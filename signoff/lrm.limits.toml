@@ -89,3 +89,9 @@ min = 262144
 figure = "bench_lanes"
 min = 8
 max = 16
+
+# outline frozen with the RTL: 398.952 x 249.480 um, notch included
+[[goal]]
+figure = "die_area_um2"
+min = 99530
+max = 99531
