@@ -42,6 +42,8 @@ proc branch_source {net} {
     set source port
   } elseif {![string match BUF* [[$driver getMaster] getName]]} {
     set source [$driver getName]
+  } elseif {[[$driver findITerm A] getNet] eq "NULL"} {
+    set source none
   } else {
     set source [branch_source [[$driver findITerm A] getNet]]
   }
@@ -74,7 +76,8 @@ proc read_tree_nets {} {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match ICG* $master]} continue
     set net [output_net $inst]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[string match macro_clock_* [$net getName]] || [string match clock_delay_* [$net getName]]} continue
     set arrivals {}
     set leaf 0
     foreach iterm [$net getITerms] {
@@ -182,50 +185,240 @@ proc macro_neighbours {name} {
   return [dict keys $neighbours]
 }
 
-# A macro over 10 ps after the registers that it exchanges data with, or over 30 ps before them, takes its
-# buffer's clock from the tree net nearby that brings it closest to 15 ps before them, higher or lower in the
-# tree. Leaf nets are left to their registers. Macros are aimed early because their read paths are the long
-# ones, and the macro limits allow 30 ps early against 20 late. Entries are the macro's name, its
-# clock buffer and its neighbours. Returns the count of moves, the largest offset before them, the nets that
-# changed, and the macros that stay early, with their offsets.
+# A macro over 10 ps after the registers that it exchanges data with takes its buffer's clock from the trunk net
+# nearby that brings it closest to 10 ps before them. Macros are aimed early because their read paths are the
+# long ones. Early macros are delayed instead. Entries are the macro's name, its clock buffer and its neighbours.
+# Returns the count of moves, the largest offset before them, the nets that changed and the macros that moved.
 proc balance_macros {entries reach} {
   set block [ord::get_db_block]
-  set moved 0
+  set moved {}
   set spread 0.0
   set changed {}
-  set early {}
   foreach entry $entries {
     lassign $entry name buffer neighbours
     if {[llength $neighbours] == 0} continue
-    set target 0.0
-    foreach pin $neighbours {
-      set register [get_pins $pin]
-      set target [expr {$target + [get_property $register arrival_max_rise] \
-        + [shift_of [[sta::sta_to_db_pin $register] getNet]]}]
-    }
-    set target [expr {$target / [llength $neighbours] - 15.0}]
+    set registers [neighbour_arrival $neighbours]
+    set target [expr {$registers - 10.0}]
     set input [$buffer findITerm A]
     set net [$input getNet]
-    if {[string match macro_clock_delay* [$net getName]]} continue
     set shift [shift_of $net]
     set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $shift}]
     set delay [expr {$arrival - [pin_arrival $input] - $shift}]
-    set spread [expr {max($spread, abs($arrival - $target))}]
-    if {$arrival - $target <= 25.0 && $arrival - $target >= -15.0} continue
+    set offset [expr {$arrival - $registers}]
+    set spread [expr {max($spread, abs($offset))}]
+    if {$offset <= 10.0 || [string match clock_delay_* [$net getName]]} continue
     lassign [$input getAvgXY] found x y
     set best [nearest_in_time [um $x] [um $y] port $delay $target $reach trunk]
     if {$best eq "" || $best eq [$net getName]
-        || abs([dict get $::tree_nets $best arrival] + $delay - $target) > abs($arrival - $target) - 8.0} {
-      if {$arrival < $target} { lappend early [list $name $buffer [expr {$arrival - $target}]] }
-      continue
-    }
+        || abs([dict get $::tree_nets $best arrival] + $delay - $target) > abs($arrival - $target) - 5.0} continue
+    puts [format "clock: %s %+.1f ps from its registers, from %s to %s, foretold %+.1f ps" $name $offset \
+      [$net getName] $best [expr {[dict get $::tree_nets $best arrival] + $delay - $registers}]]
     $input disconnect
     $input connect [$block findNet $best]
     dict set ::tree_nets $best added [expr {[dict get $::tree_nets $best added] + 1}]
     lappend changed $net [$block findNet $best]
-    incr moved
+    lappend moved $name
   }
-  return [list $moved $spread $changed $early]
+  return [list [llength $moved] $spread $changed $moved]
+}
+
+# mean clock arrival of a macro's neighbours, with the foretold change of their branches
+proc neighbour_arrival {neighbours} {
+  set sum 0.0
+  foreach pin $neighbours {
+    set register [get_pins $pin]
+    set sum [expr {$sum + [get_property $register arrival_max_rise] + [shift_of [[sta::sta_to_db_pin $register] getNet]]}]
+  }
+  return [expr {$sum / [llength $neighbours]}]
+}
+
+# cells that differ only in threshold: the same name but for the suffix _R, _L or _SL
+proc same_layout {a b} {
+  regsub {_(R|L|SL)$} $a {} a
+  regsub {_(R|L|SL)$} $b {} b
+  return [expr {$a eq $b}]
+}
+
+# An early macro slows its own clock buffer: first the same buffer in a higher threshold, which has the same layout
+# and pins, then a smaller buffer at the same place, whose nets are routed again. The choice is the one that
+# brings the macro nearest to 5 ps before its registers, no later than a given bound after them, with a clock
+# slew of 50 ps at most. Returns the nets to route again.
+proc slow_macro_buffer {name buffer registers offset late label} {
+  set master [[$buffer getMaster] getName]
+  regexp {^(BUFx\d+f?)_ASAP7_75t_} $master -> size
+  set best $master
+  set best_offset $offset
+  foreach candidate [list ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R BUFx6f_ASAP7_75t_R] {
+    set other [[ord::get_db] findMaster $candidate]
+    if {$other eq "NULL"} continue
+    $buffer swapMaster $other
+    set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $registers}]
+    set slew [get_property [get_pins $name/clk] slew_max_rise]
+    if {$now <= $late && $slew <= 50.0 && abs($now + 5.0) < abs($best_offset + 5.0) - 1.0} {
+      set best $candidate
+      set best_offset $now
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  puts [format "%s: %s %+.1f ps from its registers, its clock buffer now %s, %+.1f ps" $label $name $offset $best \
+    $best_offset]
+  if {[same_layout $master $best]} { return {} }
+  return [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
+}
+
+# registers under a clock net, through the buffers of its branch
+proc branch_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      } elseif {[string match BUF* $master]} {
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  return $pins
+}
+
+# registers that a leaf net clocks directly
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [[$iterm getInst] getName]/CLK
+    }
+  }
+  return $pins
+}
+
+# A clock input gets a delay buffer in front of it, beside the pin, on a net of its own. Returns the buffer.
+proc insert_delay {inst pin name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::delay_buffer]
+  set iterm [$inst findITerm $pin]
+  set source [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {$x - [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set ::delay_buffer BUFx2_ASAP7_75t_R
+set ::delay_step 27.0
+set ::delay_count 0
+
+# The tree builder hangs clock gates high in the tree with short branches below them, and balances them coarsely:
+# the gates of the capture registers behind the bucket and write-combining reads came out 56 ps early once routed,
+# and made the worst setup paths. Some leaves came out 40 ps early too. A gate or a leaf buffer whose registers
+# are clocked over 15 ps before the register mean gets delay buffers in front of its clock input, one for each
+# 27 ps that a buffer adds once routed, rather than a tap elsewhere, so that no other branch changes. The estimates after global routing foretell the routed offsets of
+# the branches within a few picoseconds, but not the delay of buffers added after it, so the change is foretold
+# from the routed delay of one buffer. Returns the buffers to add, as the cell, its pin and a count, and the
+# earliest offset before them.
+proc delay_early_gates {mean} {
+  set plan {}
+  set spread 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [output_net $inst]
+      set pins [branch_registers $output]
+      set clock_pin CLK
+    } elseif {[string match BUF* $master] && ![string match clock_delay_* [$inst getName]]} {
+      set output [output_net $inst]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [branch_source $output] ne "port"} continue
+      set pins [leaf_registers $output]
+      set clock_pin A
+    } else {
+      continue
+    }
+    if {[llength $pins] == 0} continue
+    set arrival 0.0
+    foreach pin $pins {
+      set arrival [expr {$arrival + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set offset [expr {$arrival / [llength $pins] + [shift_of [[$inst findITerm $clock_pin] getNet]] - $mean}]
+    set spread [expr {min($spread, $offset)}]
+    if {$offset >= -15.0} continue
+    set count [expr {round((-$offset - 3.0) / $::delay_step)}]
+    puts [format "clock: %s with %d registers %+.1f ps off the mean, %d delay buffers" [$inst getName] \
+      [llength $pins] $offset $count]
+    lappend plan [list $inst $clock_pin $count]
+    dict set ::branch_shift [$output getName] [expr {$count * $::delay_step}]
+  }
+  return [list $plan $spread]
+}
+
+# A macro over 25 ps before its registers gets delay buffers in front of its own clock buffer, one for each 27 ps,
+# towards 10 ps before them. Macros that took another tap are left to the routed repair. Entries are the macro's
+# name, its clock buffer and its neighbours. Returns the buffers to add, as for the gates.
+proc delay_early_macros {entries skip} {
+  set plan {}
+  foreach entry $entries {
+    lassign $entry name buffer neighbours
+    if {[llength $neighbours] == 0 || $name in $skip} continue
+    set input [$buffer findITerm A]
+    set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [shift_of [$input getNet]] \
+      - [neighbour_arrival $neighbours]}]
+    if {$offset >= -25.0} continue
+    set count [expr {round((-$offset - 10.0) / $::delay_step)}]
+    puts [format "clock: %s %+.1f ps from its registers, %d delay buffers" $name $offset $count]
+    lappend plan [list $buffer A $count]
+  }
+  return $plan
+}
+
+proc add_delays {plan} {
+  set added 0
+  foreach entry $plan {
+    lassign $entry inst pin count
+    for {set step 0} {$step < $count} {incr step} {
+      insert_delay $inst $pin clock_delay_[incr ::delay_count]
+      incr added
+    }
+  }
+  return $added
+}
+
+# A macro behind delay buffers that stands late on the extracted wires speeds them up by threshold, which keeps
+# every layout and wire as it is, towards 5 ps before its registers and no earlier than a given bound. Returns
+# the count of swaps.
+proc speed_macro_delays {name buffer neighbours early label} {
+  set swaps 0
+  set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [neighbour_arrival $neighbours]}]
+  set before $offset
+  set net [[$buffer findITerm A] getNet]
+  while {[string match clock_delay_* [$net getName]]} {
+    set delay [driver_of $net]
+    foreach vt {L SL} {
+      set master [[$delay getMaster] getName]
+      regsub {_(R|L|SL)$} $master _$vt other
+      if {$other eq $master} continue
+      $delay swapMaster [[ord::get_db] findMaster $other]
+      set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [neighbour_arrival $neighbours]}]
+      if {$now >= $early && abs($now + 5.0) < abs($offset + 5.0)} {
+        set offset $now
+        incr swaps
+      } else {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    set net [[$delay findITerm A] getNet]
+  }
+  puts [format "%s: %s %+.1f ps from its registers, %d delay buffers faster, %+.1f ps" $label $name $before $swaps $offset]
+  return $swaps
 }
 
 # Registers below each tree net, as a sum of arrivals and a count, and the tree nets one level down

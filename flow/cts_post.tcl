@@ -108,26 +108,6 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# registers under a clock net, through the buffers of its branch
-proc branch_registers {net} {
-  set pins {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [$inst getName]/CLK
-      } elseif {[string match BUF* $master]} {
-        lappend queue [output_net $inst]
-      }
-    }
-  }
-  return $pins
-}
-
 # The tree builder balances gated branches coarsely, and their registers can come 50 ps and more after the rest.
 # A clock gate whose registers are clocked over 20 ps after the register mean takes its clock one level nearer
 # the root, which is about one buffer earlier.
@@ -178,21 +158,40 @@ check_placement -verbose
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route
 estimate_parasitics -global_routing
-set mean [register_latency]
-read_tree_nets
-
-lassign [balance_branches $mean] branches_moved
-puts "clock: after a global route, $branches_moved branches moved to another tree net"
-
-lassign [balance_port_registers [port_register_pins] $mean] moved spread
-puts [format "clock: after a global route, %d port registers moved to another leaf, from up to %.1f ps off the register mean" \
-  $moved $spread]
 
 set entries {}
 foreach entry $macro_buffers {
   lassign $entry name buffer
   lappend entries [list $name $buffer [macro_neighbours $name]]
 }
-lassign [balance_macros $entries 60.0] moved spread
+
+# Moved branches are routed again before anything else is judged. The timer already shows a reconnected branch
+# at its new place, so a foretold shift added to it would count twice.
+set mean [register_latency]
+read_tree_nets
+global_route -start_incremental
+lassign [balance_branches $mean] branches_moved
+global_route -end_incremental
+estimate_parasitics -global_routing
+set ::branch_shift {}
+puts "clock: after a global route, $branches_moved branches moved to another tree net"
+
+# Every arrival below is read before a buffer is added, with the foretold change of each gate.
+set mean [register_latency]
+read_tree_nets
+lassign [delay_early_gates $mean] gate_plan gate_spread
+
+lassign [balance_port_registers [port_register_pins] $mean] moved spread
+puts [format "clock: after a global route, %d port registers moved to another leaf, from up to %.1f ps off the register mean" \
+  $moved $spread]
+
+lassign [balance_macros $entries 60.0] moved spread changed moved_macros
 puts [format "clock: after a global route, %d macro buffers moved to another tree net, from up to %.1f ps off their registers" \
   $moved $spread]
+set macro_plan [delay_early_macros $entries $moved_macros]
+
+set gate_delays [add_delays $gate_plan]
+set macro_delays [add_delays $macro_plan]
+detailed_placement
+puts [format "clock: %d delay buffers at %d gates and leaves up to %.1f ps early, %d delay buffers at %d macros" $gate_delays \
+  [llength $gate_plan] $gate_spread $macro_delays [llength $macro_plan]]

@@ -24,13 +24,6 @@ proc extract {spef} {
   }
 }
 
-# cells that differ only in threshold: the same name but for the suffix _R, _L or _SL
-proc same_layout {a b} {
-  regsub {_(R|L|SL)$} $a {} a
-  regsub {_(R|L|SL)$} $b {} b
-  return [expr {$a eq $b}]
-}
-
 proc hold_slack {} {
   return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 }
@@ -65,32 +58,6 @@ report_slack "routed"
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# An early macro slows its own clock buffer: first the same buffer in a higher threshold, which has the same layout
-# and pins, then a smaller buffer at the same place, whose nets are routed again. The choice is the one that
-# brings the macro nearest to 5 ps before its registers, no later than 16 ps after them, with a clock slew of
-# 50 ps at most. Returns the nets to route again.
-proc slow_macro_buffer {name buffer registers offset} {
-  set master [[$buffer getMaster] getName]
-  regexp {^(BUFx\d+f?)_ASAP7_75t_} $master -> size
-  set best $master
-  set best_offset $offset
-  foreach candidate [list ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R BUFx6f_ASAP7_75t_R] {
-    set other [[ord::get_db] findMaster $candidate]
-    if {$other eq "NULL"} continue
-    $buffer swapMaster $other
-    set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $registers}]
-    set slew [get_property [get_pins $name/clk] slew_max_rise]
-    if {$now <= 16.0 && $slew <= 50.0 && abs($now + 5.0) < abs($best_offset + 5.0) - 1.0} {
-      set best $candidate
-      set best_offset $now
-    }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
-  puts [format "eco: %s %+.1f ps from its registers, its clock buffer now %s, %+.1f ps" $name $offset $best $best_offset]
-  if {[same_layout $master $best]} { return {} }
-  return [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
-}
-
 proc balance_macros_routed {} {
   set block [ord::get_db_block]
   set moved 0
@@ -113,15 +80,20 @@ proc balance_macros_routed {} {
     set delay [expr {$arrival - [pin_arrival $input]}]
     set target [expr {$registers - 5.0}]
     lassign [$input getAvgXY] found x y
-    set best [nearest_in_time [um $x] [um $y] port $delay $target 60.0 trunk]
+    set best ""
+    if {![string match clock_delay_* [[$input getNet] getName]]} {
+      set best [nearest_in_time [um $x] [um $y] port $delay $target 60.0 trunk]
+    }
     set predicted 0.0
     if {$best ne "" && $best ne [[$input getNet] getName]} {
       set predicted [expr {[dict get $::tree_nets $best arrival] + $delay - $registers}]
     }
     if {$best eq "" || $best eq [[$input getNet] getName] || abs($predicted + 5.0) > abs($offset + 5.0) - 8.0} {
-      # An early macro with no better net nearby slows its own buffer instead: the same buffer in a higher
-      # threshold has the same layout and pins, so no wire changes.
-      if {$offset < -26.0} { lappend changed {*}[slow_macro_buffer $name $buffer $registers $offset] }
+      # An early macro with no better net nearby slows its own buffer instead, and a late one behind delay
+      # buffers speeds them up: the same buffer in another threshold has the same layout and pins, so no wire
+      # changes.
+      if {$offset < -26.0} { lappend changed {*}[slow_macro_buffer $name $buffer $registers $offset 16.0 eco] }
+      if {$offset > 16.0} { speed_macro_delays $name $buffer $neighbours -26.0 eco }
       continue
     }
     puts [format "eco: %s %+.1f ps from its registers, from %s to %s, foretold %+.1f ps" \
