@@ -304,7 +304,7 @@ proc insert_delay {inst pin name} {
   set iterm [$inst findITerm $pin]
   set source [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   $iterm disconnect
