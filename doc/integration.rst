@@ -9,7 +9,7 @@ Views
 -----
 
 The hand-off views are written from the routed block at the frozen outline by ``make views``, into
-``build/flow/views``. Run 14 (commit 84f85b2) wrote the set below; the views check
+``build/flow/views``. Run 20 (commit 9038820) wrote the set below; the views check
 (``scripts/check_views.py``) then passed all seven of its items on them.
 
 ====================  =========================================================================
@@ -30,7 +30,7 @@ cell while they are written, so that no driver's delay is counted into every arc
 constraints' driver. The views hold the clock tree's own latency and no source latency. The views check holds
 the LEF to the outline, both views to the LEF's pins and directions, every output except the 73 constant ones
 that the sign-off configuration allows to a clock-to-output arc, and the fast view's clock-to-output to below
-80% of the slow one's on every output (run 14: at most 0.67). Given the slow view in place of the fast one, the
+80% of the slow one's on every output (run 20: at most 0.66). Given the slow view in place of the fast one, the
 check fails on that last item. The constraints of the ``shift`` and ``bist`` modes are those in
 ``constraints/``; they use the sign-off command's port-budget helper, so a chip flow without it takes the
 resolved functional file as its model. Timing figures in the views rest on the abstract SRAM models and are

@@ -20,8 +20,9 @@ Sizes
 -----
 
 The engine runs on one clock, ``clk``, at 709 ps (1.41 GHz). The size parameter is ``LANES``, the number of input
-bytes hashed a cycle. It may range from 8 to 16. The trial synthesis at 16 lanes gave 130,604 cells, far above the
-planned 80,000 and above what one sign-off level fits, so ``LANES`` is 8.
+bytes hashed a cycle. It may range from 8 to 16. The trial synthesis at 16 lanes gave 130,604 cells, above what
+one sign-off level fits, so ``LANES`` is 8. At 8 lanes the planned size is 117,431 standard cells, 27,299 of them
+flops, and the 42 macros, which is what synthesis gives. The count of each unit follows the throughput below.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,7 @@ planned 80,000 and above what one sign-off level fits, so ``LANES`` is 8.
      - 1,024 sets of 4 ways
      - 16 x fakeram_256x64
    * - miss table
-     - 32 entries
+     - 16 entries (2 x ``LANES``)
      - none
    * - delay line
      - 1,024 beats of 16 bytes
@@ -69,6 +70,158 @@ the anchor pipeline, the write-combining flush of about 800 cycles, the clear sw
 line, about 2,500 cycles in all. On a segment of at least 256 KiB the drain must stay below 4,096 cycles, which
 the workload run of the testbench measures. Incompressible data adds 3 bytes of framing to every 2,045 bytes of
 literals, 0.15% of pass 2.
+
+The cells of each unit are counted in the synthesized netlist of run 14 (flow of commit 84f85b2, RTL of commit
+9dfa70f), whose cell names begin with their unit. The synthesis report counts the macros as cells too, 117,473
+in all. The estimate is the one made per unit before the RTL was written, 61,500 cells at 8 lanes. The collars of
+all 42 macros are counted with the BIST controller, as the estimate counted them, and the DRAM master with the
+index. Hold and repair buffers are added in the layout and are not counted here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 8 54
+
+   * - unit
+     - estimate
+     - cells
+     - flops
+     - reason for the difference
+   * - hash lanes and anchor queue
+     - 24,000
+     - 25,211
+     - 5,066
+     - Close to the estimate of 3,000 cells a lane. The lanes take 21,165 cells, about 2,650 a lane, for the
+       look-up of the 256-word table, the XOR network and the history of the 32 table words before each group
+       (2,048 flops). The 16-entry anchor queue adds 2,867 cells and the input gearbox 1,147.
+   * - sketch
+     - 2,500
+     - 4,469
+     - 1,275
+     - Each of the 8 rows has its own address registers at every step of its read-modify-write, a 32-bit capture
+       register, a saturating add split around that register and a bypass for a read that meets the write of the
+       same word. The minimum over the rows and five output slots of hash and position come on top.
+   * - index and DRAM master
+     - 10,000
+     - 21,461
+     - 7,583
+     - The look-up's reorder queue keeps the position, candidate and look-up fields of every anchor in flops
+       (1,904 flops), and these fields also serve the misses. Insert and write-out hold whole 256-bit lines in
+       registers. The DRAM master (4,593 cells) registers the 256-bit read data at the pins, in a two-entry skid
+       buffer and at its output, and the write data in two stages and the output slice, because the write-out
+       lies two clock periods of wire from the port.
+   * - verifier
+     - 11,000
+     - 46,694
+     - 9,744
+     - The four comparators hold their current and next 32-byte lines in flops (2,048 flops). Each has a byte
+       rotator over both lines, with a copy of the rotation for each group of eight output bytes, and 16 byte
+       compares. The line fetch keeps seven fetch contexts and an eight-entry candidate queue with 28-bit beat
+       positions and orders the fetches by the beat at which each line is needed. The line pool keeps the owner
+       and error flag of each of its 256 slots in flops.
+   * - span resolver
+     - 5,000
+     - 8,350
+     - 2,109
+     - The record words keep four 128-bit beats of the delay line (512 flops), so that a literal run leaves one
+       word a cycle. The 128-bit words are registered before the token FIFO, at the output and in its skid, and
+       the trim keeps four spans with 32-bit start, end and offset.
+   * - BIST controller and collars
+     - 7,000
+     - 7,853
+     - 887
+     - Close to the estimate. The controller takes 365 cells. Each collar has an 18-bit register for the command
+       and its compare, and its muxes and read-word reduction grow with the macro width, so a 64x256 collar
+       takes about 460 cells and a 256x64 collar about 144.
+   * - control and reset
+     - 2,000
+     - 1,934
+     - 635
+     - As estimated.
+   * - top level
+     - none
+     - 1,459
+     - 0
+     - The flops have only an inverted output, and synthesis keeps the polarity of every register. Inverters
+       between the units (831, all but 16 of them after a flop) and at the output ports (468) turn the flop
+       outputs back. There are also 90 tie cells and 70 other gates.
+   * - total
+     - 61,500
+     - 117,431
+     - 27,299
+     - 
+
+Most of the excess lies in the verifier and the index. They and the collars count as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - unit
+     - part
+     - cells
+     - flops
+   * - verifier
+     - four comparators
+     - 16,103
+     - 3,664
+   * - 
+     - line fetch
+     - 13,613
+     - 2,730
+   * - 
+     - window queue, allocation, compare pointer and span order
+     - 7,267
+     - 760
+   * - 
+     - line pool
+     - 5,638
+     - 1,466
+   * - 
+     - delay line control
+     - 2,783
+     - 828
+   * - 
+     - span merge
+     - 1,290
+     - 296
+   * - index
+     - look-up, of which the reorder queue takes 2,290 cells and 1,904 flops
+     - 7,554
+     - 2,780
+   * - 
+     - DRAM master
+     - 4,593
+     - 2,012
+   * - 
+     - write-out
+     - 3,225
+     - 1,078
+   * - 
+     - bucket line and capture registers, macro buses, counters
+     - 3,174
+     - 644
+   * - 
+     - insert
+     - 2,915
+     - 1,069
+   * - collars
+     - 24 index macros
+     - 3,457
+     - 432
+   * - 
+     - 8 verifier macros
+     - 2,877
+     - 144
+   * - 
+     - 8 sketch macros
+     - 855
+     - 144
+   * - 
+     - 2 token FIFO macros
+     - 299
+     - 36
+
+Synthesis optimises across unit borders, so the split between neighbouring units is approximate.
 
 Operation
 ---------
@@ -233,7 +386,8 @@ select      join the anchor, or take its hit as final, or queue its miss for the
 ==========  ==============================================================================================
 
 A hit returns its position in the fourth cycle after the anchor enters the read step, within the limit of five.
-Every anchor takes an entry of a 32-entry reorder queue when it is accepted, and one with a count of 1 or less
+Every anchor takes an entry of the reorder queue, of 2 x ``LANES`` entries rounded up to a power of two (16 at 8
+lanes), when it is accepted, and one with a count of 1 or less
 takes it already done. The look-up accepts no anchor while the queue is full. Results leave the queue in anchor
 order.
 
@@ -247,9 +401,9 @@ position order with one outstanding miss.
   that cycle has its entry written only at the end of the cycle, so its set is taken from the select step.
 * A missing anchor stays pending until its fill reaches select, and only then is its result final. A set therefore
   has one outstanding miss at most, and every look-up of the set that reaches select before the fill is joined.
-* The miss table holds the reorder entries of the misses in the order of their bucket reads and has 32 entries.
-  Issue reserves no entry. Every miss keeps its reorder entry until its fill reaches select, so the reorder queue
-  limits the misses to 32.
+* The miss table holds the reorder entries of the misses in the order of their bucket reads and has as many
+  entries as the reorder queue. Issue reserves no entry. Every miss keeps its reorder entry until its fill reaches
+  select, so the reorder queue limits the misses to 16 at 8 lanes.
 * Bucket reads carry ID 0, in the range 0 to 7 that the interface gives to index reads, so their data returns in
   the order of the reads and belongs to the oldest outstanding bucket read.
 * The fill register takes the read data of one bucket read at a time. It chooses the lowest matching position in
@@ -271,8 +425,8 @@ position order with one outstanding miss.
   can join it, so the wait of a fill has no fixed bound.
 
 Outside episodes, fills pass at most one every eight cycles, because the next read data is taken only after the
-previous fill has reached select. The reorder queue covers one anchor every 16 cycles at 300 cycles of DRAM latency
-with margin. At 8 lanes random data gives one anchor every 32 cycles, so about 10 misses are outstanding at that
+previous fill has reached select. At 8 lanes the reorder queue covers one miss every 19 cycles at 300 cycles of DRAM
+latency. At 8 lanes random data gives one anchor every 32 cycles, so about 10 misses are outstanding at that
 latency.
 
 Candidates and the verifier
@@ -454,9 +608,19 @@ Clocking and modes
 ------------------
 
 There is one clock, ``clk``, shared with the card fabric, so nothing is asynchronous. It enters on the north
-edge and gets one balanced tree. The macros' clock pins hang on the register tree, tapped one level above the
-register leaves so that the macros are clocked slightly early. That helps both the macro read paths and the hold
-check at the macro inputs.
+edge and gets one balanced tree. The macros' clock pins hang on the register tree, each through its own buffer beside its
+clock pin. The tree builder hangs clock gates high in the tree with short branches below them, so a gate or a
+leaf whose registers come over 15 ps before the register mean gets delay buffers in front of its clock input, and
+a macro over 25 ps before its registers gets them in front of its clock buffer.
+
+Every macro is clocked within 30 ps before and 20 ps after the mean clock arrival of the registers that it
+exchanges data with, at SS and at FF, with a clock slew of 60 ps at most. A macro that is clocked late shortens its
+read paths by as much, and these have the least margin of the block (448 ps after the 240 ps clock to read data).
+It also adds to the 55 ps hold requirement at its inputs, which is met by hold buffers in the channels beside the
+pins. An early macro shortens its input paths instead, which have 633 ps, and lengthens its read paths, so the early
+side is the wider one. Its 30 ps still leaves 603 ps for the launching flop, the collar multiplexer and the wire of
+every input path. The bound is the block's own target and is measured by the project's clock check, because the
+sign-off command bounds only the skew at the port registers.
 
 =====  ========  =================================================  ======================================
 mode   period    held by case analysis                              timed
