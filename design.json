@@ -73,10 +73,10 @@
       "+test=bist +seed=5",
       "+test=bist_fault +ram_fault=u_verify.g_pool[2].u_pool_ram",
       "+test=review +case=review_far,review_bucket,review_offsets,review_sketch,review_high +seed=6",
-      "+test=review +case=review_tags,review_replay,review_sets +seed=7",
+      "+test=review +case=review_tags,review_replay,review_sets,review_pop +seed=7",
       "+test=review_edit +seed=8",
       "+test=review_runs +seed=9",
-      "+test=review +case=review_start,review_response,review_nested,review_repeat +seed=10",
+      "+test=review +case=review_start,review_response,review_nested,review_repeat,review_staging +seed=10",
       "+test=ready_toggle +case=review_spans"
     ]
   },

@@ -1178,6 +1178,95 @@ def make_review_cluster(lanes, seed):
     return case, engine
 
 
+def make_review_staging(lanes, seed):
+    # four anchors alternate between the two buckets of one buffer line, so that the fourth finds both staging
+    # slots of the line taken. its line is read in the cycle in which the first write-out clears its slot, so it
+    # must take that slot at once, else pass 1 waits for the second write-out and the pair block after it stalls
+    # the input
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    found = {}
+    while True:
+        key, value = next(keys)
+        bucket = model.bucket_of(value, 10)
+        found.setdefault(bucket, []).append(key)
+        if len(found[bucket]) >= 2 and len(found.get(bucket ^ 0x200, [])) >= 2:
+            break
+    line = bucket % model.WCB_LINES
+    ends = [256, 512, 2112, 2240]
+    order = [found[bucket][0], found[bucket ^ 0x200][0], found[bucket][1], found[bucket ^ 0x200][1]]
+    while True:
+        data = random_bytes(rng, ends[-1] + 64)
+        for end, key in zip(ends, order):
+            data[end - 31:end + 1] = key
+        if [p for p, _ in model.segment_anchors(bytes(data), lanes)] == ends:
+            break
+
+    # a block of two anchors on two other lines, whose alternation is not dropped as a repeat
+    while True:
+        first_key, first_value = next(keys)
+        second_key, second_value = next(keys)
+        lines = {model.bucket_of(value, 10) % model.WCB_LINES for value in (first_value, second_value)}
+        if len(lines) == 2 and line not in lines:
+            break
+    periods = 40
+    data.extend((first_key + second_key) * periods)
+    data.extend(random_bytes(rng, 256))
+
+    case = Case("review_staging", lanes, (100, 100))
+    case.full_rate = True
+    case.segment(model.OP_PASS1, data, 0x49, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = engine.segments[0]
+    if segment["writeouts"].get(bucket, 0) != 2 or segment["writeouts"].get(bucket ^ 0x200, 0) != 2:
+        raise CaseRetry("the buffer line is not written out as planned")
+    block_start = ends[-1] + 64
+    inside = [p for p, _ in segment["anchors"] if block_start <= p < block_start + 64 * periods]
+    if len(inside) != 2 * periods:
+        raise CaseRetry("the pair block has other anchors")
+    return case, engine
+
+
+def make_review_pop(lanes, seed):
+    # span B of 100 bytes and span S, which starts 10 bytes later and is longer, so that S cuts B to nothing.
+    # while S waits under trim no survivor is left, and the literal run up to the cut limit, which S starts
+    # before, must wait for S
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    start = 5600
+    cut = 10
+    length = 700
+    while True:
+        content = random_bytes(rng, cut + length)
+        content[9:41] = next(keys)[0]
+        content[cut + 200 - 31:cut + 201] = next(keys)[0]
+        data = random_bytes(rng, 512)
+        first = len(data)
+        data.extend(content[:100])
+        data.extend(random_bytes(rng, 512))
+        second = len(data)
+        data.extend(content[cut:])
+        data.extend(random_bytes(rng, start - len(data)))
+        data.extend(content)
+        data.extend(random_bytes(rng, 4096))
+        anchors = {p for p, _ in model.segment_anchors(bytes(data), lanes)}
+        if {first + 40, second + 200, start + 40, start + cut + 200} <= anchors:
+            break
+    case = Case("review_pop", lanes)
+    case.both_passes(data, 0x4F, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    segment = pass_two(engine)
+    b_span = (start, start + 100, start - first)
+    s_span = (start + cut, start + cut + length, start + cut - second)
+    if segment["spans"] != [b_span, s_span] or segment["surviving"] != [s_span]:
+        raise CaseRetry("the two spans do not resolve as planned")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1203,6 +1292,8 @@ MAKERS = {
     "review_sketch": make_review_sketch,
     "review_high": make_review_high,
     "review_cluster": make_review_cluster,
+    "review_staging": make_review_staging,
+    "review_pop": make_review_pop,
     "bist": make_bist,
 }
 
