@@ -244,7 +244,8 @@ reached the token output register and the clear sweep after it has ended.
 Hash and anchors
 ----------------
 
-Position p counts bytes from the first data byte of the segment, starting at 0. The hash of the window that ends
+Position p counts bytes from the first data byte of the segment, starting at 0. Positions, lengths and byte
+counts are 32 bits wide, so a segment must be shorter than 4 GiB. The hash of the window that ends
 at p is
 
    H(p) = XOR over k = 0 to 31 of rotl64(T[byte(p - k)], k)

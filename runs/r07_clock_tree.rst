@@ -144,6 +144,50 @@ violation. The extra overflow was not traced. Setup after the repair is 1.0 ps, 
 margin is as thin as before. It now rests on the tree as built, with 0.9 ps routed before any repair. The macro
 figures rest on the abstract macro models and are estimates. Runs 15 to 19 were not judged by sign-off.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws the same 50 mutants each time and runs the bench with every flop starting at one.
+Run 14's sign-off left five survivors. Two got directed cases, written by ``model/make_cases.py`` from the
+reference model into ``tests/cases/``, and a partial run (``--only mutants``) with them then passed with three
+survivors. The whole sign-off of run 20 judged the committed cases of commit 9038820, without the two new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``u_index.u_insert.zero_early`` stuck at 0
+     - Killed by ``review_staging``. A staging slot of the write-combining buffer freed in the cycle in which a
+       line's read data returns still reads as taken, so an anchor that finds both slots taken waits for the next
+       write-out. The memory contents stay right and only the pass 1 rate drops: 4,848 bytes in 717 cycles
+       against 606. The case is placed to the cycle, so a change of the pass 1 pipeline needs it placed again.
+   * - ``u_resolve.u_tail.limit_span`` stuck
+     - Killed by ``review_pop``. From the all-ones start the cut limit always counts as final, and the tail sends
+       a literal run through a span under trim once a cut has left no survivor. Token word 256 differs.
+   * - ``u_verify.end_term[23]``
+     - Survives. Bit 23 of a beat number is byte 2^27, so the mutant acts only in a segment of 128 MiB or more.
+       The configuration has no start position (interface, Input stream), and positions count from the first
+       data byte, so only such a segment reaches it. A pass 2 of 1 MiB took 132,104 cycles and 5.9 s in the
+       bench, so 128 MiB would take about 750 s for pass 2 alone, against 40 s for all bench runs and a
+       12 s limit a mutant run. Not run.
+   * - ``u_hash.g_aligned_position.group_high`` bit 12
+     - Survives. At 8 lanes the bit is position bit 28, so a segment of 256 MiB or more is needed, about
+       3,000 s for both passes at the same speed. Not run.
+   * - ``u_resolve.u_tail.bottom_first``, ``~seen_closed`` stuck at 0
+     - Survives, and cannot change an output in any state that a segment shorter than 4 GiB reaches. The term
+       differs only while the segment is open with the oldest survivor's start at or past ``total_bytes``, the
+       count of bytes already taken at the input. Every span is found by comparing delay-line bytes taken cycles
+       earlier, so its start lies below that count, and at the start of a pass 2 no survivor is left. Only the
+       wrap of the 32-bit counters in a segment of 4 GiB or more could reach it. This reasoning was not proved,
+       and the proof engine of the check gave no verdict on it.
+
+The last row is a design finding: for every segment that the specification allows, the ``~seen_closed`` term of
+``bottom_first`` never acts. It stays, because it keeps the tail's order rule exact on its own terms, removing it
+would change the frozen RTL without a failing test, and it costs a few gates. The specification now states the
+segment limit of 4 GiB that the 32-bit positions already set.
+
 Cells added after synthesis
 ---------------------------
 
