@@ -144,6 +144,31 @@ violation. The extra overflow was not traced. Setup after the repair is 1.0 ps, 
 margin is as thin as before. It now rests on the tree as built, with 0.9 ps routed before any repair. The macro
 figures rest on the abstract macro models and are estimates. Runs 15 to 19 were not judged by sign-off.
 
+Whole sign-off of run 20
+------------------------
+
+``signoff run signoff/lrm.toml -j 6 --record -D flow=build/r20`` ran on a checkout of commit 9038820 with the
+locked limits, which now hold the outline as a goal on the die area, and ended SIGNOFF PASS after 9,214 s. It
+wrote ``signoff.csv`` beside this record. A first start on run 19 was stopped after a few minutes, once the own
+netlist checks showed instances and nets of one name.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 2786 s
+   PASS  drc          3 of 3 items passed, 7139 s
+         note: the deck ran on 200 of the die's 1000 windows; --seed draws others
+         note: 286262 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 7241 s
+   PASS  sdc          29 of 29 items passed, 9214 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS lrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +1.8 ps at SS in func and bist (+91.0 ps at TT, +141.7 ps at FF), hold +11.7 ps at FF, +18.3 ps at TT and
++22.2 ps at SS, power 309.8 mW on the workload and the static drop 1.79% on the worse rail. Timing, power and drop
+rest on the abstract macro models and are estimates. The worst setup path is a write-combining read into its
+collar's compare register. The own checks on the same layout passed: flow, clock (above), floorplan (14 items),
+equivalence of the routed netlist, scan shift, unknown outputs, BIST with planted faults and the views check.
+
 Mutant survivors
 ----------------
 

@@ -12,22 +12,22 @@ The picture is the routed layout of run 20 (`make pictures`, flow of commit 9038
 wires without the supply straps, with the notch at the north-east corner. `doc/images/macros.png` shows the 42
 macros and the outline alone.
 
-**Status: signed off (SIGNOFF PASS), with one own target open.** The whole sign-off run on run 14's layout passed
-every check in the modes func, shift and bist; three macros are clocked outside the macro clock bound of -30/+20 ps
-from their registers, which the own clock check judges. The next whole run is compared with `runs/signoff.csv`,
-which this one wrote (`signoff run --record`). The RTL is frozen at commit 9dfa70f and the outline at 398.952 x
-249.480 um (die rectangle 99,531 um2, notch included). The design runs from a clean checkout to GDS and the
-hand-off views. Layout figures come from run 14 of `runs/runs.rst` (flow of commit 84f85b2, built from a clean
-folder; the integration run on a clean clone of commit 22fbf52 logged the same routed-layout repair to the tenth of
-a picosecond), and sign-off figures from the whole sign-off run on run 14's layout recorded in
-`runs/r06_signoff.rst`. Bench and mutant figures come from that run too (RTL of 9dfa70f, bench of dadd33c).
+**Status: signed off (SIGNOFF PASS), with nothing open.** The whole sign-off run on run 20's layout passed every
+check in the modes func, shift and bist, the outline goal among them, and the own checks pass on the same layout,
+the macro clock bound included. The next whole run is compared with `runs/signoff.csv`, which this one wrote
+(`signoff run --record`). The RTL is frozen at commit 9dfa70f and the outline at 398.952 x 249.480 um (die
+99,530.5 um2, notch included). The design runs from a clean checkout to GDS and the hand-off views. Layout figures
+come from run 20 of `runs/runs.rst` (flow of commit 9038820; the integration run on a clean clone of commit
+239eaf6 logged the same routed figures), and sign-off figures from the whole sign-off run on run 20's layout
+recorded in `runs/r07_clock_tree.rst`. That run judged the bench of commit 9038820; the two cases added after it
+were judged by a partial run of the mutant and bench checks, recorded there too.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | +1.9 ps in func and bist (flow's own timing +2.0 ps); +72.6 ps at TT, +103.7 ps at FF | whole sign-off on run 14 |
-| hold, every mode and corner | 8 ps uncertainty, no negative slack | +12.8 ps at FF, +20.5 ps at TT, +27.1 ps at SS | whole sign-off on run 14 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 709 ps, 21 ps uncertainty | +1.8 ps in func and bist (flow's own timing +0.9 ps); +91.0 ps at TT, +141.7 ps at FF | whole sign-off on run 20 |
+| hold, every mode and corner | 8 ps uncertainty, no negative slack | +11.7 ps at FF, +18.3 ps at TT, +22.2 ps at SS | whole sign-off on run 20 |
 | placed timing | within 5% of 709 ps | -20.7 ps at global route, +0.9 ps routed before any repair | run 20 |
-| synthesized cells | 160,000 ceiling, 117,431 planned at 8 lanes (specification, Sizes) | 117,431 | whole sign-off on run 14 (size) |
+| synthesized cells | 160,000 ceiling, 117,431 planned at 8 lanes (specification, Sizes) | 117,431 | whole sign-off on run 20 (size) |
 | utilization of the L-shaped core | 62% at the start | 63.4% placed | run 20, floorplan check |
 | SLVT share | at most 25% | 15.5% placed | run 20, floorplan check |
 | signal layers | M1 to M7, M8 and M9 power only | no signal on M8 or M9 | run 20, floorplan check |
@@ -38,12 +38,12 @@ a picosecond), and sign-off figures from the whole sign-off run on run 14's layo
 | BIST over 42 macros | under 40,000 cycles | 2,570 cycles on the routed netlist, planted faults each flag their macro | run 20, netlist BIST check |
 | segment of 256 KiB, drain | at most 4,096 cycles | 67,831 cycles for 262,144 bytes at 8 lanes, drain 2,295 | bench run workload |
 | pass 1 rate on a repeated block | full rate | 8 bytes a cycle | bench run review, case review_repeat |
-| mutants | 85% of 30, 70% of 20 in control | passed, five survivors (four of the 30, one of the 20 in control) listed in `runs/r06_signoff.rst` | whole sign-off on run 14 |
-| coverage | 90% of lines and branches | passed | whole sign-off on run 14 |
-| power, workload at SS | | 309.6 mW, of which 253.6 mW the macros' stated power | whole sign-off on run 14 |
-| static IR drop | 3% a rail | 1.79% on the worse rail (11.3 mV), fed at the M9 pins | whole sign-off on run 14 |
-| DRC | no rule beyond a stock block's | none on 200 of 1,000 windows; 286,902 stock markers | whole sign-off on run 14 |
-| LVS, equivalence, rtl, structure, crossings, electrical, gatesim | pass | pass | whole sign-off on run 14 |
+| mutants | 85% of 30, 70% of 20 in control | passed; three survivors with the two new cases, five in the whole run without them (`runs/r07_clock_tree.rst`) | partial run with the new cases; whole sign-off on run 20 |
+| coverage | 90% of lines and branches | passed | whole sign-off on run 20 |
+| power, workload at SS | | 309.8 mW | whole sign-off on run 20 |
+| static IR drop | 3% a rail | 1.79% on the worse rail (11.3 mV), fed at the M9 pins | whole sign-off on run 20 |
+| DRC | no rule beyond a stock block's | none on 200 of 1,000 windows; 286,262 stock markers | whole sign-off on run 20 |
+| LVS, equivalence, rtl, structure, crossings, electrical, gatesim, outline goal | pass | pass | whole sign-off on run 20 |
 | equivalence, routed netlist and RTL | proved | proved, scan shift held off | run 20, own check |
 | hand-off views | LEF, Liberty per corner, netlist, SPEF, SDC, GDS | written, views check passes | run 20, `make views` |
 
