@@ -6,11 +6,11 @@ samples anchors, counts them in a count-min sketch and writes an index of anchor
 looks every anchor up, fetches the earlier copy from DRAM, verifies and extends the match, and sends literal runs
 and match tokens to the LZ stage. The size parameter `LANES` is 8.
 
-![layout](doc/images/layout.png)
+![placement](doc/images/placement.png)
 
-The picture is the routed layout of run 20 (`make pictures`, flow of commit 9038820): cells, macros and signal
-wires without the supply straps, with the notch at the north-east corner. `doc/images/macros.png` shows the 42
-macros and the outline alone.
+The picture is the placement of run 20's final layout (`make pictures`, flow of commit 9038820), with the cells
+shaded by unit, the macros named by function and the notch at the north-east corner. `doc/images/layout.png`
+shows the same layout with its signal wires, and `doc/images/macros.png` the 42 macros and the outline alone.
 
 **Status: signed off (SIGNOFF PASS), with nothing open.** The whole sign-off run on run 20's layout passed every
 check in the modes func, shift and bist, the outline goal among them, and the own checks pass on the same layout,
