@@ -103,7 +103,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/fini
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir
 
 # Hand-off views of the final layout in build/flow/views: a timing view for each corner, each written in a
-# session of its own, the LEF abstract, the functional constraints as timed, the GDS, the netlist and the SPEF.
+# session of its own, the LEF abstract, the constraints of each mode as timed, the GDS, the netlist, the SPEF and
+# the scan and BIST descriptions.
 # The views check then holds them to each other and to the frozen outline.
 VIEWS_DIR := $(FLOW_BUILD)/views
 views: $(FLOW_RESULTS)/6_final.gds
@@ -113,12 +114,18 @@ views: $(FLOW_RESULTS)/6_final.gds
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	    VIEWS_SDC=$(abspath constraints/lrm_func.sdc) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	$(PYTHON) scripts/lef_notch.py $(VIEWS_DIR)/lrm_top.lef 398.952 249.480
+	for mode in func shift bist; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) CORNERS=slow VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints/lrm_$$mode.sdc) RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lrm_top.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/lrm_top.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lrm_top.spef
+	$(PYTHON) scripts/scan_chains.py $(VIEWS_DIR)/lrm_top.v --description $(VIEWS_DIR)/lrm_top_scan.txt
+	$(PYTHON) scripts/bist_description.py $(VIEWS_DIR)/lrm_top.v $(VIEWS_DIR)/lrm_top_bist.txt
 	ls -l $(VIEWS_DIR)
-	$(PYTHON) scripts/check_views.py $(VIEWS_DIR)/lrm_top.lef $(VIEWS_DIR)/lrm_top_slow.lib $(VIEWS_DIR)/lrm_top_fast.lib \
-	  398.952 249.480 signoff/lrm.toml
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) 398.952 249.480 signoff/lrm.toml
 
 # A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
 # and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.

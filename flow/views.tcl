@@ -32,9 +32,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name lrm_top_$corner $::env(VIEWS_DIR)/lrm_top_$corner.lib
 puts "views: timing view for the $corner corner written"
 
-# the LEF abstract, and the functional constraints as the timer holds them, with every number resolved
+# the LEF abstract
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/lrm_top.lef
-  write_sdc -no_timestamp $::env(VIEWS_DIR)/lrm_top_func.sdc
-  puts "views: LEF abstract and constraints written"
+  puts "views: LEF abstract written"
 }
