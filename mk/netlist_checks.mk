@@ -15,9 +15,14 @@ NETLIST := $(CHECK_DIR)/$(basename $(notdir $(NETLIST_DEF))).v
 endif
 SIM_NETLIST := $(CHECK_DIR)/sim/$(notdir $(NETLIST))
 
-# fault planted in one macro of each kind and group, with the flag it must raise
-BIST_FAULTS := u_hist.g_row[6].u_row_ram:6 u_index.g_wcb[5].u_wcb_ram:13 u_index.g_bucket[13].u_bucket_ram:29 \
-  u_verify.g_pool[2].u_pool_ram:34 u_verify.g_dline[1].u_dline_ram:37 u_resolve.g_fifo[1].u_fifo_ram:41
+# The BIST description is written from the netlist unless one is named. A fault is planted in every macro that
+# it lists, or with BIST_PLANT=ends only in the first and last macro of each function.
+BIST_DESC ?= $(CHECK_DIR)/lrm_top_bist.txt
+BIST_PLANT ?= all
+BIST_FAULTS = awk -v plant=$(BIST_PLANT) '$$1 == "flag" { if (plant == "all") print $$2 ":" $$3; \
+  else { if (!($$5 in first)) { first[$$5] = $$2 ":" $$3; order[++count] = $$5 } last[$$5] = $$2 ":" $$3 } } \
+  END { for (i = 1; i <= count; i++) { print first[order[i]]; if (last[order[i]] != first[order[i]]) \
+  print last[order[i]] } }' $(BIST_DESC)
 
 .PHONY: netlist-checks check-netlist check-scan check-xprop check-bist-netlist
 
@@ -42,12 +47,23 @@ endif
 	fi
 	@echo "checking $(NETLIST)"
 
+# The scan description is written from the netlist, unless one is named, which is then read as given.
+SCAN_DESC ?= $(CHECK_DIR)/lrm_top_scan.txt
+SCAN_FLOPS := $(CHECK_DIR)/scan_flops.svh
+
 check-scan: check-netlist
-	$(PYTHON) scripts/scan_chains.py $(NETLIST) --plusargs $(CHECK_DIR)/chains.txt > $(CHECK_DIR)/scan_trace.log; \
+ifeq ($(origin SCAN_DESC),file)
+	$(PYTHON) scripts/scan_chains.py $(NETLIST) --description $(SCAN_DESC) > $(CHECK_DIR)/scan_trace.log; \
 	  status=$$?; cat $(CHECK_DIR)/scan_trace.log; exit $$status
-	timeout $(CHECK_TIMEOUT) $(call SIMULATE,scan_shift_tb,tests/common,$(CELL_MODELS) $(MACRO_MODELS), \
-	  $(SIM_NETLIST) tests/scan/scan_shift_tb.sv,$$(cat $(CHECK_DIR)/chains.txt)) > $(CHECK_DIR)/scan_shift.log 2>&1; \
-	  status=$$?; tail -20 $(CHECK_DIR)/scan_shift.log; exit $$status
+else
+	@test -s $(SCAN_DESC) || { echo "no scan description $(SCAN_DESC)"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py $(NETLIST) > $(CHECK_DIR)/scan_trace.log; \
+	  status=$$?; cat $(CHECK_DIR)/scan_trace.log; exit $$status
+endif
+	$(PYTHON) scripts/scan_chains.py --from-description $(SCAN_DESC) --bench-include $(SCAN_FLOPS)
+	timeout $(CHECK_TIMEOUT) $(call SIMULATE,scan_shift_tb,tests/common $(CHECK_DIR),$(CELL_MODELS) $(MACRO_MODELS), \
+	  $(SIM_NETLIST) tests/scan/scan_shift_tb.sv,+scan_description=$(SCAN_DESC)) > $(CHECK_DIR)/scan_shift.log 2>&1; \
+	  status=$$?; tail -22 $(CHECK_DIR)/scan_shift.log; exit $$status
 	grep -q "^SCAN SHIFT PASS" $(CHECK_DIR)/scan_shift.log
 
 check-xprop: check-netlist
@@ -63,13 +79,18 @@ check-xprop: check-netlist
 	grep -q "^XPROP PASS" $(CHECK_DIR)/xprop_netlist.log
 
 check-bist-netlist: check-netlist
-	@set -f; failed=0; \
-	for run in none:-1 $(BIST_FAULTS); do \
-	  macro=$${run%:*}; flag=$${run#*:}; plant=""; log=$(CHECK_DIR)/bist_clean.log; \
+ifeq ($(origin BIST_DESC),file)
+	$(PYTHON) scripts/bist_description.py $(NETLIST) $(BIST_DESC)
+endif
+	@test -s $(BIST_DESC) || { echo "no BIST description $(BIST_DESC)"; exit 1; }
+	@set -f; failed=0; faults=$$($(BIST_FAULTS)); \
+	[ -n "$$faults" ] || { echo "no macro to plant a fault in from $(BIST_DESC)"; exit 1; }; \
+	for run in none:none $$faults; do \
+	  flag=$${run%%:*}; macro=$${run#*:}; plant=""; log=$(CHECK_DIR)/bist_clean.log; \
 	  [ "$$macro" = none ] || { plant="+ram_fault=$$macro"; log=$(CHECK_DIR)/bist_flag$$flag.log; }; \
 	  timeout $(CHECK_TIMEOUT) $(call SIMULATE,bist_netlist_tb,tests/common,$(CELL_MODELS) $(MACRO_MODELS), \
-	    $(SIM_NETLIST) tests/bist/bist_netlist_tb.sv,$${plant:+"$$plant"} +expect_fail=$$flag) > $$log 2>&1 \
-	    && grep -q "^BIST NETLIST PASS" $$log || { failed=$$((failed + 1)); tail -8 $$log; }; \
-	  echo "fault $$macro, expected flag $$flag: $$(grep -h '^BIST NETLIST' $$log || echo 'no verdict')"; \
+	    $(SIM_NETLIST) tests/bist/bist_netlist_tb.sv,$${plant:+"$$plant"} +bist_description=$(BIST_DESC)) \
+	    > $$log 2>&1 && grep -q "^BIST NETLIST PASS" $$log || { failed=$$((failed + 1)); tail -8 $$log; }; \
+	  echo "fault $$macro, flag $$flag: $$(grep -h 'BIST NETLIST' $$log || echo 'no verdict')"; \
 	done; \
 	exit $$failed
