@@ -61,14 +61,20 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 
 ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
 
-# The whole sign-off and the project's own checks on the final layout; every one runs, and any miss fails.
+# The block from a clean checkout to GDS and the hand-off views, the whole sign-off and the project's own checks on
+# the final layout. Every one runs, and any miss fails. The netlist benches read the package's own scan and BIST
+# descriptions, so that a wrong description fails them.
 SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
 	signoff run signoff/lrm.toml -j 6 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
-	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
+	  SCAN_DESC=$(VIEWS_DIR)/lrm_top_scan.txt BIST_DESC=$(VIEWS_DIR)/lrm_top_bist.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: a check failed"; fi; \
 	exit $$status
 
 clean:
