@@ -9,32 +9,79 @@ Views
 -----
 
 The hand-off views are written from the routed block at the frozen outline by ``make views``, into
-``build/flow/views``. Run 20 (commit 9038820) wrote the set below; the views check
-(``scripts/check_views.py``) then passed all seven of its items on them.
+``build/flow/views``, and the views check (``scripts/check_views.py``) judges them there. The release run
+(``runs/r08_release.rst``) wrote the set below and the check passed on it.
 
-====================  =========================================================================
-file                  contents
-====================  =========================================================================
-``lrm_top.gds``       the block with its macros as references
-``lrm_top.lef``       the outline, pins and obstructions; M1 to M9 are obstructed
-``lrm_top_slow.lib``  timing view at SS, written from the routed and extracted block
-``lrm_top_fast.lib``  timing view at FF, written in a session of its own
-``lrm_top.v``         the routed Verilog netlist with scan chains stitched
-``lrm_top.spef``      extracted parasitics; ASAP7 has one set of RC rules for both corners
-``lrm_top_func.sdc``  the functional constraints as the timer holds them, every number resolved
-====================  =========================================================================
+=====================  ========================================================================================
+file                   contents
+=====================  ========================================================================================
+``lrm_top.gds``        the block, with its 42 macros as references by cell name
+``lrm_top.lef``        the outline, pins and obstructions; obstructions cover the L-shaped core on every layer
+``lrm_top_slow.lib``   timing view at SS, written from the routed and extracted block in the ``func`` mode
+``lrm_top_fast.lib``   timing view at FF, written in a session of its own
+``lrm_top.v``          the routed Verilog netlist with the scan chains stitched
+``lrm_top.spef``       extracted parasitics; ASAP7 has one set of RC rules for both corners
+``lrm_top_func.sdc``   constraints of the ``func`` mode as the timer holds them, every number resolved
+``lrm_top_shift.sdc``  constraints of the ``shift`` mode, written the same way
+``lrm_top_bist.sdc``   constraints of the ``bist`` mode, written the same way
+``lrm_top_scan.txt``   scan description, written from the netlist by ``scripts/scan_chains.py``
+``lrm_top_bist.txt``   BIST description, written from the netlist and the RTL by ``scripts/bist_description.py``
+=====================  ========================================================================================
 
 Each timing view is written in a session with only its corner loaded, because with several corners loaded the
 fast view takes the slow clock-to-output and hides hold misses at the top. The clock port carries no driving
 cell while they are written, so that no driver's delay is counted into every arc; the other inputs keep the
-constraints' driver. The views hold the clock tree's own latency and no source latency. The views check holds
-the LEF to the outline, both views to the LEF's pins and directions, every output except the 73 constant ones
-that the sign-off configuration allows to a clock-to-output arc, and the fast view's clock-to-output to below
-80% of the slow one's on every output (run 20: at most 0.66). Given the slow view in place of the fast one, the
-check fails on that last item. The constraints of the ``shift`` and ``bist`` modes are those in
-``constraints/``; they use the sign-off command's port-budget helper, so a chip flow without it takes the
-resolved functional file as its model. Timing figures in the views rest on the abstract SRAM models and are
-estimates.
+constraints' driver. The views hold the clock tree's own latency and no source latency.
+
+Each mode's constraints are read on the routed and extracted block at the slow corner, in a session of its own,
+and written back by the timer. The port budgets then stand as delays against one register's clock pin, the one
+nearest the mean clock arrival of the registers, so no file is sourced and no helper is needed. That pin lies
+inside the block: a flat chip flow finds it under the block's instance, and a flow on the timing views takes the
+budgets from the table under Timing budgets.
+
+The views check reads the eight files of the package other than the SPEF and the two descriptions. It holds them
+to the frozen outline and pin plan and to each other, one line an item:
+
+* the LEF's size and the GDS top cell's boundary are 398.952 by 249.480 um, every GDS shape lies inside it and
+  none in the notch, and no pin, supply or obstruction of the LEF lies in the notch;
+* the 42 macro references of the GDS name cells without layout and match the netlist's macros by cell;
+* every signal pin lies on the edge of its pin plan (below), and on one edge only;
+* the ports of the LEF, the netlist and both timing views are the same, with the same directions;
+* each mode's constraints give every input other than ``clk`` a minimum and maximum input delay and every
+  output a minimum and maximum output delay, create the clock on ``clk`` at the mode's period, hold the mode's
+  case values, name no port, pin or cell that the design lacks, and read no other file;
+* ``VDD`` and ``VSS`` are on M9 alone;
+* every output other than the 73 constant ones that the sign-off configuration allows has a clock-to-output arc
+  in both views, and the fast view's clock-to-output lies below 80% of the slow one's on every output.
+
+The check was seen to fail on bad copies of run 20's package, recorded in ``runs/r08_release.rst``: a token pin
+moved to the north edge, the ``bist`` constraints removed, a case value changed and a pin left out of one view,
+and the LEF abstract as the router writes it, whose obstructions cover the notch.
+
+Timing views and test modes
+---------------------------
+
+The timing views model the ``func`` mode: ``test_mode``, ``scan_en`` and ``bist_mode`` are held at 0 while they
+are written. The ``bist`` mode runs on the same 709 ps clock with the same port budgets, and every BIST pin is
+registered next to its pin in both modes, so the views serve the chip's ``bist`` mode at the ports. The paths
+from the BIST controller through the collars to the macros lie inside the block and are signed off there. The
+``shift`` mode runs at 10 ns and gives every port 4 ns outside the block; the chip times it flat, on the netlist
+and the SPEF with ``lrm_top_shift.sdc``, or holds its own side of each scan port within those 4 ns.
+
+Macros
+------
+
+The ASAP7 SRAM macros have abstract views and models in the kit but no layout. The GDS therefore holds each of
+the 42 macros as a reference to an empty cell of the macro's name (``fakeram7_256x32``, ``fakeram_256x64``,
+``fakeram_256x128``, ``fakeram7_64x256``), which the chip's merge replaces with the memory's layout. The sign-off's
+DRC reads this GDS as delivered, with those cells empty.
+
+Estimates
+---------
+
+Every timing figure of the block, the timing views, the sign-off's setup, hold and port figures, and the power
+and IR-drop figures rest on the abstract SRAM models, which have one typical view, and are estimates. The macros
+are timed with twice the cells' derate for that reason.
 
 Outline and pins
 ----------------
@@ -66,16 +113,102 @@ shift   10 ns           ``test_mode`` 1, ``scan_en`` 1                    scan l
 bist    709 ps          ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0  memory BIST from the pins
 ======  ==============  ===============================================  =============================
 
-Scan has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Every flop is a scan flop whose output is inverted, so
-a chain inverts the data an odd or an even number of times; the chain lengths and inversions are written by
-``scripts/scan_chains.py``. Clock gates take ``scan_en`` or ``test_mode`` as their test enable, so every gate is
-open while shifting.
+The pin sequences of scan and BIST are in the two descriptions of the package, which the project's netlist benches
+read: the scan shift bench shifts with the described pin values, lengths and parities and checks the described
+first and last flops, and the BIST bench runs the described sequence, checks every described latency, and plants a
+fault in each described macro and expects its described flag on the pin and in the status record. A wrong length,
+parity, pin value, flop name, latency or flag number was seen to fail them (``runs/r08_release.rst``). The tables
+below are those of the release run's package.
 
-A BIST run is started by a rising ``bist_start`` while ``bist_mode`` is 1, or by a BIST configuration beat. It
-runs March C- on all 42 macros and takes about 2,570 cycles. ``bist_done`` rises at the end and ``bist_pass`` is 1
-when no macro failed. ``bist_sel`` selects one of the 42 flags onto ``bist_flag``; the flag numbers are in the
-interface description. A run ends with a functional reset and the 256-cycle clear sweep. Before a pin-started run
-the card must hold the input stream and let every DRAM transfer complete.
+Scan
+~~~~
+
+The shift clock is ``clk`` at 100 MHz (10 ns), and every chain flop captures on its rising edge. Scan has 16 chains
+from ``scan_in[i]`` to ``scan_out[i]``, 27,299 flops in all. Every flop is a scan flop whose output is inverted, so
+a chain passes the data through an odd or an even number of inversions, given as the parity below: with parity 1,
+``scan_out`` shows the complement of what entered ``scan_in``. Clock gates take ``scan_en`` or ``test_mode`` as
+their test enable, so every gate is open while shifting.
+
+=============  =====  =======
+pin            shift  capture
+=============  =====  =======
+``test_mode``  1      1
+``scan_en``    1      0
+``bist_mode``  0      0
+``rst_n``      1      1
+=============  =====  =======
+
+``rst_n`` is registered inside the block and does not affect shifting. In capture, ``test_mode`` keeps the clock
+gates open with ``scan_en`` at 0. The capture values are read by the scan bench but not simulated.
+
+=====  =====  ======  ==================================================================  ==================================================================
+chain  flops  parity  first flop, next to ``scan_in``                                     last flop, next to ``scan_out``
+=====  =====  ======  ==================================================================  ==================================================================
+0      1707   1       ``u_index.g_bucket[1].u_bucket_ram.collar_cmd[7]$_DFF_P_``          ``u_index.u_lookup.u_order.g_entry[10].entry_payload[47]$_DFF_P_``
+1      1706   0       ``u_ctrl.entry_data[1][76]$_DFFE_PP_``                              ``u_index.u_lookup.u_order.g_entry[1].entry_payload[2]$_DFF_P_``
+2      1706   0       ``u_ctrl.entry_data[1][22]$_DFFE_PP_``                              ``u_ctrl.entry_keep[1][14]$_DFFE_PP_``
+3      1706   0       ``u_hist.ha_hash[47]$_DFFE_PP_``                                    ``u_index.base_low[9]$_DFF_P_``
+4      1707   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[2]$_DFF_P_``         ``u_verify.u_delay_line.read_beat[11]$_SDFFE_PP0P_``
+5      1706   0       ``u_index.u_insert.compare_op[46]$_DFF_P_``                         ``u_index.u_writeout.u_waiting.g_entry[1].entry_data[7]$_DFF_P_``
+6      1706   0       ``u_index.u_lookup.u_order.g_entry[13].entry_payload[43]$_DFF_P_``  ``u_verify.g_pool[0].u_pool_ram.collar_cmd[3]$_DFF_P_``
+7      1706   0       ``u_index.base_high[4]$_DFF_P_``                                    ``u_index.u_writeout.g_request[0].request_entry[19]$_DFF_P_``
+8      1707   1       ``u_verify.u_line_fetch.fetch_need[4][15]$_DFFE_PP_``               ``u_verify.u_delay_line.write_beat[2]$_DFFE_PP_``
+9      1706   0       ``u_resolve.tok_data[20]$_DFFE_PP_``                                ``u_hist.ha_frontier[14]$_SDFF_PP0_``
+10     1706   0       ``u_index.u_writeout.u_waiting.g_entry[0].entry_data[19]$_DFF_P_``  ``u_verify.u_delay_line.queue_data[0][127]$_DFFE_PP_``
+11     1706   0       ``u_verify.g_track[0].u_comparator.cur_line[65]$_DFF_P_``           ``u_axi.u_aw.out_data[29]$_DFFE_PP_``
+12     1706   0       ``u_index.u_lookup.s3_pos[21]$_DFF_P_``                             ``u_verify.pending_index[27][1]$_DFFE_PP_``
+13     1706   0       ``u_verify.g_track[1].u_comparator.next_line[96]$_DFF_P_``          ``u_verify.g_track[0].u_comparator.equal_mask[2]$_DFFE_PP_``
+14     1706   0       ``u_verify.u_line_pool.slot_tag[211][2]$_DFFE_PP_``                 ``u_verify.g_track[2].u_comparator.piece_entry[0][20]$_DFFE_PP_``
+15     1706   0       ``u_verify.u_line_pool.slot_tag[185][2]$_DFFE_PP_``                 ``u_axi.u_w.out_data[217]$_DFFE_PP_``
+=====  =====  ======  ==================================================================  ==================================================================
+
+The flop names are those of the routed netlist, where they are escaped identifiers. The description also gives,
+for each chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``,
+which are 0 on every chain.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller runs March C- on all 42 macros at once. Cycle 1 below is the rising clock edge that first samples
+``bist_start`` at 1.
+
+================================================  =============================================================================
+step                                              cycles
+================================================  =============================================================================
+``bist_start`` low before its rising edge         1 cycle at least
+``bist_mode``                                     1 at the edge that samples the start, not read after it
+``bist_start`` high                               1 cycle at least, and a start during a run is ignored
+March C-, 10 operations on each of 256 addresses  from cycle 3
+``bist_done`` rises                               cycle 2,570
+``bist_pass`` valid                               from cycle 2,570 until the next start or reset
+``bist_done`` and ``bist_pass`` read 0            from the 3rd cycle after the next start edge, or after ``rst_n`` is sampled 0
+port registers reset                              cycle 2,569
+functional reset of the units                     cycle 2,570
+clear sweep                                       256 cycles from cycle 2,571
+``s_axis_tready`` high again                      cycle 2,827
+``bist_sel`` to ``bist_flag``                     2 cycles, and a ``bist_sel`` of 42 or more shows 0
+================================================  =============================================================================
+
+The card must hold the input stream and let every DRAM transfer complete before a pin-started run. A BIST
+configuration beat (opcode 4) starts a run as well when the engine is idle.
+
+The same flags reach the status record. A configuration beat with opcode 3 requests it, and it leaves on the token
+port as a record of two words, after every record of earlier beats. Word 0 bits 1:0 are 11, bit 3 is BIST done,
+bit 4 is BIST pass, and bit 64 + n is the fail flag of flag number n.
+
+========  ======================  =====================================================  ===================  =====  ==================
+flags     function                macro instance, k counting from 0 at the first flag    cell                 group  status record bits
+========  ======================  =====================================================  ===================  =====  ==================
+0 to 7    sketch                  ``u_hist.g_row[k].u_row_ram.g_256x32.u_macro``         ``fakeram7_256x32``  0      word 0, 64 to 71
+8 to 15   write-combining buffer  ``u_index.g_wcb[k].u_wcb_ram.g_256x64.u_macro``        ``fakeram_256x64``   2      word 0, 72 to 79
+16 to 31  bucket cache            ``u_index.g_bucket[k].u_bucket_ram.g_256x64.u_macro``  ``fakeram_256x64``   0      word 0, 80 to 95
+32 to 35  candidate lines         ``u_verify.g_pool[k].u_pool_ram.g_64x256.u_macro``     ``fakeram7_64x256``  1      word 0, 96 to 99
+36 to 39  delay line              ``u_verify.g_dline[k].u_dline_ram.g_256x128.u_macro``  ``fakeram_256x128``  1      word 0, 100 to 103
+40 to 41  token FIFO              ``u_resolve.g_fifo[k].u_fifo_ram.g_256x64.u_macro``    ``fakeram_256x64``   3      word 0, 104 to 105
+========  ======================  =====================================================  ===================  =====  ==================
+
+The group is the BIST command group of the macro, whose collar applies the broadcast command with that group's
+fixed latency.
 
 Timing budgets
 --------------
