@@ -277,6 +277,7 @@ module lrm_hist (
     ) u_row_ram (
       .clk(clk),
       .bist_rst(bist_rst),
+      .test_en(test_en),
       .ce(row_sweep[k] | write_now | request_valid),
       .we(row_sweep[k] | write_now),
       .addr(row_sweep[k] ? row_sweep_addr[k] : write_now ? capture_addr[k] : request_index[k][9:2]),

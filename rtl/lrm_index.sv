@@ -396,6 +396,7 @@ module lrm_index (
     lrm_sram #(.DEPTH(256), .WIDTH(64)) u_wcb_ram (
       .clk(clk),
       .bist_rst(bist_rst),
+      .test_en(test_en),
       .ce(ce),
       .we(we),
       .addr(addr),
@@ -461,6 +462,7 @@ module lrm_index (
     lrm_sram #(.DEPTH(256), .WIDTH(64)) u_bucket_ram (
       .clk(clk),
       .bist_rst(bist_rst),
+      .test_en(test_en),
       .ce(ce),
       .we(we),
       .addr(bucket_addr),

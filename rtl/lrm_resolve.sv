@@ -199,6 +199,7 @@ module lrm_resolve (
     ) u_fifo_ram (
       .clk(clk),
       .bist_rst(bist_rst),
+      .test_en(test_en),
       .ce(fifo_read | held_write),
       .we(held_write),
       .addr(held_write ? fifo_write_address : fifo_read_address),

@@ -4,6 +4,7 @@ module lrm_sram #(
 ) (
   input  logic                         clk,
   input  logic                         bist_rst,
+  input  logic                         test_en,
   input  logic                         ce,
   input  logic                         we,
   input  logic [$clog2(DEPTH)-1:0]     addr,
@@ -29,6 +30,8 @@ module lrm_sram #(
   logic          mismatch;
   logic          collar_active;
   logic [BIST_CMD_W-1:0] collar_cmd;
+  logic          gate_enable;
+  logic          macro_clk;
 
   // last stage of the command broadcast, one copy a macro, so that the collar mux is the only logic before it
   always_ff @(posedge clk) begin
@@ -71,23 +74,58 @@ module lrm_sram #(
     end
   end
 
+  // macro clock gate
+  // The gate opens at exactly the edges at which ce_in is high, because the macro draws most of its power from
+  // its clock pin. Its enable is ce_in itself, so it comes from the same flops and never a stage earlier.
+  assign gate_enable = macro_ce;
+
+  lrm_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_en),
+    .gated_clk(macro_clk)
+  );
+
+`ifndef SYNTHESIS
+  // A closed gate leaves the last read data in place, where the model gives x after an edge with ce_in low, so a
+  // read lost to the gate would not show. ce_in high at an edge that the gate did not pass is an error.
+  bit gate_toggle;
+  bit toggle_checked;
+  bit ce_at_edge;
+
+  always @(posedge macro_clk) begin
+    gate_toggle <= ~gate_toggle;
+  end
+
+  always @(posedge clk) begin
+    ce_at_edge <= macro_ce === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (ce_at_edge && gate_toggle == toggle_checked) begin
+      $error("%m: ce_in high at a clock edge that the macro clock gate did not pass");
+    end
+    toggle_checked <= gate_toggle;
+  end
+`endif
+
   // kit macro
   generate
     if (DEPTH == 256 && WIDTH == 32) begin : g_256x32
       fakeram7_256x32 u_macro (
-        .clk(clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
+        .clk(macro_clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
       );
     end else if (DEPTH == 256 && WIDTH == 64) begin : g_256x64
       fakeram_256x64 u_macro (
-        .clk(clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
+        .clk(macro_clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
       );
     end else if (DEPTH == 256 && WIDTH == 128) begin : g_256x128
       fakeram_256x128 u_macro (
-        .clk(clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
+        .clk(macro_clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
       );
     end else begin : g_64x256
       fakeram7_64x256 u_macro (
-        .clk(clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
+        .clk(macro_clk), .ce_in(macro_ce), .we_in(macro_we), .addr_in(macro_addr), .wd_in(macro_wd), .rd_out(rd)
       );
     end
   endgenerate

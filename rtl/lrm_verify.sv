@@ -136,6 +136,7 @@ module lrm_verify (
       ) u_dline_ram (
         .clk(clk),
         .bist_rst(bist_rst),
+        .test_en(test_en),
         .ce(dline_ce[k]),
         .we(dline_we[k]),
         .addr(dline_addr[k]),
@@ -217,6 +218,7 @@ module lrm_verify (
       ) u_pool_ram (
         .clk(clk),
         .bist_rst(bist_rst),
+        .test_en(test_en),
         .ce(pool_ce[k]),
         .we(pool_we[k]),
         .addr(pool_addr[k]),
