@@ -13,6 +13,35 @@ proc driver_of {net} {
   return NULL
 }
 
+# the clock input of a tree cell, a buffer's A or a clock gate's CLK
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
+# the clock gate in front of a macro, behind its clock buffer once that is in
+proc macro_gate {name} {
+  set driver [driver_of [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+    error "clock: no clock gate in front of macro $name"
+  }
+  return $driver
+}
+
+# whether a clock gate clocks a macro, directly or through the macro's clock buffer
+proc gates_macro {inst} {
+  set net [output_net $inst]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [string match macro_clock_buffer_* [$load getName]]} { return 1 }
+  }
+  return 0
+}
+
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -75,6 +104,7 @@ proc read_tree_nets {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] && ![string match ICG* $master]} continue
+    if {[string match ICG* $master] && [gates_macro $inst]} continue
     set net [output_net $inst]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     if {[string match macro_clock_* [$net getName]] || [string match clock_delay_* [$net getName]]} continue
@@ -185,9 +215,9 @@ proc macro_neighbours {name} {
   return [dict keys $neighbours]
 }
 
-# A macro over 10 ps after the registers that it exchanges data with takes its buffer's clock from the trunk net
+# A macro over 10 ps after the registers that it exchanges data with takes its clock gate's clock from the trunk net
 # nearby that brings it closest to 10 ps before them. Macros are aimed early because their read paths are the
-# long ones. Early macros are delayed instead. Entries are the macro's name, its clock buffer and its neighbours.
+# long ones. Early macros are delayed instead. Entries are the macro's name, its clock gate and its neighbours.
 # Returns the count of moves, the largest offset before them, the nets that changed and the macros that moved.
 proc balance_macros {entries reach} {
   set block [ord::get_db_block]
@@ -199,7 +229,7 @@ proc balance_macros {entries reach} {
     if {[llength $neighbours] == 0} continue
     set registers [neighbour_arrival $neighbours]
     set target [expr {$registers - 10.0}]
-    set input [$buffer findITerm A]
+    set input [clock_input $buffer]
     set net [$input getNet]
     set shift [shift_of $net]
     set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $shift}]
@@ -361,21 +391,21 @@ proc delay_early_gates {mean} {
   return [list $plan $spread]
 }
 
-# A macro over 25 ps before its registers gets delay buffers in front of its own clock buffer, one for each 27 ps,
+# A macro over 25 ps before its registers gets delay buffers in front of its clock gate, one for each 27 ps,
 # towards 10 ps before them. Macros that took another tap are left to the routed repair. Entries are the macro's
-# name, its clock buffer and its neighbours. Returns the buffers to add, as for the gates.
+# name, its clock gate and its neighbours. Returns the buffers to add, as for the gates.
 proc delay_early_macros {entries skip} {
   set plan {}
   foreach entry $entries {
     lassign $entry name buffer neighbours
     if {[llength $neighbours] == 0 || $name in $skip} continue
-    set input [$buffer findITerm A]
+    set input [clock_input $buffer]
     set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [shift_of [$input getNet]] \
       - [neighbour_arrival $neighbours]}]
     if {$offset >= -25.0} continue
     set count [expr {round((-$offset - 10.0) / $::delay_step)}]
     puts [format "clock: %s %+.1f ps from its registers, %d delay buffers" $name $offset $count]
-    lappend plan [list $buffer A $count]
+    lappend plan [list $buffer [[$input getMTerm] getName] $count]
   }
   return $plan
 }
@@ -399,7 +429,7 @@ proc speed_macro_delays {name buffer neighbours early label} {
   set swaps 0
   set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [neighbour_arrival $neighbours]}]
   set before $offset
-  set net [[$buffer findITerm A] getNet]
+  set net [[clock_input $buffer] getNet]
   while {[string match clock_delay_* [$net getName]]} {
     set delay [driver_of $net]
     foreach vt {L SL} {

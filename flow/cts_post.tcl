@@ -44,17 +44,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every macro gets its own clock buffer beside its clock pin, fed from the tap whose driver stands nearest.
-# The buffer gives the macro the slew of a leaf. The wire from the tap to a channel between macros can be long,
-# so a macro still clocked over 10 ps after the registers moves its buffer one level nearer the root, up to
-# three times.
+# Every macro gets its own clock buffer beside its clock pin, between its clock gate and the pin, since the gate
+# is not sized for the macro's 25 fF. The gate is the faster ICGx2 in SLVT, since gate and buffer together
+# come between the tap and the macro, and it stands beside the buffer and takes its clock from the tap whose
+# driver stands nearest. The buffer gives the macro the slew of a leaf. The wire from the tap to a channel between
+# macros can be long, so a macro still clocked over 10 ps after the registers moves its gate one level nearer the
+# root, up to three times.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set buffer_width [um [$buffer_master getWidth]]
-set macro_buffers {}
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set macro_gates {}
 set index 0
 foreach entry $::macro_clock_pins {
-  lassign $entry name original
+  lassign $entry name gate_name original
   set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $gate_master
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found px py
   set best $original
@@ -68,22 +73,31 @@ foreach entry $::macro_clock_pins {
     }
   }
 
+  set gated [$pin getNet]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $best]
-  [$buffer findITerm Y] connect $net
+  $gated setSigType CLOCK
+  [$buffer findITerm A] connect $gated
+  $pin disconnect
   $pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect [$block findNet $best]
 
   # pins on the left edge, or on the right one when mirrored, with the channel beyond
+  set gate_width [um [[$gate getMaster] getWidth]]
   if {[$inst getOrient] eq "MY"} {
     set bx [expr {[um [[$inst getBBox] xMax]] + 1.6}]
+    set gx [expr {$bx + $buffer_width}]
   } else {
     set bx [expr {[um [[$inst getBBox] xMin]] - 1.6 - $buffer_width}]
+    set gx [expr {$bx - $gate_width}]
   }
   $buffer setLocation [dbu $bx] [dbu [expr {[um $py] - 0.27}]]
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $name $buffer]
+  $gate setLocation [dbu $gx] [dbu [expr {[um $py] - 0.27}]]
+  $gate setPlacementStatus PLACED
+  lappend macro_gates [list $name $gate]
   incr index
 }
 global_connect
@@ -93,10 +107,10 @@ estimate_parasitics -placement
 set moved 0
 for {set round 0} {$round < 3} {incr round} {
   set late 0
-  foreach entry $macro_buffers {
-    lassign $entry name buffer
+  foreach entry $macro_gates {
+    lassign $entry name gate
     if {[get_property [get_pins $name/clk] arrival_max_rise] - $mean <= 10.0} continue
-    set input [$buffer findITerm A]
+    set input [clock_input $gate]
     set above [level_above [$input getNet]]
     if {$above eq [$input getNet]} continue
     $input disconnect
@@ -113,7 +127,7 @@ for {set round 0} {$round < 3} {incr round} {
 # the root, which is about one buffer earlier.
 set gates_moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [gates_macro $inst]} continue
   set pins [branch_registers [output_net $inst]]
   if {[llength $pins] == 0} continue
   set sum 0.0
@@ -133,13 +147,13 @@ puts "clock: $gates_moved clock gates moved up a level"
 
 set offsets {}
 set slews {}
-foreach entry $macro_buffers {
-  lassign $entry name buffer
+foreach entry $macro_gates {
+  lassign $entry name gate
   lappend offsets [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $mean}]
   lappend slews [get_property [get_pins $name/clk] slew_max_rise]
 }
-puts [format "clock: %d macro clock buffers, %d moves up a level; macros %.1f to %.1f ps from the register mean of %.1f ps, slew %.1f to %.1f ps" \
-  [llength $macro_buffers] $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
+puts [format "clock: %d macro clock gates and buffers, %d moves up a level; macros %.1f to %.1f ps from the register mean of %.1f ps, slew %.1f to %.1f ps" \
+  [llength $macro_gates] $moved [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean \
   [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
 
 # port budgets follow the built tree, and repair works against them
@@ -160,9 +174,9 @@ global_route
 estimate_parasitics -global_routing
 
 set entries {}
-foreach entry $macro_buffers {
-  lassign $entry name buffer
-  lappend entries [list $name $buffer [macro_neighbours $name]]
+foreach entry $macro_gates {
+  lassign $entry name gate
+  lappend entries [list $name $gate [macro_neighbours $name]]
 }
 
 # Moved branches are routed again before anything else is judged. The timer already shows a reconnected branch
@@ -186,7 +200,7 @@ puts [format "clock: after a global route, %d port registers moved to another le
   $moved $spread]
 
 lassign [balance_macros $entries 60.0] moved spread changed moved_macros
-puts [format "clock: after a global route, %d macro buffers moved to another tree net, from up to %.1f ps off their registers" \
+puts [format "clock: after a global route, %d macro clock gates moved to another tree net, from up to %.1f ps off their registers" \
   $moved $spread]
 set macro_plan [delay_early_macros $entries $moved_macros]
 

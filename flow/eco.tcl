@@ -67,6 +67,7 @@ proc balance_macros_routed {} {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set buffer [driver_of [[$inst findITerm clk] getNet]]
+    set gate [macro_gate $name]
     set neighbours [macro_neighbours $name]
     if {$buffer eq "NULL" || [llength $neighbours] == 0} continue
     set sum 0.0
@@ -75,8 +76,8 @@ proc balance_macros_routed {} {
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     set offset [expr {$arrival - $registers}]
     lappend offsets $offset
-    if {$offset >= -26.0 && $offset <= 16.0} continue
-    set input [$buffer findITerm A]
+    if {$offset >= -26.0 && $offset <= 10.0} continue
+    set input [$gate findITerm CLK]
     set delay [expr {$arrival - [pin_arrival $input]}]
     set target [expr {$registers - 5.0}]
     lassign [$input getAvgXY] found x y
@@ -92,8 +93,8 @@ proc balance_macros_routed {} {
       # An early macro with no better net nearby slows its own buffer instead, and a late one behind delay
       # buffers speeds them up: the same buffer in another threshold has the same layout and pins, so no wire
       # changes.
-      if {$offset < -26.0} { lappend changed {*}[slow_macro_buffer $name $buffer $registers $offset 16.0 eco] }
-      if {$offset > 16.0} { speed_macro_delays $name $buffer $neighbours -26.0 eco }
+      if {$offset < -26.0} { lappend changed {*}[slow_macro_buffer $name $buffer $registers $offset 10.0 eco] }
+      if {$offset > 10.0} { speed_macro_delays $name $gate $neighbours -26.0 eco }
       continue
     }
     puts [format "eco: %s %+.1f ps from its registers, from %s to %s, foretold %+.1f ps" \
@@ -109,9 +110,10 @@ proc balance_macros_routed {} {
 
 # Port budgets count from the register mean. The tree was balanced on estimates, and a port register that
 # still stands over 15 ps from the mean on the extracted wires moves to the leaf nearby that brings it closest.
-# Likewise a macro that stands outside 26 ps before to 16 ps after the registers it exchanges data with (the
-# limits are 30 and 20) takes its clock buffer's input from the trunk net nearby, within 60 um, that brings it
-# nearest to 5 ps before them, if that gains 8 ps or more.
+# Likewise a macro that stands outside 26 ps before to 10 ps after the registers it exchanges data with (the
+# limits are 30 and 20) takes its clock gate's input from the trunk net nearby, within 60 um, that brings it
+# nearest to 5 ps before them, if that gains 8 ps or more. The late side is the tighter one because a macro
+# behind its gate stands up to 9 ps later at FF than here at SS.
 # The two clock nets of each move are routed again, and a second pass mends what the new wires moved.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set mean [register_latency]
@@ -121,7 +123,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts [format "eco: pass %d, %d port registers moved to another leaf, from up to %.1f ps off the register mean of %.1f ps" \
     $pass $moved $spread $mean]
   lassign [balance_macros_routed] macros_moved earliest latest macro_changed
-  puts [format "eco: pass %d, %d macro clock buffers moved to another tree net; macros stood %.1f to %.1f ps from their registers" \
+  puts [format "eco: pass %d, %d macro clock gates moved to another tree net; macros stood %.1f to %.1f ps from their registers" \
     $pass $macros_moved $earliest $latest]
   lappend changed {*}$macro_changed
   if {[llength $changed] == 0} {
