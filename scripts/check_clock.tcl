@@ -132,6 +132,35 @@ result [expr {[llength $faults] == 0}] [format "%s: %d macros clocked %.1f to %.
   $corner [dict size $macro_neighbours] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
   [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [llength $faults] $macro_late_limit $macro_early_limit \
   $slew_limit [expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}]]
+
+# every macro is clocked through its own clock gate and one buffer, the gate hung on the tree with a live enable
+proc driver_cell {net} {
+  if {$net eq "NULL"} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set ungated {}
+dict for {name neighbours} $macro_neighbours {
+  set pin [sta::sta_to_db_pin [get_pins $name/clk]]
+  set buffer [driver_cell [$pin getNet]]
+  set gate NULL
+  if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+    set gate [driver_cell [[$buffer findITerm A] getNet]]
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]
+      || [llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2
+      || [[$gate findITerm CLK] getNet] eq "NULL"} {
+    lappend ungated $name
+    continue
+  }
+  set enable [driver_cell [[$gate findITerm ENA] getNet]]
+  if {$enable eq "NULL" || [string match TIE* [[$enable getMaster] getName]]} { lappend ungated $name }
+}
+result [expr {[llength $ungated] == 0}] [format "%s: %d of %d macros clocked through their own clock gate and one buffer%s" \
+  $corner [expr {[dict size $macro_neighbours] - [llength $ungated]}] [dict size $macro_neighbours] \
+  [expr {[llength $ungated] ? ", not so [lindex $ungated 0]" : ""}]]
 close $report
 
 puts "clock check: [expr {$failures ? "FAIL" : "pass"}] ($::env(STAGE_DB), $corner)"
