@@ -4,7 +4,8 @@ Design review
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
-come from a second review of the refined index, verifier and resolver rules. The model-checking results of the
+come from a second review of the refined index, verifier and resolver rules, and rows 26 to 33 from the review
+of the plan to gate the macro clocks. The model-checking results of the
 index are in the specification, section Protocol model checking.
 
 .. list-table::
@@ -168,6 +169,65 @@ index are in the specification, section Protocol model checking.
      - Beat k is compared only when every anchor up to position 16k + 174 has finished its look-up, which holds
        the compare pointer 159 bytes behind every unfinished look-up.
      - ``+test=latency``, ``+test=review_edit``
+   * - 26
+     - The clock-tree stage of release 1.0 takes every macro clock pin off the clock and hangs it on the tree
+       through a buffer. With gates in the collars, that leaves each gate driving nothing, all 42 macros are
+       clocked in every cycle, and timing, the bench and the gate's enable check all still pass.
+     - serious
+     - The tree stage takes the gate's clock pin off the clock instead, and after the tree hangs it on the tree
+       with the macro's buffer between the gate and the macro pin. The clock check traces every macro clock pin
+       through one buffer to a clock gate with its clock on the tree and a live enable.
+     - own clock check, seen to fail on the layout of release 1.0 (run record Macro clock gates)
+   * - 27
+     - An enable taken from the stage before ``ce_in`` opens the gate one edge early, so the access at the next
+       edge is lost, and the held read data hides it.
+     - serious
+     - The gate's enable is the collar's ``ce_in`` itself, from the same flops (``ram_ce``, the sweep copies,
+       ``collar_active``). Its timing is the clock-gating check at SS and FF.
+     - collar assertion in every bench run, seen to fail with the enable delayed by a cycle; sign-off timing
+   * - 28
+     - A gate enabled on a wide condition (pass active, unit busy) misses the clear sweep after reset and after
+       a BIST run, which runs while the passes are idle, and a bucket-cache gate open for a whole pass costs
+       58 mW.
+     - serious
+     - No wide enable. The clear sweep's delayed copy is a term of ``ce_in``, so its write to address 255 gets
+       its edge.
+     - collar assertion in the reset and BIST runs of the bench; duty measured on the workload
+   * - 29
+     - Duty budget. 200 mW less the 150.6 mW that gating cannot reach leaves 49.4 mW, about 13 macros clocked in
+       every cycle at 3.79 mW each.
+     - serious
+     - Each group's share of workload cycles with ``ce_in`` high is measured and stated with its budget.
+     - workload power in the whole sign-off
+   * - 30
+     - Behind a closed gate the macro keeps its last read data, where the model gives x after an edge with
+       ``ce_in`` low, so a read used a cycle late no longer fails the bench.
+     - minor
+     - None in the RTL. Driving x onto the read data in simulation alone is code that differs between
+       simulation and synthesis, which the sign-off's design check refuses apart from assertions. A working gate
+       holds the data in silicon as well, and the read checks of release 1.0 stand.
+     - collar assertion; the bench as released
+   * - 31
+     - The gate and the macro's buffer come between the tap and the macro pin, about 70 to 90 ps at SS with an
+       ICGx1, so a macro hung on its nearest tap is clocked 40 to 50 ps after its registers (limit 20).
+     - serious
+     - The gate is an ICGx2 in SLVT beside the buffer, late macros move their gate one level nearer the root,
+       and after a global route each gate takes the trunk net that brings its macro nearest to 10 ps before its
+       registers.
+     - own clock check at SS and FF
+   * - 32
+     - The enable and ``ce_in`` are one net and the RTL gate has no delay, so the collar assertion cannot fire
+       on a late enable.
+     - moderate
+     - The assertion checks the wiring of every gate. A late enable is caught by the clock-gating setup check
+       in func and bist at SS.
+     - collar assertion, seen to fail with the BIST term removed and with the enable delayed; sign-off timing
+   * - 33
+     - The gate's output slew and delay follow its distance from the macro's buffer, over 60 ps of slew beyond
+       about 12 um of wire.
+     - moderate
+     - The tree stage places each gate beside its macro's buffer.
+     - own clock check (slew at the macro pin)
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

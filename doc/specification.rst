@@ -609,10 +609,11 @@ Clocking and modes
 ------------------
 
 There is one clock, ``clk``, shared with the card fabric, so nothing is asynchronous. It enters on the north
-edge and gets one balanced tree. The macros' clock pins hang on the register tree, each through its own buffer beside its
-clock pin. The tree builder hangs clock gates high in the tree with short branches below them, so a gate or a
-leaf whose registers come over 15 ps before the register mean gets delay buffers in front of its clock input, and
-a macro over 25 ps before its registers gets them in front of its clock buffer.
+edge and gets one balanced tree. Every macro is clocked through a clock gate in its collar and a BUFx12f beside its
+clock pin, and the gate's clock pin hangs on the register tree. The tree builder hangs clock gates high in the tree
+with short branches below them, so a gate or a leaf whose registers come over 15 ps before the register mean gets
+delay buffers in front of its clock input, and a macro over 25 ps before its registers gets them in front of its
+clock gate.
 
 Every macro is clocked within 30 ps before and 20 ps after the mean clock arrival of the registers that it
 exchanges data with, at SS and at FF, with a clock slew of 60 ps at most. A macro that is clocked late shortens its
@@ -634,6 +635,61 @@ bist   709 ps    ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0    controller, 
 
 The flow repairs timing with ``scan_en`` and ``test_mode`` left free, so that shift paths through clock gates get
 hold repair. Only the sign-off modes hold them by case analysis.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+A macro draws 1.345 pJ at each clock edge (3.79 mW when clocked in every cycle) against 0.013 pJ at a data pin, so
+its clock is gated. The collar's gate (``u_clock_gate``, the kit's ICG behind the clock-gate wrapper) passes
+exactly the edges at which the macro's ``ce_in`` is high: its enable is ``ce_in`` itself, the output of the collar
+multiplexer, and its test enable is ``scan_en`` or ``test_mode``. The enable therefore comes from the flops that
+drive ``ce_in`` in the same cycle, and every access gets its edge.
+
+=========================  ===============================================================================
+group                      terms of ``ce_in`` that open the gate
+=========================  ===============================================================================
+sketch                     row sweep copy, counter write, counter read
+write-combining buffer     sweep copy, insert access, flush read or write
+bucket cache               sweep copy (every macro), look-up in pass 2, write-out staging and insert
+                           staging in pass 1
+delay line                 beat write and delayed read
+candidate lines            line write from DRAM and compare read
+token FIFO                 FIFO read and held write
+every collar               BIST command of the collar while ``collar_active``, every edge while
+                           ``scan_en`` or ``test_mode`` is 1
+=========================  ===============================================================================
+
+The collar's command register, compare and fail flag stay on the free clock. A closed gate leaves the macro's
+last read data in place, where the model gives x after an edge with ``ce_in`` low. So every collar carries a
+simulation-only assertion that an edge with ``ce_in`` high reached the macro, which is on in every RTL run of the
+bench.
+
+The gate latches its enable for the edge at which the macro samples ``ce_in``, but its clock arrives about
+60 ps before the macro's (gate and buffer) and its setup is longer, so the enable has about 90 ps less than
+``ce_in``. The sign-off times it with the clock-gating check at SS and FF in func and bist. In shift the test
+enable holds every gate open. The tree stage takes the gate's clock pin, not the macro's, off the clock before
+the tree is built, swaps the gate to the faster ICGx2 in SLVT, places it beside the macro's buffer and hangs it
+on the tree, so the macro bound above is measured at the macro pin behind its gate.
+
+The workload budget of 200 mW leaves, after the 150.6 mW that gating cannot reach, about 13 macros clocked in
+every cycle. Each group's budget and its share of workload cycles with ``ce_in`` high (run record Workload power
+of release 1.0 by part, estimates) are:
+
+=========================  ======  ===========  ==================  ==================
+group                      macros  mean duty    macros in every     budget, macros in
+                                                cycle, measured     every cycle
+=========================  ======  ===========  ==================  ==================
+bucket cache               16      2.4%         0.38                3.0
+sketch                     8       5.1%         0.41                2.0
+write-combining buffer     8       2.5%         0.20                1.5
+delay line                 4       12.7%        0.51                2.5
+candidate lines            4       6.4%         0.26                1.5
+token FIFO                 2       1.1%         0.02                0.5
+all                        42      4.2%         1.77                11.0
+=========================  ======  ===========  ==================  ==================
+
+No group is gated on a wide condition such as a pass, an open segment or a busy unit: the bucket cache alone on
+a pass-wide enable would cost about 58 mW.
 
 Timing budgets
 --------------
