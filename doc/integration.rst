@@ -15,7 +15,8 @@ The hand-off views are written from the routed block at the frozen outline by ``
 =====================  ========================================================================================
 file                   contents
 =====================  ========================================================================================
-``lrm_top.gds``        the block, with its 42 macros as references by cell name
+``lrm_top.gds``        the block, bounded by the L-shaped outline on 235/0, with its 42 macros as references by
+                       cell name
 ``lrm_top.lef``        the outline, pins and obstructions; obstructions cover the L-shaped core on every layer
 ``lrm_top_slow.lib``   timing view at SS, written from the routed and extracted block in the ``func`` mode
 ``lrm_top_fast.lib``   timing view at FF, written in a session of its own
@@ -42,8 +43,11 @@ budgets from the table under Timing budgets.
 The views check reads the eight files of the package other than the SPEF and the two descriptions. It holds them
 to the frozen outline and pin plan and to each other, one line an item:
 
-* the LEF's size and the GDS top cell's boundary are 398.952 by 249.480 um, every GDS shape lies inside it and
-  none in the notch, and no pin, supply or obstruction of the LEF lies in the notch;
+* the LEF's size and the extent of the GDS top cell's boundary are 398.952 by 249.480 um, and every GDS shape
+  lies inside that extent;
+* the GDS boundary is the L-shaped outline, six corners with the notch corner within a site of 2W/3 and a row
+  of 0.6H, so that a rectangle fails, and no GDS shape and no pin, supply or obstruction of the LEF lies in the
+  notch;
 * the 42 macro references of the GDS name cells without layout and match the netlist's macros by cell;
 * every signal pin lies on the edge of its pin plan (below), and on one edge only;
 * the ports of the LEF, the netlist and both timing views are the same, with the same directions;
@@ -89,6 +93,12 @@ Outline and pins
 The outline is a 1.6:1 rectangle with a notch at the north-east corner, one third of the width by 40% of the
 height, for the LZ stage's history SRAMs. No cell, wire or strap of the block lies in the notch. The outline was
 frozen at RTL freeze from the frozen design's area at 62% utilization: 398.952 by 249.480 um.
+
+The GDS top cell's boundary on 235/0 is the L, with the notch corner at 265.950, 149.580 um, snapped to the
+placement site and row. The layout database keeps the rectangle as its die, because the sign-off measures the
+frozen die area over it, so the flow cuts the boundary to the L after streaming (``scripts/gds_outline.py``).
+The LEF's SIZE is the bounding rectangle, since the kit's technology LEF has no overlap layer, and its
+obstructions are cut at the same notch corner (``scripts/lef_notch.py``).
 
 ======================================  ============================================
 pins                                    edge

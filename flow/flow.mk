@@ -19,7 +19,7 @@ PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
 GRT_INPUTS := flow/grt_pre.tcl
 ECO_INPUTS := flow/eco.tcl flow/grt_pre.tcl flow/geometry.tcl flow/clock_balance.tcl
-FINISH_INPUTS := flow/power.tcl
+FINISH_INPUTS := flow/power.tcl scripts/gds_outline.py
 
 # A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is
 # rewritten only when it differs, and make goes by the date of that file.
@@ -93,12 +93,15 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/sums/eco.
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=5_4_eco RUN_LOG_NAME_STEM=5_4_eco_report
 
 # The finish takes the repaired layout, which has its fill already, in place of the routed one. The final
-# report times both corners on extracted parasitics, and the drop is estimated on the routed grid.
+# report times both corners on extracted parasitics, and the drop is estimated on the routed grid. The database
+# keeps the rectangular die, over which the sign-off measures the frozen area, so the GDS gets the L-shaped
+# boundary after streaming. A GDS whose boundary could not be cut is removed, so that it never passes as made.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/finish.sum
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(FLOW_MAKE) do-6_final.sdc do-6_report elapsed
 	$(FLOW_MAKE) do-gds
+	$(PYTHON) scripts/gds_outline.py $@ || { rm -f $@; exit 1; }
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_report
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir
 

@@ -559,6 +559,20 @@ def notch_geometry(layout, top, skip, box):
     return found, sorted(covering)
 
 
+def l_corner(points, grain, width, height):
+    """inner notch corner in database units when the points are exactly the L outline, else None"""
+    right = round(width / grain)
+    top = round(height / grain)
+    inner = [(x, y) for x, y in points
+             if abs(x * grain - 2.0 * width / 3.0) <= SITE and abs(y * grain - 0.6 * height) <= ROW]
+    if len(points) != 6 or len(inner) != 1:
+        return None
+    x, y = inner[0]
+    if set(points) != {(0, 0), (right, 0), (right, y), (x, y), (x, top), (0, top)}:
+        return None
+    return inner[0]
+
+
 def overlaps(rect, box):
     return rect[0] < box[2] and rect[2] > box[0] and rect[1] < box[3] and rect[3] > box[1]
 
@@ -709,22 +723,21 @@ def main(views, width, height, config):
         layout, top, boundaries, _ = gds
         grain = layout.dbu
         layer, points, _ = boundaries[0]
-        box = tuple(round(value / grain) for value in notch_box)
-        drawn, covering = notch_geometry(layout, top, boundary_layers, box)
-        if len(points) == 4:
-            carried = f"the boundary on {layer} is a rectangle, so the notch is held by the drawn shapes"
-            shaped = True
+        corner = l_corner(points, grain, width, height)
+        if corner:
+            result(True, f"GDS outline: the boundary on {layer} is the L of 6 corners, inner notch corner at "
+                         f"{corner[0] * grain:.3f}, {corner[1] * grain:.3f} um")
+            box = (corner[0], corner[1], round(width / grain), round(height / grain))
         else:
-            notch_corner = [(x * grain, y * grain) for x, y in points
-                            if abs(x * grain - notch_box[0]) <= SITE and abs(y * grain - notch_box[1]) <= ROW]
-            shaped = len(points) == 6 and len(notch_corner) == 1
-            carried = f"the boundary on {layer} has {len(points)} corners" + (
-                f", inner notch corner at {notch_corner[0][0]:.3f}, {notch_corner[0][1]:.3f} um" if notch_corner else ", no notch corner")
-        if covering:
-            carried += f", and a {' and a '.join(covering)} covers it"
-        result(shaped and not drawn, f"GDS notch: {carried}; {sum(drawn.values())} drawn shapes overlap the notch"
-               + (f" (layers {' '.join(sorted(drawn))})" if drawn else ""))
+            result(False, f"GDS outline: the boundary on {layer} has {len(points)} corners"
+                          + (", a rectangle," if len(points) == 4 else "") + " and is not the L of the frozen outline")
+            box = tuple(round(value / grain) for value in notch_box)
+        drawn, covering = notch_geometry(layout, top, boundary_layers, box)
+        result(not drawn, f"GDS notch: {sum(drawn.values())} drawn shapes overlap the notch"
+               + (f" (layers {' '.join(sorted(drawn))})" if drawn else "")
+               + (f"; a {' and a '.join(covering)} covers it" if covering else ""))
     else:
+        result(False, "GDS outline: no readable GDS or no single boundary")
         result(False, "GDS notch: no readable GDS or no single boundary")
 
     # pin sides

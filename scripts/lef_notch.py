@@ -16,8 +16,9 @@ import sys
 def cut(rect, width, height):
     """the parts of rect inside the L: the full-width south part and the part west of the notch above it"""
     x0, y0, x1, y1 = rect
-    notch_x = 2.0 * width / 3.0
-    notch_y = 0.6 * height
+    # notch corner on the placement site and row, as the floorplan and the GDS boundary have it
+    notch_x = int(2.0 * width / 3.0 / 0.054 + 0.5) * 0.054
+    notch_y = int(0.6 * height / 0.27 + 0.5) * 0.27
     parts = []
     for bx0, by0, bx1, by1 in ((0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)):
         px0, py0, px1, py1 = max(x0, bx0), max(y0, by0), min(x1, bx1), min(y1, by1)
