@@ -1,7 +1,12 @@
 # synthesis and the router of this project
 SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = /usr/local/bin/laypnr
-ROUTER_SETTINGS = OPENROAD_EXE=$(ROUTER)
+# The router's hold repair also pads ends that already meet the hold margin. On the global route of trial run h3,
+# with its hold buffers taken out, the register of m_axi_rdata[153] missed hold by 32 ps. The repair gave it five
+# buffers and put 190 more on ends that met hold by 35 to 45 ps at FF. Told to mend only the ends that miss, it
+# gave that register three and no others. The flow's scripts pass ROUTER_HOLD_ARGS to every hold repair from
+# global routing on.
+ROUTER_SETTINGS = OPENROAD_EXE=$(ROUTER) ROUTER_HOLD_ARGS=-hold_missed_only
 ROUTER_BATCH = $(ROUTER) -exit -no_init
 
 # the simulator, four-state, for the project's own benches
