@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock equiv-ci signoff clean
+.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock hold-buffers equiv-ci signoff clean
 
 all: route
 
@@ -48,6 +48,19 @@ check-clock: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	else \
 	  exit 1; \
 	fi
+
+# hold buffers of a stage by the paths that they serve, and by the stage that added them
+HOLD_STAGES ?= 4_cts 5_1_grt 5_2_route 5_4_eco 6_final
+HOLD_LIST_DIR = $(abspath $(FLOW_BUILD))/hold_buffers
+
+hold-buffers:
+	mkdir -p $(HOLD_LIST_DIR)
+	for stage in $(filter-out $(lastword $(HOLD_STAGES)),$(HOLD_STAGES)); do \
+	  RESULTS_DIR=$(abspath $(FLOW_RESULTS)) HOLD_STAGE=$$stage HOLD_LIST=$(HOLD_LIST_DIR)/$$stage.txt \
+	    $(ROUTER_BATCH) scripts/hold_buffers.tcl || exit 1; \
+	done
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) HOLD_STAGES="$(HOLD_STAGES)" \
+	  HOLD_LIST_DIR=$(HOLD_LIST_DIR) RUN_LOG_NAME_STEM=hold_buffers
 
 # an undecided or failed proof is a miss; it may only stand as an open row of the pending list
 equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb

@@ -600,8 +600,10 @@ mode, and a BIST configuration beat starts one when the engine is idle. The 42 f
 and ``bist_sel`` selects one onto ``bist_flag``.
 
 All flops become scan flops (``SDFHx1_ASAP7_75t_R``) after the floorplan and are stitched into 16 chains by
-location after global placement, with lengths within 10% of each other. The kit's scan flop has only an inverted
-output, so the chains invert between stages. Clock gates are the kit's ICG behind a wrapper, with the test enable
+location after global placement, with lengths within 10% of each other. Within its sixteenth of the die a chain
+takes the flops of one clock net (the root or a clock gate's output) in a row, so that a shift path crosses
+between branches of the tree only where the chain moves on to the next net. The kit's scan flop has only an
+inverted output, so the chains invert between stages. Clock gates are the kit's ICG behind a wrapper, with the test enable
 driven by ``scan_en`` or ``test_mode``. The scan ports stand in the RTL with ``scan_out`` tied low and are
 listed as inserted.
 
@@ -743,6 +745,14 @@ multiplexer and the wire. The paths with least margin are the bucket cache read 
 multiplexers in front of every macro, the 256-bit paths from the delay line and the candidate pool into the
 comparators, and the AXI data paths along the south edge. Hold buffers at the macro inputs are budgeted at two a
 pin.
+
+Hold is repaired once the tree is balanced, after global routing, to a margin of 4 ps. The margin covers the
+drop of hold slack from global routing to the extracted routed layout, which on release 1.0's ends within 25 ps
+of failing was 0.2 ps at the median, 3.9 ps at the first percentile and 9.0 ps at most at FF (3.9 ps at SS). The
+repair on the routed layout mends the few ends that fall further, to 3 ps, which keeps the 1.3 ps by which the
+sign-off read FF hold below the flow's routed figure. No hold repair runs after the clock tree, since its
+placement estimates come before the branches, port registers and macros are balanced: in release 1.0 that repair
+left 10,317 of the final 16,402 hold buffers. Every repair mends only ends that miss their margin.
 
 Floorplan
 ---------

@@ -54,7 +54,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # repair
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired once, after global routing, where the tree has been balanced. The repair after the clock tree
+# works on placement estimates, before the tree's branches, port registers and macros are balanced, and 10,317 of
+# the release layout's 16,402 hold buffers came from it. Its hold margin of -1000 ps lets every slack pass.
+# The margin after global routing covers the drop in FF hold from global route to the extracted routed layout on
+# the release layout's ends within 25 ps of failing: 0.2 ps at the median, 3.9 ps at the 1st percentile and
+# 9.0 ps at most (3.9 ps at SS). The routed repair mends the few that fall further.
+export HOLD_SLACK_MARGIN = -1000
+export GRT_HOLD_SLACK_MARGIN = 4
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -6,11 +6,15 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source [file join [file dirname [info script]] grt_pre.tcl]
 set block [ord::get_db_block]
 
-# Hold is mended on extracted wires at both corners once it comes within 2 ps of failing, with a little in
-# hand for the wires of the new cells' neighbours, which the router moves too. Ends that the repair leaves, in
-# practice scan inputs straight from the next register, get a buffer of their own where setup has room.
+# Hold is mended on extracted wires at both corners once it comes within 2 ps of failing, to 3 ps, which keeps
+# the 1.3 ps by which sign-off read FF hold below this stage on the release layout and a little for the wires of
+# the new cells' neighbours. A wider margin here buffers every end that the global route's repair left within
+# it. Ends that the repair leaves, in practice scan inputs straight from the next register, get a buffer of
+# their own where setup has room.
 set hold_floor 2
-set hold_margin 5
+set hold_margin 3
+set hold_args {}
+if {[info exists ::env(ROUTER_HOLD_ARGS)]} { set hold_args $::env(ROUTER_HOLD_ARGS) }
 set hold_buffer BUFx2_ASAP7_75t_R
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -71,15 +75,21 @@ proc balance_macros_routed {} {
     set neighbours [macro_neighbours $name]
     if {$buffer eq "NULL" || [llength $neighbours] == 0} continue
     set sum 0.0
-    foreach pin $neighbours { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    set early_sum 0.0
+    foreach pin $neighbours {
+      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+      set early_sum [expr {$early_sum + [get_property [get_pins $pin] arrival_min_rise]}]
+    }
     set registers [expr {$sum / [llength $neighbours]}]
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     set offset [expr {$arrival - $registers}]
+    set fast_offset [expr {[get_property [get_pins $name/clk] arrival_min_rise] - $early_sum / [llength $neighbours]}]
+    set aim [expr {-5.0 - max(0.0, $fast_offset - $offset)}]
     lappend offsets $offset
-    if {$offset >= -26.0 && $offset <= 10.0} continue
+    if {$offset >= -26.0 && $offset <= 10.0 && $fast_offset <= 14.0} continue
     set input [$gate findITerm CLK]
     set delay [expr {$arrival - [pin_arrival $input]}]
-    set target [expr {$registers - 5.0}]
+    set target [expr {$registers + $aim}]
     lassign [$input getAvgXY] found x y
     set best ""
     if {![string match clock_delay_* [[$input getNet] getName]]} {
@@ -89,7 +99,7 @@ proc balance_macros_routed {} {
     if {$best ne "" && $best ne [[$input getNet] getName]} {
       set predicted [expr {[dict get $::tree_nets $best arrival] + $delay - $registers}]
     }
-    if {$best eq "" || $best eq [[$input getNet] getName] || abs($predicted + 5.0) > abs($offset + 5.0) - 8.0} {
+    if {$best eq "" || $best eq [[$input getNet] getName] || abs($predicted - $aim) > abs($offset - $aim) - 8.0} {
       # An early macro with no better net nearby slows its own buffer instead, and a late one behind delay
       # buffers speeds them up: the same buffer in another threshold has the same layout and pins, so no wire
       # changes.
@@ -97,8 +107,8 @@ proc balance_macros_routed {} {
       if {$offset > 10.0} { speed_macro_delays $name $gate $neighbours -26.0 eco }
       continue
     }
-    puts [format "eco: %s %+.1f ps from its registers, from %s to %s, foretold %+.1f ps" \
-      $name $offset [[$input getNet] getName] $best $predicted]
+    puts [format "eco: %s %+.1f ps from its registers (%+.1f ps at FF), from %s to %s, foretold %+.1f ps" \
+      $name $offset $fast_offset [[$input getNet] getName] $best $predicted]
     lappend changed [$input getNet] [$block findNet $best]
     $input disconnect
     $input connect [$block findNet $best]
@@ -112,8 +122,9 @@ proc balance_macros_routed {} {
 # still stands over 15 ps from the mean on the extracted wires moves to the leaf nearby that brings it closest.
 # Likewise a macro that stands outside 26 ps before to 10 ps after the registers it exchanges data with (the
 # limits are 30 and 20) takes its clock gate's input from the trunk net nearby, within 60 um, that brings it
-# nearest to 5 ps before them, if that gains 8 ps or more. The late side is the tighter one because a macro
-# behind its gate stands up to 9 ps later at FF than here at SS.
+# nearest to 5 ps before them, if that gains 8 ps or more. The late side is the tighter one, and a macro is judged
+# on its early arrivals too, which stand for FF, because a macro behind its gate can stand up to 14 ps later
+# there than at SS. Such a macro aims that much earlier.
 # The two clock nets of each move are routed again, and a second pass mends what the new wires moved.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set mean [register_latency]
@@ -187,7 +198,7 @@ while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
 
   if {[hold_slack] < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_pin_swap \
-      -match_cell_footprint -verbose
+      -match_cell_footprint -verbose {*}$hold_args
   }
 
   set index 0

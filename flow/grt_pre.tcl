@@ -3,3 +3,15 @@
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# The repair after global routing has its own hold margin, and the router's hold settings of the tool folder.
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}
+if {[info exists ::env(ROUTER_HOLD_ARGS)] && [info procs ::repair_timing_helper] ne ""
+    && [info procs ::repair_timing_helper_stock] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_stock {*}$args {*}$::env(ROUTER_HOLD_ARGS)
+  }
+}

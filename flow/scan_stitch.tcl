@@ -82,7 +82,12 @@ foreach inst [$block getInsts] {
 
 # Four stripes by x, four blocks by y in each, so that each chain keeps to one sixteenth of the die. Within a
 # block the chain snakes down in bands of 10 um, from the north edge where the scan pins are.
+# A shift path between two clock gates' branches sees their whole skew and took a hold buffer or more each, so
+# the flops of one clock net stay together in the chain, each net in snake order, and the nets follow in the
+# order that the snake first meets them. The tree builder clusters each net's flops by place, so neighbours in
+# the snake mostly share a leaf.
 set groups {}
+set clock_changes 0
 foreach stripe [split_even [lsort -integer -index 1 $flops] 4] {
   foreach group [split_even [lsort -integer -decreasing -index 2 $stripe] 4] {
     set ordered {}
@@ -92,7 +97,16 @@ foreach stripe [split_even [lsort -integer -index 1 $flops] 4] {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend ordered [list $inst $row $along]
     }
-    lappend groups [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+    set by_clock {}
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {
+      dict lappend by_clock [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+    }
+    incr clock_changes [expr {[dict size $by_clock] - 1}]
+    set chain {}
+    dict for {clock entries} $by_clock {
+      lappend chain {*}$entries
+    }
+    lappend groups $chain
   }
 }
 
@@ -132,4 +146,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr port_buffers [buffer_output_port [$block findBTerm "scan_out\[$chain\]"] scan_out_buffer_$chain]
   lappend lengths [llength [lindex $groups $chain]]
 }
-puts "scan stitch: $chains chains, lengths [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $port_buffers scan outputs given a buffer"
+puts "scan stitch: $chains chains, lengths [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $port_buffers scan outputs given a buffer, $clock_changes links between clock nets"
