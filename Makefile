@@ -74,15 +74,15 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 
 ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
 
-# The block from a clean checkout to GDS and the hand-off views, the whole sign-off and the project's own checks on
-# the final layout. Every one runs, and any miss fails. The netlist benches read the package's own scan and BIST
-# descriptions, so that a wrong description fails them.
+# The block from a clean checkout to GDS and the hand-off views, the whole sign-off, which renews
+# runs/signoff.csv, and the project's own checks on the final layout. Every one runs, and any miss fails. The
+# netlist benches read the package's own scan and BIST descriptions, so that a wrong description fails them.
 SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
-	signoff run signoff/lrm.toml -j 6 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/lrm.toml -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
