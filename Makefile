@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock hold-buffers equiv-ci signoff clean
+.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock hold-buffers gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -61,6 +61,14 @@ hold-buffers:
 	done
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) HOLD_STAGES="$(HOLD_STAGES)" \
 	  HOLD_LIST_DIR=$(HOLD_LIST_DIR) RUN_LOG_NAME_STEM=hold_buffers
+
+# worst slack of the macro clock gates' enables and the macros' ce_in pins by group, at each corner
+gate-slack: $(FLOW_RESULTS)/6_final.gds
+	@for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/gate_slack.tcl) STAGE_DB=6_final CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=6_final_gate_slack_$$corner > /dev/null || exit 1; \
+	  grep "^gate slack" $(FLOW_BUILD)/logs/asap7/lrm/base/6_final_gate_slack_$$corner.log; \
+	done
 
 # an undecided or failed proof is a miss; it may only stand as an open row of the pending list
 equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb

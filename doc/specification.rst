@@ -675,20 +675,22 @@ on the tree, so the macro bound above is measured at the macro pin behind its ga
 
 The workload budget of 200 mW leaves, after the 150.6 mW that gating cannot reach, about 13 macros clocked in
 every cycle. Each group's budget and its share of workload cycles with ``ce_in`` high (run record Workload power
-of release 1.0 by part, estimates) are:
+of release 1.0 by part) are given below with the worst setup slack of its gate enables at SS and of its ``ce_in``
+pins, from the flow's timing of the release 1.1 layout in func with extracted parasitics (run record Macro clock
+gates). The enables' hold slack is 95 ps or more at FF. All are estimates.
 
-=========================  ======  ===========  ==================  ==================
-group                      macros  mean duty    macros in every     budget, macros in
-                                                cycle, measured     every cycle
-=========================  ======  ===========  ==================  ==================
-bucket cache               16      2.4%         0.38                3.0
-sketch                     8       5.1%         0.41                2.0
-write-combining buffer     8       2.5%         0.20                1.5
-delay line                 4       12.7%        0.51                2.5
-candidate lines            4       6.4%         0.26                1.5
-token FIFO                 2       1.1%         0.02                0.5
-all                        42      4.2%         1.77                11.0
-=========================  ======  ===========  ==================  ==================
+=========================  ======  =========  ===========  ===========  ============  ============
+group                      macros  mean duty  in every     budget, in   enable setup  ``ce_in``
+                                              cycle        every cycle  slack (ps)    setup (ps)
+=========================  ======  =========  ===========  ===========  ============  ============
+bucket cache               16      2.4%       0.38         3.0          25.6          39.6
+sketch                     8       5.1%       0.41         2.0          84.2          132.5
+write-combining buffer     8       2.5%       0.20         1.5          29.5          36.3
+delay line                 4       12.7%      0.51         2.5          13.2          11.8
+candidate lines            4       6.4%       0.26         1.5          62.5          109.2
+token FIFO                 2       1.1%       0.02         0.5          139.1         176.1
+all                        42      4.2%       1.77         11.0
+=========================  ======  =========  ===========  ===========  ============  ============
 
 No group is gated on a wide condition such as a pass, an open segment or a busy unit: the bucket cache alone on
 a pass-wide enable would cost about 58 mW.

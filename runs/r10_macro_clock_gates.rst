@@ -147,8 +147,28 @@ On g4 (g2 with the routed repair's bound of +10 ps) the scan shift simulation pa
 control output was unknown after reset, the BIST netlist run passed clean and with a fault in each of the 42
 macros (2,570 cycles), and the routed netlist was proved equal to the RTL.
 
+Enable slack
+------------
+
+``make gate-slack`` (``scripts/gate_slack.tcl``) times the release run's final layout in func with its extracted
+parasitics, one corner a session, and gives each group's worst enable and ``ce_in`` slack. It stops when a group
+has other than its count of gates, as on release 1.0's layout (``bucket cache has 0 gates and 16 macros``). The
+enable of a delay-line gate has 13.2 ps at SS, and the macro's own ``ce_in`` 11.8 ps, so the gate's shorter
+window costs no group its timing:
+
+.. code-block:: text
+
+   gate slack: bucket cache             slow, 16 gates, enable setup   25.6 ps, hold  180.7 ps, ce_in setup   39.6 ps
+   gate slack: sketch                   slow,  8 gates, enable setup   84.2 ps, hold  203.6 ps, ce_in setup  132.5 ps
+   gate slack: write-combining buffer   slow,  8 gates, enable setup   29.5 ps, hold  223.4 ps, ce_in setup   36.3 ps
+   gate slack: delay line               slow,  4 gates, enable setup   13.2 ps, hold  209.6 ps, ce_in setup   11.8 ps
+   gate slack: candidate lines          slow,  4 gates, enable setup   62.5 ps, hold  244.2 ps, ce_in setup  109.2 ps
+   gate slack: token FIFO               slow,  2 gates, enable setup  139.1 ps, hold  215.6 ps, ce_in setup  176.1 ps
+   gate slack: bucket cache             fast, 16 gates, enable setup  309.6 ps, hold   94.9 ps, ce_in setup  298.5 ps
+
 Not checked
 -----------
 
-The slack of the gate enables was read from the flow's timing, not from a sign-off run of g2 to g6. The macro
+The enable slack is the flow's timing of the release layout, not the sign-off's, which times the gates in its
+own clock-gating check. The macro
 bound at FF was not met by g2 to g7. Runs g5 to g7 are also the runs of ``r11_hold_buffers.rst``.
