@@ -80,6 +80,10 @@ the 42 macros as a reference to an empty cell of the macro's name (``fakeram7_25
 ``fakeram_256x128``, ``fakeram7_64x256``), which the chip's merge replaces with the memory's layout. The sign-off's
 DRC reads this GDS as delivered, with those cells empty.
 
+Each macro is clocked through a clock gate in its collar and a buffer beside its clock pin, and the gate passes
+only the edges at which the macro is enabled. With ``scan_en`` or ``test_mode`` at 1 every gate is open, so in
+scan shift and capture the macros see every edge, as the release 1.0 block did.
+
 Estimates
 ---------
 
@@ -241,6 +245,7 @@ Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF on every port.
 Power
 -----
 
-The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
+The block draws an estimated 153.9 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
+(release run of release 1.1). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
