@@ -666,9 +666,10 @@ last read data in place, where the model gives x after an edge with ``ce_in`` lo
 simulation-only assertion that an edge with ``ce_in`` high reached the macro, which is on in every RTL run of the
 bench.
 
-The gate latches its enable for the edge at which the macro samples ``ce_in``, but its clock arrives about
-60 ps before the macro's (gate and buffer) and its setup is longer, so the enable has about 90 ps less than
-``ce_in``. The sign-off times it with the clock-gating check at SS and FF in func and bist. In shift the test
+The gate latches its enable for the edge at which the macro samples ``ce_in``, but its clock arrives 40 to 55 ps
+before the macro's, ahead of the gate and the buffer, and its setup is longer. The enable therefore has up to
+48 ps less than ``ce_in`` in the release layout, except at the delay line, where ``ce_in``'s own wire is the
+longer. The sign-off times it with the clock-gating check at SS and FF in func and bist. In shift the test
 enable holds every gate open. The tree stage takes the gate's clock pin, not the macro's, off the clock before
 the tree is built, swaps the gate to the faster ICGx2 in SLVT, places it beside the macro's buffer and hangs it
 on the tree, so the macro bound above is measured at the macro pin behind its gate.
