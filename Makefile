@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock hold-buffers gate-slack equiv-ci signoff clean
+.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -48,6 +48,14 @@ check-clock: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	else \
 	  exit 1; \
 	fi
+
+# each macro's clock branch and the mean branch of its registers, in cell and wire delay, at each corner
+macro-branches: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	@for corner in slow fast; do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/macro_branches.tcl) STAGE_DB=$(CHECK_STAGE) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_macro_branches_$$corner > /dev/null || exit 1; \
+	  grep -E "^(corner|$$corner) " $(FLOW_BUILD)/logs/asap7/lrm/base/$(CHECK_STAGE)_macro_branches_$$corner.log; \
+	done
 
 # hold buffers of a stage by the paths that they serve, and by the stage that added them
 HOLD_STAGES ?= 4_cts 5_1_grt 5_2_route 5_4_eco 6_final

@@ -612,7 +612,8 @@ Clocking and modes
 
 There is one clock, ``clk``, shared with the card fabric, so nothing is asynchronous. It enters on the north
 edge and gets one balanced tree. Every macro is clocked through a clock gate in its collar and a BUFx12f beside its
-clock pin, and the gate's clock pin hangs on the register tree. The tree builder hangs clock gates high in the tree
+clock pin, and the gate's clock pin hangs on the register tree, through a channel buffer where the tree's nearest
+driver stands far from the macros' channel (Macro clock branches below). The tree builder hangs clock gates high in the tree
 with short branches below them, so a gate or a leaf whose registers come over 15 ps before the register mean gets
 delay buffers in front of its clock input, and a macro over 25 ps before its registers gets them in front of its
 clock gate.
@@ -695,6 +696,31 @@ all                        42      4.2%       1.77         11.0
 
 No group is gated on a wide condition such as a pass, an open segment or a busy unit: the bucket cache alone on
 a pass-wide enable would cost about 58 mW.
+
+Macro clock branches
+~~~~~~~~~~~~~~~~~~~~
+
+A cell's delay at FF is 0.56 of its delay at SS, while a wire's delay is the same at both corners. A register's
+branch from the clock port is 276 ps of cells and 52 ps of wire at SS, and 156 ps of cells and the same 52 ps of
+wire at FF (run record Macro clock branches, release 1.1 layout). A macro whose branch carries more wire than its
+registers' is therefore later at FF, relative to them, than at SS:
+
+.. code-block:: text
+
+   offset at FF = 0.56 x offset at SS + 0.44 x (wire of the macro's branch - wire of its registers' branches)
+
+The routed repair holds the offset at SS within 26 ps before and 10 ps after the registers. At +10 ps the bound of
+20 ps at FF, less 5 ps of margin, allows a branch about 20 ps more wire than its registers' branches. A wire of
+length L on M5 into one buffer takes about 0.0017 L² + 0.045 L ps (L in um), which is 9 ps at 60 um,
+21 ps at 100 um and 44 ps at 150 um, so the wire behind the last buffer is kept to 60 um.
+
+The macros' clock pins face the channels between macro columns, where few tree buffers stand. The gates that face
+one channel therefore share a channel buffer (BUFx12f in SLVT) between them, once any of them would hang more
+than 60 um of wire from the driver of its tree net. The tree stage hangs that buffer on the tree net, among the
+gates' own nets and one level above each, whose arrival plus the foretold wire and buffer delay brings the gates
+nearest their aim at SS and at FF alike. With both corners loaded in the flow, the late arrival stands for SS and
+the early one for FF. The macro's branch is then the tree down to that net, the channel buffer, at most 60 um of
+wire, the gate, and the macro's own buffer, and the routed repair leaves the channel buffer in place.
 
 Timing budgets
 --------------

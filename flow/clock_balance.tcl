@@ -42,25 +42,41 @@ proc gates_macro {inst} {
   return 0
 }
 
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
 }
 
-# mean clock arrival at the registers, from every tenth clock pin
-proc register_latency {} {
+proc pin_arrival {iterm {property arrival_max_rise}} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
+}
+
+# Mean clock arrival at the registers, from every tenth clock pin. With both corners loaded the late arrival is
+# the SS one and the early arrival stands for FF.
+proc register_latency {{property arrival_max_rise}} {
   set sum 0.0
   set count 0
   set step 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[incr step] % 10} continue
-    set arrival [pin_arrival [$inst findITerm CLK]]
+    set arrival [pin_arrival [$inst findITerm CLK] $property]
     if {$arrival eq ""} continue
     set sum [expr {$sum + $arrival}]
     incr count
   }
   return [expr {$sum / max(1, $count)}]
 }
+
+# Delay of an M5 wire of a given length in um into one BUFx12f, in ps, and of that buffer into a channel's gates,
+# late at SS and early at FF. The buffer's delay falls to 0.56 of its SS value at FF, the wire's not at all.
+proc channel_wire {length} {
+  return [expr {0.5 * 0.0193 * 0.1716 * $length * $length + 0.0193 * $length * 2.34}]
+}
+set ::channel_delay_late 21.0
+set ::channel_delay_early 11.5
 
 # clock source of a tree net: the port, or the clock gate that its branch hangs from
 proc branch_source {net} {
@@ -236,7 +252,7 @@ proc balance_macros {entries reach} {
     set delay [expr {$arrival - [pin_arrival $input] - $shift}]
     set offset [expr {$arrival - $registers}]
     set spread [expr {max($spread, abs($offset))}]
-    if {$offset <= 10.0 || [string match clock_delay_* [$net getName]]} continue
+    if {$offset <= 10.0 || [string match clock_delay_* [$net getName]] || [string match macro_clock_channel_* [$net getName]]} continue
     lassign [$input getAvgXY] found x y
     set best [nearest_in_time [um $x] [um $y] port $delay $target $reach trunk]
     if {$best eq "" || $best eq [$net getName]

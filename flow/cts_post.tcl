@@ -122,6 +122,111 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# A wire's delay does not scale with the corner as a cell's does, so a macro whose gate hangs far out on a long
+# tree net comes out later at FF, relative to its registers, than at SS (specification, section Macro clock
+# branches). The gates that face one channel between macros share a channel buffer beside them once any of them
+# stands more than 60 um from the driver of its net. The buffer hangs on the tree net, among the gates' own nets
+# and one level above each, that brings the gates nearest their aim at SS and at FF alike.
+set channel_reach 60.0
+set channel_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set late_mean [register_latency arrival_max_rise]
+set early_mean [register_latency arrival_min_rise]
+set groups {}
+foreach entry $macro_gates {
+  lassign $entry name gate
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex [lindex $groups $index] 0] first_name first_gate first_x first_y
+    if {abs($x - $first_x) <= [dbu 15.0] && abs($y - $first_y) <= [dbu 60.0]} {
+      lset groups $index end+1 [list $name $gate $x $y]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} { lappend groups [list [list $name $gate $x $y]] }
+}
+
+set channels 0
+foreach group $groups {
+  set reach 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set hung 0
+  set sources {}
+  foreach member $group {
+    lassign $member name gate x y
+    set net [[$gate findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [[output_iterm $driver] getAvgXY] found dx dy
+    set reach [expr {max($reach, [um [expr {abs($dx - $x) + abs($dy - $y)}]])}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr hung
+    dict set sources [$net getName] $net
+    set above [level_above $net]
+    dict set sources [$above getName] $above
+  }
+  if {$reach <= $channel_reach} continue
+  set cx [expr {$sum_x / $hung}]
+  set cy [expr {$sum_y / $hung}]
+
+  # aim of the gates' clock inputs at each corner, from the gate and buffer delays behind them
+  set late_aim 0.0
+  set early_aim 0.0
+  foreach member $group {
+    lassign $member name gate
+    set input [get_pins [$gate getName]/CLK]
+    set pin [get_pins $name/clk]
+    set late_aim [expr {$late_aim + $late_mean - 5.0 - ([get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise])}]
+    set early_aim [expr {$early_aim + $early_mean - 5.0 - ([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise])}]
+  }
+  set late_aim [expr {$late_aim / [llength $group]}]
+  set early_aim [expr {$early_aim / [llength $group]}]
+
+  set best ""
+  dict for {source net} $sources {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set output [output_iterm $driver]
+    lassign [$output getAvgXY] found dx dy
+    set length [um [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+    set wire [channel_wire $length]
+    set pin [get_pins [$driver getName]/[[$output getMTerm] getName]]
+    set late [expr {[get_property $pin arrival_max_rise] + $wire + $::channel_delay_late}]
+    set early [expr {[get_property $pin arrival_min_rise] + $wire + $::channel_delay_early}]
+    set cost [expr {max(abs($late - $late_aim), abs($early - $early_aim))}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_late $late
+      set best_early $early
+      set best_length $length
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $channel_master clock_channel_$channels]
+  set net [odb::dbNet_create $block macro_clock_channel_$channels]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach member $group {
+    set input [[lindex $member 1] findITerm CLK]
+    $input disconnect
+    $input connect $net
+  }
+  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: channel buffer %d for %d macro clock gates up to %.0f um from their drivers, on %s %.0f um away, foretold %+.1f ps at SS and %+.1f ps at FF from the aim" \
+    $channels [llength $group] $reach [$best getName] $best_length [expr {$best_late - $late_aim}] [expr {$best_early - $early_aim}]]
+  incr channels
+}
+if {$channels} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The tree builder balances gated branches coarsely, and their registers can come 50 ps and more after the rest.
 # A clock gate whose registers are clocked over 20 ps after the register mean takes its clock one level nearer
 # the root, which is about one buffer earlier.

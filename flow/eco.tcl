@@ -92,7 +92,7 @@ proc balance_macros_routed {} {
     set target [expr {$registers + $aim}]
     lassign [$input getAvgXY] found x y
     set best ""
-    if {![string match clock_delay_* [[$input getNet] getName]]} {
+    if {![string match clock_delay_* [[$input getNet] getName]] && ![string match macro_clock_channel_* [[$input getNet] getName]]} {
       set best [nearest_in_time [um $x] [um $y] port $delay $target 60.0 trunk]
     }
     set predicted 0.0

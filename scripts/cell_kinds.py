@@ -7,7 +7,7 @@ import sys
 KINDS = [
     ("fill and decap", r"^FILLER_"),
     ("tap and row end", r"^(TAP_|PHY_EDGE_ROW)"),
-    ("clock tree", r"^(clkbuf_|clkload|macro_clock_buffer_|clock_delay_)"),
+    ("clock tree", r"^(clkbuf_|clkload|macro_clock_buffer_|clock_channel_|clock_delay_)"),
     ("hold repair", r"^(hold|hold_end_)"),
     ("logic rebuilt by repair", r"^remap\d"),
     ("setup and slew buffers", r"^(rebuffer|split|load_slew|wire|max_length|gate_clone|place)\d"),

@@ -33,7 +33,7 @@ def part_of(name, cell):
         return "clock gates"
     if name.startswith("clkbuf_leaf_"):
         return "clock leaf buffers"
-    if name.startswith("clkbuf_") or name.startswith("clkload"):
+    if name.startswith("clkbuf_") or name.startswith("clkload") or name.startswith("clock_channel_"):
         return "clock trunk buffers"
     if name.startswith("macro_clock_buffer_"):
         return "macro clock buffers"
