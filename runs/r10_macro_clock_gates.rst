@@ -92,13 +92,6 @@ figures, and g6's tree stage is the one of release 1.1.
      - 16.6 SS, 16.2 FF
      - -25.3 to +14.5 SS, -9.9 to +28.3 FF (4 fail)
      - 
-   * - g7
-     - g6, no gate moved to a net driven from beyond 60 um
-     - 
-     - 
-     - 22.0 SS (routed repair, pass 2)
-     - -16.2 to +48.0 SS (routed repair, pass 2)
-     - 
    * - g6
      - g5, routed repair aims FF-late macros earlier
      - +2.2
