@@ -1,6 +1,6 @@
 # One corner a session, as in the clock check. For each macro, its clock branch from the port to the macro pin
-# and the mean branch of the registers that it exchanges data with, split into cell and wire delay, and the
-# wire length from the gate to the driver of its clock net.
+# and the mean branch of the registers that it exchanges data with, as the clock check finds them, split into
+# cell and wire delay, and the wire length from the gate to the driver of its clock net.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner [lindex $::env(CORNERS) 0]
@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
     foreach start [get_fanin -to $pin -startpoints_only] {
       if {[get_property $start is_register_clock]} { dict set neighbours [get_full_name $start] 1 }
     }
+  }
+  foreach end [get_fanout -from [get_pins $name/rd_out*] -endpoints_only] {
+    set clock [get_pins -quiet [get_full_name [get_property $end instance]]/CLK]
+    if {[llength $clock] && [get_property $clock is_register_clock]} { dict set neighbours [get_full_name $clock] 1 }
   }
   if {[dict size $neighbours] == 0} { error "macro branches: $name has no registers on its inputs" }
   set sums {0.0 0.0 0.0}
