@@ -351,6 +351,16 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 118
      - 0
      - 53,881
+   * - c1
+     - release 1.1 from the tree stage, channel buffers for the macro clock gates
+     - 117,713
+     - GDS
+     - +2.3 (sign-off +4.8)
+     - 0
+     - +3.1 fast, +11.2 slow (sign-off +0.7 fast)
+     - 135
+     - 0
+     - 53,910
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -360,7 +370,8 @@ described in ``r07_clock_tree.rst``. Runs 15 and 16 were stopped before routing,
 overflow, was removed before it was read. Runs h1 to h4 take release 1.0's RTL, runs g1 to g7 and release 1.1
 the RTL with the macro clock gates (``r10_macro_clock_gates.rst``, ``r11_hold_buffers.rst``). Run g1's folder
 was removed for disk space before its overflow and area were read, and g3 and g4 repeat g2's layout up to its
-routed repair. The slack of these runs is the flow's own at its final report.
+routed repair. The slack of these runs is the flow's own at its final report. Run c1 takes release 1.1's
+placement, and its area is the one after detailed routing, before the routed repair's 42 buffers.
 
 Records
 -------
@@ -382,3 +393,5 @@ Records
 * ``r11_hold_buffers.rst``: hold buffers by path and stage, their causes and fixes, runs h1 to h4, and the traced
   overflow of global routing.
 * ``r12_release.rst``: the release run of release 1.1 from a clean clone, which wrote ``signoff.csv``.
+* ``r13_macro_clock_branches.rst``: the macro clock branches split into cells and wire, the channel buffers, and
+  run c1.
