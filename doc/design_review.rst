@@ -4,8 +4,8 @@ Design review
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
-come from a second review of the refined index, verifier and resolver rules, and rows 26 to 33 from the review
-of the plan to gate the macro clocks. The model-checking results of the
+come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
+of the plan to gate the macro clocks, and rows 34 to 38 from the review of the macro clock branches. The model-checking results of the
 index are in the specification, section Protocol model checking.
 
 .. list-table::
@@ -228,6 +228,41 @@ index are in the specification, section Protocol model checking.
      - moderate
      - The tree stage places each gate beside its macro's buffer.
      - own clock check (slew at the macro pin)
+   * - 34
+     - The 60 um rule bounds only the wire behind the channel buffer. A gate 200 um from its tree driver keeps
+       140 um in front of the buffer, 48 ps of wire in all, and at +10 ps at SS stands 22 to 25 ps late at FF.
+     - moderate
+     - The bound is stated on the whole branch's wire. The tree net of a channel buffer is chosen with the wire
+       in front of it foretold at both corners, the routed repair judges each macro on its early arrival as well,
+       and a longer feed is seen in ``make macro-branches``.
+     - own clock check at SS and FF; ``make macro-branches`` (run c1: no branch over 19 ps of wire beyond its
+       registers')
+   * - 35
+     - A macro with 40 ps less wire than its registers, brought from -50 to -26 ps at SS by delay buffers, stands
+       -32 ps at FF, because the buffers shrink at FF and the wire shortfall does not.
+     - minor
+     - The early side of the bound at FF is stated in the specification, and the routed repair judges macros on
+       their early arrival. No branch comes near it.
+     - own clock check at FF (run c1: -10.6 ps at the earliest)
+   * - 36
+     - The early side of the macro bound is budgeted on ``ce_in``, but the gate's enable has up to 48 ps less.
+       A delay-line macro aimed 14 ps earlier than in release 1.1 leaves its enable -0.8 ps.
+     - moderate
+     - The specification gives the enable 555 ps at the early edge, and the enable's slack is measured by group
+       on every layout and timed by the sign-off's clock-gating check.
+     - ``make gate-slack`` (run c1: delay-line enable 26.8 ps at SS); sign-off slack
+   * - 37
+     - Four 42 um macros stacked on each side of a channel put its end pins 126 um apart, and one buffer in the
+       middle hangs 73 um of wire from each end.
+     - minor
+     - Gates share a channel buffer only within 60 um along the channel, so a longer channel gets a buffer for
+       each group.
+     - tree stage log (run c1: 12 channel buffers, gates 22 to 24 um from them)
+   * - 38
+     - A wire of 150 um gives 45.0 ps by the stated formula, not 44 ps.
+     - minor
+     - Corrected.
+     - specification
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

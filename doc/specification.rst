@@ -710,17 +710,26 @@ registers' is therefore later at FF, relative to them, than at SS:
    offset at FF = 0.56 x offset at SS + 0.44 x (wire of the macro's branch - wire of its registers' branches)
 
 The routed repair holds the offset at SS within 26 ps before and 10 ps after the registers. At +10 ps the bound of
-20 ps at FF, less 5 ps of margin, allows a branch about 20 ps more wire than its registers' branches. A wire of
-length L on M5 into one buffer takes about 0.0017 L² + 0.045 L ps (L in um), which is 9 ps at 60 um,
-21 ps at 100 um and 44 ps at 150 um, so the wire behind the last buffer is kept to 60 um.
+20 ps at FF, less 5 ps of margin, allows a branch about 20 ps more wire than its registers' branches, counted over
+the whole branch. At -26 ps at SS the early bound of 30 ps at FF allows a branch up to 35 ps less wire, which a
+branch behind delay buffers can reach. A wire of length L on M5 into one buffer takes about 0.0017 L² + 0.045 L ps
+(L in um), which is 9 ps at 60 um, 21 ps at 100 um and 45 ps at 150 um, so the wire behind the last buffer is kept
+to 60 um, and the wire in front of it is counted when its tree net is chosen.
 
 The macros' clock pins face the channels between macro columns, where few tree buffers stand. The gates that face
-one channel therefore share a channel buffer (BUFx12f in SLVT) between them, once any of them would hang more
-than 60 um of wire from the driver of its tree net. The tree stage hangs that buffer on the tree net, among the
-gates' own nets and one level above each, whose arrival plus the foretold wire and buffer delay brings the gates
-nearest their aim at SS and at FF alike. With both corners loaded in the flow, the late arrival stands for SS and
+one channel within 60 um along it therefore share a channel buffer (BUFx12f in SLVT) between them, once any of
+them would hang more than 60 um of wire from the driver of its tree net. A longer channel gets a buffer for each
+such group. The tree stage hangs that buffer on the tree net, among the gates' own nets and one level above each,
+whose arrival plus the foretold wire and buffer delay brings the gates nearest their aim, 5 ps before the
+register mean, at SS and at FF alike. With both corners loaded in the flow, the late arrival stands for SS and
 the early one for FF. The macro's branch is then the tree down to that net, the channel buffer, at most 60 um of
-wire, the gate, and the macro's own buffer, and the routed repair leaves the channel buffer in place.
+wire, the gate, and the macro's own buffer, and the routed repair leaves the channel buffer in place. The routed
+repair judges each macro on its early arrival as well, and the project's clock check holds the bound at both
+corners on the final layout.
+
+The early side of the bound is budgeted above on ``ce_in``. The gate's enable has up to 48 ps less, so a macro
+clocked 30 ps early leaves its enable 555 ps for the launching flop, the collar multiplexer and the wire, and the
+enable's slack is checked by group on every layout (``make gate-slack``) and by the sign-off's clock-gating check.
 
 Timing budgets
 --------------
