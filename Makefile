@@ -8,7 +8,7 @@ include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers gate-slack equiv-ci signoff clean
+.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -69,6 +69,21 @@ hold-buffers:
 	done
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) HOLD_STAGES="$(HOLD_STAGES)" \
 	  HOLD_LIST_DIR=$(HOLD_LIST_DIR) RUN_LOG_NAME_STEM=hold_buffers
+
+# FF hold of a layout's ends as the routed repair reads it, against the sign-off's reading on its own extraction
+HOLD_GAP_STAGE ?= 6_final
+HOLD_GAP_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+HOLD_GAP_DIR = $(abspath $(FLOW_BUILD))/hold_gap
+
+hold-gap:
+	mkdir -p $(HOLD_GAP_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/hold_gap.tcl) CORNERS=fast HOLD_GAP_STAGE=$(HOLD_GAP_STAGE) \
+	  HOLD_GAP_SDC=$(abspath constraints/lrm_func.sdc) HOLD_GAP_SPEF=$(abspath $(HOLD_GAP_SPEF)) \
+	  HOLD_GAP_LIST=$(HOLD_GAP_DIR)/signoff.txt RUN_LOG_NAME_STEM=$(HOLD_GAP_STAGE)_hold_gap_signoff
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/hold_gap.tcl) HOLD_GAP_STAGE=$(HOLD_GAP_STAGE) \
+	  HOLD_GAP_SDC=$(abspath constraints/lrm_flow.sdc) HOLD_GAP_SPEF=$(abspath $(FLOW_RESULTS)/$(HOLD_GAP_STAGE).spef) \
+	  HOLD_GAP_LIST=$(HOLD_GAP_DIR)/flow.txt HOLD_GAP_AGAINST=$(HOLD_GAP_DIR)/signoff.txt \
+	  RUN_LOG_NAME_STEM=$(HOLD_GAP_STAGE)_hold_gap
 
 # worst slack of the macro clock gates' enables and the macros' ce_in pins by group, at each corner
 gate-slack: $(FLOW_RESULTS)/6_final.gds
