@@ -6,13 +6,13 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source [file join [file dirname [info script]] grt_pre.tcl]
 set block [ord::get_db_block]
 
-# Hold is mended on extracted wires at both corners once it comes within 2 ps of failing, to 3 ps, which keeps
-# the 1.3 ps by which sign-off read FF hold below this stage on the release layout and a little for the wires of
-# the new cells' neighbours. A wider margin here buffers every end that the global route's repair left within
-# it. Ends that the repair leaves, in practice scan inputs straight from the next register, get a buffer of
-# their own where setup has room.
-set hold_floor 2
-set hold_margin 3
+# Hold is mended on extracted wires at both corners once it comes within 6 ps of failing, to 7 ps. On release
+# 1.1's layout the sign-off read FF hold up to 5.8 ps below this stage at macro and scan inputs within 25 ps of
+# failing (0.5 ps at the median, 2.8 ps at the 1st percentile), mostly because its extraction gives the wires 7%
+# less capacitance. The extra picosecond is for the wires of the new cells' neighbours. Ends that the repair leaves,
+# in practice scan inputs straight from the next register, get a buffer of their own where setup has room.
+set hold_floor 6
+set hold_margin 7
 set hold_args {}
 if {[info exists ::env(ROUTER_HOLD_ARGS)]} { set hold_args $::env(ROUTER_HOLD_ARGS) }
 set hold_buffer BUFx2_ASAP7_75t_R
