@@ -787,8 +787,10 @@ pin.
 Hold is repaired once the tree is balanced, after global routing, to a margin of 4 ps. The margin covers the
 drop of hold slack from global routing to the extracted routed layout, which on release 1.0's ends within 25 ps
 of failing was 0.2 ps at the median, 3.9 ps at the first percentile and 9.0 ps at most at FF (3.9 ps at SS). The
-repair on the routed layout mends the few ends that fall further, to 3 ps, which keeps the 1.3 ps by which the
-sign-off read FF hold below the flow's routed figure. No hold repair runs after the clock tree, since its
+repair on the routed layout mends every end within 6 ps of failing, to 7 ps. On release 1.1's layout the
+sign-off read FF hold below the flow's routed figure by 0.5 ps at the median, 2.8 ps at the first percentile and
+5.8 ps at most at macro and scan inputs, because its extraction gives the wires about 7% less capacitance (run
+record Hold margin of the routed repair), so an end that the flow reads at 6 ps keeps its hold in sign-off. No hold repair runs after the clock tree, since its
 placement estimates come before the branches, port registers and macros are balanced: in release 1.0 that repair
 left 10,317 of the final 16,402 hold buffers. Every repair mends only ends that miss their margin.
 

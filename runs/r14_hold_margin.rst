@@ -16,12 +16,12 @@ alone and the functional constraints. The second reads the flow's own extraction
 constraints, as the routed repair does. For the ends within 25 ps of failing in either session, it reports the
 flow's slack less the sign-off's by path class, with the classes of ``make hold-buffers``, and the ten ends with
 the largest gap. The 1st percentile is the gap that one end in a hundred exceeds. The target stops on a missing
-database, constraint or SPEF file and when no end is read. With a SPEF that does not exist it failed:
+database, constraint or SPEF file and when no end is read. With a SPEF that does not exist it failed (the folder's path shortened):
 
 .. code-block:: text
 
    $ make hold-gap FLOW_BUILD=build/rel11 HOLD_GAP_SPEF=build/rel11/signoff/missing.spef
-   Error: hold_gap.tcl, 12 hold gap: /work/wt-hold/build/rel11/signoff/missing.spef cannot be read
+   Error: hold_gap.tcl, 12 hold gap: build/rel11/signoff/missing.spef cannot be read
    make: *** [Makefile:72: hold-gap] Error 2
 
 On release 1.1's final layout (the release run's flow build and its sign-off's FF extraction, copied to the build
