@@ -176,6 +176,67 @@ h8, and its worst end stayed at an input port (``m_axi_rdata[168]``). The macro 
 in h8 and h10, which the flow read at 7.7 ps, above both floors. h10 passed on this layout, but a floor of 4 ps does
 not cover the 5.8 ps measured at macro inputs, so the floor of 6 ps is kept for 121 hold buffers more.
 
+With the channel buffers
+-----------------------
+
+The macro clock branches of ``r13_macro_clock_branches.rst`` change the tree and the macros' offsets, so the
+routed repair was run again on run c1's routed layout, which has them, with three settings. Each run took c1's
+build up to the routed layout (route rerun with the same result), ``make finish`` and ``signoff run --only slack``,
+at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routed repair
+     - hold buffers
+     - added there
+     - hold at FF / TT / SS (ps)
+     - setup at SS (ps)
+   * - c1
+     - ends within 2 ps, to 3 ps
+     - 2,521
+     - 42
+     - +0.7 / +7.9 / +10.6
+     - +4.8
+   * - c2
+     - ends within 4 ps, to 5 ps
+     - 2,577
+     - 98
+     - +1.5 / +9.6 / +14.8
+     - +3.4
+   * - c3
+     - ends within 7 ps, to 8 ps
+     - 2,744
+     - 265
+     - +3.3 / +12.1 / +17.8
+     - +4.6
+   * - c4
+     - ends within 6 ps, to 7 ps
+     - 2,662
+     - 183
+     - +3.3 / +12.1 / +17.8
+     - +4.6
+
+Hold buffers of c1 and c3 are counted by ``make hold-buffers``, those of c2 and c4 as the 2,479 of global routing,
+which the four runs share, and the buffers that their routed repair reported. The three modes gave the same hold
+and setup at each corner. c1 and c2 failed the release's bar of +2.0 ps at FF, at a bucket-cache macro input and at a scan input of the
+hash queue. c3 and c4 ended at the same scan input (``u_hash.u_queue.g_entry[4].value[60]``, +3.3 ps), so the
+floor of 6 ps stands. ``make hold-gap`` on c4's final layout and its sign-off's extraction:
+
+.. code-block:: text
+
+   class             ends    median   1st pct       max     least   here only
+   scan shift       14204      0.48      1.72      6.36     -3.43           0
+   input port         552      1.05      2.59      3.17     -4.81           1
+   macro input        577      1.63      4.30      6.96     -2.32           0
+   one leaf             3      0.25      0.57      0.57      0.20           0
+   across leaves     1710      1.18      3.17      7.80     -2.21           0
+   all              17046      0.52      2.95      7.80     -4.81           1
+
+The largest gaps at macro and scan inputs (7.0 and 6.4 ps) now exceed the floor, at ends that the flow reads at 9.7
+ps and more, so no end came near failing. An end read by the flow between 6 and 7 ps with such a gap would.
+
 Not checked
 -----------
 
