@@ -351,6 +351,36 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 118
      - 0
      - 53,881
+   * - h8
+     - release 1.1 from the routed layout, routed repair within 6 ps, to 7 ps
+     - 117,713
+     - GDS
+     - +2.1 (sign-off +9.5)
+     - 0
+     - +7.0 fast, +7.2 slow (sign-off +3.5 fast)
+     - 118
+     - 0
+     - 
+   * - h9
+     - release 1.1 from the routed layout, constraints read again after extraction
+     - 117,713
+     - GDS
+     - (sign-off +9.6)
+     - 
+     - (sign-off +1.4 fast)
+     - 118
+     - 
+     - 
+   * - h10
+     - release 1.1 from the routed layout, routed repair within 4 ps, to 5 ps
+     - 117,713
+     - GDS
+     - (sign-off +9.6)
+     - 
+     - (sign-off +3.1 fast)
+     - 118
+     - 
+     - 
    * - c1
      - release 1.1 from the tree stage, channel buffers for the macro clock gates
      - 117,713
@@ -358,6 +388,36 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - +2.3 (sign-off +4.8)
      - 0
      - +3.1 fast, +11.2 slow (sign-off +0.7 fast)
+     - 135
+     - 0
+     - 53,910
+   * - c2
+     - c1 from the routed layout, routed repair within 4 ps, to 5 ps
+     - 117,713
+     - GDS
+     - +1.9 (sign-off +3.4)
+     - 0
+     - +5.1 fast, +14.7 slow (sign-off +1.5 fast)
+     - 135
+     - 0
+     - 53,910
+   * - c3
+     - c1 from the routed layout, routed repair within 7 ps, to 8 ps
+     - 117,713
+     - GDS
+     - +0.6 (sign-off +4.6)
+     - 0
+     - +8.0 fast, +18.2 slow (sign-off +3.3 fast)
+     - 135
+     - 0
+     - 53,910
+   * - c4
+     - c1 from the routed layout, routed repair within 6 ps, to 7 ps
+     - 117,713
+     - GDS
+     - +2.3 (sign-off +4.6)
+     - 0
+     - +7.1 fast, +18.2 slow (sign-off +3.3 fast)
      - 135
      - 0
      - 53,910
@@ -371,7 +431,10 @@ overflow, was removed before it was read. Runs h1 to h4 take release 1.0's RTL, 
 the RTL with the macro clock gates (``r10_macro_clock_gates.rst``, ``r11_hold_buffers.rst``). Run g1's folder
 was removed for disk space before its overflow and area were read, and g3 and g4 repeat g2's layout up to its
 routed repair. The slack of these runs is the flow's own at its final report. Run c1 takes release 1.1's
-placement, and its area is the one after detailed routing, before the routed repair's 42 buffers.
+placement, and its area is the one after detailed routing, before the routed repair's 42 buffers. Runs h8 to h10
+(``r14_hold_margin.rst``) take release 1.1's routed layout and c2 to c4 c1's. The flow's figures of h9 and h10
+were not read before their folders were removed for disk space, so only their sign-off figures stand, and those of
+c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are those after detailed routing.
 
 Records
 -------
@@ -395,3 +458,5 @@ Records
 * ``r12_release.rst``: the release run of release 1.1 from a clean clone, which wrote ``signoff.csv``.
 * ``r13_macro_clock_branches.rst``: the macro clock branches split into cells and wire, the channel buffers, and
   run c1.
+* ``r14_hold_margin.rst``: the gap between the flow's and the sign-off's FF hold, its causes, and the routed
+  repair's floor and margin, runs h8 to h10 and c2 to c4.
