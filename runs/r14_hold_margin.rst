@@ -177,7 +177,7 @@ in h8 and h10, which the flow read at 7.7 ps, above both floors. h10 passed on t
 not cover the 5.8 ps measured at macro inputs, so the floor of 6 ps is kept for 121 hold buffers more.
 
 With the channel buffers
------------------------
+------------------------
 
 The macro clock branches of ``r13_macro_clock_branches.rst`` change the tree and the macros' offsets, so the
 routed repair was run again on run c1's routed layout, which has them, with three settings. Each run took c1's
