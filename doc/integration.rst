@@ -82,7 +82,11 @@ DRC reads this GDS as delivered, with those cells empty.
 
 Each macro is clocked through a clock gate in its collar and a buffer beside its clock pin, and the gate passes
 only the edges at which the macro is enabled. With ``scan_en`` or ``test_mode`` at 1 every gate is open, so in
-scan shift and capture the macros see every edge, as the release 1.0 block did.
+scan shift and capture the macros see every edge, as the release 1.0 block did. Since release 1.2 the gates that
+face one channel between macro columns take their clock from a shared channel buffer, so that a macro's clock
+branch carries about as much wire as its registers' and stays within its bound at SS and at FF alike. A memory
+with real layout in place of the abstract one should keep its clock pin where the kit's view has it, or the
+macro clock check of the block must be run again.
 
 Estimates
 ---------
