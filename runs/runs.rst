@@ -421,6 +421,16 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 135
      - 0
      - 53,910
+   * - release 1.2
+     - commit 066c2e5, clean clone, ``make signoff``
+     - 117,713
+     - GDS, views, whole sign-off, own checks
+     - +2.3 (as c4; sign-off +4.6)
+     - 0
+     - +7.1 fast, +18.2 slow (sign-off +3.3 fast, +17.8 slow)
+     - 135
+     - 0
+     - 53,910
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -434,7 +444,8 @@ routed repair. The slack of these runs is the flow's own at its final report. Ru
 placement, and its area is the one after detailed routing, before the routed repair's 42 buffers. Runs h8 to h10
 (``r14_hold_margin.rst``) take release 1.1's routed layout and c2 to c4 c1's. The flow's figures of h9 and h10
 were not read before their folders were removed for disk space, so only their sign-off figures stand, and those of
-c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are those after detailed routing.
+c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are those after detailed routing. Release 1.2's final DEF equals c4's byte for byte
+(``r15_release.rst``).
 
 Records
 -------
@@ -460,3 +471,5 @@ Records
   run c1.
 * ``r14_hold_margin.rst``: the gap between the flow's and the sign-off's FF hold, its causes, and the routed
   repair's floor and margin, runs h8 to h10 and c2 to c4.
+* ``r15_release.rst``: the release run of release 1.2 from a clean clone, which wrote ``signoff.csv``, with the
+  macro clock branches, hold buffers and hold gap measured on its layout.
