@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
+include mk/eco.mk
 
 .PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
@@ -103,11 +104,13 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
+ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci \
+  eco-signoff-ci eco-ci
 
 # The block from a clean checkout to GDS and the hand-off views, the whole sign-off, which renews
-# runs/signoff.csv, and the project's own checks on the final layout. Every one runs, and any miss fails. The
-# netlist benches read the package's own scan and BIST descriptions, so that a wrong description fails them.
+# runs/signoff.csv, and the project's own checks on the final layout; then the same for ECO 1 on that layout.
+# Every one runs, and any miss fails. The netlist benches read the package's own scan and BIST descriptions, so
+# that a wrong description fails them.
 SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
 	@status=0; \
@@ -118,6 +121,7 @@ signoff: finish
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
 	  SCAN_DESC=$(VIEWS_DIR)/lrm_top_scan.txt BIST_DESC=$(VIEWS_DIR)/lrm_top_bist.txt || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: a check failed"; fi; \
 	exit $$status
 
