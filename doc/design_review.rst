@@ -5,8 +5,9 @@ The plan was reviewed from the requirements and the plan alone, by working concr
 recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
 come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
-of the plan to gate the macro clocks, and rows 34 to 38 from the review of the macro clock branches. The model-checking results of the
-index are in the specification, section Protocol model checking.
+of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, and rows 39 to 42
+from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL. The model-checking
+results of the index are in the specification, section Protocol model checking.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,41 @@ index are in the specification, section Protocol model checking.
      - minor
      - Corrected.
      - specification
+   * - 39
+     - A term ORed after the cone of ``held_data[63:32]`` acts while the register holds. After status word 1
+       leaves, ``kind`` stays STATUS with the second-word select 0 and ``word_valid`` 0, so the term writes the
+       sum into the held bits in every cycle until the next command. The port hides it, since ``held_valid`` is
+       0, but the ECO netlist is no longer equal to the patched RTL.
+     - serious
+     - The term stands on the load side. It is ANDed with the complement of the hold multiplexer's own hold
+       select and with the status word 0 select, so it is open only in the cycle that loads status word 0.
+     - equivalence of the ECO netlist with the patched RTL (``make eco-checks``, and the equiv and rtl items of
+       ``signoff/lrm_eco1.toml``), and the bench's status check
+   * - 40
+     - The record counters' look-ahead carry, copied for the sum, is exact only for an addend of 1. A sum that
+       goes from 65,000 to 66,024 on the last match record of a pass reads 488.
+     - serious
+     - One 32-bit adder, an 11-bit add of the record length and a 21-bit increment of its carry. A carry of the
+       lower half, registered and added to the upper half in the next cycle whether or not a record leaves,
+       would serve as well with 33 flops.
+     - ``+test=review`` with case ``review_carry`` (seed 10 run of the patched bench), whose sum goes from 64,855
+       to 65,879 on its last match record. The bench failed on the patched RTL with the last carry dropped
+       ("status record at word 1559 carries 343 match bytes, the match records add up to 65879") and with the
+       add removed.
+   * - 41
+     - The routed repair's floor of 6 ps lies below the 7.8 ps gap across leaves between the flow's FF hold and
+       the sign-off's, so a new end that the flow reads at 6.2 ps can fail in sign-off.
+     - moderate
+     - The ECO's ends are repaired once they come within 8 ps of failing hold, to 9 ps.
+     - floor and margin of the ECO repair (``eco/eco1_repair.tcl``), and the ECO sign-off's hold at FF
+   * - 42
+     - 33 new flops on one leaf make its sinks about 10 ps later at SS, which can take the latest port register
+       (23.5 ps from the mean) past its 30 ps bound, and cost hold on that leaf's paths.
+     - moderate
+     - At most four new flops a leaf clock net. Every end on a leaf that takes new flops is repaired with the
+       ECO's ends, and the ECO layout passes the clock check.
+     - leaf limit in ``eco/eco1_logic.tcl`` (32 flops on 8 leaves in the ECO 1 run record), repair of every end
+       on a touched leaf, and the clock check on the ECO layout (``make eco-checks``)
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

@@ -5,6 +5,27 @@ The block is delivered flat, as one level with 42 SRAM macros inside it. The chi
 of its own LZ stage. This note gives what the chip integrator needs beyond the port list of *Interface of the
 long-range match preprocessor*.
 
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 is release 1.2 with ECO 1, a functional change made on release 1.2's routed layout. Ports, pins, the
+outline, the timing budgets and BIST are unchanged. The integrator gets the differences below.
+
+=============  ====================================================================================================
+item           release 1.3 against release 1.2
+=============  ====================================================================================================
+status record  Word 0, bits 63:32, carry the bytes under the match records of the last pass 2, where release 1.2
+               gave 0 (*Interface of the long-range match preprocessor*, Token port).
+netlist        Release 1.2's netlist plus the count, its adder and the terms into ``held_data[63:32]``. Every
+               register keeps its name. The new flops are ``u_resolve.u_tail.match_bytes[31:0]``, escaped in the
+               netlist as the other flop names are (``u_resolve.u_tail.match_bytes[0]$_SDFFE_PP0P_``).
+scan chains    32 more flops, each stitched into the chain that passes nearest it. The package's scan
+               description lists them, and the ECO 1 run record gives the chain lengths. The chain table under Scan
+               below is release 1.2's.
+views          Written from the ECO layout at the frozen outline and pins. ``make eco-views`` writes them into
+               ``build/eco1/flow/views``.
+=============  ====================================================================================================
+
 Views
 -----
 

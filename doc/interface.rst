@@ -348,8 +348,10 @@ kind.
      - tag of the last pass start
    * - word 0, 21:16
      - error bits 0 to 5
-   * - word 0, 63:22
+   * - word 0, 31:22
      - 0
+   * - word 0, 63:32
+     - bytes under the match records of the last pass 2 (ECO 1 of release 1.3)
    * - word 0, 105:64
      - BIST fail flags of macros 0 to 41
    * - word 0, 127:106
