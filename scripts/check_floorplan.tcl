@@ -197,13 +197,27 @@ set layers_ok [expr {[dict exists $settings MIN_ROUTING_LAYER] && [dict get $set
 result $layers_ok "flow routes signals on M2 to M7 ($config)"
 set utilization_ok [expr {[dict exists $settings OUTLINE_UTILIZATION] && [dict get $settings OUTLINE_UTILIZATION] == 62}]
 result $utilization_ok "flow sizes the outline at 62% ($config)"
+# the layers of a routed net's wire segments
+proc wire_layers {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer {M8 M9} {
-      if {[regexp "\\m$layer\\M" [$wire getRawWireData]]} { lappend high [$net getName] }
+    foreach layer [wire_layers $wire] {
+      if {$layer in {M8 M9}} { lappend high [$net getName] }
     }
   }
   foreach swire [$net getSWires] { lappend high [$net getName] }
@@ -228,7 +242,8 @@ foreach net [$block getNets] {
 }
 result [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] "M8/M9 power mesh ([join [lsort [dict keys $supply_layers]] { }])"
 
-# scan chains: from each scan input through SI and QN to its scan output, across buffers and inverters
+# scan chains: from each scan input through SI and QN to its scan output, across buffers and inverters, the
+# clock inverters that the repair uses as buffers among them
 proc reach {net} {
   set flops {}
   set ports {}
@@ -245,7 +260,7 @@ proc reach {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend queue [$out getNet] }
         }
