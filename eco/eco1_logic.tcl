@@ -534,6 +534,7 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/eco1_2_route_drc.rpt
+file delete -force $drc_report
 detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco1_maze.log -verbose 1
 for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
   repair_antennas

@@ -15,6 +15,7 @@ set setup_floor 4.0
 set hold_buffer BUFx2_ASAP7_75t_R
 set spef $::env(RESULTS_DIR)/eco1_3_repair.spef
 set drc_report $::env(REPORTS_DIR)/eco1_3_repair_drc.rpt
+file delete -force $drc_report
 
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

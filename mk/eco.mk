@@ -61,6 +61,10 @@ $(ECO_BUILD)/cone.tcl: $(ECO_SYNTH)/1_2_yosys.v eco/eco1_cone.py
 	$(PYTHON) eco/eco1_cone.py $< 'u_tail\.match_bytes\[' --out $@ > $(ECO_BUILD)/cone.log
 	cat $(ECO_BUILD)/cone.log
 
+# The release's rules, run again on the ECO's build folder for its views and checks, stand for that folder's
+# results there, so the ECO's own rules are left out of such a run.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
 # release 1.2's final database and its constraints are the ECO's start
 $(ECO_RESULTS)/eco1_0_start.odb: $(FLOW_RESULTS)/6_final.gds $(ECO_BUILD)/sums/start.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -83,8 +87,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco1_3_repair.odb $(ECO_BUILD)/sums/f
 	$(ECO_FLOW_MAKE) do-6_report
 	$(ECO_FLOW_MAKE) do-gds
 	$(PYTHON) scripts/gds_outline.py $@ || { rm -f $@; exit 1; }
+	# the stage report counts the markers of the last detailed route, which it finds under the repair's name
+	if [ -f $(ECO_REPORTS)/eco1_3_repair_drc.rpt ]; then \
+	  cp $(ECO_REPORTS)/eco1_3_repair_drc.rpt $(ECO_REPORTS)/5_4_eco_drc.rpt; \
+	else \
+	  cp $(ECO_REPORTS)/eco1_2_route_drc.rpt $(ECO_REPORTS)/5_4_eco_drc.rpt; \
+	fi
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/report.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_report
 	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/ir.tcl) STAGE_DB=6_final RUN_LOG_NAME_STEM=6_final_ir
+
+endif
 
 # The hand-off views and the project's own checks run on the ECO layout through the release's own rules, pointed
 # at the ECO's build folder. The rules' first prerequisites are marked as made, so that nothing of release 1.2's
@@ -97,7 +109,8 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 
 eco-checks: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
-	$(ECO_ON) check-flow check-clock CHECK_STAGE=6_final || status=1; \
+	$(ECO_ON) check-flow CHECK_STAGE=6_final || status=1; \
+	$(ECO_ON) check-clock CHECK_STAGE=6_final || status=1; \
 	CHECK_DB=$(ECO_RESULTS)/6_final.odb $(ROUTER_BATCH) scripts/check_floorplan.tcl || status=1; \
 	$(ECO_ON) gate-slack || status=1; \
 	rm -rf $(ECO_RESULTS)/stages && cp -r $(ECO_SYNTH)/stages $(ECO_RESULTS)/stages; \
