@@ -60,9 +60,10 @@ what = "unread_input"
 names = ["m_axi_bid", "m_axi_rlast"]
 reason = "all writes use ID 0, and every read is a single beat, so these carry nothing the engine needs"
 
+# the bench's runs read the patched cases from the copy, and are named with that folder
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ECO 1 edits release 1.2's final layout. Its netlist and logic gain the count, its adder and the terms into
 # held_data[63:32]; its clock tree gains the new flops on leaves of its own choosing; its base layers gain the new
