@@ -119,6 +119,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 	$(ECO_ON) netlist-checks CHECK_DIR=$(ECO_BUILD)/ownchecks RTL_FILES="$(ECO_RTL_FILES)" \
 	  NETLIST_DEF=$(ECO_RESULTS)/6_final.def SCAN_DESC=$(ECO_FLOW)/views/lrm_top_scan.txt \
 	  BIST_DESC=$(ECO_FLOW)/views/lrm_top_bist.txt || status=1; \
+	$(MAKE) --no-print-directory eco-bench-faults || status=1; \
 	exit $$status
 
 # the ECO layout in CI, held to what the integration run allows
@@ -141,3 +142,28 @@ signoff-eco: eco
 eco-pictures: $(ECO_RESULTS)/6_final.gds
 	$(PYTHON) eco/eco1_picture.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def doc/images/eco1.png \
 	  $(PICTURE_LEFS)
+
+# The bench must fail on a wrong count: the patched RTL with the count's add removed, and with the lower half's
+# carry taken only on the next match record, so that the last one's carry is lost. Each variant runs in a copy of
+# the patched sources, on the run that shows it, and passes only if the bench fails with its status message.
+ECO_FAULTS := no_add:+test=workload carry_dropped:+test=review+case=review_carry+seed=10
+ECO_BENCH_FILES = tb/lrm_tb_pkg.sv tb/lrm_tb_handshake.sv tb/lrm_tb_stream.sv tb/lrm_tb_memory.sv \
+  tb/lrm_tb_tokens.sv tb/lrm_tb.sv
+
+.PHONY: eco-bench-faults
+eco-bench-faults: $(ECO_BUILD)/source.done
+	@for fault in $(ECO_FAULTS); do \
+	  name=$${fault%%:*}; plusargs=$$(echo $${fault#*:} | tr + ' ' | sed 's/ / +/g'); \
+	  copy=$(ECO_BUILD)/fault_$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $$copy/ || exit 1; \
+	  sed -n '/^--- /,$$p' eco/eco1_fault_$$name.patch | patch -p1 -s -d $$copy || exit 1; \
+	  timeout $(CHECK_TIMEOUT) $(call SIMULATE,lrm_tb,$$copy/rtl $$copy/tb,$(CLOCK_GATE_MODEL) \
+	    $(addprefix $$copy/,$(MACRO_MODELS)),$(addprefix $$copy/,$(RTL_FILES) $(ECO_BENCH_FILES)), \
+	    $$plusargs +cases=$(ECO_SOURCE)/tests/cases) > $$copy/bench.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "the match records add up to" $$copy/bench.log; then \
+	    echo "eco fault $$name: caught, exit $$status"; grep -m1 "the match records add up to" $$copy/bench.log; \
+	  else \
+	    echo "eco fault $$name: not caught, exit $$status"; tail -5 $$copy/bench.log; exit 1; \
+	  fi; \
+	done
