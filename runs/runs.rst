@@ -431,6 +431,46 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 135
      - 0
      - 53,910
+   * - e1
+     - ECO 1 patch on release 1.2's final layout
+     - 117,514
+     - ECO routed, first repair read
+     - -429.2
+     - not read
+     - +5.2 fast
+     - not read
+     - 0
+     - not read
+   * - e2
+     - as e1, adder placed round the tail, AO31 terms
+     - 117,514
+     - ECO routed, threshold swaps
+     - -6.0 (routed -12.5)
+     - not read
+     - +7.0 fast
+     - not read
+     - 0
+     - not read
+   * - e3
+     - as e2, AND3 and OR2 terms
+     - 117,514
+     - ECO to GDS, views, own checks, sign-off to slack
+     - +2.9 (routed -3.0; sign-off +4.8)
+     - 0
+     - +7.1 fast, +18.2 slow (sign-off +3.4 fast)
+     - 25 at the incremental route, 2 edges left
+     - 0
+     - 53,961
+   * - release 1.3
+     - commit 5ee89bd, clean clone, ``make signoff`` (release 1.2 rebuilt, then ECO 1)
+     - 117,514
+     - GDS, views, both whole sign-offs, own checks
+     - +2.9 (as e3; sign-off +4.8)
+     - 0
+     - +7.1 fast, +18.2 slow (sign-off +3.4 fast, +17.8 slow)
+     - 25 at the incremental route, 2 edges left
+     - 0
+     - 53,961
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -446,6 +486,9 @@ placement, and its area is the one after detailed routing, before the routed rep
 were not read before their folders were removed for disk space, so only their sign-off figures stand, and those of
 c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are those after detailed routing. Release 1.2's final DEF equals c4's byte for byte
 (``r15_release.rst``).
+Runs e1 to e3 (``r16_eco1.rst``) edit release 1.2's final layout with ECO 1, whose synthesis of the patched RTL
+gives the cell count shown. Their slack is the flow's own on the ECO's extraction, and hold is the ECO's ends'
+in e1 and e2, whose TNS, overflow and area were not read before their databases were written over.
 
 Records
 -------
@@ -473,3 +516,5 @@ Records
   repair's floor and margin, runs h8 to h10 and c2 to c4.
 * ``r15_release.rst``: the release run of release 1.2 from a clean clone, which wrote ``signoff.csv``, with the
   macro clock branches, hold buffers and hold gap measured on its layout.
+* ``r16_eco1.rst``: ECO 1 on release 1.2's final layout, runs e1 to e3, and the release run of release 1.3 from a
+  clean clone, which wrote ``signoff.csv`` for both configurations.
