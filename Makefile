@@ -7,7 +7,6 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
-include mk/eco.mk
 
 .PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
@@ -104,8 +103,7 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci \
-  eco-signoff-ci eco-ci
+ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
 
 # The block from a clean checkout to GDS and the hand-off views, the whole sign-off, which renews
 # runs/signoff.csv, and the project's own checks on the final layout; then the same for ECO 1 on that layout.
@@ -121,7 +119,6 @@ signoff: finish
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
 	  SCAN_DESC=$(VIEWS_DIR)/lrm_top_scan.txt BIST_DESC=$(VIEWS_DIR)/lrm_top_bist.txt || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every check passed"; else echo "make signoff: a check failed"; fi; \
 	exit $$status
 

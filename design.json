@@ -76,7 +76,7 @@
       "+test=review +case=review_tags,review_replay,review_sets,review_pop +seed=7",
       "+test=review_edit +seed=8",
       "+test=review_runs +seed=9",
-      "+test=review +case=review_start,review_response,review_nested,review_repeat,review_staging +seed=10",
+      "+test=review +case=review_start,review_response,review_nested,review_repeat,review_staging,review_carry +seed=10",
       "+test=ready_toggle +case=review_spans"
     ]
   },

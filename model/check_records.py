@@ -44,7 +44,7 @@ def split_records(words):
             records.append(("match", i, (length, offset)))
             i += 1
         elif kind == 0b11:
-            if (word >> 5) & 0x7 or (word >> 22) & ((1 << 42) - 1) or word >> 106:
+            if (word >> 5) & 0x7 or (word >> 22) & ((1 << 10) - 1) or word >> 106:
                 raise RecordError("word %d: status reserved bits not zero" % i)
             if i + 1 >= len(words):
                 raise RecordError("word %d: status record without its second word" % i)

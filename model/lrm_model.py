@@ -457,6 +457,7 @@ class Engine:
         self.pass1_tag = 0
         self.last_tag = 0
         self.counters = [0, 0, 0, 0]
+        self.match_bytes = 0
         self.config = None
         self.segment = None
 
@@ -497,6 +498,7 @@ class Engine:
                     self.error(ERROR_PASS2_WITHOUT_PASS1)
                 self.pass1_valid = False
                 self.counters = [0, 0, 0, 0]
+                self.match_bytes = 0
         elif opcode == OP_STATUS:
             self.tokens.extend(self.status_words())
         elif opcode == OP_BIST:
@@ -515,6 +517,7 @@ class Engine:
         word0 = 0b11 | (int(self.pass1_valid) << 2) | (self.bist_done << 3) | (self.bist_pass << 4)
         word0 |= self.last_tag << 8
         word0 |= self.errors << 16
+        word0 |= self.match_bytes << 32
         word0 |= self.bist_flags << 64
         word1 = 0
         for i, counter in enumerate(self.counters):
@@ -597,6 +600,7 @@ class Engine:
         words, counts = emit_records(data, surviving)
         self.tokens.extend(words)
         self.counters = [len(anchors), len(candidates), counts["match"], counts["literal"]]
+        self.match_bytes = sum(end - start for start, end, _ in surviving)
         self.bucket_reads += cache.reads
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(SKETCH_ROWS)]
         self.segments.append({"pass": 2, "data": data, "config": config, "anchors": anchors,

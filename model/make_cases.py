@@ -1267,6 +1267,41 @@ def make_review_pop(lanes, seed):
     return case, engine
 
 
+def make_review_carry(lanes, seed):
+    # the match bytes of the first pass 2 cross 65,536 on its last match record. a pass 1 of another segment
+    # keeps that sum in the status record, and its pass 2, which finds no match, clears it
+    rng = random.Random(seed)
+    data = random_bytes(rng, 16384)
+    while len(data) < 98304:
+        copy_within(data, rng.randrange(16384 - 4096), rng.randint(1024, 4096))
+        data.extend(random_bytes(rng, rng.randint(32, 256)))
+    trial = Case("review_carry", lanes)
+    trial.both_passes(data, 0x3C, WORKLOAD_BASE, INDEX_BASE, 10)
+    total = 0
+    for start, end, _ in pass_two(trial.run())["surviving"]:
+        total += end - start
+        if total >= 65536:
+            break
+    data = data[:end] + random_bytes(rng, rng.randint(64, 512))
+    other = random_bytes(rng, 2048)
+    case = Case("review_carry", lanes)
+    case.both_passes(data, 0x3C, WORKLOAD_BASE, INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.place(SEGMENT_BASES[0], other)
+    case.segment(model.OP_PASS1, other, 0x3D, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.segment(model.OP_PASS2, other, 0x3D, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    lengths = [end - start for start, end, _ in pass_two(engine, 0)["surviving"]]
+    if sum(lengths) < 65536 or sum(lengths) - lengths[-1] >= 65536:
+        raise CaseRetry("the last match record does not cross 65,536")
+    if pass_two(engine, 1)["surviving"]:
+        raise CaseRetry("the second segment has a match")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1295,6 +1330,7 @@ MAKERS = {
     "review_staging": make_review_staging,
     "review_pop": make_review_pop,
     "bist": make_bist,
+    "review_carry": make_review_carry,
 }
 
 

@@ -143,6 +143,24 @@ class RecordTest(unittest.TestCase):
             check_records.check_stream(words, [self.data])
 
 
+class StatusTest(unittest.TestCase):
+    def test_match_bytes_of_the_last_pass_two(self):
+        data = with_repeats(7, 8000)
+        other = random_data(10, 1000)
+        case = make_cases.Case("scratch", 16)
+        case.both_passes(data, 3, 0x80000, 0x100000, 10)
+        case.config(model.OP_STATUS)
+        case.segment(model.OP_PASS1, other, 4, 0x90000, 0x100000, 10)
+        case.config(model.OP_STATUS)
+        case.segment(model.OP_PASS2, other, 4, 0x90000, 0x100000, 10)
+        case.config(model.OP_STATUS)
+        engine = case.run()
+        covered = sum(end - start for start, end, _ in engine.segments[1]["surviving"])
+        self.assertGreater(covered, 0)
+        statuses = check_records.check_stream(engine.tokens, [data, other])
+        self.assertEqual([first >> 32 & 0xFFFFFFFF for first, _ in statuses], [covered, covered, 0])
+
+
 def case_problems(folder, lanes):
     problems = []
     meta = model.read_hex_words(os.path.join(folder, "meta.hex"))

@@ -86,6 +86,7 @@ module lrm_resolve (
   logic        drained;
   logic [31:0] match_records;
   logic [31:0] literal_records;
+  logic [31:0] match_bytes;
 
   lrm_resolve_tail u_tail (
     .clk(clk),
@@ -117,7 +118,8 @@ module lrm_resolve (
     .drained(drained),
     .p2_done(p2_done),
     .match_records(match_records),
-    .literal_records(literal_records)
+    .literal_records(literal_records),
+    .match_bytes(match_bytes)
   );
 
   // record words
@@ -129,8 +131,8 @@ module lrm_resolve (
   logic         word_ready;
   logic         words_idle;
 
-  assign status_first = {22'd0, status_bist_flags, 42'd0, status_errors, cfg_tag, 3'd0, status_bist_pass,
-                         status_bist_done, status_p1_valid, 2'b11};
+  assign status_first = {22'd0, status_bist_flags, match_bytes, 10'd0, status_errors, cfg_tag, 3'd0,
+                         status_bist_pass, status_bist_done, status_p1_valid, 2'b11};
   assign status_second = {literal_records, match_records, cnt_candidates, cnt_anchors};
 
   lrm_resolve_words u_words (

@@ -28,7 +28,8 @@ module lrm_resolve_tail (
   input  logic        drained,
   output logic        p2_done,
   output logic [31:0] match_records,
-  output logic [31:0] literal_records
+  output logic [31:0] literal_records,
+  output logic [31:0] match_bytes
 );
 
   localparam logic [1:0] KIND_LITERAL = 2'd0;
@@ -308,6 +309,15 @@ module lrm_resolve_tail (
       if (match_low_full) begin
         match_records[31:16] <= match_records[31:16] + 16'd1;
       end
+    end
+  end
+
+  // bytes under match records, on one full adder since a length can carry into the upper half
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      match_bytes <= 32'd0;
+    end else if (do_match && !blocked) begin
+      match_bytes <= match_bytes + {21'd0, seen_match_length};
     end
   end
 

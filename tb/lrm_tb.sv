@@ -471,6 +471,11 @@ module lrm_tb;
       if (operations[i].opcode == lrm_pkg::OP_PASS2) begin
         u_memory.add_region(operations[i].segment_base, longint'(operations[i].bytes), 1'b0);
       end
+
+      // a pass 2 start and the functional reset at the end of a BIST run clear the status counters
+      if (operations[i].opcode inside {lrm_pkg::OP_PASS2, lrm_pkg::OP_BIST}) begin
+        u_tokens.clear_before[operations[i].first_word] = 1'b1;
+      end
     end
     if (word != u_tokens.expected.size()) begin
       fail($sformatf("tok.hex holds %0d words, the operations account for %0d", u_tokens.expected.size(), word));
@@ -1022,6 +1027,9 @@ module lrm_tb;
       end
     end
     $display("BIST run from the pins: %0d cycles", cycle - start);
+
+    // the run ends with a functional reset
+    u_tokens.match_bytes = '0;
     if (bist_pass !== (faulty < 0)) begin
       fail($sformatf("bist_pass is %b after a run with %s", bist_pass, faulty < 0 ? "no fault" : "a fault"));
     end

@@ -31,6 +31,11 @@ module lrm_tb_tokens (
   int          mismatches = 0;
   logic        ready_next = 1'b0;
 
+  // match bytes since the pass 2 counters were last cleared, from the records received
+  logic [31:0] match_bytes = '0;
+  int          record_left = 0;
+  bit          clear_before [int];
+
   initial begin
     tok_ready = 1'b0;
   end
@@ -43,6 +48,7 @@ module lrm_tb_tokens (
     mask.delete();
     received.delete();
     received_cycle.delete();
+    clear_before.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s", path));
@@ -77,10 +83,39 @@ module lrm_tb_tokens (
     endcase
   endfunction
 
+  // the status record's sum against the match records before it
+  function automatic void count_record();
+    if (record_left > 0) begin
+      record_left--;
+      return;
+    end
+    if (clear_before.exists(next)) begin
+      match_bytes = '0;
+    end
+    case (tok_data[1:0])
+      RECORD_LITERAL: begin
+        record_left = literal_words(int'(tok_data[12:2])) - 1;
+      end
+      RECORD_MATCH: begin
+        match_bytes += 32'(tok_data[31:8]);
+      end
+      RECORD_STATUS: begin
+        record_left = 1;
+        $display("status record at word %0d: %0d match bytes", next, tok_data[63:32]);
+        if (tok_data[63:32] !== match_bytes) begin
+          fail($sformatf("status record at word %0d carries %0d match bytes, the match records add up to %0d",
+                         next, tok_data[63:32], match_bytes));
+        end
+      end
+    endcase
+  endfunction
+
   // compare in order
   always @(posedge clk) begin
     if (!rst_n) begin
       next = restart;
+      match_bytes = '0;
+      record_left = 0;
     end
 
     if (rst_n && tok_valid === 1'b1 && tok_ready && !discard) begin
@@ -91,6 +126,7 @@ module lrm_tb_tokens (
           mismatches++;
           fail($sformatf("token word %0d is %h, expected %h", next, tok_data, expected[next]));
         end
+        count_record();
         received[next] = tok_data;
         received_cycle[next] = cycle;
         next++;
