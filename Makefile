@@ -19,7 +19,7 @@ model-test:
 cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases > /dev/null
-	diff -r -q -x README.rst tests/cases build/cases
+	diff -r -q -x README.rst -x views tests/cases build/cases
 
 # sign-off checks that need only the sources
 signoff-ci:

@@ -108,8 +108,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_BUILD)/sums/fini
 # Hand-off views of the final layout in build/flow/views: a timing view for each corner, each written in a
 # session of its own, the LEF abstract, the constraints of each mode as timed, the GDS, the netlist, the SPEF and
 # the scan and BIST descriptions.
-# The views check then holds them to each other and to the frozen outline.
+# The views check then holds them to each other and to the frozen outline, and the abstract's pins to release
+# 1.2's in name, layer, place and order.
 VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_PINS := tests/cases/views/release_1_2_pins.txt
 views: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
@@ -128,7 +130,10 @@ views: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON) scripts/scan_chains.py $(VIEWS_DIR)/lrm_top.v --description $(VIEWS_DIR)/lrm_top_scan.txt
 	$(PYTHON) scripts/bist_description.py $(VIEWS_DIR)/lrm_top.v $(VIEWS_DIR)/lrm_top_bist.txt
 	ls -l $(VIEWS_DIR)
-	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) 398.952 249.480 signoff/lrm.toml
+	status=0; \
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) 398.952 249.480 signoff/lrm.toml || status=1; \
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/lrm_top.lef 398.952 249.480 --against $(VIEWS_PINS) || status=1; \
+	exit $$status
 
 # A stage's database as DEF, for pictures, checks and early sign-off. The rule takes the database as it stands
 # and builds it only when it is missing, so that asking for a DEF never reruns a stage because the RTL moved on.
