@@ -5,8 +5,9 @@ The plan was reviewed from the requirements and the plan alone, by working concr
 recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
 specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
 come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
-of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, and rows 39 to 42
-from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL. The model-checking
+of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, rows 39 to 42
+from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL, and rows 43 to 48
+from the review of the plan of release 1.4, with its spare cells. The model-checking
 results of the index are in the specification, section Protocol model checking.
 
 .. list-table::
@@ -272,8 +273,8 @@ results of the index are in the specification, section Protocol model checking.
      - serious
      - The term stands on the load side. It is ANDed with the complement of the hold multiplexer's own hold
        select and with the status word 0 select, so it is open only in the cycle that loads status word 0.
-     - equivalence of the ECO netlist with the patched RTL (``make eco-checks``, and the equiv and rtl items of
-       ``signoff/lrm_eco1.toml``), and the bench's status check
+     - equivalence of the ECO netlist with the patched RTL and the ECO's sign-off configuration in release 1.3
+       (commit 5ee89bd), and the bench's status check
    * - 40
      - The record counters' look-ahead carry, copied for the sum, is exact only for an addend of 1. A sum that
        goes from 65,000 to 66,024 on the last match record of a pass reads 488.
@@ -290,15 +291,65 @@ results of the index are in the specification, section Protocol model checking.
        the sign-off's, so a new end that the flow reads at 6.2 ps can fail in sign-off.
      - moderate
      - The ECO's ends are repaired once they come within 8 ps of failing hold, to 9 ps.
-     - floor and margin of the ECO repair (``eco/eco1_repair.tcl``), and the ECO sign-off's hold at FF
+     - floor and margin of the ECO repair in release 1.3 (commit 5ee89bd), and the ECO sign-off's hold at FF;
+       from release 1.4 on, the floors by path class of row 47
    * - 42
      - 33 new flops on one leaf make its sinks about 10 ps later at SS, which can take the latest port register
        (23.5 ps from the mean) past its 30 ps bound, and cost hold on that leaf's paths.
      - moderate
      - At most four new flops a leaf clock net. Every end on a leaf that takes new flops is repaired with the
        ECO's ends, and the ECO layout passes the clock check.
-     - leaf limit in ``eco/eco1_logic.tcl`` (32 flops on 8 leaves in the ECO 1 run record), repair of every end
-       on a touched leaf, and the clock check on the ECO layout (``make eco-checks``)
+     - leaf limit of the ECO's logic step in release 1.3 (32 flops on 8 leaves in the ECO 1 run record), repair
+       of every end on a touched leaf, and the clock check on the ECO layout
+   * - 43
+     - Spare flops off the chains fail the floorplan check, which counts every flop of the scan kind on the 16
+       chains. The chain trace then reports flops on no chain and scan enables not driven from ``scan_en``,
+       deletes the scan description and stops ``make views``.
+     - serious
+     - The scan checks and the scan description leave ``spare_*`` out by name and assert that their scan enable
+       and scan input sit on a tie-low net. The description lists the spare flops as non-scan cells that hold a
+       constant.
+     - ``make check-floorplan``, the chain trace in ``make views`` and the netlist checks, each shown failing on
+       a spare flop whose scan enable was moved to ``scan_en``
+   * - 44
+     - Spares made dont-touch before placement stop the stitch, which connects SI on every scan flop, because the
+       database refuses a pin change on a dont-touch instance. The tree builder cannot move a dont-touch sink
+       either, and spare clocks left open are unclocked registers in the placed database, which the early
+       sign-off judges.
+     - serious
+     - Spares are created after the power grid and before global placement, FIXED, with supplies connected and
+       tie nets dont-touch. Spare flops take ``clk`` at creation, are left out of the swap and the stitch by
+       name, are taken off the clock before the tree and hung on the nearest ungated leaf after it, at most two a
+       leaf. Only then is every spare made dont-touch.
+     - the flow's floorplan, placement and tree logs, ``make early`` on the placed layout, and ``make spares``
+       on the final layout
+   * - 45
+     - A metal-only fix at the likely sites meets the least-margin paths (+4.0 ps at ``held_data[62]``). ECO 1's
+       single OR2 cost 28.8 ps there and closed only by threshold swaps, which a metal-only fix cannot make. LVT
+       buffers give little hold delay and are needed for logic.
+     - serious
+     - Spare logic is SLVT at x2, with AND2 and OR2 beside the inverting gates, and each cluster holds two of the
+       flow's own hold buffers. ``make slack-table`` gives the setup slack at SS by region and path family, and
+       the specification names the families that a metal-only fix cannot reach.
+     - ``make spares`` (mix and masters) and ``make slack-table`` on the final layout
+   * - 46
+     - A 40 um grid leaves cells 40 um from a cluster, and a cell halfway along an 84 um channel 42 um.
+     - moderate
+     - Clusters on a 30 um pitch, and at each end of every macro channel. The spare check measures the largest
+       distance from a placed standard cell to a cluster.
+     - ``make spares``
+   * - 47
+     - One floor of 8/9 ps for every class buffers the input ports (gap 3.2 ps) 1.9 ps more at FF, about 3.4 ps
+       at SS on the ready inputs that carry the worst setup path.
+     - moderate
+     - The routed repair takes its floor and margin by path class, each above that class's largest gap.
+     - ``make hold-gap`` on the release layout, and the sign-off's hold in every mode
+   * - 48
+     - The ECO's patched copy has a ``design.json`` whose paths point into its build folder.
+     - minor
+     - ECO 1 is applied to the project's own files, and its copy and scripts leave the repository.
+     - the lock item, whose bench and cases equal the sources, and a recursive diff of the sources against
+       release 1.3's patched copy
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

@@ -548,8 +548,8 @@ Error bits are sticky until reset or a BIST run.
 
 The status record carries the pass 1 valid flag (set when a pass 1 completes), the tag of the last pass start,
 the error bits, the BIST result and four counters of the last pass 2: its anchors (all of them, skipped ones
-included), the candidates used (c < p), the match records and the literal records. Since ECO 1 of release 1.3 it
-also carries the bytes under the match records of the last pass 2, the sum of their lengths. The sum is cleared
+included), the candidates used (c < p), the match records and the literal records. It also carries the bytes
+under the match records of the last pass 2, the sum of their lengths (section Match coverage). The sum is cleared
 with the other status counters, by the pass 2 start, by reset and by the functional reset at the end of a BIST
 run. It counts each match record as the record leaves the resolver's tail, as the match record counter does, so a
 status record carries exactly the records sent before it. The 32-bit sum does not wrap, because it never exceeds
@@ -799,45 +799,19 @@ record Hold margin of the routed repair), so an end that the flow reads at 6 ps 
 placement estimates come before the branches, port registers and macros are balanced: in release 1.0 that repair
 left 10,317 of the final 16,402 hold buffers. Every repair mends only ends that miss their margin.
 
-ECO 1: match coverage
----------------------
+Match coverage
+--------------
 
-The bytes under the match records of the last pass 2 (status word 0, bits 63:32) were added to release 1.2's routed
-layout as an ECO, marked as ECO 1 of release 1.3. The logic stands beside the tail's record counters, and no
-released cell is moved or removed. The sizes below follow from the logic. Synthesis of the patched RTL gave the new
-registers' cones as 32 flops and 188 gates (ECO 1 run record).
+Status word 0, bits 63:32, carry the bytes under the match records of the last pass 2. The field came into the
+design as ECO 1 of release 1.3, a change made on release 1.2's routed layout, and is part of the RTL from release
+1.4 on, where synthesis maps it with the rest of the resolver's tail.
 
-================  ====================================  ============================================================
-part              cells                                 basis
-================  ====================================  ============================================================
-count             32 flops                              the kit's scan flop, stitched into the nearest chains, at
-                                                        most four new flops a leaf clock net
-adder             one 32-bit adder                      an 11-bit add of the record length and a 21-bit increment
-                                                        of its carry
-enable and clear  the counters' enable and clear        enable on ``do_match`` and not ``blocked``, clear on reset
-                                                        or the pass 2 start
-terms             64, one AND3 and one OR2 a bit        load select, status word 0 select and count bit, ORed at
-                                                        the data input of each of ``held_data[63:32]``
-================  ====================================  ============================================================
-
-The terms also share one status word 0 select and an inverter of each load select. A count bit that the adder does
-not already invert takes an inverter, since the scan flop has only an inverted output.
-
-The count's path, from the tail's length registers through the adder to ``match_bytes``, has the whole cycle,
-709 ps less 21 ps of uncertainty. The term's path from ``match_bytes`` to ``held_data``, through the AND3 and the
-OR2, is short. The word's own path into ``held_data[63:32]`` gains the OR2, about 20 to 30 ps at SS, which release
-1.2's +4.6 ps of setup at SS (estimate, run record Release 1.2) does not cover. The released cells on those paths
-therefore take a faster threshold, which keeps their layout and place. The ECO's ends are the new flops' data and
-scan inputs, the bits of ``held_data`` that the terms enter, and every end on a leaf that took new flops. Their
-hold is repaired to 9 ps once it comes within 8 ps, above the 7.8 ps gap across leaves that release 1.2 showed
-between the flow's FF hold and the sign-off's (estimate, run record Release 1.2).
-
-The term sits after the hold multiplexer cell of its bit, at the flop's data input. Synthesis spread each bit's
-multiplexer over an AND-OR cell whose groups differ by bit (AO32, AO332), so the load side has no common point
-inside the cells, and a cell with another input would replace a released one. In each cell one group passes the
-register's own value under a hold select. The term is ANDed with the complement of that select, the cell's own load
-select, so it is shut while the register holds and open only in the cycle that loads status word 0, whose released
-bits 63:32 are 0. ``eco/eco1_logic.tcl`` finds each bit's cell and select by query.
+The sum is one 32-bit register beside the tail's record counters. Its adder is an 11-bit add of the record length
+and a 21-bit increment of the carry, enabled on ``do_match`` and not ``blocked``, and cleared on reset and on the
+pass 2 start. The path from the tail's length registers through the adder has the whole cycle, 709 ps less 21 ps
+of uncertainty. The register reaches ``held_data[63:32]`` through the status word 0 select of the hold
+multiplexer, like the other status fields. Synthesis of release 1.3's patched RTL gave the field 32 flops and 188
+gates (ECO 1 run record).
 
 Floorplan
 ---------
