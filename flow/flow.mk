@@ -156,8 +156,8 @@ ir:
 flow-times:
 	$(FLOW_MAKE) elapsed
 
-# the pictures of the final layout in doc/images: all layers, the macros and outline alone, and the placement
-# with its cells shaded by unit
+# the pictures of the final layout in doc/images: all layers, the macros and outline alone, the placement
+# with its cells shaded by unit, and the spare cells over the rest
 PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(foreach vt,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -169,3 +169,4 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=doc/images/macros.png PICTURE_NETS=0 \
 	  openroad -no_init -no_splash -exit -threads 4 flow/picture.tcl
 	$(PYTHON) scripts/placement_picture.py $(PICTURE_DEF) doc/images/placement.png $(PICTURE_LEFS)
+	$(PYTHON) scripts/spares_picture.py $(PICTURE_DEF) doc/images/spares.png $(PICTURE_LEFS)
