@@ -79,6 +79,13 @@ to the frozen outline and pin plan and to each other, one line an item:
 * every output other than the 73 constant ones that the sign-off configuration allows has a clock-to-output arc
   in both views, and the fast view's clock-to-output lies below 80% of the slow one's on every output.
 
+A second step compares the LEF's signal pins with those of release 1.2's abstract, kept in
+``tests/cases/views/release_1_2_pins.txt``, one pin shape a line with its edge, place, layer and box, sorted by
+edge and position. Any pin whose name, direction, layer, box or order on its edge differs fails, so the footprint
+and pins stay those of release 1.2. The table was written from release 1.2's abstract by ``python3
+scripts/pin_table.py LEF 398.952 249.480 --write FILE``, and the comparison failed on copies with one layer
+changed and with two pins swapped.
+
 The check was seen to fail on bad copies of run 20's package, recorded in ``runs/r08_release.rst``: a token pin
 moved to the north edge, the ``bist`` constraints removed, a case value changed and a pin left out of one view,
 and the LEF abstract as the router writes it, whose obstructions cover the notch.
