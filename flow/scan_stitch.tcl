@@ -73,9 +73,10 @@ set block [ord::get_db_block]
 set chains 16
 set band [dbu 10.0]
 
+# spare flops stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list $inst {*}[centre $inst]]
   }
 }
