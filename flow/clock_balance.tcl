@@ -13,6 +13,13 @@ proc driver_of {net} {
   return NULL
 }
 
+# clock pin of a register, spare flops aside, since no balance step counts them
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]
+    && ![string match spare_* [$inst getName]]}]
+}
+
 # the clock input of a tree cell, a buffer's A or a clock gate's CLK
 proc clock_input {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
@@ -60,7 +67,7 @@ proc register_latency {{property arrival_max_rise}} {
   set count 0
   set step 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     if {[incr step] % 10} continue
     set arrival [pin_arrival [$inst findITerm CLK] $property]
     if {$arrival eq ""} continue
@@ -127,8 +134,8 @@ proc read_tree_nets {} {
     set arrivals {}
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] || [string match spare_* [[$iterm getInst] getName]]} continue
+      if {[is_register_clock $iterm]} {
         set leaf 1
       }
       if {[llength $arrivals] < 8} { lappend arrivals [pin_arrival $iterm] }
@@ -322,7 +329,7 @@ proc branch_registers {net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[is_register_clock $iterm]} {
         lappend pins [$inst getName]/CLK
       } elseif {[string match BUF* $master]} {
         lappend queue [output_net $inst]
@@ -336,7 +343,7 @@ proc branch_registers {net} {
 proc leaf_registers {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[is_register_clock $iterm]} {
       lappend pins [[$iterm getInst] getName]/CLK
     }
   }
@@ -477,7 +484,7 @@ proc subtree_arrivals {net} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+    if {[is_register_clock $iterm]} {
       set sum [expr {$sum + [pin_arrival $iterm]}]
       incr count
     } elseif {[string match BUF* $master]} {

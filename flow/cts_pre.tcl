@@ -14,3 +14,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "clock: [llength $::macro_clock_pins] macro clock gates held off the tree"
+
+# Spare flops come off the clock as well, so that the tree builder neither balances nor moves them. The tree stage
+# hangs them on leaves once the tree is built.
+set ::spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  [$inst findITerm CLK] disconnect
+  lappend ::spare_flops $inst
+}
+puts "clock: [llength $::spare_flops] spare flops held off the tree"
