@@ -14,7 +14,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES := rtl/lrm_pkg.sv $(filter-out rtl/lrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INPUTS := $(RTL_FILES) $(wildcard rtl/*.svh) $(wildcard constraints/*.sdc) $(wildcard tools/*.tcl)
 FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/regions.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/spares.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
 GRT_INPUTS := flow/grt_pre.tcl

@@ -33,3 +33,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Spare cells go in before global placement, which places around them. The grid is built from the rules above
+# once this script returns, and the spares' rails follow their rows like every cell's.
+source [file join [file dirname [info script]] spares.tcl]
