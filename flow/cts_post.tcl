@@ -20,6 +20,62 @@ proc level_above {net} {
   return [[$driver findITerm A] getNet]
 }
 
+# Each spare flop hangs on an ungated leaf before any branch is balanced, so that the balance sees its load, at
+# most two on one leaf, by the distance from its clock pin to the leaf's nearest pin. The flops furthest from
+# every leaf choose first, so that no near flop takes the only leaf within their reach. Every spare cell is then
+# held as it stands, so that no later repair or placement changes it.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![ungated $net]} continue
+  set points {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+    incr registers [is_register_clock $iterm]
+  }
+  if {$registers} { dict set leaves [$net getName] $points }
+}
+
+set choices {}
+foreach inst $::spare_flops {
+  lassign [[$inst findITerm CLK] getAvgXY] found px py
+  set distances {}
+  dict for {name points} $leaves {
+    set nearest -1
+    foreach {x y} $points {
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+    }
+    lappend distances [list $name $nearest]
+  }
+  set distances [lsort -integer -index 1 $distances]
+  lappend choices [list [$inst getName] [lindex $distances 0 1] $distances]
+}
+set hung {}
+set leaf_of {}
+set farthest 0
+foreach choice [lsort -integer -decreasing -index 1 $choices] {
+  lassign $choice flop nearest distances
+  foreach entry $distances {
+    lassign $entry leaf distance
+    if {[dict exists $hung $leaf] && [dict get $hung $leaf] >= 2} continue
+    [[$block findInst $flop] findITerm CLK] connect [$block findNet $leaf]
+    dict set leaf_of $flop $leaf
+    dict incr hung $leaf
+    set farthest [expr {max($farthest, $distance)}]
+    break
+  }
+}
+if {[dict size $leaf_of] != [llength $::spare_flops]} {
+  error "clock: [expr {[llength $::spare_flops] - [dict size $leaf_of]}] spare flops found no ungated leaf"
+}
+set_dont_touch [get_cells spare_*]
+puts [format "clock: %d spare flops hung on %d ungated leaves, up to %.1f um from a pin of their leaf" \
+  [llength $::spare_flops] [dict size $hung] [um $farthest]]
+
 estimate_parasitics -placement
 set mean [register_latency]
 
@@ -314,58 +370,3 @@ set macro_delays [add_delays $macro_plan]
 detailed_placement
 puts [format "clock: %d delay buffers at %d gates and leaves up to %.1f ps early, %d delay buffers at %d macros" $gate_delays \
   [llength $gate_plan] $gate_spread $macro_delays [llength $macro_plan]]
-
-# Each spare flop hangs on an ungated leaf, at most two on one leaf, by the distance from its clock pin to the
-# leaf's nearest pin. The flops furthest from every leaf choose first, so that no near flop takes the only leaf
-# within their reach. Every spare cell is then held as it stands, so that no later repair or placement changes it.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![ungated $net]} continue
-  set points {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend points $x $y
-    incr registers [is_register_clock $iterm]
-  }
-  if {$registers} { dict set leaves [$net getName] $points }
-}
-
-set choices {}
-foreach inst $::spare_flops {
-  lassign [[$inst findITerm CLK] getAvgXY] found px py
-  set distances {}
-  dict for {name points} $leaves {
-    set nearest -1
-    foreach {x y} $points {
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
-    }
-    lappend distances [list $name $nearest]
-  }
-  set distances [lsort -integer -index 1 $distances]
-  lappend choices [list [$inst getName] [lindex $distances 0 1] $distances]
-}
-set hung {}
-set leaf_of {}
-set farthest 0
-foreach choice [lsort -integer -decreasing -index 1 $choices] {
-  lassign $choice flop nearest distances
-  foreach entry $distances {
-    lassign $entry leaf distance
-    if {[dict exists $hung $leaf] && [dict get $hung $leaf] >= 2} continue
-    [[$block findInst $flop] findITerm CLK] connect [$block findNet $leaf]
-    dict set leaf_of $flop $leaf
-    dict incr hung $leaf
-    set farthest [expr {max($farthest, $distance)}]
-    break
-  }
-}
-if {[dict size $leaf_of] != [llength $::spare_flops]} {
-  error "clock: [expr {[llength $::spare_flops] - [dict size $leaf_of]}] spare flops found no ungated leaf"
-}
-set_dont_touch [get_cells spare_*]
-puts [format "clock: %d spare flops hung on %d ungated leaves, up to %.1f um from a pin of their leaf" \
-  [llength $::spare_flops] [dict size $hung] [um $farthest]]
