@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include mk/model.mk
 include mk/netlist_checks.mk
+include mk/spares.mk
 
 .PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
