@@ -35,6 +35,11 @@ proc result {ok text} {
 
 proc um {value} { return [expr {$value / $::scale}] }
 
+proc first_of {items} {
+  if {[llength $items] == 0} { return "" }
+  return ", such as [lindex $items 0]"
+}
+
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
@@ -284,10 +289,31 @@ proc follow {net} {
     set net [[$inst findITerm QN] getNet]
   }
 }
-set flop_count 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+# Spare flops stand off the chains, known by name, with SE and SI on a net that a TIELO drives.
+proc tied_low {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
 }
+set flop_count 0
+set spare_flops 0
+set untied {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match spare_* [$inst getName]]} {
+    incr flop_count
+    continue
+  }
+  incr spare_flops
+  foreach pin {SE SI} {
+    if {![tied_low $inst $pin]} { lappend untied "[$inst getName]/$pin" }
+  }
+}
+result [expr {[llength $untied] == 0}] \
+  "$spare_flops spare flops off the chains with SE and SI tied low ([llength $untied] pins not[first_of $untied])"
 set lengths {}
 set ends_ok 1
 for {set chain 0} {$chain < 16} {incr chain} {
