@@ -39,6 +39,13 @@ module scan_shift_tb;
   int first_errors [CHAINS];
   int last_errors [CHAINS];
   logic [CHAINS-1:0] sent [$];
+
+  // flops on no chain that hold a constant, with SE and SI tied low
+  string held_flop [$];
+  int held_value [$];
+  int held_pin_errors [$];
+  int held_value_errors [$];
+  int held_failed;
   int longest;
   int failed;
   int faults;
@@ -64,6 +71,7 @@ module scan_shift_tb;
     int chain_invert;
     string first;
     string last;
+    string output_pin;
     int entry;
     int leaving;
     int value;
@@ -120,6 +128,16 @@ module scan_shift_tb;
         if (chain_length < 1) begin
           fault($sformatf("chain %0d has length %0d", chain, chain_length));
         end
+      end else if (kind == "hold") begin
+        fields = $sscanf(line, "hold %s %s %d", first, output_pin, value);
+        if (fields != 3 || !(value inside {0, 1})) begin
+          fault($sformatf("line %0d: hold record needs a flop, an output and 0 or 1", line_number));
+        end else begin
+          held_flop.push_back(first);
+          held_value.push_back(value);
+          held_pin_errors.push_back(0);
+          held_value_errors.push_back(0);
+        end
       end else begin
         fault($sformatf("line %0d: unknown record %s", line_number, kind));
       end
@@ -159,6 +177,15 @@ module scan_shift_tb;
       end
       if (first_flop[chain] != first_name[chain] || last_flop[chain] != last_name[chain]) begin
         fault($sformatf("chain %0d end flops differ from those of scan_flops.svh", chain));
+      end
+    end
+    if (held_flop.size() != HOLDS) begin
+      fault($sformatf("%0d held flops described, %0d in scan_flops.svh", held_flop.size(), HOLDS));
+    end else begin
+      foreach (held_flop[index]) begin
+        if (held_flop[index] != hold_name[index]) begin
+          fault($sformatf("held flop %0d is %s, %s in scan_flops.svh", index, held_flop[index], hold_name[index]));
+        end
       end
     end
   endtask
@@ -224,6 +251,15 @@ module scan_shift_tb;
           end
         end
       end
+      // a held flop's SE or SI that follows scan_en or a chain shows here as a 1 or an X
+      for (int index = 0; index < HOLDS; index++) begin
+        if (hold_enable[index] !== 1'b0 || hold_input[index] !== 1'b0) begin
+          held_pin_errors[index]++;
+        end
+        if (cycle >= 1 && hold_output[index] !== held_value[index][0]) begin
+          held_value_errors[index]++;
+        end
+      end
       scan_in = CHAINS'($urandom);
       sent.push_back(scan_in);
     end
@@ -245,10 +281,20 @@ module scan_shift_tb;
         $display("chain %2d last flop %s does not drive scan_out", chain, last_flop[chain]);
       end
     end
-    if (failed != 0 || pin_faults != 0) begin
-      $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d pin values", failed, CHAINS, pin_faults);
+    held_failed = 0;
+    for (int index = 0; index < HOLDS; index++) begin
+      if (held_pin_errors[index] != 0 || held_value_errors[index] != 0) begin
+        held_failed++;
+        $display("held flop %s: SE or SI not low in %0d cycles, output not %0d in %0d cycles", held_flop[index],
+                 held_pin_errors[index], held_value[index], held_value_errors[index]);
+      end
+    end
+    $display("held flops %0d, %0d with SE or SI not low or output not constant", HOLDS, held_failed);
+    if (failed != 0 || pin_faults != 0 || held_failed != 0) begin
+      $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d pin values, %0d held flops", failed, CHAINS, pin_faults,
+             held_failed);
     end else begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, longest + SURPLUS);
+      $display("SCAN SHIFT PASS: %0d chains, %0d cycles, %0d held flops", CHAINS, longest + SURPLUS, HOLDS);
     end
     $finish;
   end
