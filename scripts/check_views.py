@@ -2,8 +2,8 @@
 
 Usage: check_views.py VIEWS_DIR WIDTH HEIGHT CONFIG
 
-VIEWS_DIR holds lrm_top.lef, lrm_top.gds, lrm_top.v, lrm_top_slow.lib, lrm_top_fast.lib and the constraints
-lrm_top_func.sdc, lrm_top_shift.sdc and lrm_top_bist.sdc. WIDTH and HEIGHT are the frozen outline in um, and
+VIEWS_DIR holds lrm_top.lef, lrm_top.gds, lrm_top.v, lrm_top_slow.lib, lrm_top_fast.lib, the scan description
+lrm_top_scan.txt and the constraints lrm_top_func.sdc, lrm_top_shift.sdc and lrm_top_bist.sdc. WIDTH and HEIGHT are the frozen outline in um, and
 CONFIG is the sign-off configuration, which gives the constant outputs and the macro cell names. Each line starts
 with pass or FAIL; the exit status is 1 on any FAIL. A missing file, or one that cannot be read or parsed, is a
 FAIL. The GDS is read with the klayout Python module.
@@ -249,6 +249,69 @@ def read_netlist(path):
 def instance_pins(netlist_text, start):
     stop = netlist_text.find(");", start)
     return set(re.findall(r"\.(\w+)\s*\(", netlist_text[start:stop]))
+
+
+def instance_nets(netlist_text, start):
+    stop = netlist_text.find(");", start)
+    return {pin: re.sub(r"\s+", "", net) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", netlist_text[start:stop])}
+
+
+def read_scan_description(path):
+    """chain end flops and hold records (flop, output, value) of a scan description"""
+    ends = set()
+    holds = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain":
+            if len(fields) != 10:
+                raise ValueError(f"{path}: line {number}: a chain record needs 10 fields")
+            ends.update(fields[6:8])
+        elif fields[0] == "hold":
+            if len(fields) != 4 or fields[3] not in ("0", "1"):
+                raise ValueError(f"{path}: line {number}: a hold record needs a flop, an output and 0 or 1")
+            holds.append((fields[1], fields[2], int(fields[3])))
+        elif fields[0] not in ("clock", "pin"):
+            raise ValueError(f"{path}: line {number}: unknown record {fields[0]}")
+    return ends, holds
+
+
+def held_flop_faults(description, netlist):
+    """faults of the described held flops against the netlist, and the count of its spare flops"""
+    ends, holds = description
+    _, instances, text = netlist
+    aliases = {}
+    for left, right in re.findall(r"^\s*assign\s+([^=;]+?)\s*=\s*([^=;]+?)\s*;", text, re.M):
+        left, right = re.sub(r"\s+", "", left), re.sub(r"\s+", "", right)
+        aliases.setdefault(left, set()).add(right)
+        aliases.setdefault(right, set()).add(left)
+    tied = {}
+    for name, (cell, start) in instances.items():
+        if cell.startswith(("TIELO", "TIEHI")):
+            pending = [instance_nets(text, start).get("L" if cell.startswith("TIELO") else "H")]
+            while pending:
+                net = pending.pop()
+                if net is None or net in tied:
+                    continue
+                tied[net] = 0 if cell.startswith("TIELO") else 1
+                pending.extend(aliases.get(net, ()))
+    spares = {name for name, (cell, _) in instances.items() if name.startswith("spare_") and re.match(r"SDF[HL]x", cell)}
+    faults = []
+    for name, output, value in holds:
+        if name not in instances or not re.match(r"SDF[HL]x", instances[name][0]):
+            faults.append(f"{name} is no scan flop of the netlist")
+            continue
+        nets = instance_nets(text, instances[name][1])
+        for pin in ("SE", "SI"):
+            if tied.get(nets.get(pin)) != 0:
+                faults.append(f"{name}/{pin} on {nets.get(pin, 'no net')}, which no TIELO drives")
+        if output != "QN" or tied.get(nets.get("D")) != 1 - value:
+            faults.append(f"{name} holds {output} {value}, but D is on {nets.get('D', 'no net')}")
+    held = {name for name, _, _ in holds}
+    faults += [f"{name} is a spare flop without a hold record" for name in sorted(spares - held)]
+    faults += [f"{name} ends a chain" for name in sorted(ends & spares)]
+    return faults, len(spares)
 
 
 def tcl_words(text, line):
@@ -630,6 +693,7 @@ def main(views, width, height, config):
     views_lib = {corner: load(f"lrm_top_{corner}.lib", read_lib) for corner in ("slow", "fast")}
     netlist = load("lrm_top.v", read_netlist)
     gds = load("lrm_top.gds", read_gds)
+    scan = load("lrm_top_scan.txt", read_scan_description)
     sdcs = {mode: load(f"lrm_top_{mode}.sdc", read_sdc) for mode in MODES}
 
     # abstract outline and pins
@@ -785,6 +849,14 @@ def main(views, width, height, config):
     else:
         result(False, "pin sides: no readable LEF")
         result(False, "supplies: no readable LEF")
+
+    # flops that the scan description holds off the chains
+    if scan and netlist:
+        faults, spares = held_flop_faults(scan, netlist)
+        result(not faults, f"scan description: {len(scan[1])} held flops, {spares} spare flops in the netlist, "
+               f"{len(faults)} faults" + (f" ({faults[0]} ...)" if faults else ""))
+    else:
+        result(False, "scan description held flops: no readable lrm_top_scan.txt or netlist")
 
     # port lists of the netlist and the constraints
     if netlist and lef:
