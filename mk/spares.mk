@@ -35,3 +35,10 @@ spares-faults:
 	  fi; \
 	done; \
 	exit $$status
+
+# setup slack at SS of the final layout by path family and region, in func with the final extraction
+slack-table:
+	@test -f $(FLOW_RESULTS)/6_final.odb -a -f $(FLOW_RESULTS)/6_final.spef || \
+	  { echo "slack table: no 6_final.odb and 6_final.spef in $(FLOW_RESULTS)"; exit 1; }
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/slack_table.tcl) CORNERS=slow \
+	  SLACK_SDC=$(abspath constraints/lrm_func.sdc) RUN_LOG_NAME_STEM=6_final_slack_table
