@@ -1,6 +1,6 @@
 # A bad copy of a final layout for the spare check: the first NAND2 spare of the list, or else its first spare,
-# removed or turned to another threshold. Dont-touch is taken off for the change and put back on the resized cell,
-# so that the copy differs in the one property.
+# removed or turned to another threshold. Dont-touch is taken off the cell, and off its nets for the removal, and put
+# back on the resized cell, so that the copy differs in the one property.
 foreach name {SPARES_DB SPARES_LIST FAULT FAULT_DB} {
   if {![info exists ::env($name)]} { error "spare faults: $name is not set" }
 }
@@ -30,6 +30,9 @@ $inst setDoNotTouch 0
 
 switch $::env(FAULT) {
   removed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $inst
     puts "fault: removed $chosen"
   }
