@@ -86,8 +86,10 @@ proc describe {pin} {
   }
   set master [$inst getMaster]
   set box [$inst getBBox]
+  # a macro's pin, not its centre, stands where a fix would reach it
   if {[$master isBlock]} {
     set kind macro
+    set box [[sta::sta_to_db_pin $pin] getBBox]
   } elseif {[string match ICG* [$master getName]]} {
     set kind "clock gate"
   } else {
@@ -148,8 +150,8 @@ proc line {text} {
 }
 line "setup slack at $corner on $stage with $::env(SLACK_SDC) and $stage.spef, the worst path to each end"
 line "[llength $paths] ends timed, [dict size $clusters] spare clusters in the layout"
-line "close: ends under $near ps of slack; reach: the farthest of them from a spare cluster, end cell centre to"
-line "the cluster's box, Manhattan"
+line "close: ends under $near ps of slack; reach: the farthest of them from a spare cluster, Manhattan from the"
+line "end cell's centre, or a macro pin's, to the cluster's box"
 foreach {table title} {kind "by start and end kind" unit "by start and end unit" region "by region of the end" all "all"} {
   line ""
   line [format "%-46s %7s %9s %7s %9s" $title ends "worst ps" close "reach um"]
