@@ -258,7 +258,9 @@ if {$measured == 0} {
     $measured $far_cell $distance $far_cluster $limit]
 }
 
+# The plan expected 40 to 60 clusters, but the reach of 30 um takes 77 on this floorplan (specification, section
+# Spare cells), so the count is held to the list's.
 set placed_clusters [expr {[llength $boxes] / 5}]
-result [expr {$placed_clusters >= 40 && $placed_clusters <= 60}] "$placed_clusters clusters in the layout (40 to 60)"
+result [expr {$placed_clusters == [dict size $clusters]}] "$placed_clusters clusters in the layout, [dict size $clusters] listed"
 
 finish
