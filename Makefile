@@ -9,7 +9,7 @@ include mk/model.mk
 include mk/netlist_checks.mk
 include mk/spares.mk
 
-.PHONY: all ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
+.PHONY: all ci spares-ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -104,11 +104,15 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check route check-flow check-clock early check-floorplan equiv-ci netlist-checks signoff-ci
+ci: model-test cases-check route check-flow check-clock early check-floorplan spares-ci equiv-ci netlist-checks signoff-ci
+
+# the spare check on the last stage that the integration run reaches
+spares-ci: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	$(MAKE) --no-print-directory spares SPARES_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb
 
 # The block from a clean checkout to GDS and the hand-off views, the whole sign-off, which renews
-# runs/signoff.csv, and the project's own checks on the final layout; then the same for ECO 1 on that layout.
-# Every one runs, and any miss fails. The netlist benches read the package's own scan and BIST descriptions, so
+# runs/signoff.csv, and the project's own checks on the final layout, with the spare check, its faults, the slack
+# table and the hold gap by class. Every one runs, and any miss fails. The netlist benches read the package's own scan and BIST descriptions, so
 # that a wrong description fails them.
 SIGNOFF_OUT ?= build/signoff/lrm
 signoff: finish
@@ -117,6 +121,8 @@ signoff: finish
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
 	signoff run signoff/lrm.toml -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spares spares-faults slack-table || status=1; \
+	$(MAKE) --no-print-directory hold-gap || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
 	  SCAN_DESC=$(VIEWS_DIR)/lrm_top_scan.txt BIST_DESC=$(VIEWS_DIR)/lrm_top_bist.txt || status=1; \
