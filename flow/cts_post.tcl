@@ -182,7 +182,9 @@ for {set round 0} {$round < 3} {incr round} {
 # tree net comes out later at FF, relative to its registers, than at SS (specification, section Macro clock
 # branches). The gates that face one channel between macros share a channel buffer beside them once any of them
 # stands more than 60 um from the driver of its net. The buffer hangs on the tree net, among the gates' own nets
-# and one level above each, that brings the gates nearest their aim at SS and at FF alike.
+# and one level above each, that brings the gates nearest their aim at SS and at FF alike. A net driven by less
+# than BUFx6 gets a BUFx12f for its driver, since three channel buffers on one BUFx2 once gave its net 36 fF and a
+# slew of 201 ps, and its whole branch came 75 ps late.
 set channel_reach 60.0
 set channel_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set late_mean [register_latency arrival_max_rise]
@@ -262,6 +264,11 @@ foreach group $groups {
     }
   }
 
+  set driver [driver_of $best]
+  if {[drive_strength $driver] < 6} {
+    puts "clock: [$driver getName] from [[$driver getMaster] getName] to [$channel_master getName] for channel buffer $channels"
+    $driver swapMaster $channel_master
+  }
   set buffer [odb::dbInst_create $block $channel_master clock_channel_$channels]
   set net [odb::dbNet_create $block macro_clock_channel_$channels]
   $net setSigType CLOCK
