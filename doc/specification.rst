@@ -890,6 +890,62 @@ M7. Static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The dro
 and the cells' power from the activity of the workload run. The IR figures rest on these macro powers and are
 estimates.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a later fix can be made in the metal and via masks alone. A
+metal-only fix cannot change a cell's threshold or size, and its likely sites lie on the paths with least margin
+(``held_data[62]`` had +4.0 ps at SS in release 1.3, and ECO 1's single OR2 cost 28.8 ps there). The spare logic
+is therefore SLVT at x2, and every cluster has the same mix of 20 cells, 2.52 um2 in two rows.
+
+=================  ========================  =====  ========================================================
+kind               cell                      count  use
+=================  ========================  =====  ========================================================
+scan flop          ``SDFHx1_ASAP7_75t_R``    2      a pipeline or state bit, the scan swap's most common flop
+inverter           ``INVx2_ASAP7_75t_SL``    2      polarity, and the scan flop's inverted output
+buffer             ``BUFx2_ASAP7_75t_SL``    2      a long wire or a fanout split
+NAND2, NOR2        ``NAND2x2``, ``NOR2x2``   2, 2   gating, with an inverter for the other polarity
+AND2, OR2          ``AND2x2``, ``OR2x2``     1, 1   a term added to a path without a second stage
+AOI21, OAI21       ``AOI21x1``, ``OAI21x1``  1, 1   a select or a set and clear term; the kit has no x2
+AO22               ``AO22x2_ASAP7_75t_SL``   1      a 2:1 multiplexer
+XOR2               ``XOR2x2_ASAP7_75t_SL``   1      a compare bit or a controlled inversion
+hold buffer        ``BUFx2_ASAP7_75t_R``     2      hold delay after a fix, the cell of the routed repair
+tie                ``TIELOx1``, ``TIEHIx1``  1, 1   constants; every spare input is tied to the TIELO
+=================  ========================  =====  ========================================================
+
+A fix should find a cluster within 30 um of its site. Clusters therefore stand at
+both ends of each of the 14 channels between macros, 1 um inside it, and on a staggered grid over the standard
+cell rows: rows 30 um apart, points 60 um apart along a row and every other row shifted by 30 um, so that every
+point of the core lies within 30 um (Manhattan) of a grid point. A grid point within 30 um of an earlier cluster
+is passed. Further clusters are then added until every row site lies within 29 um of a cluster's box, sampled
+every 2 um. On this floorplan that gives 77 clusters (28 at channel ends, 20 on the grid and 29 more), 1,540
+cells and 194.2 um2, about 1% of the cell area. The plan expected 40 to 60. A channel of 84 um with clusters only
+at its ends leaves its middle 42 um from both, and the strips of rows between macros use little of each
+cluster's reach, so the reach of 30 um takes the larger count, and the count is not cut to the plan's figure.
+
+Clusters are placed by ``flow/spares.tcl`` after the power grid is defined and before global placement, on free
+row sites found by query, as FIXED, with their supplies connected and their tie nets dont-touch. Each name gives
+the cluster (``spare_c17_nand2_1``, ``spare_c17_tielo``). Outputs are left without a net. The insertion lists
+every cell with its master, place, orientation and input nets in ``spares.txt`` of the results folder. The spare
+flops take ``clk`` at creation, so that the placed layout has no unclocked register, and stay out of the scan
+swap and the stitch by their name. The tree stage takes them off the clock before the tree is built, hangs each
+on the nearest ungated leaf net after it, at most two a leaf, and only then marks every spare dont-touch. They
+are left out of the tree stage's mean register latency and of every balance step.
+
+The scan checks and the scan description leave ``spare_*`` out of the chains by name, and assert that a spare
+flop's scan enable and scan input are tied low. The description lists each spare flop as a non-scan cell that
+holds a constant. A metal-only fix that uses a spare flop joins it to the chain that passes nearest: the net from
+one chain flop's output to the next one's scan input is cut, the spare's scan input takes the first flop's output
+and its own output drives the next flop's scan input, and its scan enable moves from the tie net to the nearest
+``scan_en`` branch. The chain is then one flop longer and one inversion more, so the scan description is written
+again from the netlist, and the chain's shift simulation is run on it. The spare's clock already sits on a leaf
+near it, so the hop to and from it is timed like any other shift path.
+
+``make spares`` checks the final layout against the list: every cell present, with its master, place and
+orientation, FIXED and dont-touch, every input on its cluster's tie net driven by the cluster's TIELO alone, no
+output with a load, no spare that the list lacks, and the largest distance from a placed standard cell's centre
+to the nearest cluster's box within 30 um.
+
 Protocol model checking
 -----------------------
 
