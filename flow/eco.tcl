@@ -1,18 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source [file join [file dirname [info script]] grt_pre.tcl]
 set block [ord::get_db_block]
 
-# Hold is mended on extracted wires at both corners once it comes within 6 ps of failing, to 7 ps. On release
-# 1.1's layout the sign-off read FF hold up to 5.8 ps below this stage at macro and scan inputs within 25 ps of
-# failing (0.5 ps at the median, 2.8 ps at the 1st percentile), mostly because its extraction gives the wires 7%
-# less capacitance. The extra picosecond is for the wires of the new cells' neighbours. Ends that the repair leaves,
-# in practice scan inputs straight from the next register, get a buffer of their own where setup has room.
-set hold_floor 6
-set hold_margin 7
+# Hold is mended on extracted wires at both corners, by class of end, highest floor first. A class's ends within
+# its floor of failing are mended to its margin. An end that this stage reads at the floor keeps its hold in
+# sign-off while the floor exceeds the largest gap of its class between the two readings (make hold-gap). On the
+# layout of commit 77a41b8 the gaps reached 4.5 ps at input ports, 5.6 ps at scan inputs, 7.0 ps at macro inputs
+# and 7.0 ps between registers (compare_next of a collar, which case analysis speeds in sign-off), mostly because
+# the sign-off's extraction gives the wires 7% less capacitance. The margin's extra picosecond is for the wires of
+# the new cells' neighbours. Ends that the repair leaves, in practice scan inputs straight from the next register,
+# get a buffer of their own where setup has room.
+set hold_classes {
+  registers 8 9
+  macro 8 9
+  scan 7 8
+  port 5 6
+}
 set hold_args {}
 if {[info exists ::env(ROUTER_HOLD_ARGS)]} { set hold_args $::env(ROUTER_HOLD_ARGS) }
 set hold_buffer BUFx2_ASAP7_75t_R
@@ -30,6 +39,46 @@ proc extract {spef} {
 
 proc hold_slack {} {
   return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+# points of a class's ends for a false path: the classes of make hold-buffers, with the registers as the rest
+proc class_ends {class} {
+  switch $class {
+    port { return [list -from [all_inputs -no_clocks]] }
+    scan { return [list -to [get_pins -quiet */SI]] }
+    macro { return [list -to $::macro_inputs] }
+  }
+  error "eco: no hold class $class"
+}
+
+# Classes below their floor, each timed with the ends of the classes after it left out. With repair, each class
+# is mended as it comes, and its ends that the repair leaves get a buffer of their own where setup has room.
+# Returns the classes below their floor and the count of buffers added by hand.
+proc hold_classes_below {repair label} {
+  set first [lindex $::hold_classes 0]
+  foreach {class floor margin} $::hold_classes {
+    if {$class ne $first} { set_false_path -hold {*}[class_ends $class] }
+  }
+  set below {}
+  set index 0
+  foreach {class floor margin} $::hold_classes {
+    if {$class ne $first} { unset_path_exceptions -hold {*}[class_ends $class] }
+    set slack [hold_slack]
+    puts [format "eco: %s, hold of class %s %.1f ps, floor %s ps" $label $class $slack $floor]
+    if {$slack >= $floor} continue
+    lappend below $class
+    if {!$repair} continue
+    repair_timing -hold -hold_margin $floor -hold_beyond [expr {$margin - $floor}] -skip_cell_moves \
+      -skip_placing_again -skip_pin_swap -match_cell_footprint -verbose {*}$::hold_args
+    foreach path [find_timing_paths -path_delay min -slack_max $floor -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 50} continue
+      set name hold_end_[string map {" " _} $label]_$index
+      insert_buffer -buffer_cell $::hold_buffer -load_pins $pin -buffer_name $name -net_name $name
+      incr index
+    }
+  }
+  return [list $below $index]
 }
 
 proc report_slack {label} {
@@ -56,7 +105,19 @@ proc route_again {nets drc_report} {
   }
 }
 
+# The port delays count from the register nearest the mean clock arrival, which the constraints pick when they
+# are read. The stage's own constraints keep the register that the tree stage picked on placement estimates,
+# which read the input ends 7 to 13 ps from where the extracted wires put them, so the project's constraints are
+# read here on the extracted layout, as the sign-off reads them on its own. The wires are read once more because
+# the port loads reach the timer only with a new reading.
 extract $spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+puts "eco: port delays count from [get_full_name [lindex [at_mean_arrival clk] end]]"
 report_slack "routed"
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -148,6 +209,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   report_slack "clock pass $pass"
 }
 
+set macro_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] eq "input" && [get_name $pin] ne "clk"} { lappend macro_inputs $pin }
+  }
+}
+
 remove_fillers
 set buffers_added 0
 set round 0
@@ -159,8 +228,9 @@ set round 0
 set setup_swapped 0
 set setup_resized 0
 set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
+lassign [hold_classes_below 0 routed] below
 
-while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
+while {([llength $below] || $mend_setup) && $round < 3} {
   incr round
 
   set before {}
@@ -196,19 +266,7 @@ while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
     }
   }
 
-  if {[hold_slack] < $hold_floor} {
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -skip_pin_swap \
-      -match_cell_footprint -verbose {*}$hold_args
-  }
-
-  set index 0
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 50} continue
-    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_end_${round}_$index \
-      -net_name hold_end_${round}_$index
-    incr index
-  }
+  lassign [hold_classes_below 1 "round $round"] missed index
 
   detailed_placement
   foreach inst $locked {
@@ -232,6 +290,7 @@ while {([hold_slack] < $hold_floor || $mend_setup) && $round < 3} {
   route_again [dict values $touched] $drc_report
   extract $spef
   report_slack "round $round"
+  lassign [hold_classes_below 0 "round $round, routed again"] below
 }
 
 filler_placement $::env(FILL_CELLS)
