@@ -11,7 +11,14 @@ if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
 if {[info exists ::env(ROUTER_HOLD_ARGS)] && [info procs ::repair_timing_helper] ne ""
     && [info procs ::repair_timing_helper_stock] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_stock
+  # The port delays count from the register nearest the mean clock arrival. The stage's constraints keep the
+  # register that the tree stage picked on placement estimates, before it balanced the tree, which read the input
+  # ends up to 13 ps from where the global routes put them, so the repair reads the project's constraints again.
   proc ::repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
     ::repair_timing_helper_stock {*}$args {*}$::env(ROUTER_HOLD_ARGS)
   }
 }
