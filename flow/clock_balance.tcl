@@ -71,9 +71,15 @@ proc register_latency {{property arrival_max_rise}} {
 }
 
 # Delay of an M5 wire of a given length in um into one BUFx12f, in ps, and of that buffer into a channel's gates,
-# late at SS and early at FF. The buffer's delay falls to 0.56 of its SS value at FF, the wire's not at all.
+# late at SS and early at FF. The buffer's delay falls to 0.56 of its SS value at FF, the wire's not at all. The
+# wire's resistance (kilohm per um) and capacitance (fF per um) are the platform's set_layer_rc values for M5, and
+# the load is the input of BUFx12f_ASAP7_75t_SL in the SS library (fF).
+set ::channel_wire_resistance 0.0193005
+set ::channel_wire_capacitance 0.171593
+set ::channel_buffer_input 2.33881
 proc channel_wire {length} {
-  return [expr {0.5 * 0.0193 * 0.1716 * $length * $length + 0.0193 * $length * 2.34}]
+  set resistance [expr {$::channel_wire_resistance * $length}]
+  return [expr {$resistance * (0.5 * $::channel_wire_capacitance * $length + $::channel_buffer_input)}]
 }
 set ::channel_delay_late 21.0
 set ::channel_delay_early 11.5
@@ -185,32 +191,91 @@ proc port_register_pins {} {
 }
 
 # Port budgets count from the register mean, so a port register over a limit (10 ps unless given) from it moves
-# to the leaf net nearby whose registers are clocked closest to the mean. Returns the count of moves, the largest
-# offset before them, and the nets that changed.
+# to the leaf net nearby whose registers are clocked closest to the mean. A leaf net takes at most four new loads,
+# and the late port registers stand in whole leaves, such as the input stream's along the west edge, 24 to a leaf
+# and up to 28 ps after the mean. So a leaf whose registers are at least half port registers, and whose mean is over
+# the limit, takes its buffer's clock from the tree net within 60 um that brings the leaf nearest the mean, as a
+# branch does. Leaves with delay buffers to come are left to them. Returns the count of registers moved, the largest
+# offset before the moves, and the nets that changed.
 proc balance_port_registers {pins mean {limit 10.0}} {
   set block [ord::get_db_block]
   set moved 0
   set spread 0.0
   set changed {}
+  set leaves {}
   foreach name $pins {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net [$iterm getNet]
-    set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [shift_of $net]}]
-    set offset [expr {$arrival - $mean}]
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict lappend leaves [$net getName] $name
+    set offset [expr {[get_property [get_pins $name] arrival_max_rise] + [shift_of $net] - $mean}]
     set spread [expr {max($spread, abs($offset))}]
-    if {abs($offset) <= $limit || ![dict exists $::tree_nets [$net getName]]} continue
-    set own [dict get $::tree_nets [$net getName]]
-    lassign [$iterm getAvgXY] found x y
-    set target [nearest_in_time [um $x] [um $y] [dict get $own source] [expr {$arrival - [dict get $own arrival]}] \
-      $mean 40.0 leaf]
-    if {$target eq "" || $target eq [$net getName]} continue
-    set predicted [expr {[dict get $::tree_nets $target arrival] + $arrival - [dict get $own arrival]}]
-    if {abs($predicted - $mean) > abs($offset) - 8.0} continue
-    $iterm disconnect
-    $iterm connect [$block findNet $target]
-    dict set ::tree_nets $target added [expr {[dict get $::tree_nets $target added] + 1}]
-    lappend changed $net [$block findNet $target]
-    incr moved
+  }
+
+  # whole leaves
+  set whole {}
+  dict for {leaf names} $leaves {
+    set net [$block findNet $leaf]
+    set registers [leaf_registers $net]
+    set driver [driver_of $net]
+    if {[llength $names] * 2 < [llength $registers] || ![dict exists $::tree_nets $leaf] || $driver eq "NULL"
+        || ![string match BUF* [[$driver getMaster] getName]] || [dict exists $::branch_shift $leaf]} continue
+    set sum 0.0
+    foreach pin $registers {
+      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set delay [expr {$sum / [llength $registers] - [pin_arrival $input]}]
+    set offset [expr {$sum / [llength $registers] + [shift_of $net] - $mean}]
+    if {abs($offset) <= $limit} continue
+    lassign [$driver getLocation] x y
+    set best ""
+    set best_cost 0
+    dict for {candidate data} $::tree_nets {
+      if {$candidate eq $leaf || $candidate eq [$parent getName] || [dict get $data source] ne [dict get $::tree_nets $leaf source]
+          || [dict get $data added] >= 4} continue
+      set distance [expr {abs([dict get $data x] - [um $x]) + abs([dict get $data y] - [um $y])}]
+      if {$distance > 60.0} continue
+      set predicted [expr {[dict get $data arrival] + [shift_of [$block findNet $candidate]] + $delay - $mean}]
+      set cost [expr {abs($predicted) + 0.1 * $distance}]
+      if {$best ne "" && $cost >= $best_cost} continue
+      if {[lies_below [$block findNet $candidate] $leaf]} continue
+      set best $candidate
+      set best_cost $cost
+      set best_predicted $predicted
+    }
+    if {$best eq "" || abs($best_predicted) > abs($offset) - 8.0} continue
+    puts [format "clock: leaf %s with %d port registers of %d %+.1f ps off the mean, from %s to %s, foretold %+.1f ps" \
+      $leaf [llength $names] [llength $registers] $offset [$parent getName] $best $best_predicted]
+    $input disconnect
+    $input connect [$block findNet $best]
+    dict set ::tree_nets $best added [expr {[dict get $::tree_nets $best added] + 1}]
+    lappend changed $parent [$block findNet $best]
+    incr moved [llength $names]
+    dict set whole $leaf 1
+  }
+
+  # single registers
+  dict for {leaf names} $leaves {
+    if {[dict exists $whole $leaf]} continue
+    foreach name $names {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [$iterm getNet]
+      set arrival [expr {[get_property [get_pins $name] arrival_max_rise] + [shift_of $net]}]
+      set offset [expr {$arrival - $mean}]
+      if {abs($offset) <= $limit || ![dict exists $::tree_nets [$net getName]]} continue
+      set own [dict get $::tree_nets [$net getName]]
+      lassign [$iterm getAvgXY] found x y
+      set target [nearest_in_time [um $x] [um $y] [dict get $own source] [expr {$arrival - [dict get $own arrival]}] \
+        $mean 40.0 leaf]
+      if {$target eq "" || $target eq [$net getName]} continue
+      set predicted [expr {[dict get $::tree_nets $target arrival] + $arrival - [dict get $own arrival]}]
+      if {abs($predicted - $mean) > abs($offset) - 8.0} continue
+      $iterm disconnect
+      $iterm connect [$block findNet $target]
+      dict set ::tree_nets $target added [expr {[dict get $::tree_nets $target added] + 1}]
+      lappend changed $net [$block findNet $target]
+      incr moved
+    }
   }
   return [list $moved $spread $changed]
 }
