@@ -195,7 +195,8 @@ proc port_register_pins {} {
 # and the late port registers stand in whole leaves, such as the input stream's along the west edge, 24 to a leaf
 # and up to 28 ps after the mean. So a leaf whose registers are at least half port registers, and whose mean is over
 # the limit, takes its buffer's clock from the tree net within 60 um that brings the leaf nearest the mean, as a
-# branch does. Leaves with delay buffers to come are left to them. Returns the count of registers moved, the largest
+# branch does. A leaf that moved or took a leaf is neither moved nor taken again, since arrivals are read before
+# the moves. Leaves with delay buffers to come are left to them. Returns the count of registers moved, the largest
 # offset before the moves, and the nets that changed.
 proc balance_port_registers {pins mean {limit 10.0}} {
   set block [ord::get_db_block]
@@ -217,7 +218,8 @@ proc balance_port_registers {pins mean {limit 10.0}} {
     set registers [leaf_registers $net]
     set driver [driver_of $net]
     if {[llength $names] * 2 < [llength $registers] || ![dict exists $::tree_nets $leaf] || $driver eq "NULL"
-        || ![string match BUF* [[$driver getMaster] getName]] || [dict exists $::branch_shift $leaf]} continue
+        || ![string match BUF* [[$driver getMaster] getName]] || [dict exists $::branch_shift $leaf]
+        || [dict get $::tree_nets $leaf added] > 0} continue
     set sum 0.0
     foreach pin $registers {
       set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
@@ -231,8 +233,8 @@ proc balance_port_registers {pins mean {limit 10.0}} {
     set best ""
     set best_cost 0
     dict for {candidate data} $::tree_nets {
-      if {$candidate eq $leaf || $candidate eq [$parent getName] || [dict get $data source] ne [dict get $::tree_nets $leaf source]
-          || [dict get $data added] >= 4} continue
+      if {$candidate eq $leaf || $candidate eq [$parent getName] || [dict exists $whole $candidate]
+          || [dict get $data source] ne [dict get $::tree_nets $leaf source] || [dict get $data added] >= 4} continue
       set distance [expr {abs([dict get $data x] - [um $x]) + abs([dict get $data y] - [um $y])}]
       if {$distance > 60.0} continue
       set predicted [expr {[dict get $data arrival] + [shift_of [$block findNet $candidate]] + $delay - $mean}]
