@@ -15,7 +15,8 @@ set block [ord::get_db_block]
 # and 7.0 ps between registers (compare_next of a collar, which case analysis speeds in sign-off), mostly because
 # the sign-off's extraction gives the wires 7% less capacitance. The margin's extra picosecond is for the wires of
 # the new cells' neighbours. Ends that the repair leaves, in practice scan inputs straight from the next register,
-# get a buffer of their own where setup has room.
+# get a buffer of their own where setup has room. The router takes the floor as its hold margin, and the step
+# from floor to margin through ROUTER_HOLD_BEYOND of the tool folder; without it ends are mended to the floor.
 set hold_classes {
   registers 8 9
   macro 8 9
@@ -68,7 +69,9 @@ proc hold_classes_below {repair label} {
     if {$slack >= $floor} continue
     lappend below $class
     if {!$repair} continue
-    repair_timing -hold -hold_margin $floor -hold_beyond [expr {$margin - $floor}] -skip_cell_moves \
+    set beyond {}
+    if {[info exists ::env(ROUTER_HOLD_BEYOND)]} { set beyond [list $::env(ROUTER_HOLD_BEYOND) [expr {$margin - $floor}]] }
+    repair_timing -hold -hold_margin $floor {*}$beyond -skip_cell_moves \
       -skip_placing_again -skip_pin_swap -match_cell_footprint -verbose {*}$::hold_args
     foreach path [find_timing_paths -path_delay min -slack_max $floor -group_path_count 200 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]

@@ -8,8 +8,9 @@ set_global_routing_layer_adjustment M6-M7 0.10
 if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }
-if {[info exists ::env(ROUTER_HOLD_ARGS)] && [info procs ::repair_timing_helper] ne ""
-    && [info procs ::repair_timing_helper_stock] eq ""} {
+set ::router_hold_args {}
+if {[info exists ::env(ROUTER_HOLD_ARGS)]} { set ::router_hold_args $::env(ROUTER_HOLD_ARGS) }
+if {[info procs ::repair_timing_helper] ne "" && [info procs ::repair_timing_helper_stock] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_stock
   # The port delays count from the register nearest the mean clock arrival. The stage's constraints keep the
   # register that the tree stage picked on placement estimates, before it balanced the tree, which read the input
@@ -19,6 +20,6 @@ if {[info exists ::env(ROUTER_HOLD_ARGS)] && [info procs ::repair_timing_helper]
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
-    ::repair_timing_helper_stock {*}$args {*}$::env(ROUTER_HOLD_ARGS)
+    ::repair_timing_helper_stock {*}$args {*}$::router_hold_args
   }
 }
