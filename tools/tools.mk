@@ -6,7 +6,9 @@ ROUTER = /usr/local/bin/laypnr
 # buffers and put 190 more on ends that met hold by 35 to 45 ps at FF. Told to mend only the ends that miss, it
 # gave that register three and no others. The flow's scripts pass ROUTER_HOLD_ARGS to every hold repair from
 # global routing on.
-ROUTER_SETTINGS = OPENROAD_EXE=$(ROUTER) ROUTER_HOLD_ARGS=-hold_missed_only
+# The routed repair mends the ends of each class below its floor up to its margin: laypnr takes the floor as
+# -hold_margin and the step to the margin after -hold_beyond.
+ROUTER_SETTINGS = OPENROAD_EXE=$(ROUTER) ROUTER_HOLD_ARGS=-hold_missed_only ROUTER_HOLD_BEYOND=-hold_beyond
 ROUTER_BATCH = $(ROUTER) -exit -no_init
 
 # the simulator, four-state, for the project's own benches
