@@ -11,18 +11,14 @@ set block [ord::get_db_block]
 # Hold is mended on extracted wires at both corners, by class of end, highest floor first. A class's ends within
 # its floor of failing are mended to its margin. An end that this stage reads at the floor keeps its hold in
 # sign-off while the floor exceeds the largest gap of its class between the two readings (make hold-gap). On the
-# layout of commit 77a41b8 the gaps reached 4.5 ps at input ports, 5.6 ps at scan inputs, 7.0 ps at macro inputs
-# and 7.0 ps between registers (compare_next of a collar, which case analysis speeds in sign-off), mostly because
-# the sign-off's extraction gives the wires 7% less capacitance. The margin's extra picosecond is for the wires of
+# first layout with spare cells the gaps reached 3.0 ps at input ports, 4.5 ps at scan inputs, 6.2 ps at macro
+# inputs and 10.3 ps between registers, mostly because the sign-off's extraction gives the wires 7% less
+# capacitance. The largest between registers is a collar's compare_next, which the func mode's case analysis
+# speeds in sign-off, so registers take a floor of 11 ps. The margin's extra picosecond is for the wires of
 # the new cells' neighbours. Ends that the repair leaves, in practice scan inputs straight from the next register,
 # get a buffer of their own where setup has room. The router takes the floor as its hold margin, and the step
 # from floor to margin through ROUTER_HOLD_BEYOND of the tool folder; without it ends are mended to the floor.
-set hold_classes {
-  registers 8 9
-  macro 8 9
-  scan 7 8
-  port 5 6
-}
+source [file join [file dirname [info script]] hold_classes.tcl]
 set hold_args {}
 if {[info exists ::env(ROUTER_HOLD_ARGS)]} { set hold_args $::env(ROUTER_HOLD_ARGS) }
 set hold_buffer BUFx2_ASAP7_75t_R

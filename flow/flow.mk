@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/geometry.tcl flow/outline.tcl flow/floor
 PLACE_INPUTS := flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
 GRT_INPUTS := flow/grt_pre.tcl
-ECO_INPUTS := flow/eco.tcl flow/grt_pre.tcl flow/geometry.tcl flow/clock_balance.tcl
+ECO_INPUTS := flow/eco.tcl flow/hold_classes.tcl flow/grt_pre.tcl flow/geometry.tcl flow/clock_balance.tcl
 FINISH_INPUTS := flow/power.tcl scripts/gds_outline.py
 
 # A stage reruns only when the content of its inputs changes: each keeps a checksum of its inputs, which is

@@ -171,3 +171,20 @@ foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 9] {
   line [format "%-14s %8.2f %8.2f %8.2f  %s" $class $gap $slack $other_slack $end]
 }
 close $report
+
+# Each class's largest gap must lie below the floor of the routed repair's class that holds it.
+source [file join [file dirname [info script]] .. flow hold_classes.tcl]
+set repair_class {"scan shift" scan "input port" port "macro input" macro "one leaf" registers "across leaves" registers}
+set floors {}
+foreach {class floor margin} $hold_classes { dict set floors $class $floor }
+set misses 0
+dict for {class repaired} $repair_class {
+  if {![dict exists $floors $repaired]} { error "hold gap: no floor for class $repaired" }
+  if {![dict exists $gaps $class]} continue
+  set largest [tcl::mathfunc::max {*}[dict get $gaps $class]]
+  set floor [dict get $floors $repaired]
+  set ok [expr {$largest < $floor}]
+  if {!$ok} { incr misses }
+  puts [format "hold gap: %s, largest gap %.2f ps, floor %s ps: %s" $class $largest $floor [expr {$ok ? "pass" : "FAIL"}]]
+}
+if {$misses} { error "hold gap: $misses classes reach their floor" }
