@@ -5,25 +5,29 @@ The block is delivered flat, as one level with 42 SRAM macros inside it. The chi
 of its own LZ stage. This note gives what the chip integrator needs beyond the port list of *Interface of the
 long-range match preprocessor*.
 
-Release 1.3 (ECO 1)
--------------------
+Release 1.4
+-----------
 
-Release 1.3 is release 1.2 with ECO 1, a functional change made on release 1.2's routed layout. Ports, pins, the
-outline, the timing budgets and BIST are unchanged. The integrator gets the differences below.
+Release 1.4 is a new layout of the block at release 1.2's outline, pins and port budgets, so the footprint and
+the pin plan do not change. The integrator gets the differences below against release 1.3.
 
 =============  ====================================================================================================
-item           release 1.3 against release 1.2
+item           release 1.4 against release 1.3
 =============  ====================================================================================================
-status record  Word 0, bits 63:32, carry the bytes under the match records of the last pass 2, where release 1.2
-               gave 0 (*Interface of the long-range match preprocessor*, Token port).
-netlist        Release 1.2's netlist plus the count, its adder and the terms into ``held_data[63:32]``. Every
-               register keeps its name. The new flops are ``u_resolve.u_tail.match_bytes[31:0]``, escaped in the
-               netlist as the other flop names are (``u_resolve.u_tail.match_bytes[0]$_SDFFE_PP0P_``).
-scan chains    32 more flops, each stitched into the chain that passes nearest it. The package's scan
-               description lists them, and the ECO 1 run record gives the chain lengths. The chain table under Scan
-               below is release 1.2's.
-views          Written from the ECO layout at the frozen outline and pins. ``make eco-views`` writes them into
-               ``build/eco1/flow/views``.
+function       Unchanged. The match coverage field of status word 0, which release 1.3 added by ECO 1, is now part
+               of the RTL.
+layout         Rebuilt from synthesis to GDS: every cell, wire and the clock tree are new. The outline, the pin
+               names, layers, places and order on each edge are release 1.2's, which the views check compares.
+spare cells    77 clusters of 20 cells (``spare_c<N>_*``), FIXED and dont-touch, with every input on the cluster's
+               TIELO and no output connected (specification, section Spare cells). Their supplies are joined to
+               the block's rails. They add 1,540 cells and 194.2 um2.
+netlist        New cell and net names for everything that synthesis or the layout made. Registers keep their RTL
+               names. The spare cells appear in the netlist with their tie nets.
+scan chains    16 chains of new lengths (below). The 154 spare flops are on no chain. The scan description lists
+               each as a ``hold`` record, a flop whose scan enable and scan input are tied low and whose output
+               holds a constant.
+views          Written from the new layout: GDS, LEF, timing views, netlist, SPEF, constraints of each mode, and
+               the scan and BIST descriptions.
 =============  ====================================================================================================
 
 Views

@@ -610,7 +610,7 @@ takes the flops of one clock net (the root or a clock gate's output) in a row, s
 between branches of the tree only where the chain moves on to the next net. The kit's scan flop has only an
 inverted output, so the chains invert between stages. Clock gates are the kit's ICG behind a wrapper, with the test enable
 driven by ``scan_en`` or ``test_mode``. The scan ports stand in the RTL with ``scan_out`` tied low and are
-listed as inserted.
+listed as inserted. The spare flops (section Spare cells) are on no chain.
 
 Clocking and modes
 ------------------
@@ -719,15 +719,21 @@ The routed repair holds the offset at SS within 26 ps before and 10 ps after the
 the whole branch. At -26 ps at SS the early bound of 30 ps at FF allows a branch up to 35 ps less wire, which a
 branch behind delay buffers can reach. A wire of length L on M5 into one buffer takes about 0.0017 L² + 0.045 L ps
 (L in um), which is 9 ps at 60 um, 21 ps at 100 um and 45 ps at 150 um, so the wire behind the last buffer is kept
-to 60 um, and the wire in front of it is counted when its tree net is chosen.
+to 60 um, and the wire in front of it is counted when its tree net is chosen. The figures are the Elmore delay
+r L (c L / 2 + C) of a wire with the platform's M5 values for estimates, r = 19.3 ohm/um and c = 0.1716 fF/um
+(``set_layer_rc`` in the ASAP7 platform's ``setRC.tcl`` of OpenROAD-flow-scripts), into C = 2.34 fF, the input of
+``BUFx12f_ASAP7_75t_SL`` in the SS library. The tree stage takes them from named settings. The extraction of the
+routed layout uses the platform's RC rules instead.
 
 The macros' clock pins face the channels between macro columns, where few tree buffers stand. The gates that face
 one channel within 60 um along it therefore share a channel buffer (BUFx12f in SLVT) between them, once any of
 them would hang more than 60 um of wire from the driver of its tree net. A longer channel gets a buffer for each
 such group. The tree stage hangs that buffer on the tree net, among the gates' own nets and one level above each,
 whose arrival plus the foretold wire and buffer delay brings the gates nearest their aim, 5 ps before the
-register mean, at SS and at FF alike. With both corners loaded in the flow, the late arrival stands for SS and
-the early one for FF. The macro's branch is then the tree down to that net, the channel buffer, at most 60 um of
+register mean, at SS and at FF alike. That net gets a BUFx12f driver when its own is smaller than BUFx6: in the
+first layout with spare cells, three channel buffers hung on one BUFx2, whose net reached 36 fF and a slew of
+201 ps at SS, and its whole branch came 75 ps late. With both corners loaded in the flow, the late arrival stands
+for SS and the early one for FF. The macro's branch is then the tree down to that net, the channel buffer, at most 60 um of
 wire, the gate, and the macro's own buffer, and the routed repair leaves the channel buffer in place. The routed
 repair judges each macro on its early arrival as well, and the project's clock check holds the bound at both
 corners on the final layout.
@@ -791,13 +797,35 @@ pin.
 
 Hold is repaired once the tree is balanced, after global routing, to a margin of 4 ps. The margin covers the
 drop of hold slack from global routing to the extracted routed layout, which on release 1.0's ends within 25 ps
-of failing was 0.2 ps at the median, 3.9 ps at the first percentile and 9.0 ps at most at FF (3.9 ps at SS). The
-repair on the routed layout mends every end within 6 ps of failing, to 7 ps. On release 1.1's layout the
-sign-off read FF hold below the flow's routed figure by 0.5 ps at the median, 2.8 ps at the first percentile and
-5.8 ps at most at macro and scan inputs, because its extraction gives the wires about 7% less capacitance (run
-record Hold margin of the routed repair), so an end that the flow reads at 6 ps keeps its hold in sign-off. No hold repair runs after the clock tree, since its
-placement estimates come before the branches, port registers and macros are balanced: in release 1.0 that repair
-left 10,317 of the final 16,402 hold buffers. Every repair mends only ends that miss their margin.
+of failing was 0.2 ps at the median, 3.9 ps at the first percentile and 9.0 ps at most at FF (3.9 ps at SS). No
+hold repair runs after the clock tree, since its placement estimates come before the branches, port registers and
+macros are balanced: in release 1.0 that repair left 10,317 of the final 16,402 hold buffers. Every repair mends
+only ends that miss their margin.
+
+The port delays count from the register nearest the mean clock arrival, which the constraints pick when they are
+read. The repair after global routing and the routed repair therefore read the project's constraints again on
+their own wires. The stage's saved constraints keep the register picked on placement estimates before the tree
+was balanced, which put the input ends up to 13 ps from where the routed wires put them.
+
+The repair on the routed layout takes each class of end in turn, with a floor and a margin: an end within its
+floor of failing is mended to its margin. The sign-off reads FF hold on its own extraction, which gives the wires
+about 7% less capacitance, so each floor stands above the largest gap of its class between the two readings
+(``make hold-gap``). An end that the flow reads at its floor then keeps its hold in sign-off. A class whose gap
+reaches its floor takes a higher one.
+
+=======================  =====  ======  ================================================
+class                    floor  margin  largest gap, flow less sign-off, at FF (run s3)
+=======================  =====  ======  ================================================
+input ports              5 ps   6 ps    3.0 ps
+scan inputs              7 ps   8 ps    4.5 ps
+macro inputs             8 ps   9 ps    6.2 ps
+registers, one leaf      11 ps  12 ps   0.6 ps
+registers across leaves  11 ps  12 ps   10.3 ps, at a collar's ``compare_next``; 6.0 ps elsewhere
+=======================  =====  ======  ================================================
+
+The registers' largest gap lies at the collars' ``compare_next`` registers, which the ``func`` mode's case value
+of ``bist_mode`` makes faster in sign-off than in the flow, whose constraints leave the test pins free. The two
+register classes share one repair, so both take the floor of 11 ps.
 
 Match coverage
 --------------
