@@ -249,7 +249,8 @@ class BucketReadTest(unittest.TestCase):
 class CaseTest(unittest.TestCase):
     def test_cases_match_the_model(self):
         lanes = model.lanes_from_package()
-        names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+        # views holds the frozen pin table of the views check, which the model does not write
+        names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)) and name != "views")
         self.assertEqual(set(names), set(make_cases.MAKERS))
         for name in names:
             with self.subTest(case=name):
