@@ -285,3 +285,41 @@ The block draws an estimated 154.2 mW on the workload at SS, of which 88.0 mW ar
 (release run of release 1.2). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
+
+Known weaknesses
+----------------
+
+These are known, listed with their causes, and not fixed in release 1.4. The run records named give the readings.
+
+* ``m_axi_arready`` still takes one hold buffer after global routing. Its first cause, the stale port reference of
+  the repairs, is fixed, but the global routes read the read-address slice's leaves 8 to 18 ps after the register
+  mean where the routed layout has about 3 ps, and the derate on the two clock paths takes about 21 ps of a data
+  path of about 50 ps (run record Release 1.4).
+* The clusters are 77, above the 40 to 60 that the plan expected, since the reach of 30 um takes them on this
+  floorplan (specification, section Spare cells). Spare flops at the outer ends of the bucket-cache and sketch
+  channels hang up to 88 um of wire on their leaf, because no register stands nearer.
+* The scan checks know spare flops by the ``spare_`` prefix alone, and accept a scan enable or scan input on any
+  net that a TIELO drives; only the spare check holds each input to its own cluster's tie. The spare check also
+  fails a tie net that loads any cell but its own cluster's spares.
+* The slack table reads the flow's extraction, not the sign-off's, takes only the worst path to each end, and
+  measures reach to the nearest cluster, whatever cells it has left.
+* A count bit of the match coverage from 17 up, stuck at 0, survives the bench, since no run's sum reaches 131,072,
+  as with the record counters' upper halves. The sign-off allows 12 bench runs, so ``review_carry`` runs at the end
+  of the run with seed 10.
+* Four mutants survive: two need segments of 128 MiB and 256 MiB, which no bench run can feed in its time, one in
+  control cannot act below the 4 GiB segment limit, and one holds ``scan_en`` at 0 in the collars' test enable,
+  which acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is. These are
+  shown by reasoning and not proved.
+* A gated macro holds its last read data, where the model gives x after an edge with ``ce_in`` low, so a read used
+  a cycle late no longer fails the bench. The collar assertion checks the gate's wiring, and the sign-off's
+  clock-gating check its timing.
+* The case ``review_staging`` is placed to the cycle and must be placed again after a change of the pass 1
+  pipeline.
+* In the package, the LEF abstract's size is the bounding box, since the kit's technology LEF defines no overlap
+  layer, and its obstructions leave the notch free. The timing views model the ``func`` mode alone. The capture
+  values of the scan description are compared but not simulated, and its shift period is not checked, since the
+  simulation has no delays.
+* A real memory layout must keep the clock pin where the abstract model has it, since the channel buffers stand
+  beside it.
+* Global routing ends with gcell edges over their adjusted capacity (183 on run s3), most at the DRAM read-data
+  pins on the south edge on release 1.1's layout; detailed routing ends with no violation.

@@ -969,6 +969,31 @@ and its own output drives the next flop's scan input, and its scan enable moves 
 again from the netlist, and the chain's shift simulation is run on it. The spare's clock already sits on a leaf
 near it, so the hop to and from it is timed like any other shift path.
 
+ECO 1's single OR2 cost 28.8 ps at SS on such a path, so a metal-only fix that puts a spare gate in series
+cannot reach an end with less setup slack than about 30 ps. ``make slack-table`` gives the worst setup slack at SS
+on the final layout by kind of path, by unit and by region, with the count of ends under 30 ps and their farthest
+distance from a cluster. On the layout of run s4 (flow extraction) the families below have such ends, and a fix
+on them needs a change of the base layers, or must add its gate beside the path rather than in it.
+
+=============================================  ===========  ================
+family, by unit of start and end               worst slack  ends under 30 ps
+=============================================  ===========  ================
+sketch to sketch, with its macro addresses     2.7 ps       13
+hash lanes to hash lanes                       4.5 ps       37
+verifier to verifier                           7.5 ps       188
+index to index, with the bucket macros         7.7 ps       48
+DRAM input ports to the AXI master             9.8 ps       30
+span resolver to span resolver                 11.9 ps      26
+verifier to a test pin                         22.6 ps      1
+span resolver to verifier                      28.4 ps      1
+sketch to index                                28.9 ps      1
+=============================================  ===========  ================
+
+By kind of path, these ends are register to macro (14 ends, worst 2.7 ps), register to register (292, 4.5 ps),
+macro to register (5, 8.0 ps), input port to register (30, 9.8 ps), register to clock gate enable (3, 16.9 ps) and
+register to output port (1, 22.6 ps). Every other family, among them the token and stream ports, the
+configuration and status logic, BIST and the reset, has 30 ps or more on every end.
+
 ``make spares`` checks the final layout against the list: every cell present, with its master, place and
 orientation, FIXED and dont-touch, every input on its cluster's tie net driven by the cluster's TIELO alone, no
 output with a load, no spare that the list lacks, and the largest distance from a placed standard cell's centre
