@@ -471,6 +471,66 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 25 at the incremental route, 2 edges left
      - 0
      - 53,961
+   * - s0
+     - ECO 1 folded (ca9e007), release 1.3's flow
+     - 117,514
+     - GDS; sign-off slack (h_hold baseline)
+     - +8.1 (sign-off +17.2)
+     - 0
+     - +7.0 fast (sign-off -0.5 fast, fails)
+     - 403
+     - 0
+     - 53,949
+   * - h2
+     - s0 with hold classes, fresh port reference, whole-leaf balancing (a30e7ec)
+     - 117,514
+     - GDS, sign-off slack, hold gap, clock check
+     - sign-off +12.6
+     - 0
+     - sign-off +4.8 fast
+     - 279
+     - 0
+     - 54,032
+   * - s1
+     - s0 with spare clusters
+     - 117,514
+     - GDS, spare and floorplan checks, clock check (fails)
+     - +4.5
+     - 0
+     - +7.1 fast
+     - not read
+     - 0
+     - not read
+   * - s2
+     - s1 with the channel buffers' drivers sized (0454cab)
+     - 117,514
+     - GDS, clock check
+     - +1.9
+     - 0
+     - +7.0 fast
+     - not read
+     - 0
+     - not read
+   * - s3
+     - s2 merged with h2 (8ac58fb and 6fd9553)
+     - 117,514
+     - GDS, sign-off slack, hold gap, slack table
+     - +2.7 (sign-off +9.0)
+     - 0
+     - +6.6 fast (sign-off +4.3 fast)
+     - 183
+     - 0
+     - 54,138
+   * - s4
+     - s3 with the registers' hold floor at 11 ps (c884dcb)
+     - 117,514
+     - GDS, views and their check, slack table
+     - +2.7
+     - 0
+     - +6.6 fast
+     - 183
+     - 0
+     - 54,128
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -518,3 +578,6 @@ Records
   macro clock branches, hold buffers and hold gap measured on its layout.
 * ``r16_eco1.rst``: ECO 1 on release 1.2's final layout, runs e1 to e3, and the release run of release 1.3 from a
   clean clone, which wrote ``signoff.csv`` for both configurations.
+* ``r17_release.rst``: release 1.4, the fold of ECO 1, the spare cells, the channel buffers' drivers, the hold
+  classes, the port reference and ``m_axi_arready``, the port-register spread, runs s0 to s4 and h2, and the release
+  run from a clean clone.
