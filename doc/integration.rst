@@ -174,7 +174,7 @@ Scan
 ~~~~
 
 The shift clock is ``clk`` at 100 MHz (10 ns), and every chain flop captures on its rising edge. Scan has 16 chains
-from ``scan_in[i]`` to ``scan_out[i]``, 27,299 flops in all. Every flop is a scan flop whose output is inverted, so
+from ``scan_in[i]`` to ``scan_out[i]``, 27,331 flops in all. Every flop is a scan flop whose output is inverted, so
 a chain passes the data through an odd or an even number of inversions, given as the parity below: with parity 1,
 ``scan_out`` shows the complement of what entered ``scan_in``. Clock gates take ``scan_en`` or ``test_mode`` as
 their test enable, so every gate is open while shifting.
@@ -191,28 +191,28 @@ pin            shift  capture
 ``rst_n`` is registered inside the block and does not affect shifting. In capture, ``test_mode`` keeps the clock
 gates open with ``scan_en`` at 0. The capture values are read by the scan bench but not simulated.
 
-=====  =====  ======  ==================================================================  ==================================================================
-chain  flops  parity  first flop, next to ``scan_in``                                     last flop, next to ``scan_out``
-=====  =====  ======  ==================================================================  ==================================================================
-0      1707   1       ``u_index.g_bucket[1].u_bucket_ram.collar_cmd[7]$_DFF_P_``          ``u_index.u_lookup.u_order.g_entry[10].entry_payload[47]$_DFF_P_``
-1      1706   0       ``u_ctrl.entry_data[1][76]$_DFFE_PP_``                              ``u_index.u_lookup.u_order.g_entry[1].entry_payload[2]$_DFF_P_``
-2      1706   0       ``u_ctrl.entry_data[1][22]$_DFFE_PP_``                              ``u_ctrl.entry_keep[1][14]$_DFFE_PP_``
-3      1706   0       ``u_hist.ha_hash[47]$_DFFE_PP_``                                    ``u_index.base_low[9]$_DFF_P_``
-4      1707   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[2]$_DFF_P_``         ``u_verify.u_delay_line.read_beat[11]$_SDFFE_PP0P_``
-5      1706   0       ``u_index.u_insert.compare_op[46]$_DFF_P_``                         ``u_index.u_writeout.u_waiting.g_entry[1].entry_data[7]$_DFF_P_``
-6      1706   0       ``u_index.u_lookup.u_order.g_entry[13].entry_payload[43]$_DFF_P_``  ``u_verify.g_pool[0].u_pool_ram.collar_cmd[3]$_DFF_P_``
-7      1706   0       ``u_index.base_high[4]$_DFF_P_``                                    ``u_index.u_writeout.g_request[0].request_entry[19]$_DFF_P_``
-8      1707   1       ``u_verify.u_line_fetch.fetch_need[4][15]$_DFFE_PP_``               ``u_verify.u_delay_line.write_beat[2]$_DFFE_PP_``
-9      1706   0       ``u_resolve.tok_data[20]$_DFFE_PP_``                                ``u_hist.ha_frontier[14]$_SDFF_PP0_``
-10     1706   0       ``u_index.u_writeout.u_waiting.g_entry[0].entry_data[19]$_DFF_P_``  ``u_verify.u_delay_line.queue_data[0][127]$_DFFE_PP_``
-11     1706   0       ``u_verify.g_track[0].u_comparator.cur_line[65]$_DFF_P_``           ``u_axi.u_aw.out_data[29]$_DFFE_PP_``
-12     1706   0       ``u_index.u_lookup.s3_pos[21]$_DFF_P_``                             ``u_verify.pending_index[27][1]$_DFFE_PP_``
-13     1706   0       ``u_verify.g_track[1].u_comparator.next_line[96]$_DFF_P_``          ``u_verify.g_track[0].u_comparator.equal_mask[2]$_DFFE_PP_``
-14     1706   0       ``u_verify.u_line_pool.slot_tag[211][2]$_DFFE_PP_``                 ``u_verify.g_track[2].u_comparator.piece_entry[0][20]$_DFFE_PP_``
-15     1706   0       ``u_verify.u_line_pool.slot_tag[185][2]$_DFFE_PP_``                 ``u_axi.u_w.out_data[217]$_DFFE_PP_``
-=====  =====  ======  ==================================================================  ==================================================================
+=====  =====  ======  =============================================================  ==================================================================
+chain  flops  parity  first flop, next to ``scan_in``                                last flop, next to ``scan_out``
+=====  =====  ======  =============================================================  ==================================================================
+0      1709   1       ``u_index.g_bucket[4].u_bucket_ram.collar_cmd[9]$_DFF_P_``     ``u_index.u_insert.g_input[0].input_entry[47]$_DFF_P_``
+1      1708   0       ``u_ctrl.entry_data[1][62]$_DFFE_PP_``                         ``u_index.u_lookup.fill_check[2]$_DFF_P_``
+2      1708   0       ``u_ctrl.entry_data[1][6]$_DFFE_PP_``                          ``u_hash.u_queue.g_entry[13].value[0]$_DFF_P_``
+3      1708   0       ``u_ctrl.entry_data[0][17]$_DFFE_PP_``                         ``u_hist.capture_word[6][21]$_DFF_P_``
+4      1709   1       ``u_index.g_bucket[10].u_bucket_ram.collar_cmd[7]$_DFF_P_``    ``u_index.u_writeout.u_waiting.g_entry[2].entry_data[20]$_DFF_P_``
+5      1708   0       ``u_index.g_bucket[15].u_bucket_ram.collar_cmd[3]$_DFF_P_``    ``u_hist.g_slot[3].stored_hash[10]$_DFF_P_``
+6      1708   0       ``u_index.capture_entry[89]$_DFF_P_``                          ``u_verify.u_delay_line.write_data[14]$_DFF_P_``
+7      1708   0       ``u_verify.u_line_fetch.rd_req_addr[39]$_DFFE_PP_``            ``u_index.u_lookup.rreq_addr[25]$_DFF_P_``
+8      1709   1       ``u_index.u_lookup.g_miss[12].miss_entry[1]$_DFF_P_``          ``u_index.u_lookup.u_order.g_entry[1].entry_pos[6]$_DFF_P_``
+9      1708   0       ``u_verify.u_line_fetch.entry_beat[0][17]$_DFFE_PP_``          ``u_hist.in_pos[2]$_DFF_P_``
+10     1708   0       ``u_hash.frontier[3]$_SDFFE_PP0P_``                            ``u_verify.u_delay_line.tl_rsp_data[80]$_DFF_P_``
+11     1708   0       ``u_verify.g_track[3].u_comparator.cur_line[160]$_DFF_P_``     ``u_index.u_writeout.g_request[0].request_entry[30]$_DFF_P_``
+12     1708   0       ``u_index.u_lookup.u_order.g_entry[7].entry_pos[15]$_DFF_P_``  ``u_verify.g_track[2].u_comparator.cur_line[181]$_DFF_P_``
+13     1708   0       ``u_verify.g_track[3].u_comparator.cur_line[115]$_DFF_P_``     ``u_resolve.u_trim.g_entry[3].stored_end[10]$_DFF_P_``
+14     1708   0       ``u_verify.u_line_pool.slot_tag[243][2]$_DFFE_PP_``            ``u_resolve.u_trim.g_entry[0].stored_start[2]$_DFF_P_``
+15     1708   0       ``u_verify.u_line_pool.slot_tag[214][2]$_DFFE_PP_``            ``u_axi.front_data[177]$_DFF_P_``
+=====  =====  ======  =============================================================  ==================================================================
 
-The flop names are those of the routed netlist, where they are escaped identifiers. The description also gives,
+The table is release 1.4's. The 154 spare flops are on no chain. The flop names are those of the routed netlist, where they are escaped identifiers. The description also gives,
 for each chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``,
 which are 0 on every chain.
 
