@@ -163,3 +163,52 @@ s4      s3 with registers' floor 11 ps                                          
 
 Setup and hold without "flow" are the sign-off's slack item in every mode (54 of 54 items passed on runs h2 and
 s3); the flow's own figures are from its final report.
+
+Release run
+-----------
+
+A clean clone of commit 0e1390f, with the locked files beside it and an empty ``HOME``, ran ``make signoff`` in
+1 h 37 min and ended with ``make signoff: every check passed`` and exit status 0. Its final DEF is equal byte for
+byte to run s4's. The whole sign-off gave
+
+.. code-block:: text
+
+   SIGNOFF PASS lrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=155.09 period_ns=0.709 setup_slack_ns=0.008987 hold_slack_ns=0.004281 ...
+
+and wrote ``runs/signoff.csv``. The rows of ``lrm_eco1``, which release 1.3's run wrote and which this run left
+standing, were taken out, since that configuration is no longer in the repository.
+
+=================================  ===========================================================================
+item                               release run
+=================================  ===========================================================================
+setup at SS, ``func``, ``bist``    +9.0 ps; TT +95.3 ps, FF +136.9 ps; ``shift`` +5.65 ns
+hold in every mode                 +4.3 ps at FF, +10.6 ps at TT, +12.8 ps at SS
+power, workload at SS              155.1 mW (estimate)
+static IR drop                     0.61% on VDD (3.85 mV), 0.60% on VSS
+DRC                                no violation; 283,812 markers in the 14 rules that stock blocks break
+mutants, coverage                  90% and 95% in control; 99.3% of lines, 99.3% of branches
+clock check                        port registers within 16.1 ps at SS and 15.6 ps at FF; macros -18.4 to
+                                   +4.0 ps at SS and -11.7 to +9.7 ps at FF
+floorplan check                    15 items; utilization 63.6%, SLVT 13.6%, chains 1,708 to 1,709
+spare check                        12 items; reach 28.3 um; both faults caught
+hold gap                           every class below its floor (3.0, 4.5, 6.2, 0.6 and 10.3 ps)
+equivalence, netlist checks        proved; ``SCAN SHIFT PASS: 16 chains, 1909 cycles, 154 held flops``, no unknown
+                                   control output after reset, BIST flags each of 42 planted faults
+views check                        32 items and the pin table, 1,007 pin shapes equal to release 1.2's
+hold buffers                       2,054 cells named ``hold*`` in the final DEF (1,239 BUFx2, 815 BUFx4)
+=================================  ===========================================================================
+
+``m_axi_arready`` on the release layout, read in the router with the sign-off's extraction and the ``func``
+constraints: FF hold +23.39 ps at ``u_axi.u_ar.out_valid``, and SS setup +12.94 ps at ``u_axi.u_ar.out_data[32]``,
+through one buffer after the port that the repair after global routing added:
+
+.. code-block:: text
+
+     1    0.66   11.72   33.07  764.16 ^ hold31741/Y (BUFx2_ASAP7_75t_R)
+
+Against release 1.2, whose two buffers there made the block's worst path (+4.6 ps), the handshake now carries one
+and stands 3.9 ps above the block's worst path, which is a register to sketch macro address path.
+
+What was not run: a hold repair on the ready inputs at their cause in the tree stage, a second DRC seed, and the
+whole sign-off of any working run other than the release run.

@@ -531,6 +531,16 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 183
      - 0
      - 54,128
+   * - release 1.4
+     - commit 0e1390f, clean clone, ``make signoff``
+     - 117,514
+     - GDS, views, whole sign-off, own checks
+     - +2.7 (as s4; sign-off +9.0)
+     - 0
+     - +6.6 fast (sign-off +4.3 fast, +12.8 slow)
+     - 183
+     - 0
+     - 54,128
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
