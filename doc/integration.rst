@@ -281,8 +281,8 @@ Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF on every port.
 Power
 -----
 
-The block draws an estimated 154.2 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
-(release run of release 1.2). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
+The block draws an estimated 155.1 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
+(release run of release 1.4). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
 
