@@ -955,8 +955,8 @@ Clusters are placed by ``flow/spares.tcl`` after the power grid is defined and b
 row sites found by query, as FIXED, with their supplies connected and their tie nets dont-touch. Each name gives
 the cluster (``spare_c17_nand2_1``, ``spare_c17_tielo``). Outputs are left without a net. The insertion lists
 every cell with its master, place, orientation and input nets in ``spares.txt`` of the results folder. The spare
-flops take ``clk`` at creation, so that the placed layout has no unclocked register, and stay out of the scan
-swap and the stitch by their name. The tree stage takes them off the clock before the tree is built, hangs each
+flops take ``clk`` at creation, so that the placed layout has no unclocked register. They are created after
+the scan swap, and the stitch leaves them out by their name. The tree stage takes them off the clock before the tree is built, hangs each
 on the nearest ungated leaf net after it, at most two a leaf, and only then marks every spare dont-touch. They
 are left out of the tree stage's mean register latency and of every balance step.
 
