@@ -90,6 +90,17 @@ figure = "bench_lanes"
 min = 8
 max = 16
 
+# throughput on repeated data: a segment of at least 256 KiB made of one 4 KiB block repeated, at 300 cycles
+# of DRAM latency, takes 2N/lanes cycles plus the same drain
+[[goal]]
+figure = "repeat_drain_cycles"
+value = "bench_repeat_segment_cycles - 2.0 * bench_repeat_segment_bytes / bench_lanes"
+max = 4096
+
+[[goal]]
+figure = "bench_repeat_segment_bytes"
+min = 262144
+
 # outline frozen with the RTL: 398.952 x 249.480 um, notch included
 [[goal]]
 figure = "die_area_um2"
