@@ -9,7 +9,7 @@ include mk/model.mk
 include mk/netlist_checks.mk
 include mk/spares.mk
 
-.PHONY: all ci spares-ci model-test cases-check signoff-ci check-floorplan check-flow check-clock macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
+.PHONY: all ci spares-ci model-test cases-check signoff-ci check-floorplan check-flow check-clock check-constraints macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -49,6 +49,22 @@ check-clock: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	else \
 	  exit 1; \
 	fi
+
+# every register clocked and every end constrained in each mode, and the macros' derate on their input checks
+CONSTRAINT_MODES := func shift bist
+
+# It runs in OpenROAD's own timer, which passes no clock through a gate whose test enable is held at 1, as
+# sign-off's timer does.
+check-constraints: $(FLOW_RESULTS)/$(CHECK_STAGE).def
+	@status=0; \
+	for mode in $(CONSTRAINT_MODES); do \
+	  $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath scripts/check_constraints.tcl) CORNERS=slow \
+	    CHECK_DEF=$(abspath $<) CHECK_MODE=$$mode CHECK_SDC=$(abspath constraints/lrm_$$mode.sdc) \
+	    RUN_LOG_NAME_STEM=$(CHECK_STAGE)_constraints_$$mode \
+	    > /dev/null 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL|constraint check)" $(FLOW_BUILD)/logs/asap7/lrm/base/$(CHECK_STAGE)_constraints_$$mode.log || status=1; \
+	done; \
+	exit $$status
 
 # each macro's clock branch and the mean branch of its registers, in cell and wire delay, at each corner
 macro-branches: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
@@ -104,7 +120,7 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check route check-flow check-clock early check-floorplan spares-ci equiv-ci netlist-checks signoff-ci
+ci: model-test cases-check route check-flow check-clock check-constraints early check-floorplan spares-ci equiv-ci netlist-checks signoff-ci
 
 # the spare check on the last stage that the integration run reaches
 spares-ci: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
@@ -120,7 +136,7 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
 	signoff run signoff/lrm.toml -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory check-flow check-clock check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-flow check-clock check-constraints check-floorplan || status=1; \
 	$(MAKE) --no-print-directory spares spares-faults slack-table || status=1; \
 	$(MAKE) --no-print-directory hold-gap || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \

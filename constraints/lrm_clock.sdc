@@ -6,6 +6,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the macros have a typical view only, so they get twice the derate of the cells
+# The macros have a typical view only, so their delays get twice the derate of the cells. The checks at their
+# inputs grow by the same 10%, from 50 to 55 ps of setup and of hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram*}]

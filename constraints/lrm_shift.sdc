@@ -6,13 +6,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the macros have a typical view only, so they get twice the derate of the cells
+# The macros have a typical view only, so their delays get twice the derate of the cells. The checks at their
+# inputs grow by the same 10%, from 50 to 55 ps of setup and of hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram*}]
-
-# scan shift from the tester
-set_case_analysis 1 [get_ports test_mode] ;# every clock gate stays open
-set_case_analysis 1 [get_ports scan_en] ;# flops shift from their scan inputs
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram*}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -20,7 +19,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port at the tester's budget
+# Every port at the tester's budget. Scan enable and test mode are ports here, not constants, so that the clock
+# passes every gate and the shift paths and test enables behind the gates are timed.
 set tester_in [get_ports -filter "direction == input" {rst_n s_axis_* m_axi_* tok_ready test_mode scan_en scan_in* bist_*}]
 set_input_delay {*}$outside -max 4000 $tester_in
 set_input_delay {*}$outside -min 0 $tester_in

@@ -131,8 +131,9 @@ results of the index are in the specification, section Protocol model checking.
      - Clock gates with the test enable held at 1 pass no clock in the flow's timer, so shift hold is not
        repaired.
      - minor
-     - The flow repairs with the test enables free, and only the sign-off modes hold them by case analysis.
-     - sign-off in ``shift`` mode, scan shift simulation
+     - The flow repairs with the test enables free. The ``shift`` mode leaves them free too and times them as
+       ports at 4 ns, so the clock passes every gate there.
+     - sign-off in ``shift`` mode, ``make check-constraints``, scan shift simulation
    * - 20
      - ``LANES`` of 14 or 15 needs an input gearbox.
      - minor

@@ -125,7 +125,8 @@ Estimates
 
 Every timing figure of the block, the timing views, the sign-off's setup, hold and port figures, and the power
 and IR-drop figures rest on the abstract SRAM models, which have one typical view, and are estimates. The macros
-are timed with twice the cells' derate for that reason.
+are timed with twice the cells' derate for that reason, on their delays and on the setup and hold checks at
+their inputs, in every mode.
 
 Outline and pins
 ----------------
@@ -159,7 +160,7 @@ Modes and test pins
 mode    clock           pins held                                        use
 ======  ==============  ===============================================  =============================
 func    709 ps          ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0  operation
-shift   10 ns           ``test_mode`` 1, ``scan_en`` 1                    scan load and unload
+shift   10 ns           none (all timed as ports at 4 ns)                scan load, unload and capture
 bist    709 ps          ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0  memory BIST from the pins
 ======  ==============  ===============================================  =============================
 

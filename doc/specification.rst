@@ -637,12 +637,15 @@ mode   period    held by case analysis                              timed
 =====  ========  =================================================  ======================================
 func   709 ps    ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0    functional paths and BIST runs started
                                                                     by a configuration beat
-shift  10 ns     ``test_mode`` 1, ``scan_en`` 1                     scan chains
+shift  10 ns     none (test pins timed as ports)                    scan chains, capture, test enables
 bist   709 ps    ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0    controller, collars, macros, flags
 =====  ========  =================================================  ======================================
 
-The flow repairs timing with ``scan_en`` and ``test_mode`` left free, so that shift paths through clock gates get
-hold repair. Only the sign-off modes hold them by case analysis.
+A clock gate whose test enable is held at 1 passes no clock in the timer, so the ``shift`` mode leaves
+``scan_en`` and ``test_mode`` free and times them as ports, 4 ns outside the block like every other port at the
+10 ns clock. The clock then passes every gate, and the shift and capture paths of the gated registers and the
+test enables' own trees are timed. The flow repairs timing with the two pins free as well, so that these paths
+also get hold repair at the functional clock.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -746,8 +749,9 @@ Timing budgets
 --------------
 
 Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. Setup uncertainty is 21 ps and hold
-uncertainty 8 ps, so a full cycle leaves 688 ps. The kit macros have typical-only views, so their timing carries
-a further 10%, and every figure that rests on them is an estimate.
+uncertainty 8 ps, so a full cycle leaves 688 ps. The kit macros have typical-only views, so in every mode their
+delays and the setup and hold checks at their inputs carry a further 10%, and every figure that rests on them is
+an estimate.
 
 .. list-table::
    :header-rows: 1
