@@ -525,7 +525,9 @@ Error bits are sticky until reset or a BIST run.
        valid flag.
    * - pass 2 start (opcode 2)
      - Waits for idle, then opens a segment and clears the status counters and the pass 1 valid flag. Sets error
-       bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run.
+       bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run. The
+       record of tags holds one bit for each of the 256 tags, set when a pass 1 of that tag completes and
+       cleared by the pass 2 start, so any of several pass 1 segments may be followed by its pass 2.
    * - status request (opcode 3)
      - Waits for idle and for every earlier record, then emits a status record.
    * - BIST run (opcode 4)
@@ -565,10 +567,11 @@ Two cycles of the minimum pass through the reset stages, and the rest cover the 
 port's far side and the LZ stage's input together with the engine, as AXI4 requires. Reset is tested at this
 length.
 
-Reset clears every functional state: the pass sequencing, the pass 1 valid flag and its tag, the error bits, the
-status counters, the BIST flags and results, the skid buffers and every queue. After ``rst_n`` rises the clear
-sweep writes zeros into the sketch, the write-combining buffer and the bucket cache in 256 cycles, and
-``s_axis_tready`` stays low until the sweep has ended, more than 256 cycles after ``rst_n`` rises.
+Reset clears every functional state: the pass sequencing, the pass 1 valid flag and the record of tags whose
+pass 1 has completed, the error bits, the status counters, the BIST flags and results, the skid buffers and every
+queue. After ``rst_n`` rises the clear sweep writes zeros into the sketch, the write-combining buffer and the
+bucket cache in 256 cycles, and ``s_axis_tready`` stays low until the sweep has ended, more than 256 cycles after
+``rst_n`` rises.
 A beat offered in the first cycle after reset waits, with ``s_axis_tvalid`` held, until the sweep ends.
 
 Reset abandons the work in flight. Records not yet taken are lost, and DRAM writes in flight may or may not have

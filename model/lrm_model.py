@@ -454,7 +454,7 @@ class Engine:
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(SKETCH_ROWS)]
         self.errors = 0
         self.pass1_valid = False
-        self.pass1_tag = 0
+        self.pass1_tags = set()
         self.last_tag = 0
         self.counters = [0, 0, 0, 0]
         self.match_bytes = 0
@@ -493,10 +493,11 @@ class Engine:
             self.last_tag = config.tag
             self.segment = bytearray()
             if opcode == OP_PASS2:
-                self.pass2_matched = self.pass1_valid and self.pass1_tag == config.tag
+                self.pass2_matched = config.tag in self.pass1_tags
                 if not self.pass2_matched:
                     self.error(ERROR_PASS2_WITHOUT_PASS1)
                 self.pass1_valid = False
+                self.pass1_tags = set()
                 self.counters = [0, 0, 0, 0]
                 self.match_bytes = 0
         elif opcode == OP_STATUS:
@@ -563,7 +564,7 @@ class Engine:
         for slot in sorted(buffer):
             write_out(*buffer[slot])
         self.pass1_valid = True
-        self.pass1_tag = config.tag
+        self.pass1_tags.add(config.tag)
         self.segments.append({"pass": 1, "data": data, "config": config, "anchors": anchors,
                               "writeouts": writeouts})
 

@@ -136,7 +136,6 @@ module lrm_ctrl (
   logic       bist_hold;
   logic       presweep_done;
   logic       pass1_valid;
-  logic [7:0] pass1_tag;
   logic       idle;
   logic       execute;
   logic       tag_mismatch;
@@ -153,10 +152,21 @@ module lrm_ctrl (
   logic       sweep_active_next;
   logic       beat_load;
 
+  // tags whose pass 1 has completed
+  logic [255:0] pass1_tags;
+  logic [1:0]   entry_tag_recorded;
+
+  // the tag is looked up for both entries, so that only the result waits for read_entry
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      entry_tag_recorded[i] = pass1_tags[entry_data[i][15:8]];
+    end
+  end
+
   assign bist_hold = bist_wait | bist_busy;
   assign idle = ~pass1_running & ~pass2_running & ~sweep_active & ~status_wait & ~clear_wait & ~bist_hold;
   assign execute = head_valid & head_user & ~in_segment & opcode_known & idle;
-  assign tag_mismatch = ~pass1_valid | (pass1_tag != head_data[15:8]);
+  assign tag_mismatch = ~entry_tag_recorded[read_entry];
 
   assign start_pass1 = execute & (opcode == OP_PASS1);
   assign start_pass2 = execute & (opcode == OP_PASS2) & (~tag_mismatch | presweep_done);
@@ -247,9 +257,12 @@ module lrm_ctrl (
     end
   end
 
+  // cleared by the pass 2 start
   always_ff @(posedge clk) begin
-    if (pass1_running & p1_done) begin
-      pass1_tag <= cfg_tag;
+    if (rst | start_pass2) begin
+      pass1_tags <= '0;
+    end else if (pass1_running & p1_done) begin
+      pass1_tags[cfg_tag] <= 1'b1;
     end
   end
 
