@@ -239,8 +239,11 @@ clear sweep                                       256 cycles from cycle 2,571
 ``bist_sel`` to ``bist_flag``                     2 cycles, and a ``bist_sel`` of 42 or more shows 0
 ================================================  =============================================================================
 
-The card must hold the input stream and let every DRAM transfer complete before a pin-started run. A BIST
-configuration beat (opcode 4) starts a run as well when the engine is idle.
+The card must hold the input stream and let every DRAM transfer complete before a pin-started run, and keep
+``tok_ready`` high during a run started inside a segment, since the pass can still present words that the
+functional reset at the end of the run would withdraw. A start edge that comes while a word waits in the span
+resolver or on the token port is held, and cycle 1 is then the edge after the one that transfers the last word.
+A BIST configuration beat (opcode 4) starts a run as well when the engine is idle and the token port has drained.
 
 The same flags reach the status record. A configuration beat with opcode 3 requests it, and it leaves on the token
 port as a record of two words, after every record of earlier beats. Word 0 bits 1:0 are 11, bit 3 is BIST done,

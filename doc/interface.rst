@@ -290,8 +290,9 @@ responses of different IDs in any order.
 Token port
 ----------
 
-A word is transferred in a cycle in which ``tok_valid`` and ``tok_ready`` are both high. While ``tok_valid`` is
-high and ``tok_ready`` low, ``tok_data`` holds its value. The two low bits of the first word of a record give its
+A word is transferred in a cycle in which ``tok_valid`` and ``tok_ready`` are both high. Once high, ``tok_valid``
+stays high until the word is taken, and only ``rst_n`` lowers it. While ``tok_valid`` is high and ``tok_ready``
+low, ``tok_data`` holds its value. The two low bits of the first word of a record give its
 kind.
 
 .. list-table:: Literal record, 1 + ceil(max(L - 13, 0) / 16) words
@@ -407,7 +408,8 @@ Test pins
 ---------
 
 ``bist_mode`` and ``bist_start`` are registered. A rising level of ``bist_start`` while ``bist_mode`` is 1
-starts a run if none is running, and a start during a run is ignored. ``bist_done`` and ``bist_pass`` fall when a
+starts a run if none is running, and a start during a run is ignored. While a word waits in the span resolver or
+on the token port, the start is held until the word has been taken. ``bist_done`` and ``bist_pass`` fall when a
 run starts and are valid from the end of the run until the next start or reset. ``bist_flag`` shows the flag
 selected by ``bist_sel`` two cycles after ``bist_sel`` changes, and a ``bist_sel`` of 42 or more shows 0.
 
@@ -461,13 +463,16 @@ it changes only timing.
      - Outside a segment it waits until the earlier work has completed. Inside a segment it is dropped with
        error bit 1 and the segment goes on.
    * - BIST configuration beat and traffic
-     - It waits until the engine is idle, closes the input until the run has ended, and ends with a functional
-       reset and the clear sweep. The flags and results stay.
+     - It waits until the engine is idle and no word waits on the token port, so every record of an earlier beat
+       reaches the LZ stage before the run. It closes the input until the run has ended, and ends with a
+       functional reset and the clear sweep. The flags and results stay.
    * - ``bist_start`` and traffic
-     - The run takes the macros at once and its flags are correct, but the functional state is lost. The card
-       raises ``bist_mode`` only with the input stream held and no DRAM transfer of the engine outstanding.
-       The run ends with a functional reset and the clear sweep, after which the host starts again from a clear
-       index.
+     - The run starts once no word waits in the span resolver or on the token port. It then takes the macros and
+       its flags are correct, but the functional state is lost. The card raises ``bist_mode`` only with the
+       input stream held and no DRAM transfer of the engine outstanding, and keeps ``tok_ready`` high during a
+       run started inside a segment, because the pass can still present words that the functional reset at
+       the end of the run would otherwise withdraw. The run ends with a functional reset and the clear sweep,
+       after which the host starts again from a clear index.
    * - reset during traffic
      - From the cycle after ``rst_n`` is first sampled low, ``s_axis_tready`` is low, no AXI valid is raised
        and ``tok_valid`` is low. Work in flight is lost, DRAM keeps what it has taken, and the card resets the

@@ -531,7 +531,8 @@ Error bits are sticky until reset or a BIST run.
    * - status request (opcode 3)
      - Waits for idle and for every earlier record, then emits a status record.
    * - BIST run (opcode 4)
-     - Waits for idle, then runs March C- on all 42 macros, ends with a functional reset and the clear sweep.
+     - Waits for idle and until no word waits in the span resolver or on the token port, then runs March C- on
+       all 42 macros, ends with a functional reset and the clear sweep.
    * - clear index (opcode 5)
      - Waits for idle, then writes 2^B zero lines from the index base, one write each, and completes when every
        response has returned.
@@ -579,7 +580,8 @@ landed, so after a reset during pass 1 the host clears the index region or uses 
 pass 1. DRAM itself is not reset.
 
 The end of a BIST run raises the same functional reset internally. It clears everything listed above except the
-BIST flags and results, then runs the clear sweep.
+BIST flags and results, then runs the clear sweep. A run therefore starts only when no word waits in the span
+resolver or on the token port, so that every record of an earlier beat reaches the LZ stage before the reset.
 
 Memory BIST and scan
 --------------------

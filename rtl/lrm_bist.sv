@@ -9,6 +9,7 @@ module lrm_bist (
   output logic bist_pass,
   output logic bist_flag,
   input  logic bist_req,
+  input  logic tok_drained,
   output logic bist_busy,
   output logic func_reset_req,
   output logic bist_active_g0,
@@ -49,6 +50,8 @@ module lrm_bist (
   logic       start_pin;
   logic       start_last;
   logic [5:0] sel_pin;
+  logic       pin_edge;
+  logic       pin_pending;
 
   logic       launch;
   logic       down;
@@ -73,7 +76,20 @@ module lrm_bist (
     sel_pin <= bist_sel;
   end
 
-  assign launch = (state == IDLE) & (bist_req | (mode_pin & start_pin & ~start_last));
+  // a pin start waits until the token port has drained, as the configuration beat's request does in the
+  // controller
+  assign pin_edge = mode_pin & start_pin & ~start_last;
+  assign launch = (state == IDLE) & (bist_req | ((pin_edge | pin_pending) & tok_drained));
+
+  always_ff @(posedge clk) begin
+    if (rst_bist) begin
+      pin_pending <= 1'b0;
+    end else if (launch) begin
+      pin_pending <= 1'b0;
+    end else if ((state == IDLE) && pin_edge) begin
+      pin_pending <= 1'b1;
+    end
+  end
 
   // march c- sequence
   assign down = (element == 3'd3) | (element == 3'd4);

@@ -33,6 +33,7 @@ module lrm_ctrl (
   input  logic status_done,
   output logic bist_req,
   input  logic bist_busy,
+  input  logic tok_drained,
   input  logic err_dram,
   output logic [5:0] status_errors,
   output logic status_p1_valid
@@ -173,7 +174,7 @@ module lrm_ctrl (
   assign start_presweep = execute & (opcode == OP_PASS2) & tag_mismatch & ~presweep_done;
   assign start_status = execute & (opcode == OP_STATUS);
   assign start_clear = execute & (opcode == OP_CLEAR);
-  assign start_bist = execute & (opcode == OP_BIST);
+  assign start_bist = execute & (opcode == OP_BIST) & tok_drained;
 
   assign drop_stray = head_valid & ~head_user & ~in_segment & ~bist_hold;
   assign drop_inside = head_valid & head_user & in_segment & ~bist_hold;

@@ -24,6 +24,7 @@ module lrm_resolve (
   output logic [127:0] tok_data,
   output logic tok_valid,
   input  logic tok_ready,
+  output logic tok_drained,
   input  logic status_req,
   output logic status_done,
   input  logic [5:0] status_errors,
@@ -280,5 +281,15 @@ module lrm_resolve (
   end
 
   assign status_done = status_wait & path_empty;
+
+  // no word left in the resolver or on the port, which a bist run waits for because its functional reset would
+  // withdraw the port word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tok_drained <= 1'b0;
+    end else begin
+      tok_drained <= drained & ~tok_valid;
+    end
+  end
 
 endmodule

@@ -110,6 +110,7 @@ module lrm_top (
   logic         status_done;
   logic         bist_req;
   logic         bist_busy;
+  logic         tok_drained;
   logic [5:0]   status_errors;
   logic         status_p1_valid;
   logic         err_dram_index;
@@ -150,6 +151,7 @@ module lrm_top (
     .status_done(status_done),
     .bist_req(bist_req),
     .bist_busy(bist_busy),
+    .tok_drained(tok_drained),
     .err_dram(err_dram_index | err_dram_verify),
     .status_errors(status_errors),
     .status_p1_valid(status_p1_valid)
@@ -418,6 +420,7 @@ module lrm_top (
     .tok_data(tok_data),
     .tok_valid(tok_valid),
     .tok_ready(tok_ready),
+    .tok_drained(tok_drained),
     .status_req(status_req),
     .status_done(status_done),
     .status_errors(status_errors),
@@ -507,6 +510,7 @@ module lrm_top (
     .bist_pass(bist_pass),
     .bist_flag(bist_flag),
     .bist_req(bist_req),
+    .tok_drained(tok_drained),
     .bist_busy(bist_busy),
     .func_reset_req(func_reset_req),
     .bist_active_g0(bist_active_g0),
