@@ -525,11 +525,14 @@ Error bits are sticky until reset or a BIST run.
        valid flag.
    * - pass 2 start (opcode 2)
      - Waits for idle, then opens a segment and clears the status counters and the pass 1 valid flag. Sets error
-       bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run.
+       bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run. The
+       record of tags holds one bit for each of the 256 tags, set when a pass 1 of that tag completes and
+       cleared by the pass 2 start, so any of several pass 1 segments may be followed by its pass 2.
    * - status request (opcode 3)
      - Waits for idle and for every earlier record, then emits a status record.
    * - BIST run (opcode 4)
-     - Waits for idle, then runs March C- on all 42 macros, ends with a functional reset and the clear sweep.
+     - Waits for idle and until no word waits in the span resolver or on the token port, then runs March C- on
+       all 42 macros, ends with a functional reset and the clear sweep.
    * - clear index (opcode 5)
      - Waits for idle, then writes 2^B zero lines from the index base, one write each, and completes when every
        response has returned.
@@ -565,10 +568,11 @@ Two cycles of the minimum pass through the reset stages, and the rest cover the 
 port's far side and the LZ stage's input together with the engine, as AXI4 requires. Reset is tested at this
 length.
 
-Reset clears every functional state: the pass sequencing, the pass 1 valid flag and its tag, the error bits, the
-status counters, the BIST flags and results, the skid buffers and every queue. After ``rst_n`` rises the clear
-sweep writes zeros into the sketch, the write-combining buffer and the bucket cache in 256 cycles, and
-``s_axis_tready`` stays low until the sweep has ended, more than 256 cycles after ``rst_n`` rises.
+Reset clears every functional state: the pass sequencing, the pass 1 valid flag and the record of tags whose
+pass 1 has completed, the error bits, the status counters, the BIST flags and results, the skid buffers and every
+queue. After ``rst_n`` rises the clear sweep writes zeros into the sketch, the write-combining buffer and the
+bucket cache in 256 cycles, and ``s_axis_tready`` stays low until the sweep has ended, more than 256 cycles after
+``rst_n`` rises.
 A beat offered in the first cycle after reset waits, with ``s_axis_tvalid`` held, until the sweep ends.
 
 Reset abandons the work in flight. Records not yet taken are lost, and DRAM writes in flight may or may not have
@@ -576,7 +580,8 @@ landed, so after a reset during pass 1 the host clears the index region or uses 
 pass 1. DRAM itself is not reset.
 
 The end of a BIST run raises the same functional reset internally. It clears everything listed above except the
-BIST flags and results, then runs the clear sweep.
+BIST flags and results, then runs the clear sweep. A run therefore starts only when no word waits in the span
+resolver or on the token port, so that every record of an earlier beat reaches the LZ stage before the reset.
 
 Memory BIST and scan
 --------------------
