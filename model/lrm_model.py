@@ -311,6 +311,7 @@ class Verifier:
     def run(self, candidates):
         tracks = [{"offset": None, "busy_until": -1} for _ in range(4)]
         chains = []
+        running = []
         kept = []
         for candidate in candidates:
             p = candidate.position
@@ -320,6 +321,11 @@ class Verifier:
                 if track["busy_until"] >= beat and track["offset"] == candidate.offset:
                     chosen = number
                     break
+            # a chain whose window beat lies before the allocation beat and which still runs at its first byte
+            # takes a free track from no candidate
+            if chosen is None and any(anchor >> 4 < beat and end >= 16 * beat for anchor, end in running):
+                candidate.fate = "running"
+                continue
             if chosen is None:
                 for number, track in enumerate(tracks):
                     if track["busy_until"] < beat:
@@ -346,6 +352,7 @@ class Verifier:
                     candidate.chain = (pieces[0][0], pieces[-1][1])
                     candidate.done_beat = pieces[-1][1] >> 4
                     chains.append(candidate.chain)
+                    running.append((p, candidate.chain[1]))
                     candidate.fate = "span"
                     for number, (s, e) in enumerate(pieces):
                         if e - s >= MINIMUM_SPAN:

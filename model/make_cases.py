@@ -527,7 +527,8 @@ def make_review_spans(lanes, seed):
     keys = anchor_keys(rng)
     target_base = 2560
     target = random_bytes(rng, 1000)
-    put_key(target, 144, next(keys)[0])
+    # the three keys lie close enough that every candidate is allocated before the first span starts
+    put_key(target, 352, next(keys)[0])
     put_key(target, 448, next(keys)[0])
     put_key(target, 496, next(keys)[0])
     sources = [(256, 0, 400), (1004, 300, 496), (1636, 340, 1000)]
@@ -545,7 +546,8 @@ def make_review_spans(lanes, seed):
     offsets = [target_base + start - place for place, start, _ in sources]
     if segment["resolver"].get("repeat", 0) < 1:
         raise CaseRetry("no trim is repeated")
-    wanted = [(target_base, target_base + 340, offsets[0]), (target_base + 340, target_base + 1000, offsets[2])]
+    reach = target_base + 352 - 159
+    wanted = [(reach, target_base + 340, offsets[0]), (target_base + 340, target_base + 1000, offsets[2])]
     if not all(span in segment["surviving"] for span in wanted):
         raise CaseRetry("the three spans do not resolve as planned")
     return case, engine
@@ -664,11 +666,12 @@ def make_review_response(lanes, seed):
 
 def make_review_tracks(lanes, seed):
     # four overlapping sources of one region give overlapping spans, so the fourth offset needs the last
-    # comparator, and every span ends at byte 7 of a beat and starts at byte 8
+    # comparator, and every span ends at byte 7 of a beat and starts at byte 8; the keys lie close enough that
+    # all four candidates are allocated before the first span starts
     rng = random.Random(seed)
     keys = anchor_keys(rng)
     region = random_bytes(rng, 528)
-    for end in (96, 272, 320, 368):
+    for end in (224, 272, 320, 368):
         put_key(region, end, next(keys)[0])
     extents = [(0, 231), (88, 279), (152, 327), (216, 519)]
     data = random_bytes(rng, 512)
@@ -904,7 +907,7 @@ def make_review_sets(lanes, seed):
 
 def make_review_offsets(lanes, seed):
     # six candidates at six offsets arrive together, the sixth runs a long span, and the second offset returns
-    # after its own span has ended while that long span still runs
+    # after its own span has ended, just after that long span has ended too
     rng = random.Random(seed)
     keys = anchor_keys(rng)
     target = 8192
@@ -912,8 +915,8 @@ def make_review_offsets(lanes, seed):
     last_end = ends[5] + 3104
     offsets = [4409, 4096, 4405, 4353, 4101, 7900]
     extents = [(end - 31, end + 1) for end in ends]
-    extents[1] = (ends[1] - 31, ends[1] + 33)
-    extents[5] = (ends[5] - 31, last_end - 40)
+    extents[1] = (ends[1] - 33, ends[1] + 31)
+    extents[5] = (ends[5] - 31, last_end - 200)
     data = random_bytes(rng, 12288)
     for end, offset, (start, stop) in zip(ends, offsets, extents):
         put_key(data, end, next(keys)[0])
@@ -1110,9 +1113,13 @@ def make_review_cluster(lanes, seed):
     keys = anchor_keys(rng)
 
     # spans A and B start together under the longer span P, which cuts A to nothing and B to 100 bytes. A ends
-    # before the window of B and comes first, so B survives. B takes a lower comparator than A, because the
-    # window of X, covered by P, frees one just before B is allocated
-    block = clean_block(rng, keys, 400, (96, 176, 320, 352), lanes)
+    # before the window of B and comes first, so B survives. B takes a lower comparator than A, because X, whose
+    # candidate is a twin of its window, frees one just before B is allocated. P is anchored after the
+    # allocation beats of A and B, so that it does not yet run when they are allocated
+    block = clean_block(rng, keys, 400, (176, 224, 320, 352), lanes)
+    twin, _ = twin_key(rng, model.window_hash(bytes(block[145:177])), 10)
+    twin_block = bytearray(block)
+    twin_block[145:177] = twin
 
     # four pairs in which the longer R cuts Q to 64 bytes, with a Q alone between the second and third pair, so
     # that the cuts fall on each of the four resolver entries
@@ -1121,7 +1128,7 @@ def make_review_cluster(lanes, seed):
     # the sources come first, so that the one repeat among them, of A in the source of B, ends early
     data = bytearray()
     sources = {}
-    for name, content, first, stop in (("x", block, 140, 190), ("p", block, 0, 300), ("a", block, 200, 350),
+    for name, content, first, stop in (("x", twin_block, 140, 190), ("p", block, 0, 300), ("a", block, 200, 350),
                                        ("b", block, 200, 400), ("q", pair, 0, 112), ("r", pair, 64, 224)):
         data.extend(random_bytes(rng, 64 + (-len(data)) % 16))
         sources[name] = len(data) - first
@@ -1156,7 +1163,7 @@ def make_review_cluster(lanes, seed):
     segment = pass_two(engine)
     offsets = {name: target - source for name, source in sources.items()}
     cluster = [(start, start + 96, start - source - 16) for start, source in zip(starts, regions)]
-    p_span = (target, target + 300, offsets["p"])
+    p_span = (target + 224 - 159, target + 300, offsets["p"])
     a_span = (target + 200, target + 350, offsets["a"])
     b_span = (target + 200, target + 400, offsets["b"])
     cuts = []
@@ -1170,7 +1177,7 @@ def make_review_cluster(lanes, seed):
     if late != cluster + [p_span, (target + 300, target + 400, offsets["b"])] + cuts:
         raise CaseRetry("the repeats do not resolve as planned")
     fates = {(candidate.position, candidate.offset): candidate.fate for candidate in segment["candidates"]}
-    if fates.get((target + 176, offsets["x"])) != "covered" \
+    if fates.get((target + 176, offsets["x"])) != "window" \
             or [s for s in segment["spans"] if target <= s[0] < target + 400] != [p_span, a_span, b_span]:
         raise CaseRetry("the candidates after the repeats do not act as planned")
     if model.resolve_spans([p_span, b_span, a_span]) == model.resolve_spans([p_span, a_span, b_span]):

@@ -683,13 +683,17 @@ module lrm_verify (
     end
   end
 
+  // a chain still running after the beat before takes every free track from new candidates
+  logic running;
+
+  assign running = |chain_active;
   assign target_track = joined ? join_track : free_track;
-  assign placed = allocate & (joined | free_found);
+  assign placed = allocate & (joined | (free_found & ~running));
   assign queue_take = allocate;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      alloc[t] = allocate & ~joined & free_found & (free_track == 2'(t));
+      alloc[t] = allocate & ~joined & free_found & ~running & (free_track == 2'(t));
     end
   end
 
