@@ -10,6 +10,8 @@ module lrm_line_fetch (
   input  logic [27:0]  head,
   input  logic [27:0]  last_beat,
   input  logic [27:0]  compare_beat,
+  input  logic         span_running,
+  input  logic         rewind,
 
   input  logic         res_valid,
   input  logic [31:0]  res_pos,
@@ -28,6 +30,8 @@ module lrm_line_fetch (
   output logic [2:0]   queue_context,
   output logic [27:0]  queue_beat,
   output logic [27:0]  queue_line,
+  output logic         queue_skipped,
+  output logic         queue_known,
   input  logic         queue_take,
 
   input  logic [3:0]   track_busy,
@@ -44,6 +48,7 @@ module lrm_line_fetch (
   output logic         need_ahead,
   output logic         head_dead,
   input  logic         pop_continuous,
+  input  logic         head_flushed,
 
   output logic         pool_alloc,
   output logic [2:0]   pool_tag,
@@ -98,9 +103,17 @@ module lrm_line_fetch (
   logic [26:0] read_line [CONTEXTS];
   logic [8:0]  ring_count [CONTEXTS];
   logic [QW:0] references [CONTEXTS];
+  logic        wanted [CONTEXTS];
   logic [CONTEXTS-1:0] bound;
 
-  // an offset is bound while a busy comparator runs on it
+  // an offset is bound while a busy comparator runs on it; an offset that was not bound before the candidate
+  // that rewinds was allocated starts its lines again from the first entry fetched after the rewind
+  logic [CONTEXTS-1:0] bound_last;
+
+  always_ff @(posedge clk) begin
+    bound_last <= bound;
+  end
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       bound[c] = 1'b0;
@@ -117,6 +130,9 @@ module lrm_line_fetch (
   logic [7:0]  entry_position [DEPTH];
   logic [27:0] entry_line [DEPTH];
   logic [2:0]  entry_context [DEPTH];
+  logic [27:0] entry_need [DEPTH];
+  logic        entry_skipped [DEPTH];
+  logic        entry_known [DEPTH];
   logic [QW:0] write_pointer;
   logic [QW:0] fetch_pointer;
   logic [QW:0] read_pointer;
@@ -124,6 +140,10 @@ module lrm_line_fetch (
   logic [QW:0] unfetched;
   logic [QW:0] occupied;
   logic        fetch_step;
+  logic        decide;
+  logic        skip_entry;
+  logic        want;
+  logic [2:0]  start_context;
 
   // an entry stays until it is both allocated and has its start lines fetched
   assign queued = write_pointer - read_pointer;
@@ -253,7 +273,8 @@ module lrm_line_fetch (
   assign create = arrival & ~matched;
   assign arrival_context = matched ? match_context : free_context;
 
-  // room for every entry in the stages, the one taken now and one more
+  // room for every entry in the stages, the one taken now and one more; the entry that a rewind goes back to
+  // counts as occupied again only from the cycle after the rewind
   logic [QW+2:0] inbound;
   logic [3:0]    reserved;
 
@@ -264,7 +285,7 @@ module lrm_line_fetch (
     if (rst | clear) begin
       res_ready <= 1'b0;
     end else begin
-      res_ready <= ({2'd0, occupied} + inbound <= (QW + 3)'(DEPTH - 1)) & (free_count > reserved);
+      res_ready <= ({2'd0, occupied} + inbound <= (QW + 3)'(DEPTH - 1)) & (free_count > reserved) & ~rewind;
     end
   end
 
@@ -282,6 +303,27 @@ module lrm_line_fetch (
       entry_position[write_pointer[QW-1:0]] <= arrival_position[7:0];
       entry_line[write_pointer[QW-1:0]] <= arrival_line;
       entry_context[write_pointer[QW-1:0]] <= arrival_context;
+      entry_need[write_pointer[QW-1:0]] <= stream_need;
+    end
+  end
+
+  // whether the fetch has decided an entry, and whether it passed over its start lines; a rewind decides every
+  // entry again
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rst | clear | rewind) begin
+        entry_known[e] <= 1'b0;
+      end else if (decide & (fetch_pointer[QW-1:0] == QW'(e))) begin
+        entry_known[e] <= 1'b1;
+      end else if (arrival & (write_pointer[QW-1:0] == QW'(e))) begin
+        entry_known[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      entry_skipped[fetch_pointer[QW-1:0]] <= skip_entry;
     end
   end
 
@@ -332,6 +374,27 @@ module lrm_line_fetch (
       queue_position <= entry_position[read_next[QW-1:0]];
       queue_context <= entry_context[read_next[QW-1:0]];
       queue_line <= entry_line[read_next[QW-1:0]];
+    end
+  end
+
+  // an entry decided in this very cycle is taken from the decision
+  always_ff @(posedge clk) begin
+    if (rst | clear | rewind) begin
+      queue_known <= 1'b0;
+    end else if (arrival & (write_pointer == read_next)) begin
+      queue_known <= 1'b0;
+    end else if (decide & (fetch_pointer == read_next)) begin
+      queue_known <= 1'b1;
+    end else begin
+      queue_known <= entry_known[read_next[QW-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide & (fetch_pointer == read_next)) begin
+      queue_skipped <= skip_entry;
+    end else begin
+      queue_skipped <= entry_skipped[read_next[QW-1:0]];
     end
   end
 
@@ -395,8 +458,24 @@ module lrm_line_fetch (
   logic [CONTEXTS-1:0] line_known;
   logic [CONTEXTS-1:0] beyond;
 
-  // a decided line waits in one register until the request slice takes it, and gets its ring slot then
-  assign pool_alloc = decision_valid & (~rd_req_valid | rd_req_ready) & pool_space;
+  // a rewind goes back to the lines that the compare side has not yet taken, and holds the fetch until the beat
+  // flags and the jump target have been taken again from the rewound needs
+  logic [5:0] rewind_hold;
+  logic       rewinding;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      rewind_hold <= 6'd0;
+    end else begin
+      rewind_hold <= {rewind_hold[4:0], rewind};
+    end
+  end
+
+  assign rewinding = rewind | (rewind_hold != 6'd0);
+
+  // a decided line waits in one register until the request slice takes it, and gets its ring slot then; a
+  // rewind drops a line still waiting there
+  assign pool_alloc = decision_valid & (~rd_req_valid | rd_req_ready) & pool_space & ~rewind;
   assign pool_tag = decision_tag;
   assign can_decide = ~decision_valid | pool_alloc;
 
@@ -420,6 +499,42 @@ module lrm_line_fetch (
     fetch_limit <= compare_beat + LOOKAHEAD;
   end
 
+  // while a span runs on the only offset being fetched, the fetch may pass the horizon up to the data received,
+  // because a candidate that arrives behind the fetch beat is passed over and rewinds the fetch only if it is
+  // taken. With a second offset, or one whose candidate is not yet allocated, the fetch stays at the horizon, so
+  // that lines past the compare pointer's reach never keep more than one offset from being freed.
+  logic                span_seen;
+  logic                lone;
+  logic [CONTEXTS-1:0] fetching;
+  logic [27:0]         reach_limit;
+  logic [27:0]         fetch_horizon;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      fetching[c] = (state[c] == LIVE) & wanted[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      span_seen <= 1'b0;
+      lone <= 1'b0;
+    end else begin
+      span_seen <= span_running;
+      lone <= ((fetching & (fetching - 1'b1)) == '0) & ((fetching & ~bound) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      reach_limit <= 28'd0;
+    end else begin
+      reach_limit <= horizon_cap;
+    end
+  end
+
+  assign fetch_horizon = (span_seen & lone) ? reach_limit : horizon;
+
   // where the fetch beat stands against the segment end, the lookahead limit and the horizon, kept in flops for
   // the beat it moves to; the limit and the horizon only grow while the segment is open, so flags taken a cycle
   // early can only hold the beat back a cycle, and the segment end is known long before the fetch beat nears it
@@ -441,16 +556,16 @@ module lrm_line_fetch (
     end else if (beat_done & jump_taken) begin
       beat_inside <= ~closed | (fetch_jump <= last_beat);
       beat_allowed <= (fetch_jump <= fetch_limit);
-      beat_movable <= (fetch_jump < horizon) & (fetch_jump < fetch_limit);
+      beat_movable <= (fetch_jump < fetch_horizon) & (fetch_jump < fetch_limit);
     end else if (beat_done) begin
       beat_inside <= ~closed | (fetch_beat < last_beat);
       beat_allowed <= (fetch_beat < fetch_limit);
-      beat_movable <= (fetch_beat < horizon) & (step_beat != horizon) & (fetch_beat < fetch_limit)
+      beat_movable <= (fetch_beat < fetch_horizon) & (step_beat != fetch_horizon) & (fetch_beat < fetch_limit)
                     & (step_beat != fetch_limit);
     end else begin
       beat_inside <= ~closed | (fetch_beat <= last_beat);
       beat_allowed <= (fetch_beat <= fetch_limit);
-      beat_movable <= (fetch_beat < horizon) & (fetch_beat < fetch_limit);
+      beat_movable <= (fetch_beat < fetch_horizon) & (fetch_beat < fetch_limit);
     end
   end
 
@@ -476,7 +591,7 @@ module lrm_line_fetch (
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      eligible[c] = beat_open & (state[c] == LIVE) & ~exhausted[c] & (fetch_need[c] == fetch_beat);
+      eligible[c] = beat_open & (state[c] == LIVE) & wanted[c] & ~exhausted[c] & (fetch_need[c] == fetch_beat);
     end
   end
 
@@ -501,7 +616,7 @@ module lrm_line_fetch (
   logic [CONTEXTS-1:0] issued_last;
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | clear | rewind) begin
       issued_last <= '0;
     end else begin
       issued_last <= issue_stream ? chosen : '0;
@@ -512,7 +627,8 @@ module lrm_line_fetch (
     for (int c = 0; c < CONTEXTS; c++) begin
       logic moved;
       logic below;
-      moved = (create & (free_context == 3'(c))) | (issue_stream & chosen[c]) | issued_last[c];
+      moved = (create & (free_context == 3'(c))) | (issue_stream & chosen[c]) | issued_last[c] | rewind
+            | (want & (start_context == 3'(c)));
       below = ({1'b0, fetch_line[c]} < line_limit);
       if (rst | clear | moved) begin
         line_known[c] <= 1'b0;
@@ -524,19 +640,21 @@ module lrm_line_fetch (
     end
   end
 
-  assign issue_stream = |(chosen & line_known) & can_decide;
+  assign issue_stream = |(chosen & line_known) & can_decide & ~rewinding;
   assign exhaust = |(chosen & beyond);
 
   // the entry at the fetch pointer is kept in flops; once the pointer moves on they are a cycle stale, and the
   // entry is neither started nor passed over until they hold it
   logic [27:0] start_first;
+  logic [27:0] start_need;
   logic        start_fresh;
+  logic        entry_done;
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | clear | rewind) begin
       start_fresh <= 1'b0;
     end else begin
-      start_fresh <= ~(step_done & fetch_step);
+      start_fresh <= ~entry_done;
     end
   end
 
@@ -544,22 +662,57 @@ module lrm_line_fetch (
     if (arrival & (write_pointer == fetch_pointer)) begin
       start_beat <= arrival_beat;
       start_first <= arrival_line;
+      start_context <= arrival_context;
+      start_need <= stream_need;
     end else begin
       start_beat <= entry_beat[fetch_pointer[QW-1:0]];
       start_first <= entry_line[fetch_pointer[QW-1:0]];
+      start_context <= entry_context[fetch_pointer[QW-1:0]];
+      start_need <= entry_need[fetch_pointer[QW-1:0]];
     end
   end
 
+  // while a span runs, a candidate not yet allocated and on an offset that is neither run nor fetched is
+  // expected to be dropped at its allocation beat, so neither its start lines nor its offset's lines are fetched;
+  // should it be taken after all, the compare side asks for a rewind
+  logic        start_bound;
+  logic        ahead;
+  logic [27:0] want_stream;
+  logic [26:0] want_line;
+
+  always_comb begin
+    start_bound = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if ((bound[c] | wanted[c]) & (start_context == 3'(c))) begin
+        start_bound = 1'b1;
+      end
+    end
+  end
+
+  // an entry whose beat the fetch has already passed, which it may while a span runs, is passed over as well
+  logic behind;
+
+  assign ahead = (unfetched <= queued);
+  assign behind = active & steady & start_valid & start_fresh & ~fetch_step & (start_beat < fetch_beat)
+                & ~rewinding;
+  assign skip_entry = ahead & ((start_due & ~fetch_step & span_seen & ~start_bound) | behind);
+  assign want_stream = start_first + 28'd2;
+  assign want_line = want_stream[27] ? 27'd0 : want_stream[26:0];
+
   assign start_valid = (fetch_pointer != write_pointer);
   assign start_line = start_first + {27'd0, fetch_step};
-  assign start_due = beat_open & start_valid & start_fresh & (start_beat == fetch_beat) & ~any_eligible;
+  assign start_due = beat_open & start_valid & start_fresh & (start_beat == fetch_beat) & ~any_eligible
+                   & ~rewinding;
   assign start_inside = ~start_line[27] & (start_line < line_limit);
   assign start_skip = start_line[27] | (limit_closed & ~start_inside);
-  assign issue_start = start_due & ~start_skip & start_inside & can_decide;
-  assign step_done = start_due & (start_skip | issue_start);
+  assign issue_start = start_due & ~skip_entry & ~start_skip & start_inside & can_decide;
+  assign step_done = start_due & ~skip_entry & (start_skip | issue_start);
+  assign decide = skip_entry | (step_done & ~fetch_step);
+  assign entry_done = skip_entry | (step_done & fetch_step);
+  assign want = step_done & ~fetch_step;
 
   always_ff @(posedge clk) begin
-    if (rst | clear) begin
+    if (rst | clear | rewind) begin
       decision_valid <= 1'b0;
     end else if (issue_stream | issue_start) begin
       decision_valid <= 1'b1;
@@ -587,7 +740,7 @@ module lrm_line_fetch (
   always_ff @(posedge clk) begin
     logic [27:0] running [CONTEXTS + 1];
     for (int c = 0; c < CONTEXTS; c++) begin
-      running[c] = ((state[c] == LIVE) & ~exhausted[c]) ? fetch_need[c] : BEAT_MAX;
+      running[c] = ((state[c] == LIVE) & wanted[c] & ~exhausted[c]) ? fetch_need[c] : BEAT_MAX;
     end
     running[CONTEXTS] = BEAT_MAX;
     for (int h = 0; h < 4; h++) begin
@@ -601,25 +754,32 @@ module lrm_line_fetch (
     stream_need_min <= lower(stream_half[0], stream_half[1]);
     fetch_end <= closed ? last_beat + 28'd1 : BEAT_MAX;
     limit_end <= lower(fetch_limit, fetch_end);
-    fetch_jump <= lower(lower(horizon, stream_need_min), lower(limit_end, start_valid ? start_beat : BEAT_MAX));
+    fetch_jump <= lower(lower(fetch_horizon, stream_need_min),
+                        lower(limit_end, start_valid ? start_beat : BEAT_MAX));
   end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       created_recently <= 4'd0;
     end else begin
-      created_recently <= {created_recently[2:0], create};
+      created_recently <= {created_recently[2:0], create | want};
     end
   end
 
   // a beat is done when nothing is due at it, or as its last running line is decided
   assign beat_done = active & steady & (~any_eligible | (issue_stream & last_eligible))
-                   & ~(start_valid & (~start_fresh | (start_beat == fetch_beat))) & beat_movable & beat_inside;
+                   & ~(start_valid & (~start_fresh | (start_beat == fetch_beat))) & beat_movable & beat_inside
+                   & ~rewinding;
 
+  // a rewind starts again from beat 0 and the candidate just taken, and jumps from there once the hold ends
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       fetch_beat <= 28'd0;
       fetch_pointer <= '0;
+      fetch_step <= 1'b0;
+    end else if (rewind) begin
+      fetch_beat <= 28'd0;
+      fetch_pointer <= read_pointer - 1'b1;
       fetch_step <= 1'b0;
     end else begin
       if (beat_done) begin
@@ -627,9 +787,9 @@ module lrm_line_fetch (
       end
       if (step_done) begin
         fetch_step <= ~fetch_step;
-        if (fetch_step) begin
-          fetch_pointer <= fetch_pointer + 1'b1;
-        end
+      end
+      if (entry_done) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
       end
     end
   end
@@ -687,7 +847,7 @@ module lrm_line_fetch (
 
   assign popped_need = head_need + 28'd2;
   assign popped_line = head_line[26:0] + 27'd1;
-  assign again = ~head_start & (after_tag == head_tag);
+  assign again = ~head_start & ~head_flushed & (after_tag == head_tag);
 
   always_comb begin
     stay_need = 28'd0;
@@ -751,17 +911,29 @@ module lrm_line_fetch (
       logic taken;
       logic issued;
       logic popped;
+      logic first;
       created = create & (free_context == 3'(c));
       attached = attach & (match_context == 3'(c));
       taken = queue_take & (queue_context == 3'(c));
       issued = issue_stream & chosen[c];
       popped = pop_continuous & (head_tag == 3'(c));
+      first = want & (start_context == 3'(c)) & ~wanted[c];
       if (rst | clear) begin
         state[c] <= FREE;
         ring_count[c] <= 9'd0;
         references[c] <= '0;
+        wanted[c] <= 1'b0;
       end else begin
-        if (issued & ~popped) begin
+        if (created) begin
+          wanted[c] <= 1'b0;
+        end else if (first) begin
+          wanted[c] <= 1'b1;
+        end else if (rewind) begin
+          wanted[c] <= wanted[c] & bound_last[c];
+        end
+        if (rewind & decision_valid & (decision_tag == 3'(c))) begin
+          ring_count[c] <= ring_count[c] - 9'd1;
+        end else if (issued & ~popped) begin
           ring_count[c] <= ring_count[c] + 9'd1;
         end else if (popped & ~issued) begin
           ring_count[c] <= ring_count[c] - 9'd1;
@@ -792,6 +964,16 @@ module lrm_line_fetch (
         read_need[c] <= stream_need;
         read_line[c] <= stream_line;
         exhausted[c] <= 1'b0;
+      end else if (first) begin
+        fetch_need[c] <= start_need;
+        fetch_line[c] <= want_line;
+        read_need[c] <= start_need;
+        read_line[c] <= want_line;
+        exhausted[c] <= 1'b0;
+      end else if (rewind) begin
+        fetch_need[c] <= read_need[c];
+        fetch_line[c] <= read_line[c];
+        exhausted[c] <= 1'b0;
       end else begin
         if (issued) begin
           fetch_need[c] <= issued_need;
@@ -802,7 +984,7 @@ module lrm_line_fetch (
         if (exhaust & chosen[c]) begin
           exhausted[c] <= 1'b1;
         end
-        if (popped) begin
+        if (popped & ~head_flushed) begin
           read_need[c] <= popped_need;
           read_line[c] <= popped_line;
         end

@@ -16,6 +16,8 @@ module lrm_line_pool (
   input  logic         fill_error,
 
   output logic         head_ready,
+  input  logic         flush,
+  output logic         head_flushed,
   output logic [2:0]   head_tag,
   output logic [2:0]   stay_tag,
   output logic [2:0]   after_tag,
@@ -80,6 +82,26 @@ module lrm_line_pool (
   // every earlier slot filled and this one not yet
   assign fill_on_head_bank = fill_valid & (fill_id[1:0] == read_pointer[1:0]);
   assign head_ready = head_filled & ~fill_on_head_bank;
+
+  // a flush leaves every slot taken so far to be popped, once filled, for no comparator; neither a pop nor a new
+  // slot falls in the flush cycle
+  logic [8:0] flush_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      head_flushed <= 1'b0;
+    end else if (flush) begin
+      head_flushed <= (alloc_pointer != read_pointer);
+    end else if (pop & (after_pointer == flush_pointer)) begin
+      head_flushed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      flush_pointer <= alloc_pointer;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -206,14 +228,14 @@ module lrm_line_pool (
       arrived <= 1'b0;
       arrived_early <= 1'b0;
     end else begin
-      arrived <= pop;
-      arrived_early <= pop & pop_ahead & ~compare & ~release_hold;
+      arrived <= pop & ~head_flushed;
+      arrived_early <= pop & ~head_flushed & pop_ahead & ~compare & ~release_hold;
     end
   end
 
   // the index less one and less two is kept beside it, so that a comparator tests it against its own line alone
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (pop & ~head_flushed) begin
       pop_bank <= read_pointer[1:0];
       arrived_index <= pop_index;
       arrived_back_one <= pop_index - 28'd1;
@@ -259,7 +281,7 @@ module lrm_line_pool (
       logic fill_here;
       logic pop_here;
       fill_here = fill_valid & (fill_id[1:0] == 2'(k));
-      pop_here = pop & (read_pointer[1:0] == 2'(k));
+      pop_here = pop & ~head_flushed & (read_pointer[1:0] == 2'(k));
       ram_ce[k] = fill_here | pop_here;
       ram_we[k] = fill_here;
       ram_addr[k] = fill_here ? fill_address : read_pointer[7:2];

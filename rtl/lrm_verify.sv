@@ -161,6 +161,11 @@ module lrm_verify (
   logic         pool_ready;
   logic         pop;
   logic [27:0]  pop_line;
+  logic         pop_early;
+  logic         rewind;
+  logic         head_flushed;
+  logic         running;
+  logic         span_long;
   logic         line_valid;
   logic [27:0]  line_index;
   logic [27:0]  line_back_one;
@@ -189,11 +194,13 @@ module lrm_verify (
     .fill_data(rd_rsp_data),
     .fill_error(rd_rsp_err),
     .head_ready(pool_ready),
+    .flush(rewind),
+    .head_flushed(head_flushed),
     .head_tag(head_tag),
     .stay_tag(stay_tag),
     .after_tag(after_tag),
     .pop(pop),
-    .pop_ahead(continuous_pop & pop_ahead & ~head_dead),
+    .pop_ahead(pop_early),
     .pop_index(pop_line),
     .compare(compare),
     .release_hold(jump),
@@ -248,6 +255,8 @@ module lrm_verify (
   logic [2:0]   queue_context;
   logic [27:0]  queue_beat;
   logic [27:0]  queue_line;
+  logic         queue_skipped;
+  logic         queue_known;
   logic         queue_take;
   logic [3:0]   busy;
   logic [2:0]   track_context [4];
@@ -271,6 +280,8 @@ module lrm_verify (
     .head(head),
     .last_beat(last_beat),
     .compare_beat(beat),
+    .span_running(span_long),
+    .rewind(rewind),
     .res_valid(res_valid),
     .res_pos(res_pos),
     .res_cand(res_cand),
@@ -286,6 +297,8 @@ module lrm_verify (
     .queue_context(queue_context),
     .queue_beat(queue_beat),
     .queue_line(queue_line),
+    .queue_skipped(queue_skipped),
+    .queue_known(queue_known),
     .queue_take(queue_take),
     .track_busy(busy),
     .track_context(track_context),
@@ -300,6 +313,7 @@ module lrm_verify (
     .head_dead(head_dead),
     .head_line(head_line),
     .pop_continuous(pop_continuous),
+    .head_flushed(head_flushed),
     .pool_alloc(pool_alloc),
     .pool_tag(pool_tag),
     .pool_slot(pool_slot),
@@ -510,6 +524,7 @@ module lrm_verify (
   logic        start_skip;
   logic        start_pop;
   logic        allocate;
+  logic        allocated;
   logic [27:0] jump_beat;
   logic        joined;
   logic [1:0]  join_track;
@@ -609,16 +624,21 @@ module lrm_verify (
   end
 
   assign start_skip = (start_step != 2'd0) & start_known_out;
-  assign start_pop = (start_step != 2'd0) & start_known_in & pool_ready & ~hold_busy & head_start;
+  assign start_pop = (start_step != 2'd0) & start_known_in & pool_ready & ~hold_busy & head_start & ~head_flushed
+                   & ~rewind;
 
-  assign allocate = active & settled & (start_step == 2'd0) & queue_due & ~mask_valid;
+  assign allocate = active & settled & (start_step == 2'd0) & queue_due & queue_known & ~mask_valid & ~allocated;
 
   assign compare = active & settled & ~past_end & any_busy & (start_step == 2'd0) & ~queue_due & flag_horizon
                  & all_ready & (virtual_beat | front_valid) & (~mask_valid | finish);
   assign consume = compare & ~virtual_beat;
 
-  // a running offset's line goes out once its comparator is at most one beat from moving onto the line before it
-  assign continuous_pop = settled & pool_ready & ~hold_busy & ~head_start & (need_reached | pop_ahead | head_dead);
+  // a running offset's line goes out once its comparator is at most one beat from moving onto the line before it,
+  // but not ahead while a candidate waits for allocation, whose start lines may be fetched only after a rewind
+  assign continuous_pop = settled & pool_ready & ~rewind
+                        & (head_flushed | (~hold_busy & ~head_start
+                                           & (need_reached | (pop_ahead & ~queue_due) | head_dead)));
+  assign pop_early = continuous_pop & pop_ahead & ~queue_due & ~head_dead;
 
   // the jump target is taken a cycle early; a candidate queued since then lies at or after the horizon of that
   // cycle, and the other terms only grow, but for the segment end, which holds decisions two cycles as it closes
@@ -684,9 +704,20 @@ module lrm_verify (
   end
 
   // a chain still running after the beat before takes every free track from new candidates
-  logic running;
-
   assign running = |chain_active;
+
+  // a chain that has gone past its first piece is expected to run on over the candidates that the fetch meets
+  // next, which it then passes over
+  logic [3:0] chain_long;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      chain_long[t] <= chain_active[t] & (piece_start[t] != chain_start[t]);
+    end
+  end
+
+  assign span_long = |chain_long;
+
   assign target_track = joined ? join_track : free_track;
   assign placed = allocate & (joined | (free_found & ~running));
   assign queue_take = allocate;
@@ -708,7 +739,7 @@ module lrm_verify (
       end else if (jump) begin
         beat <= jump_target;
       end
-      if (allocate) begin
+      if (allocate & (~queue_skipped | (placed & ~joined))) begin
         start_step <= 2'd1;
       end else if (start_pop | start_skip) begin
         start_step <= (start_step == 2'd1) ? 2'd2 : 2'd0;
@@ -718,6 +749,19 @@ module lrm_verify (
       end else if (finish) begin
         mask_valid <= 1'b0;
       end
+    end
+  end
+
+  // the queue head and its flags are taken again in the cycle after an allocation. A candidate that takes a free
+  // comparator after its start lines were passed over rewinds the fetch, while a joined one runs on the lines
+  // that its comparator is given anyway
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      allocated <= 1'b0;
+      rewind <= 1'b0;
+    end else begin
+      allocated <= allocate;
+      rewind <= allocate & placed & ~joined & queue_skipped;
     end
   end
 
