@@ -7,8 +7,9 @@ specification now carries, and the testbench run (``+test=NAME``) or other run t
 come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
 of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, rows 39 to 42
 from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL, and rows 43 to 48
-from the review of the plan of release 1.4, with its spare cells. The model-checking
-results of the index are in the specification, section Protocol model checking.
+from the review of the plan of release 1.4, with its spare cells. Row 49 covers the change of the verifier's
+allocation rule for repeated data. The model-checking results of the index are in the specification, section
+Protocol model checking.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,20 @@ results of the index are in the specification, section Protocol model checking.
      - ECO 1 is applied to the project's own files, and its copy and scripts leave the repository.
      - the lock item, whose bench and cases equal the sources, and a recursive diff of the sources against
        release 1.3's patched copy
+   * - 49
+     - A 256 KiB segment of one random 4 KiB block repeated 64 times, at 300 cycles of DRAM latency. Every
+       repetition of an anchor takes the earliest copy and so a new offset inside the chain that the first
+       repetition started. It takes a free comparator and has its lines fetched before the cover rule drops it
+       at its window beat. Pass 2 takes 2.14 to 3.07 cycles a beat, both passes 4,505 to 19,286 cycles beyond
+       2N/``LANES`` against the limit of 4,096, and a period of 8 bytes takes 87 cycles a beat.
+     - serious
+     - A candidate that would take a free comparator is dropped when a chain is running at its allocation beat,
+       taken from the comparators' chain flops. While a long chain runs the fetch passes over the lines of such
+       candidates and rewinds when one is taken after all. The block case keeps 2.00 cycles a beat, 2,037 to
+       2,322 cycles of drain. Short periods stay below full rate (section Delay line), and the workload loses
+       about 5% of its match bytes.
+     - ``+test=workload``, the testbench's run on the repeated block (``FIGURE repeat_segment_cycles``), and
+       ``+test=review_runs``
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

@@ -451,6 +451,9 @@ A = max(p - 159, 0) >> 4, before that beat is compared.
 
 * A track that is busy at beat A and has offset d takes X as a joined candidate, in position order from the lines
   it already holds.
+* Otherwise X is dropped when a chain is running at beat A. A chain is the span of an earlier candidate with its
+  continuations, whatever its length. It is running at beat A when the window beat of its candidate lies before A
+  (p' < 16A) and its end lies at 16A or later.
 * Otherwise a free track takes X.
 * Otherwise X is dropped.
 
@@ -459,6 +462,13 @@ beat of the end of its last span, or the window beat p >> 4 of a candidate that 
 allocations at later beats. At its window beat a candidate is also dropped when the span of an earlier candidate,
 continuations included and whatever its length, covers the window (start <= p - 31 and end > p). Every one of
 these rules is decided by byte position, never by cycle.
+
+A running chain is what the tracks know when beat A - 1 has been compared, because the end of a chain becomes
+known only in the beat that holds it. The hardware takes the OR of the four tracks' chain flags, which are
+flops. In repeated data every repetition of an anchor takes the earliest copy as its candidate and so has a new
+offset, a multiple of the period. The rule keeps these candidates from taking tracks and fetching lines, only to
+be covered at their window beats. A candidate whose window the running chain would not have reached loses its
+span, which costs about 5% of the match bytes of the workload run.
 
 The compare pointer compares beat k only when every anchor with p <= 16k + 174 has finished its look-up, or when
 every anchor of the segment has. It therefore stays 159 bytes behind every unfinished look-up and never passes the
@@ -469,6 +479,16 @@ The candidate pool of 256 lines is striped over the four 64x256 macros so that c
 fall in different macros. Lines are fetched from DRAM with read IDs 8 to 15 in the order of the compare position
 that needs them, so the pool never fills with lines that wait behind the one the compare pointer needs. Each
 comparator holds its current and next line in flops.
+
+The fetch runs ahead of the compare pointer and cannot know whether a chain will still run at a candidate's
+allocation beat. While a chain that has gone past its first 1,024-byte piece is running, the fetch passes over
+the start lines of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no
+lines of that offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate
+needs no start lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound.
+Every line already requested is discarded as it arrives, and fetching starts again at the compare pointer, from
+the next line that each running offset needs and from the candidate just taken. A rewind costs up to two DRAM
+latencies and changes no output. While such a chain runs on the only offset being fetched, the fetch may also
+run ahead of the look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over.
 
 The kept pieces go to the span resolver in order of their start, ties in order of anchor position and then of
 piece number.
@@ -488,7 +508,15 @@ pointer, or at the segment end.
 
 An anchor's look-up, its miss and its line fetch must finish before the compare pointer reaches it. The head can
 lead the compare pointer by 1,024 - 272 = 752 beats, which at 8 lanes is 1,504 cycles, against 2 x 300 + 30 = 630
-cycles needed at 300 cycles of DRAM latency. Full rate is promised up to 300 cycles of DRAM latency.
+cycles needed at 300 cycles of DRAM latency. This budget holds for anchors far apart, each of which has its
+lines fetched. Full rate is promised up to 300 cycles of DRAM latency.
+
+On repeated data the candidates inside a running chain fetch no lines, so the compare pointer waits only for the
+lines of the chain itself, which the fetch requests up to 288 beats ahead. A segment made of one block of a few
+KiB repeated therefore keeps full rate at 300 cycles of latency. Data of a short period is the exception. Its
+first chain starts only when the lines of the first candidates have arrived, which costs a few DRAM latencies at
+the start of the segment, and every candidate takes a cycle of its own to be allocated. A period of 8 bytes,
+with two candidates a beat, runs below full rate at any latency.
 
 Span resolver and records
 -------------------------
