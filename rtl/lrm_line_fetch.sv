@@ -628,7 +628,7 @@ module lrm_line_fetch (
       logic moved;
       logic below;
       moved = (create & (free_context == 3'(c))) | (issue_stream & chosen[c]) | issued_last[c] | rewind
-            | (want & (start_context == 3'(c)));
+            | (wanted_now & (want_context == 3'(c)));
       below = ({1'b0, fetch_line[c]} < line_limit);
       if (rst | clear | moved) begin
         line_known[c] <= 1'b0;
@@ -699,6 +699,27 @@ module lrm_line_fetch (
   assign want_stream = start_first + 28'd2;
   assign want_line = want_stream[27] ? 27'd0 : want_stream[26:0];
 
+  // the lines of an offset start from its first entry fetched, a cycle after the decision, to keep the decision
+  // off the context registers; the offset cannot be chosen before, because it is not yet wanted
+  logic        wanted_now;
+  logic [2:0]  want_context;
+  logic [27:0] want_need;
+  logic [26:0] want_first;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      wanted_now <= 1'b0;
+    end else begin
+      wanted_now <= want;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    want_context <= start_context;
+    want_need <= start_need;
+    want_first <= want_line;
+  end
+
   assign start_valid = (fetch_pointer != write_pointer);
   assign start_line = start_first + {27'd0, fetch_step};
   assign start_due = beat_open & start_valid & start_fresh & (start_beat == fetch_beat) & ~any_eligible
@@ -762,7 +783,7 @@ module lrm_line_fetch (
     if (rst | clear) begin
       created_recently <= 4'd0;
     end else begin
-      created_recently <= {created_recently[2:0], create | want};
+      created_recently <= {created_recently[2:0], create | wanted_now};
     end
   end
 
@@ -917,7 +938,7 @@ module lrm_line_fetch (
       taken = queue_take & (queue_context == 3'(c));
       issued = issue_stream & chosen[c];
       popped = pop_continuous & (head_tag == 3'(c));
-      first = want & (start_context == 3'(c)) & ~wanted[c];
+      first = wanted_now & (want_context == 3'(c)) & ~wanted[c];
       if (rst | clear) begin
         state[c] <= FREE;
         ring_count[c] <= 9'd0;
@@ -965,10 +986,10 @@ module lrm_line_fetch (
         read_line[c] <= stream_line;
         exhausted[c] <= 1'b0;
       end else if (first) begin
-        fetch_need[c] <= start_need;
-        fetch_line[c] <= want_line;
-        read_need[c] <= start_need;
-        read_line[c] <= want_line;
+        fetch_need[c] <= want_need;
+        fetch_line[c] <= want_first;
+        read_need[c] <= want_need;
+        read_line[c] <= want_first;
         exhausted[c] <= 1'b0;
       end else if (rewind) begin
         fetch_need[c] <= read_need[c];
