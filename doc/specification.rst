@@ -554,8 +554,10 @@ Error bits are sticky until reset or a BIST run.
    * - pass 2 start (opcode 2)
      - Waits for idle, then opens a segment and clears the status counters and the pass 1 valid flag. Sets error
        bit 2 when no pass 1 with the same tag has completed since the last pass 2, reset or BIST run. The
-       record of tags holds one bit for each of the 256 tags, set when a pass 1 of that tag completes and
-       cleared by the pass 2 start, so any of several pass 1 segments may be followed by its pass 2.
+       record of tags holds one bit for each of the 256 tags, set when a pass 1 of that tag completes. Every
+       pass 2 start clears the whole record, so after several pass 1 segments one pass 2 may take the tag of any
+       of them, and a later pass 2 needs a new pass 1 of its tag. Pass 1 segments that wait for their pass 2
+       together use different index regions, because a write-out keeps only entries of its own tag.
    * - status request (opcode 3)
      - Waits for idle and for every earlier record, then emits a status record.
    * - BIST run (opcode 4)
