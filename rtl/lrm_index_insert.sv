@@ -72,11 +72,19 @@ module lrm_index_insert (
   logic [1:0] retry_valid;
   logic [1:0] retry_waiting;
 
-  // previous anchor, whose repeat is dropped at once
-  logic        previous_valid;
-  logic [16:0] previous_bucket;
-  logic [23:0] previous_check;
-  logic        repeat_anchor;
+  // recent anchors, whose repeats are dropped at one a cycle
+  localparam int RECENT = 4;
+
+  logic [RECENT-1:0]       recent_valid;
+  logic [RECENT-1:0][16:0] recent_bucket;
+  logic [RECENT-1:0][23:0] recent_check;
+  logic [RECENT-1:0]       recent_equal;
+
+  // screen register ahead of the input registers
+  operation_t screen_op;
+  logic       screen_valid;
+  logic       screen_repeat;
+  logic       screen_move;
 
   // flush walk
   logic       flushing;
@@ -108,8 +116,6 @@ module lrm_index_insert (
   logic       walk_take;
   logic [1:0] zero_here;
 
-  assign repeat_anchor = previous_valid & (anchor_bucket == previous_bucket) & (anchor_check == previous_check);
-
   // retried operations go first, and hold back new ones until they are through
   assign retry_pick = (retry_valid[0] & ~retry_waiting[0]) | (retry_valid[1] & ~retry_waiting[1]);
   assign retry_index = ~(retry_valid[0] & ~retry_waiting[0]);
@@ -132,29 +138,63 @@ module lrm_index_insert (
   assign read_go = (read_from_retry | (issue_valid & ~|retry_valid)) & ~read_valid & ~line_conflict & ~write_stage & ~write_retry & ~stage_other & ~(wcb_other & (wcb_other_bank == next_op.line[0])) & ~rewind;
   assign issue_take = read_go & ~read_from_retry;
 
-  // two input registers give a ready that comes from a register
-  assign anchor_ready = active & ~flushing & (input_count != 2'd2);
+  // the screen and two input registers give a ready that comes from registers
+  assign screen_move = screen_valid & (screen_repeat | (input_count != 2'd2));
+  assign anchor_ready = active & ~flushing & (~screen_valid | screen_move);
   assign anchor_take = anchor_valid & anchor_ready;
   assign walk_take = flushing & ~flush_walked & ~flush_hold & ~rewind & (input_count != 2'd2);
 
+  // an anchor equal to one of the last four is dropped in the screen, a cycle after its compare
+  always_comb begin
+    for (int j = 0; j < RECENT; j++) begin
+      recent_equal[j] = recent_valid[j] & (anchor_bucket == recent_bucket[j]) & (anchor_check == recent_check[j]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | seg_start) begin
-      previous_valid <= 1'b0;
+      recent_valid <= '0;
     end else if (anchor_take) begin
-      previous_valid <= 1'b1;
+      recent_valid <= {recent_valid[RECENT-2:0], 1'b1};
     end
   end
 
   // a plain enable rather than a clock gate, because a gate for these few flops lands far from them
   always_ff @(posedge clk) begin
     if (anchor_take) begin
-      previous_bucket <= anchor_bucket;
-      previous_check <= anchor_check;
+      recent_bucket <= {recent_bucket[RECENT-2:0], anchor_bucket};
+      recent_check <= {recent_check[RECENT-2:0], anchor_check};
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      screen_valid <= 1'b0;
+    end else if (anchor_take | screen_move) begin
+      screen_valid <= anchor_take;
+    end
+  end
+
+  logic screen_clk;
+
+  lrm_clock_gate u_screen_gate (
+    .clk(clk),
+    .enable(anchor_take),
+    .test_enable(test_en),
+    .gated_clk(screen_clk)
+  );
+
+  always_ff @(posedge screen_clk) begin
+    screen_op.flush <= 1'b0;
+    screen_op.line <= anchor_bucket[8:0];
+    screen_op.field <= anchor_bucket[16:9];
+    screen_op.check <= anchor_check;
+    screen_op.pos <= anchor_pos;
+    screen_repeat <= |recent_equal;
+  end
+
   // input registers
-  assign input_push = (anchor_take & ~repeat_anchor) | walk_take;
+  assign input_push = (screen_move & ~screen_repeat) | walk_take;
   assign issue_valid = (input_count != 2'd0);
   assign issue_op = input_op[input_head];
 
@@ -182,22 +222,17 @@ module lrm_index_insert (
       entry_op.check = 24'd0;
       entry_op.pos = 32'd0;
     end else begin
-      entry_op.flush = 1'b0;
-      entry_op.line = anchor_bucket[8:0];
-      entry_op.field = anchor_bucket[16:9];
-      entry_op.check = anchor_check;
-      entry_op.pos = anchor_pos;
+      entry_op = screen_op;
     end
   end
 
-  // the free register is written on every take, so that the repeat compare only moves the pointers
   for (genvar r = 0; r < 2; r++) begin : g_input
     logic       input_clk;
     operation_t input_entry;
 
     lrm_clock_gate u_input_gate (
       .clk(clk),
-      .enable((anchor_take | walk_take) & (input_tail == 1'(r))),
+      .enable(input_push & (input_tail == 1'(r))),
       .test_enable(test_en),
       .gated_clk(input_clk)
     );
@@ -217,7 +252,7 @@ module lrm_index_insert (
       flush_line <= 10'd0;
       flush_hold <= 1'b0;
     end else begin
-      if (active & anchor_end & ~anchor_valid & ~issue_valid & ~flush_walked) begin
+      if (active & anchor_end & ~anchor_valid & ~screen_valid & ~issue_valid & ~flush_walked) begin
         flushing <= 1'b1;
       end
       if (rewind) begin
