@@ -106,7 +106,8 @@ module lrm_hist (
 
   // macro pipeline: request, data on rd, captured word
   logic        request_valid;
-  logic [55:0] request_hash;
+  logic [9:0]  request_index [ROWS];
+  logic [1:0]  request_add;
   logic [SLOTS-1:0] request_slot;
   logic        data_valid;
   logic [SLOTS-1:0] data_slot;
@@ -115,41 +116,180 @@ module lrm_hist (
   logic [1:0]  data_lane [ROWS];
   logic        capture_valid;
   logic [SLOTS-1:0] capture_slot;
-  logic [1:0]  add_next;
   logic [7:0]  capture_addr [ROWS];
   logic [1:0]  capture_lane [ROWS];
   logic [31:0] capture_word [ROWS];
-  logic [9:0]  request_index [ROWS];
   logic        write_now;
   logic        request_clk;
   logic        data_clk;
   logic        capture_clk;
 
-  // pass 1 adds an anchor to the update in flight with the same hash; a read may not fall on a write cycle
-  logic join_request;
-  logic join_data;
-  logic issue;
-  logic sweeping;
+  // pending increments of the last four hashes of pass 1. an anchor joins the entry of its hash, and each entry
+  // goes to the macros as one update of 1 to 3, so an update carries the anchors of several cycles.
+  localparam int ENTRIES = 4;
 
-  // the hash comparisons are made a cycle ahead, so that anc_ready comes from flops through a few gates
-  logic same_as_request;
-  logic same_as_data;
+  logic [ENTRIES-1:0] entry_valid;
+  logic [55:0]        entry_hash [ENTRIES];
+  logic [1:0]         entry_add [ENTRIES];
+  logic [ENTRIES-1:0] entry_dirty;
+  logic [ENTRIES-1:0] entry_heavy;
+  logic [ENTRIES-1:0] entry_hit;
+  logic [ENTRIES-1:0] entry_next;
+  logic [ENTRIES-1:0] entry_join;
+  logic [ENTRIES-1:0] entry_issued;
+  logic [ENTRIES-1:0] entry_taken;
+  logic [ENTRIES-1:0] entry_pick;
+  logic [ENTRIES-1:0] entry_candidate;
+  logic               hit_any;
+  logic               hit_full;
+  logic               victim_dirty;
+  logic               can_issue;
+  logic               allocate;
+  logic               flush;
+  logic               issue;
+  logic               sweeping;
 
-  always_ff @(posedge clk) begin
-    same_as_request <= anc_hash[63:8] == in_hash;
-    same_as_data <= accept ? (anc_hash[63:8] == request_hash) : (in_hash == request_hash);
+  // a read may not fall on the write cycle of the update ahead of it
+  assign can_issue = ~data_valid & ~sweeping;
+
+  // a new hash waits until the entry that it replaces is flushed. a sweep starts only with the pipeline empty, so
+  // its local copy a cycle behind is enough to hold anchors back.
+  always_comb begin
+    in_leave = in_valid & slot_free & ~sweeping;
+    if (pass_one) begin
+      in_leave = in_leave & (hit_any ? (~hit_full | can_issue) : ~victim_dirty);
+    end
   end
 
-  assign join_request = pass_one & request_valid & same_as_request;
-  assign join_data = pass_one & data_valid & same_as_data & ~join_request;
-  // a sweep starts only with the pipeline empty, so its local copy a cycle behind is enough to hold anchors back
-  assign in_leave = in_valid & slot_free & ~sweeping & (join_request | join_data | ~pass_one | ~data_valid);
-  assign issue = in_leave & ~join_request & ~join_data;
-  assign write_now = capture_valid & pass_one;
+  assign allocate = pass_one & in_leave & ~hit_any;
+  assign entry_join = (pass_one & in_leave) ? entry_hit : '0;
+  assign entry_taken = allocate ? entry_next : '0;
+
+  // flush the dirty entries while the macros are free: the entry that holds back the waiting anchor, then those
+  // of 2 or 3, then the rest
+  always_comb begin
+    if (in_valid & hit_full) begin
+      entry_candidate = entry_hit;
+    end else if (in_valid & ~hit_any & victim_dirty) begin
+      entry_candidate = entry_next;
+    end else if (|(entry_dirty & entry_heavy)) begin
+      entry_candidate = entry_dirty & entry_heavy;
+    end else begin
+      entry_candidate = entry_dirty;
+    end
+  end
+
+  assign flush = pass_one & can_issue & |entry_dirty;
 
   always_comb begin
-    for (int k = 0; k < ROWS; k++) begin
-      request_index[k] = row_index(request_hash, k);
+    entry_pick = '0;
+    for (int j = ENTRIES - 1; j >= 0; j--) begin
+      if (entry_candidate[j]) begin
+        entry_pick = '0;
+        entry_pick[j] = 1'b1;
+      end
+    end
+  end
+
+  assign entry_issued = flush ? entry_pick : '0;
+  assign issue = pass_one ? flush : in_leave;
+
+  // hash and increment of the update to issue
+  logic [55:0] issue_hash;
+  logic [1:0]  issue_add;
+
+  always_comb begin
+    issue_hash = pass_one ? 56'd0 : in_hash;
+    issue_add = 2'd0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      issue_hash = issue_hash | (entry_issued[j] ? entry_hash[j] : 56'd0);
+      issue_add = issue_add | (entry_issued[j] ? entry_add[j] : 2'd0);
+    end
+  end
+
+  // entries
+  logic [1:0]         add_next [ENTRIES];
+  logic [ENTRIES-1:0] pointer_next;
+  logic [ENTRIES-1:0] dirty_next;
+
+  assign pointer_next = allocate ? {entry_next[ENTRIES-2:0], entry_next[ENTRIES-1]} : entry_next;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (entry_taken[j]) begin
+        add_next[j] = 2'd1;
+      end else begin
+        add_next[j] = (entry_issued[j] ? 2'd0 : entry_add[j]) + 2'(entry_join[j]);
+      end
+      dirty_next[j] = add_next[j] != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_next <= ENTRIES'(1);
+      entry_dirty <= '0;
+      entry_heavy <= '0;
+      victim_dirty <= 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        entry_add[j] <= 2'd0;
+      end
+    end else begin
+      entry_valid <= entry_valid | entry_taken;
+      entry_next <= pointer_next;
+      entry_dirty <= dirty_next;
+      victim_dirty <= |(pointer_next & dirty_next);
+      for (int j = 0; j < ENTRIES; j++) begin
+        entry_add[j] <= add_next[j];
+        entry_heavy[j] <= add_next[j][1];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+    logic entry_clk;
+
+    lrm_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_taken[j]),
+      .test_enable(test_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_hash[j] <= in_hash;
+    end
+  end
+
+  // the hits of the next anchor are compared a cycle ahead, against the entries as this cycle leaves them, so
+  // that anc_ready comes from flops through a few gates
+  logic [ENTRIES-1:0] hit_next;
+  logic [ENTRIES-1:0] full_next;
+  logic               same_as_in;
+
+  assign same_as_in = anc_hash[63:8] == in_hash;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (accept) begin
+        hit_next[j] = entry_taken[j] ? same_as_in : entry_valid[j] & (anc_hash[63:8] == entry_hash[j]);
+      end else begin
+        hit_next[j] = entry_hit[j];
+      end
+      full_next[j] = &add_next[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_hit <= '0;
+      hit_any <= 1'b0;
+      hit_full <= 1'b0;
+    end else begin
+      entry_hit <= hit_next;
+      hit_any <= |hit_next;
+      hit_full <= |(hit_next & full_next);
     end
   end
 
@@ -186,21 +326,25 @@ module lrm_hist (
     .gated_clk(capture_clk)
   );
 
+  // the row indices are taken before the request register, so that the macro address comes from flops
   always_ff @(posedge request_clk) begin
-    request_hash <= in_hash;
+    for (int k = 0; k < ROWS; k++) begin
+      request_index[k] <= row_index(issue_hash, k);
+    end
+    request_add <= issue_add;
     request_slot <= write_slot;
   end
 
   always_ff @(posedge data_clk) begin
     data_slot <= request_slot;
-    data_add <= join_request & in_leave ? 2'd2 : 2'd1;
+    data_add <= request_add;
     for (int k = 0; k < ROWS; k++) begin
       data_addr[k] <= request_index[k][9:2];
       data_lane[k] <= request_index[k][1:0];
     end
   end
 
-  assign add_next = data_add + 2'(join_data & in_leave);
+  assign write_now = capture_valid & pass_one;
 
   always_ff @(posedge capture_clk) begin
     capture_slot <= data_slot;
@@ -258,7 +402,7 @@ module lrm_hist (
 
     // pass 1 adds in two parts around the capture register, the low bits before it and their carry after it.
     // pass 2 keeps the plain count there for the minimum.
-    assign low_sum = {1'b0, count[1:0]} + {1'b0, add_next};
+    assign low_sum = {1'b0, count[1:0]} + {1'b0, data_add};
 
     always_ff @(posedge capture_clk) begin
       capture_word[k] <= forward ? merged[k] : read_word[k];
@@ -427,7 +571,8 @@ module lrm_hist (
       ha_end <= 1'b0;
     end else begin
       ha_frontier <= ha_valid ? ha_pos : (used != 3'd0) ? head_pos : in_valid ? in_pos : anc_frontier;
-      drained <= anc_end & ~in_valid & (used == 3'd0) & ~ha_valid & ~request_valid & ~data_valid & ~capture_valid;
+      drained <= anc_end & ~in_valid & (used == 3'd0) & ~ha_valid & ~|entry_dirty & ~request_valid & ~data_valid
+                 & ~capture_valid;
       ha_end <= drained;
     end
   end
