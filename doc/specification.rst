@@ -282,8 +282,15 @@ remix of the 56 bits above the anchor test, because eight 10-bit fields would ne
    idx_k = r[9:0] ^ r[19:10] ^ r[29:20] ^ r[39:30] ^ r[49:40] ^ {4'b0, r[55:50]}.
 
 In pass 1 every anchor adds 1 to its 8 counters, which saturate at 255. A single-port macro needs two cycles for a
-read-modify-write, so the sketch takes a new hash every two cycles. An anchor whose hash equals the update in
-flight is added to it, so periodic data, which gives one anchor a cycle with few distinct hashes, keeps full rate.
+read-modify-write, so the counters take at most one update every two cycles. The anchors therefore gather in four
+entries of pending increments, each a hash and a count from 0 to 3. An anchor whose hash equals an entry's adds 1
+to that entry. An anchor of another hash takes the entries in turn, and waits until the entry that it takes has a
+count of 0. In every cycle in which the macros are free, one entry with a nonzero count goes to them as a single
+update of its count, which returns to 0. The entry that holds back the waiting anchor goes first, then an entry
+of 2 or 3, then the lowest other one. Updates of one counter word are applied in order, and a read in the cycle
+before a write of the same word takes the written value. Periodic data, which gives one anchor a cycle with at
+most four distinct hashes in turn, keeps full rate. The sketch signals the end of the anchors only when every
+count is 0.
 
 In pass 2 the anchor's count is the minimum of its 8 counters, one anchor a cycle. A count-min sketch never
 undercounts, so an anchor with a count of 1 or less has no earlier copy in the segment and skips the look-up.
@@ -323,7 +330,10 @@ room.
 The hardware reaches the same lines through the write-combining buffer. It has 512 lines, direct-mapped on
 b[8:0], in two banks of four macros: bank b[0], macro address b[8:1], and slot s of bank k in macro 4k + s. The
 8-bit field of a buffered entry holds b[B-1:9], so the line knows its bucket. An insert reads the four slots of
-its line and writes one, so the buffer takes a new anchor every two cycles.
+its line and writes one, so the buffer takes a new anchor every two cycles. An anchor whose bucket and check bits
+equal those of one of the last four anchors of the segment is dropped before the buffer, one anchor a cycle, so
+periodic data with at most four distinct anchors in turn keeps full rate. The sequential rule drops such an
+anchor as well, and only the number of write-outs can change.
 
 * An anchor whose check bits equal an entry of its line is dropped.
 * A line that holds another bucket, or that is full, is written out, and the new entry goes into slot 0 of the
