@@ -50,9 +50,12 @@ module lrm_hist (
     return (second < first) ? second : first;
   endfunction
 
+  // the pass changes only between segments, so a local copy a cycle behind keeps its fanout off the control unit
   logic pass_one;
 
-  assign pass_one = cfg_pass == PASS_ONE;
+  always_ff @(posedge clk) begin
+    pass_one <= cfg_pass == PASS_ONE;
+  end
 
   // anchor waiting to enter
   logic        in_valid;
