@@ -700,7 +700,8 @@ module lrm_line_fetch (
   assign want_line = want_stream[27] ? 27'd0 : want_stream[26:0];
 
   // the lines of an offset start from its first entry fetched, a cycle after the decision, to keep the decision
-  // off the context registers; the offset cannot be chosen before, because it is not yet wanted
+  // off the context registers; the offset cannot be chosen before, because it is not yet wanted. A rewind in that
+  // cycle decides the entry again, so it voids the delayed start.
   logic        wanted_now;
   logic [2:0]  want_context;
   logic [27:0] want_need;
@@ -938,7 +939,7 @@ module lrm_line_fetch (
       taken = queue_take & (queue_context == 3'(c));
       issued = issue_stream & chosen[c];
       popped = pop_continuous & (head_tag == 3'(c));
-      first = wanted_now & (want_context == 3'(c)) & ~wanted[c];
+      first = wanted_now & (want_context == 3'(c)) & ~wanted[c] & ~rewind;
       if (rst | clear) begin
         state[c] <= FREE;
         ring_count[c] <= 9'd0;
