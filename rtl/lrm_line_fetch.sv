@@ -32,6 +32,9 @@ module lrm_line_fetch (
   output logic [27:0]  queue_line,
   output logic         queue_skipped,
   output logic         queue_known,
+  output logic         queue_before,
+  output logic         second_valid,
+  output logic [27:0]  second_beat,
   input  logic         queue_take,
 
   input  logic [3:0]   track_busy,
@@ -133,6 +136,7 @@ module lrm_line_fetch (
   logic [27:0] entry_need [DEPTH];
   logic        entry_skipped [DEPTH];
   logic        entry_known [DEPTH];
+  logic        entry_before [DEPTH];
   logic [QW:0] write_pointer;
   logic [QW:0] fetch_pointer;
   logic [QW:0] read_pointer;
@@ -168,6 +172,7 @@ module lrm_line_fetch (
   logic [27:0] arrival_beat;
   logic [27:0] arrival_line;
   logic [4:0]  arrival_phase;
+  logic        arrival_before;
   logic [31:0] early_need;
   logic [27:0] arrival_stream;
   logic        arrival_early;
@@ -223,6 +228,7 @@ module lrm_line_fetch (
   assign arrival_phase = {arrival_beat[0], 4'd0} - arrival_offset[4:0];
   assign early_need = arrival_offset - 32'd17;
   assign arrival_stream = arrival_line + 28'd2;
+  assign arrival_before = arrival_line[27] & ~&arrival_line[26:0];
   assign arrival_early = arrival_stream[27];
   assign stream_line = arrival_early ? 27'd0 : arrival_stream[26:0];
   assign stream_need = arrival_early ? early_need[31:4]
@@ -304,6 +310,7 @@ module lrm_line_fetch (
       entry_line[write_pointer[QW-1:0]] <= arrival_line;
       entry_context[write_pointer[QW-1:0]] <= arrival_context;
       entry_need[write_pointer[QW-1:0]] <= stream_need;
+      entry_before[write_pointer[QW-1:0]] <= arrival_before;
     end
   end
 
@@ -368,13 +375,39 @@ module lrm_line_fetch (
       queue_position <= arrival_position[7:0];
       queue_context <= arrival_context;
       queue_line <= arrival_line;
+      queue_before <= arrival_before;
     end else begin
       queue_beat <= entry_beat[read_next[QW-1:0]];
       queue_offset <= next_offset;
       queue_position <= entry_position[read_next[QW-1:0]];
       queue_context <= entry_context[read_next[QW-1:0]];
       queue_line <= entry_line[read_next[QW-1:0]];
+      queue_before <= entry_before[read_next[QW-1:0]];
     end
+  end
+
+  // the entry behind the head, for the due flag of the cycle after a take; only an entry already written counts.
+  // Both entries that may follow the head are read, and the take only selects, to keep it off the addresses.
+  logic [QW-1:0] behind_one;
+  logic [QW-1:0] behind_two;
+  logic [QW:0]   written;
+
+  assign behind_one = read_pointer[QW-1:0] + 1'b1;
+  assign behind_two = read_pointer[QW-1:0] + 2'd2;
+  assign written = write_pointer - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      second_valid <= 1'b0;
+    end else if (queue_take) begin
+      second_valid <= (written >= (QW + 1)'(3));
+    end else begin
+      second_valid <= (written >= (QW + 1)'(2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_beat <= queue_take ? entry_beat[behind_two] : entry_beat[behind_one];
   end
 
   // an entry decided in this very cycle is taken from the decision

@@ -257,6 +257,9 @@ module lrm_verify (
   logic [27:0]  queue_line;
   logic         queue_skipped;
   logic         queue_known;
+  logic         queue_before;
+  logic         second_valid;
+  logic [27:0]  second_beat;
   logic         queue_take;
   logic [3:0]   busy;
   logic [2:0]   track_context [4];
@@ -299,6 +302,9 @@ module lrm_verify (
     .queue_line(queue_line),
     .queue_skipped(queue_skipped),
     .queue_known(queue_known),
+    .queue_before(queue_before),
+    .second_valid(second_valid),
+    .second_beat(second_beat),
     .queue_take(queue_take),
     .track_busy(busy),
     .track_context(track_context),
@@ -524,7 +530,6 @@ module lrm_verify (
   logic        start_skip;
   logic        start_pop;
   logic        allocate;
-  logic        allocated;
   logic [27:0] jump_beat;
   logic        joined;
   logic [1:0]  join_track;
@@ -536,10 +541,10 @@ module lrm_verify (
   assign all_ready = &ready;
 
   // where the compare pointer stands against the segment end, the horizon and the queue head, kept in flops for
-  // the beat it moves to. The horizon only grows while the segment is open, and a queue head that arrives
-  // meanwhile lies at or after the horizon, so these flags are never wrong for a compare. After a jump they are
-  // taken again before the next decision, and as the segment closes, when the horizon may step back to the
-  // segment end, twice.
+  // the beat it moves to, and after a take for the entry behind the head. The horizon only grows while the
+  // segment is open, and a queue head that arrives meanwhile lies at or after the horizon, so these flags are
+  // never wrong for a compare. After a jump they are taken again before the next decision, and as the segment
+  // closes, when the horizon may step back to the segment end, twice.
   logic [27:0] beat_step;
   logic        beat_below;
   logic        beat_at_last;
@@ -583,7 +588,7 @@ module lrm_verify (
         flag_last <= (beat == last_beat);
         flag_past <= closed & (beat > last_beat);
         flag_horizon <= (horizon > beat);
-        flag_queue <= queue_valid & (queue_beat <= beat);
+        flag_queue <= queue_take ? second_valid & (second_beat <= beat) : queue_valid & (queue_beat <= beat);
       end
     end
   end
@@ -627,7 +632,7 @@ module lrm_verify (
   assign start_pop = (start_step != 2'd0) & start_known_in & pool_ready & ~hold_busy & head_start & ~head_flushed
                    & ~rewind;
 
-  assign allocate = active & settled & (start_step == 2'd0) & queue_due & queue_known & ~mask_valid & ~allocated;
+  assign allocate = active & settled & (start_step == 2'd0) & queue_due & queue_known & ~mask_valid;
 
   assign compare = active & settled & ~past_end & any_busy & (start_step == 2'd0) & ~queue_due & flag_horizon
                  & all_ready & (virtual_beat | front_valid) & (~mask_valid | finish);
@@ -739,7 +744,10 @@ module lrm_verify (
       end else if (jump) begin
         beat <= jump_target;
       end
-      if (allocate & (~queue_skipped | (placed & ~joined))) begin
+
+      // a candidate that takes no free comparator and whose start lines both lie before the segment has no line
+      // in the ring, so it leaves without the start steps
+      if (allocate & ((~queue_skipped & ~queue_before) | (placed & ~joined))) begin
         start_step <= 2'd1;
       end else if (start_pop | start_skip) begin
         start_step <= (start_step == 2'd1) ? 2'd2 : 2'd0;
@@ -752,15 +760,12 @@ module lrm_verify (
     end
   end
 
-  // the queue head and its flags are taken again in the cycle after an allocation. A candidate that takes a free
-  // comparator after its start lines were passed over rewinds the fetch, while a joined one runs on the lines
-  // that its comparator is given anyway
+  // a candidate that takes a free comparator after its start lines were passed over rewinds the fetch, while a
+  // joined one runs on the lines that its comparator is given anyway
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      allocated <= 1'b0;
       rewind <= 1'b0;
     end else begin
-      allocated <= allocate;
       rewind <= allocate & placed & ~joined & queue_skipped;
     end
   end
