@@ -54,6 +54,7 @@ module lrm_verify (
   import lrm_pkg::*;
 
   localparam logic [27:0] BEAT_MAX = 28'hfffffff;
+  localparam logic [4:0]  CHAIN_BEATS = 5'd16;
 
   // segment
   logic        clear;
@@ -711,13 +712,25 @@ module lrm_verify (
   // a chain still running after the beat before takes every free track from new candidates
   assign running = |chain_active;
 
-  // a chain that has gone past its first piece is expected to run on over the candidates that the fetch meets
-  // next, which it then passes over
+  // a chain that has run for 16 compared beats is expected to run on over the candidates that the fetch meets
+  // next, which it then passes over. A shorter run starts the pass-over sooner on periodic data, but guesses
+  // wrong more often on mixed data, where each wrong guess rewinds the fetch for a DRAM latency.
   logic [3:0] chain_long;
+  logic [4:0] chain_beats [4];
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      chain_long[t] <= chain_active[t] & (piece_start[t] != chain_start[t]);
+      if (rst | clear | ~chain_active[t]) begin
+        chain_beats[t] <= 5'd0;
+      end else if (compare & ~chain_long[t]) begin
+        chain_beats[t] <= chain_beats[t] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      chain_long[t] <= chain_active[t] & (chain_beats[t] >= CHAIN_BEATS);
     end
   end
 
