@@ -481,9 +481,9 @@ that needs them, so the pool never fills with lines that wait behind the one the
 comparator holds its current and next line in flops.
 
 The fetch runs ahead of the compare pointer and cannot know whether a chain will still run at a candidate's
-allocation beat. While a chain that has gone past its first 1,024-byte piece is running, the fetch passes over
-the start lines of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no
-lines of that offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate
+allocation beat. While a chain that has run for 16 compared beats is running, the fetch passes over the start
+lines of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no lines of
+that offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate
 needs no start lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound.
 Every line already requested is discarded as it arrives, and fetching starts again at the compare pointer, from
 the next line that each running offset needs and from the candidate just taken. A rewind costs up to two DRAM
@@ -513,10 +513,44 @@ lines fetched. Full rate is promised up to 300 cycles of DRAM latency.
 
 On repeated data the candidates inside a running chain fetch no lines, so the compare pointer waits only for the
 lines of the chain itself, which the fetch requests up to 288 beats ahead. A segment made of one block of a few
-KiB repeated therefore keeps full rate at 300 cycles of latency. Data of a short period is the exception. Its
-first chain starts only when the lines of the first candidates have arrived, which costs a few DRAM latencies at
-the start of the segment, and every candidate takes a cycle of its own to be allocated. A period of 8 bytes,
-with two candidates a beat, runs below full rate at any latency.
+KiB repeated therefore keeps full rate at 300 cycles of latency.
+
+Data of a short period is the exception, for three reasons:
+
+* The first chain starts only when the lines of the first candidates have arrived, and the fetch passes over
+  candidates only after that chain has run for 16 beats. The start of the segment waits one or two DRAM
+  latencies.
+* Every candidate holds one of the seven fetch contexts from its look-up until its allocation. When every
+  repetition has a new offset, the look-ups stall with seven candidates ahead of the compare pointer, and through
+  the anchor queue so does the input. The head then leads the compare pointer by a few candidates instead of 752
+  beats, so the fetch of the chain's own lines cannot run far enough ahead to hide the latency.
+* Allocation takes a cycle for each candidate, in which no beat is compared. Candidates at one beat are allocated
+  in consecutive cycles. A dropped or joined candidate whose start lines both lie before the segment leaves in
+  that cycle, while one whose start lines were fetched waits until they are popped.
+
+Pass 2 runs at these rates, in cycles a beat at the compare pointer with 8 lanes (full rate is 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data (one pass 2 segment)
+     - DRAM latency 1
+     - DRAM latency 300
+   * - 8-byte period, one anchor in every group of 8, 8 KiB
+     - 5.5
+     - 14.1
+   * - 64-byte random period, 16,000 bytes
+     - 2.0
+     - 2.8
+   * - 128-byte random period, 16,000 bytes
+     - 2.0
+     - 2.3
+   * - random, 16,000 bytes
+     - 2.0
+     - 2.0
+   * - one random 4 KiB block repeated, 256 KiB
+     - 2.0
+     - 2.0
 
 Span resolver and records
 -------------------------
