@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import random
 import sys
@@ -1302,6 +1303,132 @@ def make_review_carry(lanes, seed):
     return case, engine
 
 
+def make_tag_order(lanes, seed):
+    # two pass 1 segments of different tags, then the pass 2 of the earlier one
+    rng = random.Random(seed)
+    first = repeats(rng, 4000, 100, 500)
+    second = repeats(rng, 3000, 100, 500)
+    alone = Case("tag_order", lanes)
+    alone.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    alone.both_passes(first, 1, SEGMENT_BASES[0], INDEX_BASE, 10)
+    if len(pass_two(alone.run())["surviving"]) < 4:
+        raise CaseRetry("the first segment has too few repeats")
+
+    case = Case("tag_order", lanes)
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE_SECOND)
+    case.place(SEGMENT_BASES[0], first)
+    case.place(SEGMENT_BASES[1], second)
+    case.segment(model.OP_PASS1, first, 1, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.segment(model.OP_PASS1, second, 2, SEGMENT_BASES[1], INDEX_BASE_SECOND, 10)
+    case.segment(model.OP_PASS2, first, 1, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    case.region(INDEX_BASE_SECOND, 10)
+    return case, case.run()
+
+
+def make_token_hold(lanes, seed):
+    # a BIST beat after a pass 2 and after a status request, and a last BIST beat that the bench replaces with a
+    # run from the test pins
+    rng = random.Random(seed)
+    first = repeats(rng, 4000, 100, 500)
+    second = repeats(rng, 4000, 100, 500)
+    case = Case("token_hold", lanes, (40, 100))
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.both_passes(first, 0x21, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_BIST)
+    case.config(model.OP_STATUS)
+    case.config(model.OP_BIST)
+    case.config(model.OP_STATUS)
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE_SECOND)
+    case.both_passes(second, 0x22, SEGMENT_BASES[1], INDEX_BASE_SECOND, 10)
+    case.config(model.OP_BIST)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    case.region(INDEX_BASE_SECOND, 10)
+    engine = case.run()
+    for number in range(2):
+        if len(pass_two(engine, number)["surviving"]) < 4:
+            raise CaseRetry("segment %d has too few repeats" % number)
+    return case, engine
+
+
+def make_repeat(lanes, seed):
+    rng = random.Random(seed)
+    block = random_bytes(rng, 4096)
+    data = block * 64
+    case = Case("repeat", lanes, (300, 300))
+    case.full_rate = True
+    case.config(model.OP_CLEAR, 12, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x5B, WORKLOAD_BASE, INDEX_BASE, 12)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 12)
+    engine = case.run()
+    if len(model.segment_anchors(block, lanes)) < 8:
+        raise CaseRetry("the block has too few anchors")
+    return case, engine
+
+
+def period_anchors(pattern, lanes):
+    # anchors of one period of a long run of the pattern, from a point where both the period and the lane groups
+    # start again
+    span = math.lcm(len(pattern), lanes)
+    start = -(-32 // span) * span
+    data = pattern * ((start + span) // len(pattern))
+    return [(p - start, value) for p, value in model.segment_anchors(data, lanes) if p >= start]
+
+
+def periodic_pattern(rng, period, lanes, least):
+    while True:
+        pattern = bytes(rng.randrange(256) for _ in range(period))
+        anchors = period_anchors(pattern, lanes)
+        if len(anchors) >= least:
+            return pattern, anchors
+
+
+def make_repeat_periods(lanes, seed):
+    # short periods in pass 2, each segment twice the delay line long so that its input shows the compare rate
+    rng = random.Random(seed)
+    size = 32768
+    case = Case("repeat_periods", lanes, (300, 300))
+    case.full_rate = True
+    for number, (period, least) in enumerate([(8, 1), (64, 2), (128, 2)]):
+        pattern, _ = periodic_pattern(rng, period, lanes, least)
+        data = pattern * (size // period)
+        case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+        case.both_passes(data, 0x71 + number, SEGMENT_BASES[number], INDEX_BASE, 10)
+        case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    for number in range(3):
+        segment = pass_two(engine, number)
+        if sum(e - s for s, e, _ in segment["surviving"]) < size // 2:
+            raise CaseRetry("segment %d is not matched" % number)
+    return case, engine
+
+
+def make_repeat_pair(lanes, seed):
+    # a 16-byte pattern with one anchor in each lane group, of two hashes, so that pass 1 sees them alternate
+    rng = random.Random(seed)
+    while True:
+        pattern, anchors = periodic_pattern(rng, 16, lanes, 2)
+        if len({value for _, value in anchors}) == 2:
+            break
+    data = pattern * 500
+    case = Case("repeat_pair", lanes, (1, 1))
+    case.full_rate = True
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x75, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    hashes = [value for _, value in engine.segments[0]["anchors"]]
+    if len(hashes) < 900 or any(a == b for a, b in zip(hashes, hashes[1:])):
+        raise CaseRetry("the anchors do not alternate")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1331,6 +1458,11 @@ MAKERS = {
     "review_pop": make_review_pop,
     "bist": make_bist,
     "review_carry": make_review_carry,
+    "tag_order": make_tag_order,
+    "token_hold": make_token_hold,
+    "repeat": make_repeat,
+    "repeat_periods": make_repeat_periods,
+    "repeat_pair": make_repeat_pair,
 }
 
 

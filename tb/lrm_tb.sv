@@ -10,6 +10,9 @@ module lrm_tb;
   localparam int STALL_LIMIT = 10000;
   localparam int FILL_BEATS = 16;
   localparam int DRAIN_LIMIT = 4096;
+  localparam int DELAY_BEATS = 1024;
+  localparam int RATE_SLACK_PERMILLE = 25;
+  localparam int HOLD_CYCLES = 4000;
 
   typedef struct {
     logic [3:0]  opcode;
@@ -142,6 +145,11 @@ module lrm_tb;
     .clk(clk), .armed(armed), .valid(tok_valid), .ready(tok_ready),
     .payload(tok_data)
   );
+
+  // a token word stays offered until it is taken, and only rst_n withdraws it
+  token_held: assert property (@(posedge clk) disable iff (!rst_n)
+                               tok_valid === 1'b1 && tok_ready !== 1'b1 |=> tok_valid === 1'b1 && $stable(tok_data))
+    else fail("tok_valid fell or tok_data changed while the word waited for tok_ready");
 
   // reset window
   logic   in_reset = 1'b0;
@@ -754,11 +762,58 @@ module lrm_tb;
 
   // each pass takes LANES bytes a cycle, so a pass 1 fed without gaps must take its data beats at that rate once
   // the input buffers have filled, which the first beats do at up to one a cycle
+  function automatic longint pass2_budget(input int beats);
+    return longint'(beats) * 16 * (1000 + RATE_SLACK_PERMILLE) / (1000 * lrm_pkg::LANES);
+  endfunction
+
+  // pass 2 takes its data beats at the same rate, which its input shows once the delay line has filled
+  function automatic void check_pass2_rate(input int k);
+    int     first;
+    int     beats;
+    longint cycles;
+    first = operations[k].first_beat + DELAY_BEATS + FILL_BEATS;
+    beats = operations[k].stop_beat - 1 - first;
+    if (operations[k].opcode != lrm_pkg::OP_PASS2 || beats <= 0) begin
+      return;
+    end
+    cycles = u_stream.taken_cycle[operations[k].stop_beat - 1] - u_stream.taken_cycle[first];
+    $display("pass 2 segment %0d: %0d data beats in %0d cycles from data beat %0d to its last, %0.3f cycles a beat",
+             k, beats, cycles, DELAY_BEATS + FILL_BEATS, real'(cycles) / real'(beats));
+    if (cycles > pass2_budget(beats)) begin
+      fail($sformatf("pass 2 segment %0d took %0d data beats in %0d cycles, above %0d at %0d bytes a cycle", k,
+                     beats, cycles, pass2_budget(beats), lrm_pkg::LANES));
+    end
+  endfunction
+
+  // a long pass 2 at twice its budget from its first data beat ends the run at once, so that a slow engine does
+  // not reach the watchdog
+  always @(posedge clk) begin
+    int     first;
+    int     beats;
+    longint elapsed;
+    if (meta[8] != 0 && rst_n) begin
+      foreach (operations[k]) begin
+        first = operations[k].first_beat;
+        beats = u_stream.next - 1 - first;
+        if (operations[k].opcode == lrm_pkg::OP_PASS2 && operations[k].stop_beat - first > DELAY_BEATS + FILL_BEATS
+            && beats >= 0 && u_stream.next < operations[k].stop_beat) begin
+          elapsed = cycle - u_stream.taken_cycle[first];
+          if (elapsed > 2 * pass2_budget(beats) + 1000) begin
+            fail($sformatf("pass 2 segment %0d took %0d data beats in %0d cycles, %0.1f cycles a beat", k, beats,
+                           elapsed, real'(elapsed) / real'(beats > 0 ? beats : 1)));
+            finish_run();
+          end
+        end
+      end
+    end
+  end
+
   function automatic void check_full_rate();
     int     first;
     longint bytes;
     longint cycles;
     foreach (operations[k]) begin
+      check_pass2_rate(k);
       first = operations[k].first_beat + FILL_BEATS;
       if (operations[k].opcode == lrm_pkg::OP_PASS1 && operations[k].stop_beat - first > 1) begin
         bytes = 16 * longint'(operations[k].stop_beat - 1 - first);
@@ -788,6 +843,44 @@ module lrm_tb;
     end
   endtask
 
+  // a pass 2 whose tag had its pass 1 before another pass 1 is still matched
+  function automatic void check_tag_order();
+    int           pass_two;
+    int           status;
+    int           match_records;
+    logic [127:0] value;
+    pass_two = next_operation(lrm_pkg::OP_PASS2, 0);
+    status = next_operation(lrm_pkg::OP_STATUS, pass_two);
+    if (pass_two < 0 || status < 0 || !u_tokens.received.exists(operations[status].first_word)) begin
+      fail("tag_order: no pass 2 followed by a status record");
+      return;
+    end
+    value = u_tokens.received[operations[status].first_word];
+    if (value[18] !== 1'b0) begin
+      fail($sformatf("tag_order: the status record has error bit 2 set (%h), although a pass 1 of tag %0d completed",
+                     value, operations[pass_two].tag));
+    end
+    match_records = 0;
+    for (int word = operations[pass_two].first_word; word < operations[pass_two].stop_word; word++) begin
+      value = u_tokens.received.exists(word) ? u_tokens.received[word] : '0;
+      if (value[1:0] == RECORD_MATCH) begin
+        match_records++;
+      end else if (value[1:0] == RECORD_LITERAL) begin
+        word += literal_words(int'(value[12:2])) - 1;
+      end
+    end
+    $display("tag_order: %0d match records in the pass 2 of tag %0d", match_records, operations[pass_two].tag);
+    if (match_records == 0) begin
+      fail("tag_order: the pass 2 emits no match record, so its sketch or index was lost to the later pass 1");
+    end
+  endfunction
+
+  function automatic void check_case(input string name);
+    if (name == "tag_order") begin
+      check_tag_order();
+    end
+  endfunction
+
   // several cases in one run, with a reset at the minimum length between them
   task automatic scenario_cases(input string default_pacing);
     string names [$];
@@ -806,6 +899,7 @@ module lrm_tb;
       if (k == 0) begin
         load_case(names[k]);
         scenario_plain(names[k], default_pacing);
+        check_case(names[k]);
       end else begin
         play(0, 0, 0, 0);
         load_case(names[k]);
@@ -816,6 +910,7 @@ module lrm_tb;
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
         run_whole(names[k]);
+        check_case(names[k]);
       end
     end
   endtask
@@ -1105,6 +1200,131 @@ module lrm_tb;
     end
   endtask
 
+  // one block repeated, every ready high, from the pass 1 start beat to the status record
+  task automatic scenario_repeat();
+    int     pass_one;
+    int     status;
+    longint first;
+    longint last;
+    longint drain;
+    set_pacing("steady");
+    u_tokens.ready_mode = u_tokens.READY_HIGH;
+    power_up();
+    run_whole("repeat");
+
+    pass_one = next_operation(lrm_pkg::OP_PASS1, 0);
+    status = next_operation(lrm_pkg::OP_STATUS, pass_one);
+    if (pass_one < 0 || status < 0) begin
+      fail("the repeat case has no pass 1 followed by a status request");
+      return;
+    end
+    first = u_stream.taken_cycle[operations[pass_one].config_beat];
+    last = u_tokens.received_cycle[operations[status].first_word];
+    drain = last - first - 2 * longint'(operations[pass_one].bytes) / lrm_pkg::LANES;
+    $display("FIGURE repeat_segment_bytes %0d", operations[pass_one].bytes);
+    $display("FIGURE repeat_segment_cycles %0d", last - first);
+    $display("repeated segment: %0d cycles from the pass 1 start to the status record, a drain of %0d",
+             last - first, drain);
+    if (drain > DRAIN_LIMIT) begin
+      fail($sformatf("the repeated segment took %0d cycles, a drain of %0d cycles beyond 2N/LANES, above %0d",
+                     last - first, drain, DRAIN_LIMIT));
+    end
+  endtask
+
+  // hold the last word of the beat before a BIST run, and check that it still goes out
+  task automatic hold_word(input int word);
+    u_tokens.hold_word = word;
+    u_tokens.hold_length = HOLD_CYCLES;
+    u_tokens.hold_start = -1;
+    progress_cycle = cycle;
+    while (u_tokens.hold_start < 0) begin
+      @(negedge clk);
+      check_stall("token hold", $sformatf("before word %0d", word));
+    end
+    $display("token word %0d held from cycle %0d", word, u_tokens.hold_start);
+  endtask
+
+  task automatic release_word();
+    int word;
+    word = u_tokens.hold_word;
+    progress_cycle = cycle;
+    while (u_tokens.next <= word) begin
+      @(negedge clk);
+      check_stall("token hold", $sformatf("for word %0d", word));
+    end
+    u_tokens.hold_word = -1;
+    if (u_tokens.received_cycle[word] - u_tokens.hold_start < HOLD_CYCLES) begin
+      fail($sformatf("token word %0d was taken %0d cycles after it showed, with tok_ready low for %0d", word,
+                     u_tokens.received_cycle[word] - u_tokens.hold_start, HOLD_CYCLES));
+    end
+  endtask
+
+  task automatic scenario_token_hold();
+    int     runs [$];
+    int     last_run;
+    longint start;
+
+    foreach (operations[k]) begin
+      if (operations[k].opcode == lrm_pkg::OP_BIST && k > 0) begin
+        runs.push_back(k);
+      end
+    end
+    if (runs.size() < 2) begin
+      fail("the token_hold case needs BIST beats after earlier records");
+      finish_run();
+    end
+    last_run = runs.pop_back();
+
+    set_pacing("steady");
+    u_tokens.ready_mode = u_tokens.READY_HIGH;
+    power_up();
+
+    // BIST configuration beats
+    play(0, operations[last_run].config_beat, 0, word_count);
+    foreach (runs[i]) begin
+      hold_word(operations[runs[i] - 1].stop_word - 1);
+      release_word();
+    end
+
+    // run from the test pins, with the last word of the pass 2 before it held
+    hold_word(operations[last_run - 1].stop_word - 1);
+    wait_beat(operations[last_run].config_beat);
+    wait_memory_idle(50);
+    bist_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    bist_start = 1'b1;
+    release_word();
+    start = cycle;
+    while (bist_done !== 1'b0) begin
+      @(negedge clk);
+      if (cycle - start > BIST_LIMIT) begin
+        fail("the BIST run from the pins never started");
+        finish_run();
+      end
+    end
+    while (bist_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > BIST_LIMIT) begin
+        fail($sformatf("the BIST run from the pins took more than %0d cycles", BIST_LIMIT));
+        finish_run();
+      end
+    end
+    if (bist_pass !== 1'b1) begin
+      fail($sformatf("bist_pass is %b after the run from the pins", bist_pass));
+    end
+    bist_start = 1'b0;
+    bist_mode = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // the run stands for the beat that the case gives, and the records go on after it
+    u_stream.next = operations[last_run].config_beat + 1;
+    u_stream.stop = beat_count;
+    wait_traffic("token_hold");
+    check_index(0);
+    check_segments(0);
+    check_bucket_reads("token_hold");
+  endtask
+
   // one stuck macro bit
   task automatic scenario_bist_fault();
     string        path;
@@ -1139,6 +1359,8 @@ module lrm_tb;
   endtask
 
   initial begin
+    string tests [$];
+    int    first;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1146,12 +1368,34 @@ module lrm_tb;
       fail("no +test=NAME given");
       finish_run();
     end
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = test;
-    end
     random_seed(seed);
-    $display("run %s on case %s, seed %0d, %0d lanes", test, case_name, seed, lrm_pkg::LANES);
 
+    // several tests in one run, each from its own power-up
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        if (i > first) begin
+          tests.push_back(test.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+    foreach (tests[k]) begin
+      if (tests.size() > 1 || !$value$plusargs("case=%s", case_name)) begin
+        case_name = tests[k];
+      end
+      $display("run %s on case %s, seed %0d, %0d lanes", tests[k], case_name, seed, lrm_pkg::LANES);
+      deadline = cycle + 64'd400000;
+      run_test(tests[k]);
+    end
+
+    finish_run();
+  end
+
+  task automatic run_test(input string test);
+    hold_cycles = 0;
+    u_tokens.discard = 1'b0;
+    u_tokens.hold_word = -1;
     case (test)
       "workload": begin
         load_case(case_name);
@@ -1197,12 +1441,27 @@ module lrm_tb;
       "review", "review_far", "review_tags", "review_start", "review_spans": begin
         scenario_cases("light");
       end
+      "tag_order": begin
+        scenario_cases("light");
+      end
+      "token_hold": begin
+        load_case(case_name);
+        scenario_token_hold();
+      end
+      "repeat": begin
+        load_case(case_name);
+        scenario_repeat();
+      end
+      "repeat_rate": begin
+        if (case_name == test) begin
+          case_name = "repeat_periods,repeat_pair";
+        end
+        scenario_cases("steady");
+      end
       default: begin
         fail($sformatf("unknown test %s", test));
       end
     endcase
-
-    finish_run();
-  end
+  endtask
 
 endmodule

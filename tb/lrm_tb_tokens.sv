@@ -31,6 +31,11 @@ module lrm_tb_tokens (
   int          mismatches = 0;
   logic        ready_next = 1'b0;
 
+  // one word held back from the cycle in which it first shows, for hold_length cycles
+  int          hold_word = -1;
+  int          hold_length = 0;
+  longint      hold_start = -1;
+
   // match bytes since the pass 2 counters were last cleared, from the records received
   logic [31:0] match_bytes = '0;
   int          record_left = 0;
@@ -136,8 +141,21 @@ module lrm_tb_tokens (
     ready_next = draw_ready();
   end
 
+  function automatic bit word_held();
+    if (hold_word < 0 || next != hold_word) begin
+      return 1'b0;
+    end
+    if (hold_start < 0) begin
+      if (tok_valid !== 1'b1) begin
+        return 1'b0;
+      end
+      hold_start = cycle;
+    end
+    return cycle - hold_start < hold_length;
+  endfunction
+
   always @(negedge clk) begin
-    tok_ready <= ready_next;
+    tok_ready <= ready_next && !word_held();
   end
 
 endmodule
