@@ -1280,6 +1280,8 @@ module lrm_tb;
     power_up();
 
     // BIST configuration beats
+    running_pass = '0;
+    bucket_reads = 0;
     play(0, operations[last_run].config_beat, 0, word_count);
     foreach (runs[i]) begin
       hold_word(operations[runs[i] - 1].stop_word - 1);
