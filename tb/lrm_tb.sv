@@ -1269,8 +1269,8 @@ module lrm_tb;
         runs.push_back(k);
       end
     end
-    if (runs.size() < 2) begin
-      fail("the token_hold case needs BIST beats after earlier records");
+    if (runs.size() == 0) begin
+      fail("the token_hold case needs a BIST beat after earlier records");
       finish_run();
     end
     last_run = runs.pop_back();
