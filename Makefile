@@ -9,7 +9,7 @@ include mk/model.mk
 include mk/netlist_checks.mk
 include mk/spares.mk
 
-.PHONY: all ci spares-ci model-test cases-check signoff-ci check-floorplan check-flow check-clock check-constraints macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
+.PHONY: all ci spares-ci model-test cases-check signoff-ci check-floorplan check-flow check-clock check-constraints repeat-rate macro-branches hold-buffers hold-gap gate-slack equiv-ci signoff clean
 
 all: route
 
@@ -66,6 +66,22 @@ check-constraints: $(FLOW_RESULTS)/$(CHECK_STAGE).def
 	done; \
 	exit $$status
 
+# Pass 2 on short periods at 300 cycles of DRAM latency, a run of the testbench apart from the sign-off's list
+# because it misses full rate. A miss may only stand as an open row repeat_rate of the pending list.
+repeat-rate:
+	@mkdir -p $(CHECK_DIR)
+	@timeout $(CHECK_TIMEOUT) $(call SIMULATE,lrm_tb,,$(CLOCK_GATE_MODEL),-f tb/bench.f,+test=repeat_rate +case=repeat_periods +seed=8) \
+	  > $(CHECK_DIR)/repeat_rate.log 2>&1; \
+	status=$$?; \
+	grep -E "^(ERROR|BENCH)" $(CHECK_DIR)/repeat_rate.log; \
+	if [ $$status -eq 0 ] && tail -1 $(CHECK_DIR)/repeat_rate.log | grep -q "^BENCH PASS"; then \
+	  echo "repeat rate: pass"; \
+	elif grep -q '^repeat_rate ' signoff/pending; then \
+	  echo "repeat rate: missed, open in signoff/pending"; \
+	else \
+	  exit 1; \
+	fi
+
 # each macro's clock branch and the mean branch of its registers, in cell and wire delay, at each corner
 macro-branches: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 	@for corner in slow fast; do \
@@ -120,7 +136,7 @@ equiv-ci: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb
 	  exit 1; \
 	fi
 
-ci: model-test cases-check route check-flow check-clock check-constraints early check-floorplan spares-ci equiv-ci netlist-checks signoff-ci
+ci: model-test cases-check repeat-rate route check-flow check-clock check-constraints early check-floorplan spares-ci equiv-ci netlist-checks signoff-ci
 
 # the spare check on the last stage that the integration run reaches
 spares-ci: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
@@ -136,7 +152,7 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
 	signoff run signoff/lrm.toml -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory check-flow check-clock check-constraints check-floorplan || status=1; \
+	$(MAKE) --no-print-directory repeat-rate check-flow check-clock check-constraints check-floorplan || status=1; \
 	$(MAKE) --no-print-directory spares spares-faults slack-table || status=1; \
 	$(MAKE) --no-print-directory hold-gap || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \

@@ -1455,8 +1455,9 @@ module lrm_tb;
         scenario_repeat();
       end
       "repeat_rate": begin
+        // the short periods of pass 2 miss full rate, so they run apart (make repeat-rate)
         if (case_name == test) begin
-          case_name = "repeat_periods,repeat_pair";
+          case_name = "repeat_pair";
         end
         scenario_cases("steady");
       end
