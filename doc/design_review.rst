@@ -7,8 +7,9 @@ specification now carries, and the testbench run (``+test=NAME``) or other run t
 come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
 of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, rows 39 to 42
 from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL, and rows 43 to 48
-from the review of the plan of release 1.4, with its spare cells. Row 49 covers the change of the verifier's
-allocation rule for repeated data. The model-checking results of the index are in the specification, section
+from the review of the plan of release 1.4, with its spare cells. Row 49 is the repeated-data fault of release
+1.4, whose repair changes the verifier's allocation rule, and rows 50 to 55 come from the review of that repair
+and of the other changes of release 1.5. The model-checking results of the index are in the specification, section
 Protocol model checking.
 
 .. list-table::
@@ -366,6 +367,47 @@ Protocol model checking.
        about 5% of its match bytes.
      - ``+test=workload``, the testbench's run on the repeated block (``FIGURE repeat_segment_cycles``), and
        ``+test=review_runs``
+   * - 50
+     - Pass 1 with tag 1, pass 1 with tag 2, pass 2 with tag 1, then pass 2 with tag 2. The text let each pass 2
+       clear only its own tag, while the record is cleared whole. On one index region, the write-outs of tag 2
+       also erase tag 1's entries.
+     - serious
+     - Every pass 2 start clears the whole record, so the second pass 2 sets error bit 2. Pass 1 segments that
+       wait for their pass 2 together use different index regions (section Configuration, status and errors).
+     - ``+test=review`` with ``tag_order``
+   * - 51
+     - An error response on the candidate line of a candidate that the running-chain rule drops. At 300 cycles of
+       latency the line is fetched and error bit 4 is set, at 50 cycles it is passed over and the bit stays clear.
+     - serious
+     - None in this release. The specification states that bit 4 reports every error response and can depend on
+       timing where no compare uses the line, and that the records never do. The reference model sets the bit
+       only for lines that it compares, so such a case would differ from it.
+     - listed as a known weakness, no run
+   * - 52
+     - An 8 KiB random block repeated with one byte changed in each copy, at 300 cycles. The candidate after each
+       edit is passed over and then takes a free track, so each copy costs a rewind of up to two latencies, and by
+       count the input falls to about 92% of full rate after about 14 copies.
+     - serious
+     - None in this release. The rate is stated as an estimate in the section Delay line, and the case has no run.
+     - listed as a known weakness, no run
+   * - 53
+     - A candidate dropped at its window beat by the cover rule whose own offset is equal far beyond. Whether its
+       span counts as a running chain for a later candidate was not stated.
+     - minor
+     - A chain is the span of a candidate that took a track or joined one and was not dropped at its window
+       beat, as the tracks' chain flags and the reference model hold it.
+     - ``+test=workload``, ``+test=review_runs``
+   * - 54
+     - After a rewind, a queued candidate whose offset no longer runs could be left with no lines fetched.
+     - minor
+     - The rewind decides every queued candidate from the compare pointer on again under the pass-over rule.
+     - ``+test=workload`` (seeds 1, 3, 4 and 8 met a start of lines decided in the cycle before a rewind)
+   * - 55
+     - With an anchor in every group of 8 bytes, two candidates a beat each cost a cycle of allocation, so
+       period 8 cannot reach full rate at any latency. The text gave no cost of allocation.
+     - minor
+     - The section Delay line gives the three costs on short periods, and the short-period run stands open.
+     - ``make repeat-rate``
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

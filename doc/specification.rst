@@ -461,9 +461,10 @@ A = max(p - 159, 0) >> 4, before that beat is compared.
 
 * A track that is busy at beat A and has offset d takes X as a joined candidate, in position order from the lines
   it already holds.
-* Otherwise X is dropped when a chain is running at beat A. A chain is the span of an earlier candidate with its
-  continuations, whatever its length. It is running at beat A when the window beat of its candidate lies before A
-  (p' < 16A) and its end lies at 16A or later.
+* Otherwise X is dropped when a chain is running at beat A. A chain is the span, with its continuations and
+  whatever its length, of an earlier candidate that took a track or joined one and was not dropped at its window
+  beat. It is running at beat A when the window beat of its candidate lies before A (p' < 16A) and its end lies
+  at 16A or later.
 * Otherwise a free track takes X.
 * Otherwise X is dropped.
 
@@ -495,10 +496,14 @@ allocation beat. While a chain that has run for 16 compared beats is running, th
 lines of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no lines of
 that offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate
 needs no start lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound.
-Every line already requested is discarded as it arrives, and fetching starts again at the compare pointer, from
-the next line that each running offset needs and from the candidate just taken. A rewind costs up to two DRAM
-latencies and changes no output. While such a chain runs on the only offset being fetched, the fetch may also
+Every line already requested is discarded as it arrives, and fetching starts again at the compare pointer. Each
+running offset fetches from the next line that it needs, and every queued candidate from the compare pointer on is
+decided again under the pass-over rule. A rewind costs up to two DRAM latencies and changes no output. While such a chain runs on the only offset being fetched, the fetch may also
 run ahead of the look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over.
+
+Because of the pass-over and the rewind, which candidate lines are read depends on timing. Error bit 4 reports
+every error response, so an error on a line that no compare uses can set it at one DRAM latency and not at
+another. The records never depend on it, since a line is unequal only where it is compared.
 
 The kept pieces go to the span resolver in order of their start, ties in order of anchor position and then of
 piece number.
@@ -538,29 +543,10 @@ Data of a short period is the exception, for three reasons:
   in consecutive cycles. A dropped or joined candidate whose start lines both lie before the segment leaves in
   that cycle, while one whose start lines were fetched waits until they are popped.
 
-Pass 2 runs at these rates, in cycles a beat at the compare pointer with 8 lanes (full rate is 2.0):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Data (one pass 2 segment)
-     - DRAM latency 1
-     - DRAM latency 300
-   * - 8-byte period, one anchor in every group of 8, 8 KiB
-     - 5.5
-     - 14.1
-   * - 64-byte random period, 16,000 bytes
-     - 2.0
-     - 2.8
-   * - 128-byte random period, 16,000 bytes
-     - 2.0
-     - 2.3
-   * - random, 16,000 bytes
-     - 2.0
-     - 2.0
-   * - one random 4 KiB block repeated, 256 KiB
-     - 2.0
-     - 2.0
+The testbench's short-period run (``make repeat-rate``: periods of 8, 64 and 128 bytes at 300 cycles of latency)
+therefore misses full rate, and stands open with its figure. Repeated data with an edit in every copy rewinds once
+a copy, at up to two latencies each. By count, copies of 8 KiB at 300 cycles then fall to about 92% of full rate
+once the rewinds have used up the delay line's lead. That case has no run.
 
 Span resolver and records
 -------------------------
