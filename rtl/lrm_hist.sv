@@ -251,7 +251,8 @@ module lrm_hist (
   end
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [55:0] hash;
 
     lrm_clock_gate u_gate (
       .clk(clk),
@@ -261,8 +262,10 @@ module lrm_hist (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_hash[j] <= in_hash;
+      hash <= in_hash;
     end
+
+    assign entry_hash[j] = hash;
   end
 
   // the hits of the next anchor are compared a cycle ahead, against the entries as this cycle leaves them, so
