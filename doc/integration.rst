@@ -293,8 +293,28 @@ the chip leaves after the block's share.
 Known weaknesses
 ----------------
 
-These are known, listed with their causes, and not fixed in release 1.4. The run records named give the readings.
+These are known, listed with their causes, and not fixed in release 1.5. The run records named give the readings.
 
+* Pass 2 misses full rate on data of a short period at 300 cycles of DRAM latency (``make repeat-rate``, open in
+  the pending list). Every new offset holds one of the seven fetch contexts from its look-up to its allocation, so
+  the look-ups and then the input stall a few candidates ahead of the compare pointer (specification, section
+  Delay line).
+* Repeated data with an edit in every copy costs a rewind of the line fetch a copy, which by count takes copies of
+  8 KiB at 300 cycles to about 92% of full rate. No run covers it.
+* Which candidate lines are read depends on timing, so error bit 4 can differ with the DRAM latency where an error
+  response falls on a line that no compare uses. The reference model sets the bit only for lines that it
+  compares, so the bench would fail such a case. No case holds one.
+* The running-chain rule drops candidates that a chain which then ends short of them would not have covered. The
+  workload run loses about 5% of its match bytes to it.
+* A start of lines decided in the cycle before a rewind caused a stall, which is mended. The bench met it only by
+  timing, on 4 of 8 workload seeds, and no directed case or assertion holds it.
+* ``review_repeat`` and ``review_staging`` no longer reach the drop of an anchor equal to a write-out in flight,
+  since the insert's drop of a repeat of the last four anchors takes their alternation first. A sketch that sends
+  every update as 1 was not caught by the bench, because no case turns on a count of exactly 2. The Murphi model of
+  the write-out does not hold the insert's new drop and was not run again.
+* A BIST run from the test pins waits for the token port to drain before it starts, but a pass that still runs
+  can put words on the port during the run. The card keeps ``tok_ready`` high during such a run (section Memory
+  BIST).
 * ``m_axi_arready`` still takes one hold buffer after global routing. Its first cause, the stale port reference of
   the repairs, is fixed, but the global routes read the read-address slice's leaves 8 to 18 ps after the register
   mean where the routed layout has about 3 ps, and the derate on the two clock paths takes about 21 ps of a data
