@@ -541,6 +541,36 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 183
      - 0
      - 54,128
+   * - t1
+     - release 1.4's RTL with the macros' check derate and the free test pins in shift (5cc63c1)
+     - 117,445
+     - GDS, sign-off slack item
+     - +4.0 (sign-off +11.5)
+     - 0
+     - +7.1 fast (sign-off +4.7 fast)
+     - 105
+     - 0
+     - 54,095
+   * - t2
+     - t1 with the tag record, the held BIST start and the verifier's running-chain rule (06fd80d)
+     - 120,926
+     - GDS, sign-off slack item
+     - +7.1 (sign-off +7.8)
+     - 0
+     - +3.2 fast (sign-off +4.8 fast)
+     - 161
+     - 0
+     - 54,984
+   * - t3
+     - t2 with pass 1 at one anchor a cycle, the verifier's second round and the tests (6aead92)
+     - 122,389
+     - GDS, sign-off slack item
+     - +0.9 (sign-off +5.9)
+     - 0
+     - +7.1 fast (sign-off +4.0 fast)
+     - 490
+     - 0
+     - 55,126
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -591,3 +621,6 @@ Records
 * ``r17_release.rst``: release 1.4, the fold of ECO 1, the spare cells, the channel buffers' drivers, the hold
   classes, the port reference and ``m_axi_arready``, the port-register spread, runs s0 to s4 and h2, and the release
   run from a clean clone.
+* ``r18_release.rst``: release 1.5, the repairs of the pass 2 tag check, the token word at a BIST start, the rate on
+  repeated data and the two constraints, the mutant check's prover, runs t1 to t3, and the release run from a
+  clean clone.
