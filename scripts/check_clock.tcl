@@ -103,8 +103,12 @@ set port_mean [mean $port_arrivals]
 set spread [expr {max($high - $register_mean, $register_mean - $low)}]
 result [expr {$spread <= $port_skew_limit}] [format "%s: %d port registers %.1f to %.1f ps, within %.1f ps of the register mean %.1f ps (limit %.0f)" \
   $corner [llength $port_registers] $low $high $spread $register_mean $port_skew_limit]
-foreach pin [lrange [lsort -real -decreasing -index 1 [lmap pin $port_registers { list $pin [dict get $arrival $pin] }]] 0 4] {
+set port_order [lsort -real -decreasing -index 1 [lmap pin $port_registers { list $pin [dict get $arrival $pin] }]]
+foreach pin [lrange $port_order 0 4] {
   puts $report [format "  latest port register %-60s %8.1f" {*}$pin]
+}
+foreach pin [lreverse [lrange $port_order end-4 end]] {
+  puts $report [format "  earliest port register %-58s %8.1f" {*}$pin]
 }
 if {$corner eq "slow"} {
   result [expr {$port_mean <= $insertion_limit}] [format "slow: insertion delay at the port registers %.1f ps (limit %.0f)" $port_mean $insertion_limit]

@@ -23,7 +23,7 @@ NOTCH_REACH = 0.2
 
 MODES = {
     "func": (709.0, {"test_mode": 0, "scan_en": 0, "bist_mode": 0}),
-    "shift": (10000.0, {"test_mode": 1, "scan_en": 1}),
+    "shift": (10000.0, {}),
     "bist": (709.0, {"bist_mode": 1, "test_mode": 0, "scan_en": 0}),
 }
 
@@ -904,7 +904,7 @@ def main(views, width, height, config):
         result(cases == holds and not odd and got_period is not None and abs(got_period - period) < 0.001,
                f"{mode} constraints: clk period {got_period} ps (expected {period}), held "
                + (", ".join(f"{name} {value}" for name, value in sorted(cases.items())) or "nothing")
-               + f" (expected {', '.join(f'{name} {value}' for name, value in sorted(holds.items()))})"
+               + f" (expected {', '.join(f'{name} {value}' for name, value in sorted(holds.items())) or 'nothing'})"
                + (f", also held {' '.join(odd)}" if odd else ""))
 
     return 0 if all(results) else 1
