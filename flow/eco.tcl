@@ -122,6 +122,38 @@ report_slack "routed"
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# A port register below a clock gate cannot move to another leaf. One that still stands over the limit before the
+# register mean on the extracted wires slows its leaf buffer by a threshold of the same size, which keeps the
+# buffer's layout and wires. A scan chain's first register on a gated leaf of the DRAM read data stood 34 ps early.
+proc slow_gated_port_leaves {pins mean limit} {
+  set done {}
+  foreach name $pins {
+    set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+    if {$offset >= -$limit} continue
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {[branch_source $net] eq "port" || [dict exists $done [$net getName]]} continue
+    dict set done [$net getName] 1
+    set buffer [driver_of $net]
+    if {$buffer eq "NULL" || ![regexp {^(BUFx\d+f?)_ASAP7_75t_} [[$buffer getMaster] getName] -> size]} continue
+    set best [[$buffer getMaster] getName]
+    set best_offset $offset
+    foreach candidate [list ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R] {
+      set other [[ord::get_db] findMaster $candidate]
+      if {$other eq "NULL"} continue
+      $buffer swapMaster $other
+      set now [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+      set slew [get_property [get_pins $name] slew_max_rise]
+      if {$slew <= 50.0 && abs($now) < abs($best_offset) - 1.0} {
+        set best $candidate
+        set best_offset $now
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: %s %+.1f ps off the register mean below a clock gate, its leaf buffer now %s, %+.1f ps" \
+      $name $offset $best $best_offset]
+  }
+}
+
 proc balance_macros_routed {} {
   set block [ord::get_db_block]
   set moved 0
@@ -190,9 +222,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set mean [register_latency]
   read_tree_nets
   global_route -start_incremental
-  lassign [balance_port_registers [port_register_pins] $mean 15.0] moved spread changed
+  set port_pins [port_register_pins]
+  lassign [balance_port_registers $port_pins $mean 15.0] moved spread changed
   puts [format "eco: pass %d, %d port registers moved to another leaf, from up to %.1f ps off the register mean of %.1f ps" \
     $pass $moved $spread $mean]
+  slow_gated_port_leaves $port_pins $mean 15.0
   lassign [balance_macros_routed] macros_moved earliest latest macro_changed
   puts [format "eco: pass %d, %d macro clock gates moved to another tree net; macros stood %.1f to %.1f ps from their registers" \
     $pass $macros_moved $earliest $latest]
@@ -221,7 +255,7 @@ set buffers_added 0
 set round 0
 
 # Setup misses of a few picoseconds are mended in the first round, on the extracted wires, by threshold swaps
-# and sizes, with the clock tree left as it is. A cell of another threshold has the same layout and pins, so its
+# and sizes, with the clock tree left as it is, and again in a later round where the hold repair left a miss. A cell of another threshold has the same layout and pins, so its
 # wires stay; a resized cell is legalized near its place and its nets are routed again, as are those of a hold
 # buffer that the repair may add on the way.
 set setup_swapped 0
@@ -290,6 +324,7 @@ while {([llength $below] || $mend_setup) && $round < 3} {
   extract $spef
   report_slack "round $round"
   lassign [hold_classes_below 0 "round $round, routed again"] below
+  set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
 }
 
 filler_placement $::env(FILL_CELLS)
