@@ -686,7 +686,9 @@ clock pin, and the gate's clock pin hangs on the register tree, through a channe
 driver stands far from the macros' channel (Macro clock branches below). The tree builder hangs clock gates high in the tree
 with short branches below them, so a gate or a leaf whose registers come over 15 ps before the register mean gets
 delay buffers in front of its clock input, and a macro over 25 ps before its registers gets them in front of its
-clock gate.
+clock gate. The port registers, from which the port budgets count, stay within 30 ps of the register mean. One
+that stands over 15 ps from it on the routed wires moves to a nearby leaf, and one below a clock gate, which cannot
+move, slows its leaf buffer by a threshold of the same size.
 
 Every macro is clocked within 30 ps before and 20 ps after the mean clock arrival of the registers that it
 exchanges data with, at SS and at FF, with a clock slew of 60 ps at most. A macro that is clocked late shortens its
