@@ -101,8 +101,9 @@ The timing views model the ``func`` mode: ``test_mode``, ``scan_en`` and ``bist_
 are written. The ``bist`` mode runs on the same 709 ps clock with the same port budgets, and every BIST pin is
 registered next to its pin in both modes, so the views serve the chip's ``bist`` mode at the ports. The paths
 from the BIST controller through the collars to the macros lie inside the block and are signed off there. The
-``shift`` mode runs at 10 ns and gives every port 4 ns outside the block; the chip times it flat, on the netlist
-and the SPEF with ``lrm_top_shift.sdc``, or holds its own side of each scan port within those 4 ns.
+``shift`` mode runs at 10 ns and gives every port 4 ns outside the block, ``scan_en`` and ``test_mode`` among them,
+so that the clock passes every clock gate and the gated registers' shift paths are timed. The chip times it flat,
+on the netlist and the SPEF with ``lrm_top_shift.sdc``, or holds its own side of each scan port within those 4 ns.
 
 Macros
 ------
