@@ -263,7 +263,13 @@ set setup_resized 0
 set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
 lassign [hold_classes_below 0 routed] below
 
-while {([llength $below] || $mend_setup) && $round < 3} {
+# A long net that the placement estimates left within the slew limit can exceed it on the extracted wires, such
+# as a flop's 285 um net to a large inverter of the write-data slice at 411 ps against 320. Such nets are buffered
+# in the first round, with a margin of 10% for the sign-off's own extraction.
+set mend_slew [expr {[sta::max_slew_violation_count] > 0}]
+puts "eco: routed, [sta::max_slew_violation_count] pins over their slew limit"
+
+while {([llength $below] || $mend_setup || $mend_slew) && $round < 3} {
   incr round
 
   set before {}
@@ -271,6 +277,12 @@ while {([llength $below] || $mend_setup) && $round < 3} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  if {$mend_slew} {
+    repair_design -slew_margin 10 -verbose
+    puts "eco: round $round, [sta::max_slew_violation_count] pins over their slew limit after the repair of slew"
+    set mend_slew 0
+  }
 
   if {$mend_setup} {
     repair_timing -setup -sequence {vt_swap size} -setup_margin 2 -skip_last_gasp -verbose
@@ -325,6 +337,7 @@ while {([llength $below] || $mend_setup) && $round < 3} {
   report_slack "round $round"
   lassign [hold_classes_below 0 "round $round, routed again"] below
   set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
+  set mend_slew [expr {[sta::max_slew_violation_count] > 0}]
 }
 
 filler_placement $::env(FILL_CELLS)
