@@ -878,8 +878,9 @@ read. The repair after global routing and the routed repair therefore read the p
 their own wires. The stage's saved constraints keep the register picked on placement estimates before the tree
 was balanced, which put the input ends up to 13 ps from where the routed wires put them.
 
-The repair on the routed layout takes each class of end in turn, with a floor and a margin: an end within its
-floor of failing is mended to its margin. The sign-off reads FF hold on its own extraction, which gives the wires
+The repair on the routed layout first buffers every net over its slew limit on the extracted wires, with a
+margin of 10%, and mends setup misses by threshold and size. It takes each class of end in turn, with a floor
+and a margin: an end within its floor of failing is mended to its margin. The sign-off reads FF hold on its own extraction, which gives the wires
 about 7% less capacitance, so each floor stands above the largest gap of its class between the two readings
 (``make hold-gap``). An end that the flow reads at its floor then keeps its hold in sign-off. A class whose gap
 reaches its floor takes a higher one.
