@@ -176,6 +176,29 @@ The views check expected the shift constraints to hold ``scan_en`` and ``test_mo
 package of the first release run: ``FAIL: shift constraints: clk period 10000.0 ps (expected 10000.0), held
 nothing (expected scan_en 1, test_mode 1)``. It now expects no held pin in shift, and passed on the same package.
 
+Slew on two long nets
+---------------------
+
+The release run of commit f828e01 failed the sign-off's electrical item in every mode:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_axi.u_w._0694_/A 0.3995 ns (at most 0.32), remap28744/A 0.3346 ns (at most 0.32)
+
+Both are flop outputs with long nets to large inverters near the south edge: ``u_axi.front_data[75]`` drives an
+``INVx13`` of the write-data slice over 285 um, and ``u_index.u_writeout.request_head`` a ``CKINVDCx16`` over 254
+um. The flow's own extraction read 411 ps at the first, but no repair after routing looked at slew. The routed
+repair now buffers every net over its slew limit in its first round, with a 10% margin (commit 45bcdd1). On a copy
+of the release run's routed layout it read
+
+.. code-block:: text
+
+   eco: routed, 3 pins over their slew limit
+   eco: round 1, 0 pins over their slew limit after the repair of slew
+   eco: 18 threshold swaps and 33 sizes for setup, 3 rounds, 268 buffers added
+
+with +2.0 ps of setup at SS and +7.1 ps of hold at FF in the flow.
+
 Runs
 ----
 
