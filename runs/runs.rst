@@ -571,6 +571,16 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 490
      - 0
      - 55,126
+   * - release 1.5
+     - commit f828e01, clean clone, ``make signoff``
+     - 122,389
+     - GDS, views, whole sign-off
+     - +1.9 (sign-off +4.5)
+     - 0
+     - +7.1 fast (sign-off +2.3 fast, +14.1 slow)
+     - 84
+     - 0
+     - 55,079
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
