@@ -197,7 +197,9 @@ of the release run's routed layout it read
    eco: round 1, 0 pins over their slew limit after the repair of slew
    eco: 18 threshold swaps and 33 sizes for setup, 3 rounds, 268 buffers added
 
-with +2.0 ps of setup at SS and +7.1 ps of hold at FF in the flow.
+with +2.0 ps of setup at SS and +7.1 ps of hold at FF in the flow, and the flow and clock checks passed on it. A
+sign-off of the electrical and slack items on that layout was started but had not ended when this was written.
+A clean-clone CI run of commit 4209d98, which holds the repair, passed ``make ci`` in 52 min.
 
 Runs
 ----
@@ -216,3 +218,38 @@ Each figure is the sign-off's slack item, 54 of 54 items passed in every mode, i
 was +3.31, +3.11 and +3.12 ns at SS with the gated registers timed, and hold equalled ``func``'s. The flow's own
 final setup at SS read +4.0, +7.1 and +0.9 ps. Run t3's worst flow path runs from a write-combining buffer macro's
 read data to ``u_index.capture_entry``, where the macro is clocked 56 ps after its capture flop.
+
+Release run
+-----------
+
+A clean clone of commit f828e01, with the locked files beside it and an empty ``HOME``, ran ``make signoff``. The
+flow and the views check passed, and the sign-off gave these items:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, grid, bench, equiv, coverage, crossings, lvs, parasitics
+   FAIL  electrical   10 of 19 items passed, 2682 s
+   PASS  slack        54 of 54 items passed, 2699 s
+   PASS  corners, rtl, power, macros, gatesim, ir, routing, drc, mutants
+
+When this record was written, 2 h 50 min after the run started, the sign-off's timing audit of the ``bist`` mode at
+SS was still running, so the verdict line, its figures (the workload power among them) and ``runs/signoff.csv``
+had not been written, and the own checks that ``make signoff`` runs after the sign-off had not started.
+``runs/signoff.csv`` therefore still holds release 1.4's run. A clean-clone CI run of the same commit passed
+``make ci`` in 45 min, which runs the flow, clock, constraint, floorplan and spare checks, the early sign-off,
+equivalence and the netlist checks on the routed layout before fill, and the views check passed in the release
+run itself. With the electrical item failed, the verdict cannot be a pass.
+
+=================================  ===========================================================================
+item                               release run
+=================================  ===========================================================================
+setup at SS, ``func``, ``bist``    +4.5 ps; TT +78.0 ps, FF +112.7 ps; ``shift`` +3.57 ns
+hold in every mode                 +2.3 ps at FF, +11.8 ps at TT, +14.1 ps at SS
+static IR drop                     0.57% on VDD (3.58 mV)
+slew                               2 pins over in every mode, 399.5 ps at SS against 320 (open)
+hold buffers                       3,008 cells named ``hold*`` in the final DEF
+repeated block, 256 KiB            67,843 cycles, drain 2,307 (bench run ``latency,repeat``)
+=================================  ===========================================================================
+
+The hold buffers rose from 2,054 to 3,008. The macro inputs' hold check grew from 50 to 55 ps with the derate, and
+the RTL added about 1,200 registers; the buffers were not split by path class for this record.
