@@ -197,9 +197,17 @@ of the release run's routed layout it read
    eco: round 1, 0 pins over their slew limit after the repair of slew
    eco: 18 threshold swaps and 33 sizes for setup, 3 rounds, 268 buffers added
 
-with +2.0 ps of setup at SS and +7.1 ps of hold at FF in the flow, and the flow and clock checks passed on it. A
-sign-off of the electrical and slack items on that layout was started but had not ended when this was written.
-A clean-clone CI run of commit 4209d98, which holds the repair, passed ``make ci`` in 52 min.
+with +2.0 ps of setup at SS and +7.1 ps of hold at FF in the flow, and the flow and clock checks passed on it.
+The sign-off's electrical and slack items on that layout, after the finish step:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1622 s
+   PASS  slack        54 of 54 items passed, 1627 s
+   figures: period_ns=0.709 setup_slack_ns=0.004299 hold_slack_ns=0.002276
+
+A clean-clone CI run of commit 4209d98, which holds the repair, passed ``make ci`` in 52 min. No whole sign-off has
+run on this layout, so the slew row stays in the pending list.
 
 Runs
 ----

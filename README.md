@@ -33,7 +33,7 @@ its routed layout.
 | `signoff run signoff/lrm.toml --record`, lock judged | SIGNOFF PASS | SIGNOFF PASS, 28 passed | electrical failed (slew), the rest that ended passed; not signed off |
 | setup at SS, 21 ps uncertainty, 5% OCV, macro checks derated | at least 0 | +9.0 ps (macro checks at 50 ps) | +4.5 ps; shift +3.57 ns with the gated registers timed |
 | hold at FF, TT, SS in every mode | at least 0 | +4.3 ps at FF | +2.3 ps at FF, +11.8 at TT, +14.1 at SS |
-| slew, capacitance, fanout | within the library's limits | met | 2 pins over the slew limit (399.5 ps against 320), open; repaired in the flow since 45bcdd1 |
+| slew, capacitance, fanout | within the library's limits | met | 2 pins over the slew limit (399.5 ps against 320), open; since 45bcdd1 the electrical and slack items pass on the repaired layout (+4.3 ps setup) |
 | repeated data: 256 KiB of one 4 KiB block at 300 cycles | drain at most 4,096 cycles | 7,979 (pass 2 at 2.27 cycles a beat) | 2,307 cycles (bench run `repeat`) |
 | repeated data, short periods at 300 cycles | 2 cycles a beat | 27.9 on the 8-byte period | 26.8 on the 8-byte period, open (`make repeat-rate`) |
 | pass 2 after two pass 1 segments, token word at a BIST start | as the specification | error bit 2, word withdrawn | both tested and met (`tag_order`, `token_hold`) |
@@ -47,7 +47,8 @@ its routed layout.
 
 Timing, power and drop rest on the abstract SRAM models and are estimates. The figures come from the release run
 of commit f828e01 (`runs/r18_release.rst`). Commit 45bcdd1 after it adds the repair of slew to the routed repair,
-which no whole sign-off has judged yet; the other commits after it change documents only.
+which a sign-off of the electrical and slack items passed on its layout and no whole sign-off has judged yet; the
+other commits after it change documents only.
 
 ## Releases
 
@@ -71,12 +72,12 @@ macros' derated checks, and `shift` timed through the clock gates); the clock ch
 the views check's shift constraints; ECO 1's files in `eco/`.
 
 Open in `signoff/pending`: `lrm:electrical:slew/*`, two pins of the release run over the slew limit (399.5 ps
-against 320), which the routed repair buffers since 45bcdd1 without a whole sign-off on that layout yet; and
-`repeat_rate`. Pass 2 on data of a short period (8, 64 and 128 bytes at 300 cycles of DRAM latency) runs below full
-rate; `make repeat-rate` stops at the 8-byte period with 26.8 cycles a beat against 2.05. It is a run of the
-testbench kept apart from the sign-off's bench list, whose runs must all pass for the mutant check. Not met as
-planned: the clusters are 77, not 40 to 60, and `m_axi_arready` still takes one hold buffer after global routing
-(release 1.4's record).
+against 320), which the routed repair buffers since 45bcdd1 (the electrical and slack items pass on that layout,
+but no whole sign-off has run on it); and `repeat_rate`. Pass 2 on data of a short period (8, 64 and 128 bytes at
+300 cycles of DRAM latency) runs below full rate; `make repeat-rate` stops at the 8-byte period with 26.8 cycles a
+beat against 2.05. It is a run of the testbench kept apart from the sign-off's bench list, whose runs must all pass
+for the mutant check. Not met as planned: the clusters are 77, not 40 to 60, and `m_axi_arready` still takes one
+hold buffer after global routing (release 1.4's record).
 
 The weaknesses that are known and listed, with their causes, are in *Integration notes*, section Known
 weaknesses (`doc/integration.rst`).
