@@ -407,11 +407,13 @@ kind.
 Test pins
 ---------
 
-``bist_mode`` and ``bist_start`` are registered. A rising level of ``bist_start`` while ``bist_mode`` is 1
-starts a run if none is running, and a start during a run is ignored. While a word waits in the span resolver or
-on the token port, the start is held until the word has been taken. ``bist_done`` and ``bist_pass`` fall when a
-run starts and are valid from the end of the run until the next start or reset. ``bist_flag`` shows the flag
-selected by ``bist_sel`` two cycles after ``bist_sel`` changes, and a ``bist_sel`` of 42 or more shows 0.
+``bist_mode`` and ``bist_start`` are registered. A rising level of ``bist_start`` while ``bist_mode`` is 1 starts a
+run if none is running, and a start during a run is ignored. A start sampled after the edge at which ``bist_done``
+rises begins a new run, also during the functional reset and clear sweep of the last one. While a word waits in the
+span resolver or on the token port, the start is held until the word has been taken. ``bist_done`` and
+``bist_pass`` fall when a run starts and are valid from the end of the run until the next start or reset.
+``bist_flag`` shows the flag selected by ``bist_sel`` two cycles after ``bist_sel`` changes, and a ``bist_sel`` of
+42 or more shows 0.
 
 Where requests meet
 -------------------

@@ -239,7 +239,8 @@ fetches candidate lines from there. The index region and the segment copy must n
 
 A configuration beat waits at the head of the input until every earlier pass, clear and BIST run has completed.
 Pass 1 has completed when every index write has its response. Pass 2 has completed when its last record has
-reached the token output register and the clear sweep after it has ended.
+reached the token output register, every candidate line read has returned, and the clear sweep that follows
+has ended.
 
 Hash and anchors
 ----------------
@@ -376,11 +377,12 @@ A negative entry answers later anchors of the same check without another DRAM re
 found no room in a full bucket is not looked up one DRAM latency at a time. A candidate c of anchor p is used only
 if c < p, so a negative entry never gives a candidate.
 
-The cache holds only values taken from the DRAM index, which pass 2 does not change. Every candidate is therefore
-the DRAM lookup of its anchor, whatever the cache holds, and the cache order decides only which look-ups read
-DRAM. With the rules below, the bucket reads of pass 2 are exactly the misses of the sequential rule. An errored
-bucket read is the exception. It fills a negative entry, and later anchors of that check in that set get no
-candidate until the entry is evicted.
+The cache holds only values taken from the DRAM index, which pass 2 does not change. With B of 10 every candidate
+is therefore the DRAM lookup of its anchor, whatever the cache holds, and the cache order decides only which
+look-ups read DRAM. With B above 10 a set serves several buckets, and a hit may take the entry of another bucket
+with equal check bits. With the rules below, the bucket reads of pass 2 are exactly the misses of the sequential
+rule. An errored bucket read is the exception. It fills a negative entry, and later anchors of that check in that
+set get no candidate until the entry is evicted.
 
 The hardware look-up is a pipeline of five steps. The issue step gives each cycle's slot to a fill, to a replay of
 a joined anchor or to a new anchor.
