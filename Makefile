@@ -66,15 +66,24 @@ check-constraints: $(FLOW_RESULTS)/$(CHECK_STAGE).def
 	done; \
 	exit $$status
 
-# Pass 2 on short periods at 300 cycles of DRAM latency, a run of the testbench apart from the sign-off's list
-# because it misses full rate. A miss may only stand as an open row repeat_rate of the pending list.
+# Pass 2 against full rate at 300 cycles of DRAM latency on short periods, mixed data and edited copies, runs of
+# the testbench apart from the sign-off's list because they miss it. Each run is a test and its case. A miss may
+# only stand as an open row repeat_rate of the pending list.
+REPEAT_RATE_RUNS := repeat_rate:repeat_periods repeat:repeat_mixed repeat:repeat_edits
+
 repeat-rate:
 	@mkdir -p $(CHECK_DIR)
-	@timeout $(CHECK_TIMEOUT) $(call SIMULATE,lrm_tb,,$(CLOCK_GATE_MODEL),-f tb/bench.f,+test=repeat_rate +case=repeat_periods +seed=8) \
-	  > $(CHECK_DIR)/repeat_rate.log 2>&1; \
-	status=$$?; \
-	grep -E "^(ERROR|BENCH)" $(CHECK_DIR)/repeat_rate.log; \
-	if [ $$status -eq 0 ] && tail -1 $(CHECK_DIR)/repeat_rate.log | grep -q "^BENCH PASS"; then \
+	@status=0; \
+	for run in $(REPEAT_RATE_RUNS); do \
+	  test=$${run%%:*}; \
+	  name=$${run#*:}; \
+	  log=$(CHECK_DIR)/repeat_rate_$$name.log; \
+	  timeout $(CHECK_TIMEOUT) $(call SIMULATE,lrm_tb,,$(CLOCK_GATE_MODEL),-f tb/bench.f,+test=$$test +case=$$name +seed=8) \
+	    > $$log 2>&1 || status=1; \
+	  grep -E "^ERROR|BENCH (PASS|FAIL)|cycles a beat|from the pass 1 start" $$log | uniq | sed "s/^/$$name: /"; \
+	  tail -1 $$log | grep -q "^BENCH PASS" || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then \
 	  echo "repeat rate: pass"; \
 	elif grep -q '^repeat_rate ' signoff/pending; then \
 	  echo "repeat rate: missed, open in signoff/pending"; \

@@ -548,7 +548,7 @@ Data of a short period is the exception, for three reasons:
 The testbench's short-period run (``make repeat-rate``: periods of 8, 64 and 128 bytes at 300 cycles of latency)
 therefore misses full rate, and stands open with its figure. Repeated data with an edit in every copy rewinds once
 a copy, at up to two latencies each. By count, copies of 8 KiB at 300 cycles then fall to about 92% of full rate
-once the rewinds have used up the delay line's lead. That case has no run.
+once the rewinds have used up the delay line's lead. The same make target runs 32 such copies.
 
 Span resolver and records
 -------------------------

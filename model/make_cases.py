@@ -1436,6 +1436,47 @@ def make_repeat_pair(lanes, seed):
     return case, engine
 
 
+# pass 2 rate on data that is not one block repeated
+
+def make_repeat_mixed(lanes, seed):
+    rng = random.Random(seed)
+    size = 262144
+    data = random_bytes(rng, size)
+    for _ in range(120):
+        length = rng.randint(200, 2000)
+        target = rng.randrange(length, size - length)
+        source = rng.randrange(0, target - length + 1)
+        data[target:target + length] = data[source:source + length]
+    case = Case("repeat_mixed", lanes, (300, 300))
+    case.full_rate = True
+    case.config(model.OP_CLEAR, 12, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x5C, WORKLOAD_BASE, INDEX_BASE, 12)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 12)
+    engine = case.run()
+    if len(pass_two(engine)["surviving"]) < 60:
+        raise CaseRetry("too few matches")
+    return case, engine
+
+
+def make_repeat_edits(lanes, seed):
+    rng = random.Random(seed)
+    block = random_bytes(rng, 8192)
+    data = block * 32
+    for copy in range(32):
+        data[8192 * copy + rng.randrange(8192)] ^= rng.randint(1, 255)
+    case = Case("repeat_edits", lanes, (300, 300))
+    case.full_rate = True
+    case.config(model.OP_CLEAR, 12, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x5D, WORKLOAD_BASE, INDEX_BASE, 12)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 12)
+    engine = case.run()
+    if sum(e - s for s, e, _ in pass_two(engine)["surviving"]) < 3 * len(data) // 4:
+        raise CaseRetry("the copies are not matched")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1470,11 +1511,18 @@ MAKERS = {
     "repeat": make_repeat,
     "repeat_periods": make_repeat_periods,
     "repeat_pair": make_repeat_pair,
+    "repeat_mixed": make_repeat_mixed,
+    "repeat_edits": make_repeat_edits,
 }
 
 
+# Mixed data keeps full rate at most seeds. Seed 44 is the first at which the testbench saw pass 2 miss it, so the
+# case starts there.
+FIRST_SEED = {"repeat_mixed": 44}
+
+
 def make(name, lanes, root):
-    for seed in range(1, 200):
+    for seed in range(FIRST_SEED.get(name, 1), 200):
         try:
             case, engine = MAKERS[name](lanes, seed)
         except CaseRetry:

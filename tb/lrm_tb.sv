@@ -808,12 +808,42 @@ module lrm_tb;
     end
   end
 
+  // cycles from the start beat of the pass 1 before pass 2 segment k to the status record after it, or -1
+  function automatic longint segment_cycles(input int k);
+    int pass_one;
+    int status;
+    pass_one = last_operation(lrm_pkg::OP_PASS1, k);
+    status = next_operation(lrm_pkg::OP_STATUS, k);
+    if (pass_one < 0 || status < 0 || !u_tokens.received_cycle.exists(operations[status].first_word)) begin
+      return -1;
+    end
+    return u_tokens.received_cycle[operations[status].first_word]
+           - u_stream.taken_cycle[operations[pass_one].config_beat];
+  endfunction
+
+  function automatic void check_drain(input int k);
+    longint cycles;
+    longint drain;
+    cycles = segment_cycles(k);
+    if (operations[k].opcode != lrm_pkg::OP_PASS2 || cycles < 0) begin
+      return;
+    end
+    drain = cycles - 2 * longint'(operations[k].bytes) / lrm_pkg::LANES;
+    $display("pass 2 segment %0d: %0d cycles from the pass 1 start to the status record, a drain of %0d", k,
+             cycles, drain);
+    if (operations[k].bytes >= 262144 && drain >= DRAIN_LIMIT) begin
+      fail($sformatf("pass 2 segment %0d: both passes took %0d cycles, a drain of %0d beyond 2N/LANES, not below %0d",
+                     k, cycles, drain, DRAIN_LIMIT));
+    end
+  endfunction
+
   function automatic void check_full_rate();
     int     first;
     longint bytes;
     longint cycles;
     foreach (operations[k]) begin
       check_pass2_rate(k);
+      check_drain(k);
       first = operations[k].first_beat + FILL_BEATS;
       if (operations[k].opcode == lrm_pkg::OP_PASS1 && operations[k].stop_beat - first > 1) begin
         bytes = 16 * longint'(operations[k].stop_beat - 1 - first);
@@ -1200,35 +1230,21 @@ module lrm_tb;
     end
   endtask
 
-  // one block repeated, every ready high, from the pass 1 start beat to the status record
+  // one pass 1 and pass 2 with every ready high, judged by the full rate and the drain of the segment
   task automatic scenario_repeat();
-    int     pass_one;
-    int     status;
-    longint first;
-    longint last;
-    longint drain;
+    int pass_two;
     set_pacing("steady");
     u_tokens.ready_mode = u_tokens.READY_HIGH;
     power_up();
-    run_whole("repeat");
+    run_whole(case_name);
 
-    pass_one = next_operation(lrm_pkg::OP_PASS1, 0);
-    status = next_operation(lrm_pkg::OP_STATUS, pass_one);
-    if (pass_one < 0 || status < 0) begin
-      fail("the repeat case has no pass 1 followed by a status request");
+    pass_two = next_operation(lrm_pkg::OP_PASS2, 0);
+    if (pass_two < 0 || segment_cycles(pass_two) < 0) begin
+      fail($sformatf("case %s has no pass 1 and pass 2 followed by a status request", case_name));
       return;
     end
-    first = u_stream.taken_cycle[operations[pass_one].config_beat];
-    last = u_tokens.received_cycle[operations[status].first_word];
-    drain = last - first - 2 * longint'(operations[pass_one].bytes) / lrm_pkg::LANES;
-    $display("FIGURE repeat_segment_bytes %0d", operations[pass_one].bytes);
-    $display("FIGURE repeat_segment_cycles %0d", last - first);
-    $display("repeated segment: %0d cycles from the pass 1 start to the status record, a drain of %0d",
-             last - first, drain);
-    if (drain > DRAIN_LIMIT) begin
-      fail($sformatf("the repeated segment took %0d cycles, a drain of %0d cycles beyond 2N/LANES, above %0d",
-                     last - first, drain, DRAIN_LIMIT));
-    end
+    $display("FIGURE repeat_segment_bytes %0d", operations[pass_two].bytes);
+    $display("FIGURE repeat_segment_cycles %0d", segment_cycles(pass_two));
   endtask
 
   // hold the last word of the beat before a BIST run, and check that it still goes out
