@@ -1477,6 +1477,72 @@ def make_repeat_edits(lanes, seed):
     return case, engine
 
 
+def make_queue_arrival(lanes, seed):
+    # an 8-byte pattern with one anchor position in every lane group, all of one hash, and 40 anchor windows of
+    # other buckets written over it in turn, so that candidates of one allocation beat reach the line fetch in
+    # consecutive cycles
+    rng = random.Random(seed)
+    while True:
+        pattern = bytes(rng.randrange(256) for _ in range(8))
+        hashes = model.segment_hashes(pattern * 8)
+        if sum(1 for value in hashes[32:40] if value & 0xFF == 0) == 1:
+            break
+    value = next(value for value in hashes[32:40] if value & 0xFF == 0)
+    keys = anchor_keys(rng)
+    windows = []
+    while len(windows) < 40:
+        key, other = next(keys)
+        if model.bucket_of(other, 10) != model.bucket_of(value, 10):
+            windows.append(key)
+    size = rng.randint(5000, 8000)
+    data = bytearray(pattern * (size // 8 + 1))[:size]
+    place = 64
+    number = 0
+    while place + 32 <= size:
+        data[place:place + 32] = windows[number % 40]
+        number += 1
+        place += rng.randint(48, 240)
+    case = Case("queue_arrival", lanes, (1, 1))
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x7A, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    if not pass_two(engine)["surviving"]:
+        raise CaseRetry("no match")
+    return case, engine
+
+
+def pattern_runs(rng, lanes):
+    size = rng.randint(8000, 14000)
+    data = random_bytes(rng, rng.randint(20, 400))
+    while len(data) < size:
+        period = rng.randint(1, 40)
+        pattern, _ = periodic_pattern(rng, period, lanes, 1)
+        length = rng.randint(60, 1300)
+        data.extend((pattern * (length // period + 1))[:length])
+        data.extend(random_bytes(rng, rng.randint(20, 400)))
+    return data[:size]
+
+
+def make_horizon_pop(lanes, seed):
+    # three segments of random data with runs of short patterns that hold an anchor window. The draw of seed 13
+    # was the first found to stall the third pass 2 under heavy pacing, so the seeds start there.
+    rng = random.Random(seed + 12)
+    case = Case("horizon_pop", lanes, (1, 100))
+    for number in range(3):
+        data = pattern_runs(rng, lanes)
+        bucket_bits = rng.choice([10, 11])
+        case.config(model.OP_CLEAR, bucket_bits, 0, 0, INDEX_BASE)
+        case.both_passes(data, 0x7C + number, SEGMENT_BASES[number], INDEX_BASE, bucket_bits)
+        case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 11)
+    engine = case.run()
+    if any(not pass_two(engine, number)["surviving"] for number in range(3)):
+        raise CaseRetry("a segment has no match")
+    return case, engine
+
+
 MAKERS = {
     "workload": make_workload,
     "latency": make_latency,
@@ -1513,6 +1579,8 @@ MAKERS = {
     "repeat_pair": make_repeat_pair,
     "repeat_mixed": make_repeat_mixed,
     "repeat_edits": make_repeat_edits,
+    "queue_arrival": make_queue_arrival,
+    "horizon_pop": make_horizon_pop,
 }
 
 

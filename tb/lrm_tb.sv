@@ -501,6 +501,12 @@ module lrm_tb;
         u_memory.ready_permille = 1000;
         u_memory.response_permille = 1000;
       end
+      "high": begin
+        u_stream.gap_permille = 0;
+        u_tokens.ready_mode = u_tokens.READY_HIGH;
+        u_memory.ready_permille = 1000;
+        u_memory.response_permille = 1000;
+      end
       "heavy": begin
         u_stream.gap_permille = 250;
         u_tokens.ready_mode = u_tokens.READY_RANDOM;
@@ -1343,6 +1349,67 @@ module lrm_tb;
     check_bucket_reads("token_hold");
   endtask
 
+  // a second pin start soon after a run, with the engine empty and tok_ready high, is held by no word
+  localparam int DONE_CYCLE = 2570;
+  localparam int READY_CYCLE = 2827;
+
+  task automatic restart_run(input int second);
+    int step;
+    int first_done;
+    int done_at;
+    int ready_at;
+
+    play(0, 0, 0, 0);
+    power_up();
+    while (sweep_watch) begin
+      @(negedge clk);
+    end
+    bist_mode = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // step counts rising edges from the one that first samples bist_start, which is step 1, so cycle n of the
+    // second run is step second + n - 1
+    first_done = -1;
+    done_at = -1;
+    ready_at = -1;
+    bist_start = 1'b1;
+    for (step = 1; step <= second + READY_CYCLE + 200; step++) begin
+      @(negedge clk);
+      bist_start = step == second - 1;
+      if (first_done < 0 && bist_done === 1'b1) begin
+        first_done = step;
+      end
+      if (step > second + 2 && done_at < 0 && bist_done === 1'b1) begin
+        done_at = step;
+      end
+      if (step > second && ready_at < 0 && s_axis_tready === 1'b1) begin
+        ready_at = step;
+      end
+    end
+
+    $display("pin start at cycle 1 and again at cycle %0d: bist_done at %0d and %0d, s_axis_tready at %0d",
+             second, first_done, done_at, ready_at);
+    if (first_done != DONE_CYCLE) begin
+      fail($sformatf("the first run raised bist_done at cycle %0d, not %0d", first_done, DONE_CYCLE));
+    end
+    if (done_at != second + DONE_CYCLE - 1 || ready_at != second + READY_CYCLE - 1) begin
+      fail($sformatf("a start sampled at cycle %0d gave bist_done at %0d and s_axis_tready at %0d, not %0d and %0d",
+                     second, done_at, ready_at, second + DONE_CYCLE - 1, second + READY_CYCLE - 1));
+    end
+    if (bist_pass !== 1'b1) begin
+      fail($sformatf("bist_pass is %b after the second run", bist_pass));
+    end
+    bist_mode = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic scenario_bist_restart();
+    set_pacing("high");
+    restart_run(2571);
+    restart_run(2572);
+    restart_run(2575);
+  endtask
+
   // one stuck macro bit
   task automatic scenario_bist_fault();
     string        path;
@@ -1437,6 +1504,17 @@ module lrm_tb;
       end
       "bist_fault": begin
         scenario_bist_fault();
+      end
+      "bist_restart": begin
+        scenario_bist_restart();
+      end
+      "queue_arrival": begin
+        load_case(case_name);
+        scenario_plain(test, "high");
+      end
+      "horizon_pop": begin
+        load_case(case_name);
+        scenario_plain(test, "heavy");
       end
       "review_edit": begin
         load_case(case_name);
