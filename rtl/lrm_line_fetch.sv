@@ -52,6 +52,8 @@ module lrm_line_fetch (
   output logic         head_dead,
   input  logic         pop_continuous,
   input  logic         head_flushed,
+  input  logic         line_held,
+  input  logic [2:0]   held_tag,
 
   output logic         pool_alloc,
   output logic [2:0]   pool_tag,
@@ -386,15 +388,20 @@ module lrm_line_fetch (
     end
   end
 
-  // the entry behind the head, for the due flag of the cycle after a take; only an entry already written counts.
-  // Both entries that may follow the head are read, and the take only selects, to keep it off the addresses.
+  // the entry behind the head, for the due flag of the cycle after a take; an entry written in this cycle counts,
+  // because a take in the next cycle must see it. Both entries that may follow the head are read, and the take
+  // only selects, to keep it off the addresses.
   logic [QW-1:0] behind_one;
   logic [QW-1:0] behind_two;
   logic [QW:0]   written;
+  logic          arrives_one;
+  logic          arrives_two;
 
   assign behind_one = read_pointer[QW-1:0] + 1'b1;
   assign behind_two = read_pointer[QW-1:0] + 2'd2;
-  assign written = write_pointer - read_pointer;
+  assign written = write_pointer - read_pointer + (QW + 1)'(arrival);
+  assign arrives_one = arrival & (write_pointer[QW-1:0] == behind_one);
+  assign arrives_two = arrival & (write_pointer[QW-1:0] == behind_two);
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -407,7 +414,11 @@ module lrm_line_fetch (
   end
 
   always_ff @(posedge clk) begin
-    second_beat <= queue_take ? entry_beat[behind_two] : entry_beat[behind_one];
+    if (queue_take) begin
+      second_beat <= arrives_two ? arrival_beat : entry_beat[behind_two];
+    end else begin
+      second_beat <= arrives_one ? arrival_beat : entry_beat[behind_one];
+    end
   end
 
   // an entry decided in this very cycle is taken from the decision
@@ -967,12 +978,14 @@ module lrm_line_fetch (
       logic issued;
       logic popped;
       logic first;
+      logic returned;
       created = create & (free_context == 3'(c));
       attached = attach & (match_context == 3'(c));
       taken = queue_take & (queue_context == 3'(c));
       issued = issue_stream & chosen[c];
       popped = pop_continuous & (head_tag == 3'(c));
       first = wanted_now & (want_context == 3'(c)) & ~wanted[c] & ~rewind;
+      returned = line_held & (held_tag == 3'(c));
       if (rst | clear) begin
         state[c] <= FREE;
         ring_count[c] <= 9'd0;
@@ -1024,6 +1037,13 @@ module lrm_line_fetch (
         fetch_line[c] <= want_first;
         read_need[c] <= want_need;
         read_line[c] <= want_first;
+        exhausted[c] <= 1'b0;
+      end else if (rewind & returned) begin
+        // the pool drops a line held ahead of its beat at a rewind, so its offset steps back to fetch it again
+        fetch_need[c] <= read_need[c] - 28'd2;
+        fetch_line[c] <= read_line[c] - 27'd1;
+        read_need[c] <= read_need[c] - 28'd2;
+        read_line[c] <= read_line[c] - 27'd1;
         exhausted[c] <= 1'b0;
       end else if (rewind) begin
         fetch_need[c] <= read_need[c];

@@ -27,6 +27,7 @@ module lrm_line_pool (
   input  logic         compare,
   input  logic         release_hold,
   output logic         hold_busy,
+  output logic [2:0]   hold_tag,
   output logic         line_valid,
   output logic [27:0]  line_index,
   output logic [27:0]  line_back_one,
@@ -209,7 +210,8 @@ module lrm_line_pool (
   end
 
   // a line for the next beat that arrives before its comparator has moved on waits here until the next compare;
-  // one popped as the compare pointer jumps is for no comparator and is not kept
+  // one popped as the compare pointer jumps is for no comparator and is not kept. A flush drops it as well, since
+  // the start lines of the candidate that rewinds come after it, and its offset fetches it again.
   logic [1:0]   pop_bank;
   logic [5:0]   fill_address;
   logic         arrived;
@@ -241,6 +243,7 @@ module lrm_line_pool (
       arrived_back_one <= pop_index - 28'd1;
       arrived_back_two <= pop_index - 28'd2;
       arrived_error <= slot_error[read_pointer[7:0]];
+      hold_tag <= head_tag;
     end
   end
 
@@ -248,7 +251,7 @@ module lrm_line_pool (
   assign hold_load = arrived & arrived_early;
 
   always_ff @(posedge clk) begin
-    if (rst | clear | release_hold | compare) begin
+    if (rst | clear | release_hold | compare | flush) begin
       hold_valid <= 1'b0;
     end else if (hold_load) begin
       hold_valid <= 1'b1;

@@ -165,6 +165,7 @@ module lrm_verify (
   logic         pop_early;
   logic         rewind;
   logic         head_flushed;
+  logic [2:0]   hold_tag;
   logic         running;
   logic         span_long;
   logic         line_valid;
@@ -206,6 +207,7 @@ module lrm_verify (
     .compare(compare),
     .release_hold(jump),
     .hold_busy(hold_busy),
+    .hold_tag(hold_tag),
     .line_valid(line_valid),
     .line_index(line_index),
     .line_back_one(line_back_one),
@@ -321,6 +323,8 @@ module lrm_verify (
     .head_line(head_line),
     .pop_continuous(pop_continuous),
     .head_flushed(head_flushed),
+    .line_held(hold_busy),
+    .held_tag(hold_tag),
     .pool_alloc(pool_alloc),
     .pool_tag(pool_tag),
     .pool_slot(pool_slot),
