@@ -283,10 +283,10 @@ module lrm_resolve (
   assign status_done = status_wait & path_empty;
 
   // no word left in the resolver or on the port, which a bist run waits for because its functional reset would
-  // withdraw the port word
+  // withdraw the port word. a reset leaves no word, so the flag comes out of reset set.
   always_ff @(posedge clk) begin
     if (rst) begin
-      tok_drained <= 1'b0;
+      tok_drained <= 1'b1;
     end else begin
       tok_drained <= drained & ~tok_valid;
     end
