@@ -2,15 +2,16 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and
-recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the
-specification now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25
-come from a second review of the refined index, verifier and resolver rules, rows 26 to 33 from the review
-of the plan to gate the macro clocks, rows 34 to 38 from the review of the macro clock branches, rows 39 to 42
-from the review of the plan of ECO 1 of release 1.3, which was read against the released RTL, and rows 43 to 48
-from the review of the plan of release 1.4, with its spare cells. Row 49 is the repeated-data fault of release
-1.4, whose repair changes the verifier's allocation rule, and rows 50 to 55 come from the review of that repair
-and of the other changes of release 1.5. The model-checking results of the index are in the specification, section
-Protocol model checking.
+recomputing its budgets. Each row gives a failing case that was shown, its severity, the fix that the specification
+now carries, and the testbench run (``+test=NAME``) or other run that covers it. Rows 22 to 25 come from a second
+review of the refined index, verifier and resolver rules, rows 26 to 33 from the review of the plan to gate the
+macro clocks, rows 34 to 38 from the review of the macro clock branches, rows 39 to 42 from the review of the plan
+of ECO 1 of release 1.3, which was read against the released RTL, and rows 43 to 48 from the review of the plan of
+release 1.4, with its spare cells. Row 49 is the repeated-data fault of release 1.4, whose repair changes the
+verifier's allocation rule, rows 50 to 55 come from the review of that repair and of the other changes of release
+1.5, and rows 56 to 59 are faults of release 1.5's RTL that a simulation at the ports showed against the interface
+and the specification. The model-checking results of the index are in the specification, section Protocol model
+checking.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +409,37 @@ Protocol model checking.
      - minor
      - The section Delay line gives the three costs on short periods, and the short-period run stands open.
      - ``make repeat-rate``
+
+   * - 56
+     - Two candidates of one allocation beat, the second written into the fetch queue in the cycle before the
+       first is taken, with every DRAM response after one cycle. The due flag after the take counted only entries
+       already written, so the second was allocated a beat late, a line out of step, and pass 2 stopped.
+     - serious
+     - The due flag counts an entry that arrives in the same cycle, with the arriving beat as the one behind the
+       head.
+     - ``+test=queue_arrival``
+   * - 57
+     - A line popped ahead of its beat while the compare pointer waits at the horizon, and a candidate of that
+       beat that then takes a free track and rewinds. Its start lines waited behind the held line, which only a
+       compare could release, and pass 2 stopped.
+     - serious
+     - A rewind drops the held line, and its offset steps back one line to fetch it again (section Candidates and
+       the verifier).
+     - ``+test=horizon_pop``
+   * - 58
+     - 256 KiB of random data with 120 copies of 200 to 2,000 bytes, and 32 copies of an 8 KiB block with one
+       byte changed in each, at 300 cycles. Passed-over candidates take free tracks after the chain ends, and
+       each rewind costs up to two latencies, so pass 2 falls below full rate, and the edited copies' drain
+       exceeds 4,096 cycles.
+     - serious
+     - None in this release. The section Delay line states the loss, and the runs stand open.
+     - ``make repeat-rate``
+   * - 59
+     - A pin start sampled in the cycle after a BIST run's functional reset, with nothing in the engine. The
+       drained flag came out of the reset clear, so the start was held a cycle.
+     - minor
+     - The flag comes out of reset set, since a reset leaves no word.
+     - ``+test=bist_restart``
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

@@ -5,27 +5,37 @@ The block is delivered flat, as one level with 42 SRAM macros inside it. The chi
 of its own LZ stage. This note gives what the chip integrator needs beyond the port list of *Interface of the
 long-range match preprocessor*.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new layout of the block at release 1.2's outline, pins and port budgets, so the footprint and
-the pin plan do not change. The integrator gets the differences below against release 1.3.
+Release 1.5 is a new layout of the block at release 1.2's outline, pins and port budgets, so the footprint and
+the pin plan do not change. The integrator gets the differences below against release 1.4.
 
 =============  ====================================================================================================
-item           release 1.4 against release 1.3
+item           release 1.5 against release 1.4
 =============  ====================================================================================================
-function       Unchanged. The match coverage field of status word 0, which release 1.3 added by ECO 1, is now part
-               of the RTL.
+pass 2 tags    A pass 2 is checked against a record of every tag whose pass 1 has completed since the last pass 2,
+               reset or BIST run, so after several pass 1 segments a pass 2 may take the tag of any of them.
+               Release 1.4 compared it with the last pass 1 alone.
+BIST start     A BIST configuration beat and a start from the pins both wait until no word waits in the span
+               resolver or on the token port. During a run started from the pins inside a segment the card keeps
+               ``tok_ready`` high (section Memory BIST).
+pass 2 output  The verifier drops a candidate while a chain of an earlier candidate runs at its allocation beat,
+               so the match records of some segments differ from release 1.4's (specification, section Candidates
+               and the verifier). The workload run gives about 5% fewer match bytes.
+pass 2 end     A pass 2 completes only when every candidate line read has returned, so a configuration beat
+               behind it can wait longer.
+pass 1         Repeated data runs at full rate. The DRAM index after pass 1 is unchanged, and only the number of
+               write-outs can differ.
+constraints    The macros' setup and hold checks carry a derate of 1.10 in every mode. In ``shift``, ``scan_en``
+               and ``test_mode`` are timed as ports at 4 ns, so every clock gate is timed open.
 layout         Rebuilt from synthesis to GDS: every cell, wire and the clock tree are new. The outline, the pin
                names, layers, places and order on each edge are release 1.2's, which the views check compares.
-spare cells    77 clusters of 20 cells (``spare_c<N>_*``), FIXED and dont-touch, with every input on the cluster's
-               TIELO and no output connected (specification, section Spare cells). Their supplies are joined to
-               the block's rails. They add 1,540 cells and 194.2 um2.
+               The 77 spare clusters of 20 cells (``spare_c<N>_*``, FIXED and dont-touch, every input on the
+               cluster's TIELO) are placed again by the rules of the specification, section Spare cells.
 netlist        New cell and net names for everything that synthesis or the layout made. Registers keep their RTL
-               names. The spare cells appear in the netlist with their tie nets.
-scan chains    16 chains of new lengths (below). The 154 spare flops are on no chain. The scan description lists
-               each as a ``hold`` record, a flop whose scan enable and scan input are tied low and whose output
-               holds a constant.
+               names, and the spare cells appear with their tie nets.
+scan chains    16 chains of new lengths (below). The 154 spare flops are on no chain.
 views          Written from the new layout: GDS, LEF, timing views, netlist, SPEF, constraints of each mode, and
                the scan and BIST descriptions.
 =============  ====================================================================================================
@@ -296,19 +306,19 @@ Known weaknesses
 
 These are known, listed with their causes, and not fixed in release 1.5. The run records named give the readings.
 
-* Pass 2 misses full rate on data of a short period at 300 cycles of DRAM latency (``make repeat-rate``, open in
-  the pending list). Every new offset holds one of the seven fetch contexts from its look-up to its allocation, so
-  the look-ups and then the input stall a few candidates ahead of the compare pointer (specification, section
-  Delay line).
-* Repeated data with an edit in every copy costs a rewind of the line fetch a copy, which by count takes copies of
-  8 KiB at 300 cycles to about 92% of full rate. No run covers it.
+* Pass 2 misses full rate at 300 cycles of DRAM latency on data of a short period, on repeated data with an edit
+  in every copy and on some mixed data (``make repeat-rate``, open in the pending list). On short periods every
+  new offset holds one of the seven fetch contexts from its look-up to its allocation, so the look-ups and then
+  the input stall a few candidates ahead of the compare pointer. On edited copies and mixed data the line fetch
+  rewinds where a passed-over candidate takes a free track, at up to two latencies each (specification, section
+  Delay line). The edited copies also take the drain of a 256 KiB segment past 4,096 cycles.
 * Which candidate lines are read depends on timing, so error bit 4 can differ with the DRAM latency where an error
   response falls on a line that no compare uses. The reference model sets the bit only for lines that it
   compares, so the bench would fail such a case. No case holds one.
 * The running-chain rule drops candidates that a chain which then ends short of them would not have covered. The
   workload run loses about 5% of its match bytes to it.
-* A start of lines decided in the cycle before a rewind caused a stall, which is mended. The bench met it only by
-  timing, on 4 of 8 workload seeds, and no directed case or assertion holds it.
+* The race between a start of lines and a rewind in the next cycle has no directed case or assertion. The bench
+  reaches it only by timing, on 4 of 8 workload seeds.
 * ``review_repeat`` and ``review_staging`` no longer reach the drop of an anchor equal to a write-out in flight,
   since the insert's drop of a repeat of the last four anchors takes their alternation first. A sketch that sends
   every update as 1 was not caught by the bench, because no case turns on a count of exactly 2. The Murphi model of

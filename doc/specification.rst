@@ -494,14 +494,15 @@ that needs them, so the pool never fills with lines that wait behind the one the
 comparator holds its current and next line in flops.
 
 The fetch runs ahead of the compare pointer and cannot know whether a chain will still run at a candidate's
-allocation beat. While a chain that has run for 16 compared beats is running, the fetch passes over the start
-lines of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no lines of
-that offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate
-needs no start lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound.
-Every line already requested is discarded as it arrives, and fetching starts again at the compare pointer. Each
-running offset fetches from the next line that it needs, and every queued candidate from the compare pointer on is
-decided again under the pass-over rule. A rewind costs up to two DRAM latencies and changes no output. While such a chain runs on the only offset being fetched, the fetch may also
-run ahead of the look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over.
+allocation beat. While a chain that has run for 16 compared beats is running, the fetch passes over the start lines
+of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no lines of that
+offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate needs no start
+lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound. Every line already
+requested is discarded as it arrives, and so is a line that the pool holds ahead of its beat. Fetching starts again
+at the compare pointer. Each running offset fetches from the next line that it needs, and every queued candidate
+from the compare pointer on is decided again under the pass-over rule. A rewind costs up to two DRAM latencies and
+changes no output. While such a chain runs on the only offset being fetched, the fetch may also run ahead of the
+look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over.
 
 Because of the pass-over and the rewind, which candidate lines are read depends on timing. Error bit 4 reports
 every error response, so an error on a line that no compare uses can set it at one DRAM latency and not at
@@ -545,10 +546,15 @@ Data of a short period is the exception, for three reasons:
   in consecutive cycles. A dropped or joined candidate whose start lines both lie before the segment leaves in
   that cycle, while one whose start lines were fetched waits until they are popped.
 
-The testbench's short-period run (``make repeat-rate``: periods of 8, 64 and 128 bytes at 300 cycles of latency)
-therefore misses full rate, and stands open with its figure. Repeated data with an edit in every copy rewinds once
-a copy, at up to two latencies each. By count, copies of 8 KiB at 300 cycles then fall to about 92% of full rate
-once the rewinds have used up the delay line's lead. The same make target runs 32 such copies.
+Two other kinds of data lose rate to rewinds. Repeated data with an edit in every copy rewinds once a copy,
+because the candidate after the edit was passed over and then takes a free track. Mixed data, copies of a few
+hundred bytes to a few KiB within random data, rewinds where a chain ends before the allocation beat of a
+candidate that was passed over. Each rewind costs up to two DRAM latencies. Once the rewinds have used up the
+delay line's lead, the input slows, and the drain of a 256 KiB segment can exceed 4,096 cycles.
+
+``make repeat-rate`` runs pass 2 at 300 cycles of latency on periods of 8, 64 and 128 bytes, on 120 copies within
+256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each. These runs miss full
+rate, and the miss stands open.
 
 Span resolver and records
 -------------------------
