@@ -263,6 +263,7 @@ class Candidate:
         self.pieces = []
         self.chain = None
         self.done_beat = None
+        self.track = None
 
 
 class Verifier:
@@ -335,6 +336,7 @@ class Verifier:
             if chosen is None:
                 candidate.fate = "no track"
                 continue
+            candidate.track = chosen
             window_beat = p >> 4
             # any earlier span counts, even one that ends under 64 bytes, because its final
             # length is not known in the window beat

@@ -979,6 +979,47 @@ def make_review_nested(lanes, seed):
     return case, engine
 
 
+def make_track_pieces(lanes, seed):
+    # a short span on track 0 ends just below the window of a second candidate, which is allocated before that
+    # window and so takes track 1, where its span runs on for three continuation pieces
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    first_end = 6208
+    second_end = first_end + 64
+    long_stop = second_end + 4000
+    extents = [(first_end - 31, first_end + 33, first_end - 31 - 4800),
+               (second_end - 31, long_stop, second_end - 31 - 512)]
+    data = random_bytes(rng, 11264)
+    put_key(data, first_end, next(keys)[0])
+    put_key(data, second_end, next(keys)[0])
+    for start, stop, offset in extents:
+        data[start - offset:stop - offset] = data[start:stop]
+
+    case = Case("track_pieces", lanes)
+    case.both_passes(data, 0x4C, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+
+    segment = pass_two(engine)
+    taken = {(candidate.position, candidate.offset): candidate for candidate in segment["candidates"]}
+    first = taken.get((first_end, extents[0][2]))
+    second = taken.get((second_end, extents[1][2]))
+    if first is None or second is None or first.fate != "span" or second.fate != "span":
+        raise CaseRetry("the two anchors do not both give spans")
+    if first.track != 0 or second.track != 1:
+        raise CaseRetry("the long span does not run on track 1")
+    start = second_end - 31
+    wanted = [(start, start + 1024), (start + 1024, start + 2048), (start + 2048, start + 3072),
+              (start + 3072, long_stop)]
+    if second.pieces != wanted:
+        raise CaseRetry("the long span does not give four pieces")
+    if (extents[0][0], extents[0][1], extents[0][2]) not in segment["surviving"] \
+            or any((s, e, extents[1][2]) not in segment["surviving"] for s, e in wanted):
+        raise CaseRetry("the spans do not survive as planned")
+    return case, engine
+
+
 def make_bist(lanes, seed):
     rng = random.Random(seed)
     data = repeats(rng, 1024, 100, 300)
@@ -1565,6 +1606,7 @@ MAKERS = {
     "review_sets": make_review_sets,
     "review_offsets": make_review_offsets,
     "review_nested": make_review_nested,
+    "track_pieces": make_track_pieces,
     "review_sketch": make_review_sketch,
     "review_high": make_review_high,
     "review_cluster": make_review_cluster,
