@@ -73,7 +73,7 @@
       "+test=bist,token_hold,bist_restart +seed=5",
       "+test=bist_fault +ram_fault=u_verify.g_pool[2].u_pool_ram",
       "+test=review +case=review_far,review_bucket,review_offsets,review_sketch,review_high +seed=6",
-      "+test=review +case=review_tags,review_replay,review_sets,review_pop,tag_order +seed=7",
+      "+test=review +case=review_tags,review_replay,review_sets,review_pop,tag_order,track_pieces +seed=7",
       "+test=review_edit,repeat_rate,queue_arrival +seed=8",
       "+test=review_runs +seed=9",
       "+test=review +case=review_start,review_response,review_nested,review_repeat,review_staging,review_carry +seed=10",
