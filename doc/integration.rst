@@ -186,7 +186,7 @@ Scan
 ~~~~
 
 The shift clock is ``clk`` at 100 MHz (10 ns), and every chain flop captures on its rising edge. Scan has 16 chains
-from ``scan_in[i]`` to ``scan_out[i]``, 27,331 flops in all. Every flop is a scan flop whose output is inverted, so
+from ``scan_in[i]`` to ``scan_out[i]``, 28,521 flops in all. Every flop is a scan flop whose output is inverted, so
 a chain passes the data through an odd or an even number of inversions, given as the parity below: with parity 1,
 ``scan_out`` shows the complement of what entered ``scan_in``. Clock gates take ``scan_en`` or ``test_mode`` as
 their test enable, so every gate is open while shifting.
@@ -203,30 +203,31 @@ pin            shift  capture
 ``rst_n`` is registered inside the block and does not affect shifting. In capture, ``test_mode`` keeps the clock
 gates open with ``scan_en`` at 0. The capture values are read by the scan bench but not simulated.
 
-=====  =====  ======  =============================================================  ==================================================================
-chain  flops  parity  first flop, next to ``scan_in``                                last flop, next to ``scan_out``
-=====  =====  ======  =============================================================  ==================================================================
-0      1709   1       ``u_index.g_bucket[4].u_bucket_ram.collar_cmd[9]$_DFF_P_``     ``u_index.u_insert.g_input[0].input_entry[47]$_DFF_P_``
-1      1708   0       ``u_ctrl.entry_data[1][62]$_DFFE_PP_``                         ``u_index.u_lookup.fill_check[2]$_DFF_P_``
-2      1708   0       ``u_ctrl.entry_data[1][6]$_DFFE_PP_``                          ``u_hash.u_queue.g_entry[13].value[0]$_DFF_P_``
-3      1708   0       ``u_ctrl.entry_data[0][17]$_DFFE_PP_``                         ``u_hist.capture_word[6][21]$_DFF_P_``
-4      1709   1       ``u_index.g_bucket[10].u_bucket_ram.collar_cmd[7]$_DFF_P_``    ``u_index.u_writeout.u_waiting.g_entry[2].entry_data[20]$_DFF_P_``
-5      1708   0       ``u_index.g_bucket[15].u_bucket_ram.collar_cmd[3]$_DFF_P_``    ``u_hist.g_slot[3].stored_hash[10]$_DFF_P_``
-6      1708   0       ``u_index.capture_entry[89]$_DFF_P_``                          ``u_verify.u_delay_line.write_data[14]$_DFF_P_``
-7      1708   0       ``u_verify.u_line_fetch.rd_req_addr[39]$_DFFE_PP_``            ``u_index.u_lookup.rreq_addr[25]$_DFF_P_``
-8      1709   1       ``u_index.u_lookup.g_miss[12].miss_entry[1]$_DFF_P_``          ``u_index.u_lookup.u_order.g_entry[1].entry_pos[6]$_DFF_P_``
-9      1708   0       ``u_verify.u_line_fetch.entry_beat[0][17]$_DFFE_PP_``          ``u_hist.in_pos[2]$_DFF_P_``
-10     1708   0       ``u_hash.frontier[3]$_SDFFE_PP0P_``                            ``u_verify.u_delay_line.tl_rsp_data[80]$_DFF_P_``
-11     1708   0       ``u_verify.g_track[3].u_comparator.cur_line[160]$_DFF_P_``     ``u_index.u_writeout.g_request[0].request_entry[30]$_DFF_P_``
-12     1708   0       ``u_index.u_lookup.u_order.g_entry[7].entry_pos[15]$_DFF_P_``  ``u_verify.g_track[2].u_comparator.cur_line[181]$_DFF_P_``
-13     1708   0       ``u_verify.g_track[3].u_comparator.cur_line[115]$_DFF_P_``     ``u_resolve.u_trim.g_entry[3].stored_end[10]$_DFF_P_``
-14     1708   0       ``u_verify.u_line_pool.slot_tag[243][2]$_DFFE_PP_``            ``u_resolve.u_trim.g_entry[0].stored_start[2]$_DFF_P_``
-15     1708   0       ``u_verify.u_line_pool.slot_tag[214][2]$_DFFE_PP_``            ``u_axi.front_data[177]$_DFF_P_``
-=====  =====  ======  =============================================================  ==================================================================
+=====  =====  ======  =================================================================  ================================================================
+chain  flops  parity  first flop, next to ``scan_in``                                    last flop, next to ``scan_out``
+=====  =====  ======  =================================================================  ================================================================
+0      1783   1       ``u_index.u_lookup.ram_ce[1]$_SDFF_PP0_``                          ``u_hist.g_slot[2].stored_hash[3]$_DFF_P_``
+1      1783   1       ``u_ctrl.entry_data[1][94]$_DFFE_PP_``                             ``u_hist.g_entry[0].hash[43]$_DFF_P_``
+2      1783   1       ``u_ctrl.entry_data[0][52]$_DFFE_PP_``                             ``u_index.u_lookup.u_order.g_entry[0].entry_payload[1]$_DFF_P_``
+3      1782   0       ``u_index.u_lookup.u_order.g_entry[8].entry_payload[14]$_DFF_P_``  ``u_hist.capture_word[6][2]$_DFF_P_``
+4      1783   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[7]$_DFF_P_``        ``u_index.u_insert.line_entry[164]$_DFF_P_``
+5      1783   1       ``u_index.capture_entry[73]$_DFF_P_``                              ``u_axi.middle_addr[7]$_DFF_P_``
+6      1782   0       ``u_hist.g_slot[3].stored_hash[43]$_DFF_P_``                       ``u_index.u_writeout.wreq_data[68]$_DFF_P_``
+7      1782   0       ``u_index.base_high[4]$_DFF_P_``                                   ``u_index.u_lookup.rreq_addr[25]$_DFF_P_``
+8      1783   1       ``u_verify.u_line_fetch.read_need[5][2]$_DFFE_PP_``                ``u_index.u_insert.g_retry[1].retry_entry[59]$_DFF_P_``
+9      1783   1       ``u_resolve.tok_data[12]$_DFFE_PP_``                               ``u_hist.g_slot[0].stored_pos[1]$_DFF_P_``
+10     1782   0       ``u_index.u_lookup.u_order.g_entry[9].entry_cand[25]$_DFF_P_``     ``u_verify.g_track[2].u_comparator.cur_line[148]$_DFF_P_``
+11     1782   0       ``u_verify.g_track[3].u_comparator.rotate[0][2]$_DFFE_PP_``        ``u_verify.g_track[0].u_comparator.cur_line[85]$_DFF_P_``
+12     1783   1       ``u_hash.u_queue.g_entry[5].value[60]$_DFF_P_``                    ``u_resolve.u_trim.g_entry[2].stored_offset[26]$_DFF_P_``
+13     1783   1       ``u_verify.g_track[2].u_comparator.cur_line[22]$_DFF_P_``          ``u_resolve.u_trim.g_entry[0].stored_end[1]$_DFF_P_``
+14     1782   0       ``u_verify.u_line_pool.slot_tag[83][0]$_DFFE_PP_``                 ``u_resolve.u_trim.g_entry[3].stored_end[3]$_DFF_P_``
+15     1782   0       ``u_verify.u_line_pool.slot_tag[69][0]$_DFFE_PP_``                 ``u_axi.front_data[118]$_DFF_P_``
+=====  =====  ======  =================================================================  ================================================================
 
-The table is release 1.4's. The 154 spare flops are on no chain. The flop names are those of the routed netlist, where they are escaped identifiers. The description also gives,
-for each chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``,
-which are 0 on every chain.
+The table is that of the release run of release 1.5's second layout. The 154 spare flops are on no chain. The flop
+names are those of the routed netlist, where they are escaped identifiers. The description also gives, for each
+chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``, which are
+0 on every chain.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -341,10 +342,16 @@ These are known, listed with their causes, and not fixed in release 1.5. The run
 * A count bit of the match coverage from 17 up, stuck at 0, survives the bench, since no run's sum reaches 131,072,
   as with the record counters' upper halves. The sign-off allows 12 bench runs, so ``review_carry`` runs at the end
   of the run with seed 10.
-* Four mutants survive: two need segments of 128 MiB and 256 MiB, which no bench run can feed in its time, one in
-  control cannot act below the 4 GiB segment limit, and one holds ``scan_en`` at 0 in the collars' test enable,
-  which acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is. These are
-  shown by reasoning and not proved.
+* Five mutants survive: two need segments of 128 MiB and 256 MiB, which no bench run can feed in its time, one in
+  control cannot act below the 4 GiB segment limit, one holds ``scan_en`` at 0 in the collars' test enable, which
+  acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is, and one repeats
+  in the line fetch's ``decide`` at an entry's second start step what its first step wrote. These are shown by
+  reasoning, and the last two by a probe over the bench runs, not proved (run record Release 1.5, second layout).
+* The layout misses the project's clock check (open in the pending list as ``clock_tree``). At SS the first flop of
+  scan chain 0, a port register through ``scan_in[0]``, stands 32.8 ps after the register mean against 30, and the
+  two delay-line macros 25.0 and 23.1 ps after their registers against 20, behind a channel buffer whose tree net
+  lies 118 um away. At FF eight macros stand 20.7 to 33.3 ps after theirs. A late macro shortens its read paths and
+  adds to the hold requirement at its inputs by as much (specification, section Clocking and modes).
 * A gated macro holds its last read data, where the model gives x after an edge with ``ce_in`` low, so a read used
   a cycle late no longer fails the bench. The collar assertion checks the gate's wiring, and the sign-off's
   clock-gating check its timing.
