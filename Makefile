@@ -161,8 +161,8 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def || status=1; \
 	signoff run signoff/lrm.toml -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory repeat-rate check-flow check-clock check-constraints check-floorplan || status=1; \
-	$(MAKE) --no-print-directory spares spares-faults slack-table || status=1; \
+	$(MAKE) -k --no-print-directory repeat-rate check-flow check-clock check-constraints check-floorplan || status=1; \
+	$(MAKE) -k --no-print-directory spares spares-faults slack-table || status=1; \
 	$(MAKE) --no-print-directory hold-gap || status=1; \
 	$(MAKE) --no-print-directory equiv-ci || status=1; \
 	$(MAKE) --no-print-directory netlist-checks NETLIST_DEF=$(FLOW_RESULTS)/6_final.def \
