@@ -297,8 +297,8 @@ Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF on every port.
 Power
 -----
 
-The block draws an estimated 155.1 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
-(release run of release 1.4). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
+The block draws an estimated 156.5 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
+(release run of release 1.5's second layout). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
 
@@ -347,6 +347,11 @@ These are known, listed with their causes, and not fixed in release 1.5. The run
   acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is, and one repeats
   in the line fetch's ``decide`` at an entry's second start step what its first step wrote. These are shown by
   reasoning, and the last two by a probe over the bench runs, not proved (run record Release 1.5, second layout).
+* The sign-off's ``clocks`` item fails (open in the pending list). ``u_index.u_lookup.ram_ce[1]`` stands 36.9 ps
+  from the port registers' mean at SS against 35.45, and 12 register clock pins have a slew of 63.3 to 67.0 ps at
+  TT against 60: four spare flops and eight collar and look-up registers of the bucket cache. The flow's checks
+  read no register's clock slew. The gap between the flow's and the sign-off's hold on macro inputs reaches
+  8.38 ps, above the routed repair's floor of 8 ps for that class (``make hold-gap``, open as ``hold_gap``).
 * The layout misses the project's clock check (open in the pending list as ``clock_tree``). At SS the first flop of
   scan chain 0, a port register through ``scan_in[0]``, stands 32.8 ps after the register mean against 30, and the
   two delay-line macros 25.0 and 23.1 ps after their registers against 20, behind a channel buffer whose tree net

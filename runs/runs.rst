@@ -581,6 +581,36 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 84
      - 0
      - 55,079
+   * - k1
+     - commit 2c614eb, tree stage weighing every tree net within 100 um for a channel buffer
+     - 123,879
+     - GDS
+     - +0.6
+     - 0
+     - +7.1 fast
+     - 197
+     - 0
+     - 55,714
+   * - k2
+     - release 1.5's second layout after detailed routing, routed repair moving channels and far port registers
+     - 123,879
+     - routed repair
+     - -18.2
+     - not read
+     - +5.2 fast
+     - 185
+     - not read
+     - not read
+   * - release 1.5, second layout
+     - commit 2c614eb, clean clone, ``make signoff``
+     - 123,879
+     - GDS, views, whole sign-off
+     - +1.5 (sign-off +4.6)
+     - 0
+     - +7.1 fast (sign-off +3.9 fast, +19.6 slow)
+     - 185
+     - 0
+     - 55,272
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -596,6 +626,8 @@ placement, and its area is the one after detailed routing, before the routed rep
 were not read before their folders were removed for disk space, so only their sign-off figures stand, and those of
 c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are those after detailed routing. Release 1.2's final DEF equals c4's byte for byte
 (``r15_release.rst``).
+Runs k1 and k2 (``r19_release.rst``) are trials of the clock tree on the RTL of release 1.5's second layout, k2 on a
+copy of its routed layout, whose slack is the last line of the routed repair's log.
 Runs e1 to e3 (``r16_eco1.rst``) edit release 1.2's final layout with ECO 1, whose synthesis of the patched RTL
 gives the cell count shown. Their slack is the flow's own on the ECO's extraction, and hold is the ECO's ends'
 in e1 and e2, whose TNS, overflow and area were not read before their databases were written over.
@@ -634,3 +666,6 @@ Records
 * ``r18_release.rst``: release 1.5, the repairs of the pass 2 tag check, the token word at a BIST start, the rate on
   repeated data and the two constraints, the mutant check's prover, runs t1 to t3, and the release run from a
   clean clone.
+* ``r19_release.rst``: release 1.5's second layout, the repairs of two pass 2 hangs and of a pin start held a cycle,
+  the rate runs and their trials, the surviving mutants, the clock check's miss with runs k1 and k2, and the release
+  run from a clean clone, which wrote ``signoff.csv``.

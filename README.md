@@ -12,43 +12,41 @@ Release 1.5's final layout, with the 77 clusters of spare cells in red over the 
 (`make pictures` on the release run's final DEF; `doc/images/layout.png` shows the wires and
 `doc/images/placement.png` the cells by unit).
 
-**Release 1.5** repairs three faults of release 1.4's RTL and two constraints that timed less than the
-specification states, and is a new layout at release 1.2's outline, pins and port budgets (`runs/r18_release.rst`):
+**Release 1.5** repairs release 1.4's pass 2 tag check, the token word at a BIST start, pass 1 and a repeated
+4 KiB block on repeated data, the macros' derated checks and the `shift` mode's timing through the clock gates
+(`runs/r18_release.rst`). Its second layout, of commit 2c614eb, adds the repair of two pass 2 hangs and of a pin
+start held a cycle, and is a new layout at release 1.2's outline, pins and port budgets
+(`runs/r19_release.rst`).
 
-- a pass 2 may follow any of several pass 1 segments (a record of tags);
-- a BIST run waits until the LZ stage has taken the last token word;
-- repeated data of a 4 KiB block keeps 8 bytes a cycle in both passes, by a changed verifier rule (design review,
-  rows 49 to 55), while data of a short period stays below it;
-- the macros' 10% derate reaches their setup and hold checks in every mode;
-- the `shift` mode times `scan_en` and `test_mode` as ports, so the clock passes every gate.
-
-The release run cloned commit f828e01 beside the locked files and ran `make signoff` with an empty `HOME`. Every
-sign-off item that had ended when this was written passed except electrical (two pins over the slew limit), so the
-release is not signed off. The timing audit of the `bist` mode and the own checks after the sign-off had not ended;
-CI's clean clone of the same commit passed the flow, clock, constraint, spare, equivalence and netlist checks on
-its routed layout.
+The release run cloned commit 2c614eb beside the locked files and ran `make signoff` with an empty `HOME`. The
+sign-off gave **SIGNOFF FAIL**, so the release is not signed off: 27 items passed and `clocks` failed, on one port
+register 36.9 ps from the port registers' mean (limit 35.45) and on 12 register clock pins at 63 to 67 ps of slew at
+TT (limit 60). Of the own checks, the clock check and the hold gap failed and the rate runs missed, as listed
+below. Every other check passed, the views check among them.
 
 | target | limit | release 1.4 | release 1.5, measured |
 |---|---|---|---|
-| `signoff run signoff/lrm.toml --record`, lock judged | SIGNOFF PASS | SIGNOFF PASS, 28 passed | electrical failed (slew), the rest that ended passed; not signed off |
-| setup at SS, 21 ps uncertainty, 5% OCV, macro checks derated | at least 0 | +9.0 ps (macro checks at 50 ps) | +4.5 ps; shift +3.57 ns with the gated registers timed |
-| hold at FF, TT, SS in every mode | at least 0 | +4.3 ps at FF | +2.3 ps at FF, +11.8 at TT, +14.1 at SS |
-| slew, capacitance, fanout | within the library's limits | met | 2 pins over the slew limit (399.5 ps against 320), open; since 45bcdd1 the electrical and slack items pass on the repaired layout (+4.3 ps setup) |
-| repeated data: 256 KiB of one 4 KiB block at 300 cycles | drain at most 4,096 cycles | 7,979 (pass 2 at 2.27 cycles a beat) | 2,307 cycles (bench run `repeat`) |
-| repeated data, short periods at 300 cycles | 2 cycles a beat | 27.9 on the 8-byte period | 26.8 on the 8-byte period, open (`make repeat-rate`) |
-| pass 2 after two pass 1 segments, token word at a BIST start | as the specification | error bit 2, word withdrawn | both tested and met (`tag_order`, `token_hold`) |
-| constraints of every mode | every end timed, macro checks 55 ps | 18,755 shift ends untimed, checks 50 ps | all timed, 55 ps (`make check-constraints`) |
-| workload power at SS (estimate) | at most 160 mW | 155.1 mW | power item passed; its figure was not read |
-| hold buffers | at most 4,000 | 2,054 | 3,008 cells named hold* in the final DEF |
-| IR drop, BIST, workload drain | 3% a rail, 40,000 cycles, 4,096 | 0.61%, 2,570, 2,295 | 0.57%, 2,570 cycles, 2,572 |
+| `signoff run signoff/lrm.toml --record`, lock judged | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL: `clocks` failed, 27 passed; not signed off |
+| setup at SS, 21 ps uncertainty, 5% OCV, macro checks derated | at least 0 | +9.0 ps (macro checks at 50 ps) | +4.6 ps; shift +2.64 ns with the gated registers timed |
+| hold at FF, TT, SS in every mode | at least 0 | +4.3 ps at FF | +3.9 ps at FF, +12.1 at TT, +19.6 at SS |
+| slew, capacitance, fanout | within the library's limits | met | met (electrical, 19 of 19) |
+| clock: port registers within 5% of the period, clock-pin slew at TT | 35.45 ps, 60 ps | met | 36.9 ps on one register, 67.0 ps on 12 pins: open |
+| macros clocked within -30/+20 ps of their registers (own clock check) | at SS and FF | met | +25.0 ps at SS, +33.3 ps at FF, open |
+| repeated data: 256 KiB of one 4 KiB block at 300 cycles | drain at most 4,096 cycles | 7,979 | 2,307 cycles (bench run `repeat`, goals item) |
+| pass 2 rate at 300 cycles: short periods, mixed data, edited copies | 2 cycles a beat, drain 4,096 | not run | 26.8 on the 8-byte period, 2.079 mixed, 2.322 edited (drain 8,834): open (`make repeat-rate`) |
+| pass 2 hangs, pin start after a run | as the specification | not tested | tested and met (`queue_arrival`, `horizon_pop`, `bist_restart`) |
+| constraints of every mode | every end timed, macro checks 55 ps | 18,755 shift ends untimed | all timed, 55 ps (`make check-constraints`) |
+| workload power at SS (estimate) | at most 160 mW | 155.1 mW | 156.5 mW |
+| hold buffers | at most 4,000 | 2,054 | 3,321 cells named hold* in the final DEF |
+| IR drop, BIST, workload drain | 3% a rail, 40,000 cycles, 4,096 | 0.61%, 2,570, 2,295 | 0.62%, 2,570 cycles, 2,572 |
 | outline, pins, port budgets, views | release 1.2's | equal | equal to release 1.2's 1,007 pin shapes; views check passes |
-| mutants, coverage | 85% and 70%; 90% | 90%, 95%; 99.3% | mutant and coverage items passed (90% and 85% on commit f448952) |
-| own checks | all pass | all pass | views check passed in the release run; the others passed in CI on the same commit |
+| mutants, coverage | 85% and 70%; 90% | 90%, 95%; 99.3% | both items passed |
+| own checks | all pass | all pass | clock check and hold gap fail (8.38 ps against a floor of 8); the rest pass |
 
 Timing, power and drop rest on the abstract SRAM models and are estimates. The figures come from the release run
-of commit f828e01 (`runs/r18_release.rst`). Commit 45bcdd1 after it adds the repair of slew to the routed repair,
-which a sign-off of the electrical and slack items passed on its layout and no whole sign-off has judged yet; the
-other commits after it change documents only.
+of commit 2c614eb (`runs/r19_release.rst`). The commits after it add the `track_pieces` test, the pending rows,
+`runs/signoff.csv`, a `make signoff` that runs every own check after a failed one, and documents. CI's clean clone
+of commit 04fa24d passed `make ci` on a layout equal to the release run's.
 
 ## Releases
 
@@ -59,25 +57,32 @@ other commits after it change documents only.
 | 1.2 | 066c2e5 | SIGNOFF PASS, nothing open | 154.2 mW | 2,662 | +4.6 ps | +3.3 ps | `runs/r15_release.rst` |
 | 1.3 (1.2 with ECO 1) | 5ee89bd | SIGNOFF PASS for `lrm` and `lrm_eco1`, nothing open | 154.3 mW | 2,665 | +4.8 ps | +3.4 ps | `runs/r16_eco1.rst` |
 | 1.4 | 0e1390f | SIGNOFF PASS, nothing open | 155.1 mW | 2,054 | +9.0 ps | +4.3 ps | `runs/r17_release.rst` |
-| 1.5 | f828e01 | not signed off; slew and short periods open | not read | 3,008 | +4.5 ps | +2.3 ps | `runs/r18_release.rst` |
+| 1.5, first layout | f828e01 | not signed off; slew and short periods open | not read | 3,008 | +4.5 ps | +2.3 ps | `runs/r18_release.rst` |
+| 1.5, second layout | 2c614eb | SIGNOFF FAIL on `clocks`; rate, clock check and hold gap open | 156.5 mW | 3,321 | +4.6 ps | +3.9 ps | `runs/r19_release.rst` |
 
 Each release builds from its commit with `make signoff`. Only the branch main is kept, so releases are named by
 commit. ECO 1's scripts and patch stand in `eco/`, outside the build and CI, and run at commit 1bb695a.
 
 ## Closed and open
 
-Closed: the five repairs of release 1.5, each with a test that failed on release 1.4 (the record of pass 1 tags,
-the BIST start held until the token port has drained, pass 1 and the repeated 4 KiB block at full rate, the
-macros' derated checks, and `shift` timed through the clock gates); the clock check's gated scan-chain register;
-the views check's shift constraints; ECO 1's files in `eco/`.
+Closed: the five repairs of release 1.5's first layout (the record of pass 1 tags, the BIST start held until the
+token port has drained, pass 1 and the repeated 4 KiB block at full rate, the macros' derated checks, `shift`
+timed through the clock gates), now with slew within its limits; the two pass 2 hangs and the pin start held a
+cycle, each with a test that failed on commit 4d20ae4; the rate runs on mixed data and edited copies; the test
+that catches the mutant of track 1's piece step; three corrections of the specification and the interface.
 
-Open in `signoff/pending`: `lrm:electrical:slew/*`, two pins of the release run over the slew limit (399.5 ps
-against 320), which the routed repair buffers since 45bcdd1 (the electrical and slack items pass on that layout,
-but no whole sign-off has run on it); and `repeat_rate`. Pass 2 on data of a short period (8, 64 and 128 bytes at
-300 cycles of DRAM latency) runs below full rate; `make repeat-rate` stops at the 8-byte period with 26.8 cycles a
-beat against 2.05. It is a run of the testbench kept apart from the sign-off's bench list, whose runs must all pass
-for the mutant check. Not met as planned: the clusters are 77, not 40 to 60, and `m_axi_arready` still takes one
-hold buffer after global routing (release 1.4's record).
+Open in `signoff/pending`, with figures and causes in `runs/r19_release.rst`:
+
+- `lrm:clocks:port_skew/*` and `lrm:clocks:slew/*`: the sign-off's `clocks` item, above;
+- `clock_tree`: the own clock check, a port register 32.8 ps from the register mean at SS (limit 30) and macros up
+  to 25.0 ps late at SS and 33.3 ps at FF (limit 20), two of them behind a channel buffer 118 um from its tree net;
+- `hold_gap`: the gap between the flow's and the sign-off's hold on macro inputs, 8.38 ps against a floor of 8;
+- `repeat_rate`: pass 2 below full rate at 300 cycles of DRAM latency on short periods, on some mixed data and on
+  edited copies. The record gives where the time goes and two trials, one of which brought mixed data and edited
+  copies to full rate on a copy of the RTL.
+
+Not met as planned: the clusters are 77, not 40 to 60, and `m_axi_arready` still takes one hold buffer after
+global routing (release 1.4's record).
 
 The weaknesses that are known and listed, with their causes, are in *Integration notes*, section Known
 weaknesses (`doc/integration.rst`).
@@ -90,12 +95,12 @@ and the step each one runs.
 
 | command | what it does |
 |---|---|
-| `make ci` | the integration test that CI runs: model and case checks, the short-period run, the flow through detailed routing and hold repair, the flow, clock, constraint, floorplan and spare checks, the early sign-off, equivalence, the netlist checks, and `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci` | the integration test that CI runs: model and case checks, the rate runs, the flow through detailed routing and hold repair, the flow, clock, constraint, floorplan and spare checks, the early sign-off, equivalence, the netlist checks, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan place cts grt route eco finish` | the flow by stage; a stage reruns only when the content of its inputs changes |
 | `make views`, `make pictures` | the hand-off package in `build/flow/views` with its check against the frozen outline and release 1.2's pins, and the pictures in `doc/images` |
 | `make signoff` | the block from a clean checkout to GDS and the views, the whole sign-off, which renews `runs/signoff.csv`, and every own check |
-| `make check-constraints` | each mode's constraints on the layout: every register clocked, every end constrained, the macros' checks derated |
-| `make repeat-rate` | pass 2 on short periods at 300 cycles of DRAM latency (open) |
+| `make check-clock`, `make check-constraints` | the clock tree at the port registers and macros; each mode's constraints on the layout: every register clocked, every end constrained, the macros' checks derated |
+| `make repeat-rate` | pass 2 at 300 cycles of DRAM latency on short periods, mixed data and edited copies (open) |
 | `make spares`, `make spares-faults` | the spare check, and the check on copies with a spare removed and one resized |
 | `make slack-table`, `make hold-gap`, `make model` | slack by path family, the hold gap by class, the Murphi models (outside CI) |
 
