@@ -28,8 +28,9 @@ cycle. On commit 4d20ae4, in the seed-8 run of the sign-off's bench list:
 
    ERROR cycle 35071: queue_arrival stalled : beat 814 of 896 taken, word 261 of 380 received, 0 memory transfers open
 
-With the repair it completes and its 380 token words equal the model's. Other draws of the same kind, written
-outside the project, also gave wrong token words on commit 4d20ae4 before they stalled, and passed on the repair.
+With the repair it completes and its 380 token words equal the model's. Eight other draws of the same kind, made
+outside the project, failed on commit 4d20ae4, five with wrong token words and three stalled, and passed on the
+repair.
 
 Held line at a rewind
 ---------------------
