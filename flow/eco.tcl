@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 # first layout with spare cells the gaps reached 3.0 ps at input ports, 4.5 ps at scan inputs, 6.2 ps at macro
 # inputs and 10.3 ps between registers, mostly because the sign-off's extraction gives the wires 7% less
 # capacitance. The largest between registers is a collar's compare_next, which the func mode's case analysis
-# speeds in sign-off, so registers take a floor of 11 ps. The margin's extra picosecond is for the wires of
+# speeds in sign-off, so registers take a floor of 11 ps. On the layout of 2c614eb the gap at macro inputs
+# reached 8.4 ps, so they take a floor of 10 ps. The margin's extra picosecond is for the wires of
 # the new cells' neighbours. Ends that the repair leaves, in practice scan inputs straight from the next register,
 # get a buffer of their own where setup has room. The router takes the floor as its hold margin, and the step
 # from floor to margin through ROUTER_HOLD_BEYOND of the tool folder; without it ends are mended to the floor.
@@ -241,6 +242,173 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   extract $spef
   report_slack "clock pass $pass"
 }
+
+# The sign-off bounds the slew at every register clock pin at 60 ps at TT, which the flow does not time. The slow
+# corner's slew is the larger, so pins over 60 ps at SS are mended here, and spare flops are counted with the
+# registers. On the layout of 2c614eb a BUFx2 leaf buffer gave eleven registers 93 ps, and spare flops 90 um from
+# their leaf buffer 69 ps. A leaf buffer below BUFx10 with a register over the limit takes the BUFx10 of its
+# threshold, which is placed near its old place. A spare flop over the limit gets a clock buffer beside it, since
+# no path times a spare flop. The spare flops on the leaf of a port register still over 15 ps late move to the
+# nearest leaf of a large buffer and get one too, since their wire delays that register: a scan chain's first
+# register shared its leaf with two spare flops 43 um away and stood 33 ps late.
+proc nearest_leaf {iterm source avoid} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  dict for {name data} $::tree_nets {
+    if {[dict exists $avoid $name] || ![dict get $data leaf] || [dict get $data source] ne $source} continue
+    if {[dict get $data added] >= 4 || [drive_strength [driver_of [[ord::get_db_block] findNet $name]]] < 10} continue
+    set distance [expr {abs([dict get $data x] - [um $x]) + abs([dict get $data y] - [um $y])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc mend_clock_leaves {port_pins mean slew_limit late_limit} {
+  set block [ord::get_db_block]
+  set slow_leaves {}
+  set spares {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock] || [get_property $pin slew_max_rise] <= $slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      dict set spares [[$iterm getInst] getName] stay
+    } else {
+      dict set slow_leaves [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set late_leaves {}
+  foreach name $port_pins {
+    if {[get_property [get_pins $name] arrival_max_rise] - $mean <= $late_limit} continue
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict lappend late_leaves [$net getName] $name
+    foreach iterm [$net getITerms] {
+      if {[string match spare_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        dict set spares [[$iterm getInst] getName] move
+      }
+    }
+  }
+
+  set changed {}
+  set placed {}
+  set index 0
+  dict for {name action} $spares {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    $inst setDoNotTouch 0
+    if {$action eq "move"} {
+      set target [nearest_leaf $iterm [branch_source $net] [dict merge $late_leaves [dict create [$net getName] 1]]]
+      if {$target ne ""} {
+        puts "eco: $name/CLK from [$net getName] to $target"
+        $iterm disconnect
+        $iterm connect [$block findNet $target]
+        dict set ::tree_nets $target added [expr {[dict get $::tree_nets $target added] + 1}]
+        lappend changed $net
+        set net [$block findNet $target]
+      }
+    }
+    set buffer [insert_delay $inst CLK clock_spare_$index]
+    $inst setDoNotTouch 1
+    puts "eco: $name/CLK behind [$buffer getName] on [$net getName]"
+    lappend placed $buffer
+    lappend changed $net [[$buffer findITerm Y] getNet]
+    incr index
+  }
+
+  # A late port register that no other leaf took speeds its leaf buffer, and then the buffer before it, by a larger
+  # size of the same threshold. A scan chain's first register on a gated leaf stood 39 ps late behind a BUFx5
+  # with an input slew of 81 ps.
+  set resized 0
+  dict for {name pins} $late_leaves {
+    set net [$block findNet $name]
+    foreach buffer [list [driver_of $net] [driver_of [[[driver_of $net] findITerm A] getNet]]] {
+      set offset [late_offset $pins $mean]
+      if {$offset <= $late_limit || $buffer eq "NULL"} break
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} $master -> threshold]} break
+      set best $master
+      set best_offset $offset
+      foreach size {BUFx10 BUFx12f BUFx16f} {
+        if {[drive_strength $buffer] >= [string range [string trimright $size f] 4 end]} continue
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$threshold]
+        set now [late_offset $pins $mean]
+        if {abs($now) < abs($best_offset) - 1.0} {
+          set best ${size}_ASAP7_75t_$threshold
+          set best_offset $now
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+      if {$best eq $master} continue
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      puts [format "eco: leaf %s %+.1f ps late, %s now %s, %+.1f ps" $name $offset [$buffer getName] $best $best_offset]
+      lappend placed $buffer
+      lappend changed [[$buffer findITerm A] getNet] [output_net $buffer]
+      incr resized
+    }
+  }
+
+  dict for {name net} $slow_leaves {
+    set buffer [driver_of $net]
+    if {$buffer eq "NULL" || [drive_strength $buffer] >= 10} {
+      puts "eco: leaf $name stays over the clock slew limit"
+      continue
+    }
+    regexp {_ASAP7_75t_(R|L|SL)$} [[$buffer getMaster] getName] -> threshold
+    set old [[$buffer getMaster] getName]
+    $buffer swapMaster [[ord::get_db] findMaster BUFx10_ASAP7_75t_$threshold]
+    puts "eco: leaf $name, its buffer $old now BUFx10_ASAP7_75t_$threshold"
+    lappend placed $buffer
+    lappend changed [[$buffer findITerm A] getNet] $net
+    incr resized
+  }
+  return [list $changed $placed [dict size $spares] $resized]
+}
+
+proc late_offset {pins mean} {
+  set worst -1e9
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] arrival_max_rise] - $mean)}]
+  }
+  return $worst
+}
+
+set mean [register_latency]
+read_tree_nets
+lassign [mend_clock_leaves [port_register_pins] $mean 60.0 15.0] changed placed spare_count resized
+if {[llength $changed]} {
+  global_route -start_incremental
+  if {[llength $placed]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $placed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach net $changed { dict set nets [$net getName] $net }
+  route_again [dict values $nets] $drc_report
+  extract $spef
+  report_slack "clock leaves"
+}
+set worst_clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max_rise])}]
+  }
+}
+puts [format "eco: %d spare flops with a clock buffer and %d leaf buffers resized, register clock slew now at most %.1f ps" \
+  $spare_count $resized $worst_clock_slew]
 
 set macro_inputs {}
 foreach inst [$block getInsts] {
