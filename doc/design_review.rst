@@ -432,7 +432,10 @@ checking.
        each rewind costs up to two latencies, so pass 2 falls below full rate, and the edited copies' drain
        exceeds 4,096 cycles.
      - serious
-     - None in this release. The section Delay line states the loss, and the runs stand open.
+     - The candidate queue holds 16 candidates, and while the look-ups lead the compare pointer by 128 beats
+       the fetch does not pass over the next new offset, so the chain after an edit finds its lines. Both runs
+       keep full rate (section Delay line). Other edited segments whose candidates fill the queue still miss it
+       (Integration notes, section Known weaknesses).
      - ``make repeat-rate``
    * - 59
      - A pin start sampled in the cycle after a BIST run's functional reset, with nothing in the engine. The

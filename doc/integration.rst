@@ -307,12 +307,13 @@ Known weaknesses
 
 These are known, listed with their causes, and not fixed in release 1.5. The run records named give the readings.
 
-* Pass 2 misses full rate at 300 cycles of DRAM latency on data of a short period, on repeated data with an edit
-  in every copy and on some mixed data (``make repeat-rate``, open in the pending list). On short periods every
-  new offset holds one of the seven fetch contexts from its look-up to its allocation, so the look-ups and then
-  the input stall a few candidates ahead of the compare pointer. On edited copies and mixed data the line fetch
-  rewinds where a passed-over candidate takes a free track, at up to two latencies each (specification, section
-  Delay line). The edited copies also take the drain of a 256 KiB segment past 4,096 cycles.
+* Pass 2 misses full rate at 300 cycles of DRAM latency on data of a short period (``make repeat-rate``, open in
+  the pending list). Every new offset holds one of the seven fetch contexts from its look-up to its allocation,
+  so the look-ups and then the input stall a few candidates ahead of the compare pointer, and each candidate
+  takes an allocation cycle in which no beat is compared (specification, section Delay line).
+* Repeated data with an edit in every copy can also miss full rate where its candidates keep the 16-entry
+  candidate queue full. Of ten such segments of 256 KiB made with other seeds than the committed case, four ran
+  pass 2 at 2.095 to 2.191 cycles a beat with drains of 4,547 to 6,497 (``runs/r20_release.rst``).
 * Which candidate lines are read depends on timing, so error bit 4 can differ with the DRAM latency where an error
   response falls on a line that no compare uses. The reference model sets the bit only for lines that it
   compares, so the bench would fail such a case. No case holds one.

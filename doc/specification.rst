@@ -115,7 +115,7 @@ index. Hold and repair buffers are added in the layout and are not counted here.
      - 9,744
      - The four comparators hold their current and next 32-byte lines in flops (2,048 flops). Each has a byte
        rotator over both lines, with a copy of the rotation for each group of eight output bytes, and 16 byte
-       compares. The line fetch keeps seven fetch contexts and an eight-entry candidate queue with 28-bit beat
+       compares. The line fetch keeps seven fetch contexts and a 16-entry candidate queue with 28-bit beat
        positions and orders the fetches by the beat at which each line is needed. The line pool keeps the owner
        and error flag of each of its 256 slots in flops.
    * - span resolver
@@ -496,13 +496,17 @@ comparator holds its current and next line in flops.
 The fetch runs ahead of the compare pointer and cannot know whether a chain will still run at a candidate's
 allocation beat. While a chain that has run for 16 compared beats is running, the fetch passes over the start lines
 of a queued candidate whose offset no track runs and no fetched candidate shares, and fetches no lines of that
-offset. Such a candidate is expected to be dropped by the running-chain rule. A joined candidate needs no start
-lines of its own. If a passed-over candidate takes a free track instead, the fetch is rewound. Every line already
-requested is discarded as it arrives, and so is a line that the pool holds ahead of its beat. Fetching starts again
-at the compare pointer. Each running offset fetches from the next line that it needs, and every queued candidate
-from the compare pointer on is decided again under the pass-over rule. A rewind costs up to two DRAM latencies and
-changes no output. While such a chain runs on the only offset being fetched, the fetch may also run ahead of the
-look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over.
+offset. Such a candidate is expected to be dropped by the running-chain rule. While the look-ups lead the compare
+pointer by 128 beats or more and no fetched offset waits for its candidate's allocation, the next such candidate is
+fetched all the same, start lines included. The chain that follows an edit in a copy is usually on that offset, so
+it finds its lines without a rewind. The lead is needed because an offset that waits for allocation holds the fetch
+at the look-ups. A joined candidate needs no start lines of its own. If a passed-over candidate takes a free track
+instead, the fetch is rewound. Every line already requested is discarded as it arrives, and so is a line that the
+pool holds ahead of its beat. Fetching starts again at the compare pointer. Each running offset fetches from the
+next line that it needs, and every queued candidate from the compare pointer on is decided again under the pass-over
+rule. A rewind costs up to two DRAM latencies and changes no output. While such a chain runs on the only offset
+being fetched, the fetch may also run ahead of the look-ups, up to the data received, and a candidate that arrives
+behind the fetch is passed over.
 
 Because of the pass-over and the rewind, which candidate lines are read depends on timing. Error bit 4 reports
 every error response, so an error on a line that no compare uses can set it at one DRAM latency and not at
@@ -546,15 +550,16 @@ Data of a short period is the exception, for three reasons:
   in consecutive cycles. A dropped or joined candidate whose start lines both lie before the segment leaves in
   that cycle, while one whose start lines were fetched waits until they are popped.
 
-Two other kinds of data lose rate to rewinds. Repeated data with an edit in every copy rewinds once a copy,
-because the candidate after the edit was passed over and then takes a free track. Mixed data, copies of a few
-hundred bytes to a few KiB within random data, rewinds where a chain ends before the allocation beat of a
-candidate that was passed over. Each rewind costs up to two DRAM latencies. Once the rewinds have used up the
-delay line's lead, the input slows, and the drain of a 256 KiB segment can exceed 4,096 cycles.
+Mixed data, copies of a few hundred bytes to a few KiB within random data, holds several candidates of one copy
+in the candidate queue for the whole lead of the delay line. The queue has 16 entries so that such a copy does not
+stall the look-ups. Repeated data with an edit in every copy usually keeps full rate because of the offset fetched
+ahead of its candidate's allocation, but a segment whose candidates keep the queue full can still fall below it. A
+rewind still costs up to two DRAM latencies where a chain ends before the
+allocation beat of a candidate whose offset was passed over.
 
 ``make repeat-rate`` runs pass 2 at 300 cycles of latency on periods of 8, 64 and 128 bytes, on 120 copies within
-256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each. These runs miss full
-rate, and the miss stands open.
+256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each. The copies and the edited
+copies keep full rate. The periods of 8 and 64 bytes miss it, and that miss stands open.
 
 Span resolver and records
 -------------------------

@@ -76,9 +76,10 @@ module lrm_line_fetch (
   localparam logic [1:0] DRAIN = 2'd2;
   localparam int CONTEXTS = 7;
   localparam logic [2:0] START_TAG = 3'd7;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
   localparam int QW = $clog2(DEPTH);
   localparam logic [27:0] LOOKAHEAD = 28'd288;
+  localparam logic [27:0] GUESS_LEAD = 28'd128;
 
   // allocation beat of an anchor, where its backward reach begins
   function automatic logic [27:0] reach_beat(input logic [31:0] position);
@@ -336,69 +337,76 @@ module lrm_line_fetch (
     end
   end
 
+  // the pointer one past the head, kept in flops
+  logic [QW:0] read_after;
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_after <= (QW + 1)'(1);
     end else begin
       if (arrival) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (queue_take) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_after;
+        read_after <= read_after + 1'b1;
       end
     end
   end
 
-  // the head entry is kept in flops, read one cycle ahead
-  logic [QW:0] read_next;
+  // the head entry is kept in flops and changes only at a take or at an arrival into an empty queue, so the
+  // take only selects and stays off the read addresses
+  logic          arrives_head;
+  logic          arrives_after;
+  logic          arrives_next;
+  logic [QW-1:0] behind_one;
+  logic [QW-1:0] behind_two;
+  logic [2:0]    after_context;
+  logic [31:0]   after_offset;
 
-  assign read_next = read_pointer + (QW + 1)'(queue_take);
+  assign behind_one = read_after[QW-1:0];
+  assign behind_two = read_after[QW-1:0] + 1'b1;
+  assign arrives_head = arrival & (write_pointer == read_pointer);
+  assign arrives_after = arrival & (write_pointer == read_after);
+  assign arrives_next = queue_take ? arrives_after : arrives_head;
+  assign after_context = entry_context[behind_one];
 
   // an entry's offset is that of its context, which stays live until the entry is taken
-  logic [2:0]  next_context;
-  logic [31:0] next_offset;
-
-  assign next_context = entry_context[read_next[QW-1:0]];
-
   always_comb begin
-    next_offset = 32'd0;
+    after_offset = 32'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (next_context == 3'(c)) begin
-        next_offset = context_offset[c];
+      if (after_context == 3'(c)) begin
+        after_offset = context_offset[c];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrival & (write_pointer == read_next)) begin
+    if (arrives_next) begin
       queue_beat <= arrival_beat;
       queue_offset <= arrival_offset;
       queue_position <= arrival_position[7:0];
       queue_context <= arrival_context;
       queue_line <= arrival_line;
       queue_before <= arrival_before;
-    end else begin
-      queue_beat <= entry_beat[read_next[QW-1:0]];
-      queue_offset <= next_offset;
-      queue_position <= entry_position[read_next[QW-1:0]];
-      queue_context <= entry_context[read_next[QW-1:0]];
-      queue_line <= entry_line[read_next[QW-1:0]];
-      queue_before <= entry_before[read_next[QW-1:0]];
+    end else if (queue_take) begin
+      queue_beat <= entry_beat[behind_one];
+      queue_offset <= after_offset;
+      queue_position <= entry_position[behind_one];
+      queue_context <= after_context;
+      queue_line <= entry_line[behind_one];
+      queue_before <= entry_before[behind_one];
     end
   end
 
   // the entry behind the head, for the due flag of the cycle after a take; an entry written in this cycle counts,
-  // because a take in the next cycle must see it. Both entries that may follow the head are read, and the take
-  // only selects, to keep it off the addresses.
-  logic [QW-1:0] behind_one;
-  logic [QW-1:0] behind_two;
-  logic [QW:0]   written;
-  logic          arrives_one;
-  logic          arrives_two;
+  // because a take in the next cycle must see it
+  logic [QW:0] written;
+  logic        arrives_one;
+  logic        arrives_two;
 
-  assign behind_one = read_pointer[QW-1:0] + 1'b1;
-  assign behind_two = read_pointer[QW-1:0] + 2'd2;
   assign written = write_pointer - read_pointer + (QW + 1)'(arrival);
   assign arrives_one = arrival & (write_pointer[QW-1:0] == behind_one);
   assign arrives_two = arrival & (write_pointer[QW-1:0] == behind_two);
@@ -422,23 +430,29 @@ module lrm_line_fetch (
   end
 
   // an entry decided in this very cycle is taken from the decision
+  logic decide_head;
+  logic decide_after;
+
+  assign decide_head = decide & (fetch_pointer == read_pointer);
+  assign decide_after = decide & (fetch_pointer == read_after);
+
   always_ff @(posedge clk) begin
     if (rst | clear | rewind) begin
       queue_known <= 1'b0;
-    end else if (arrival & (write_pointer == read_next)) begin
+    end else if (arrives_next) begin
       queue_known <= 1'b0;
-    end else if (decide & (fetch_pointer == read_next)) begin
+    end else if (queue_take) begin
+      queue_known <= decide_after | entry_known[behind_one];
+    end else if (decide_head) begin
       queue_known <= 1'b1;
-    end else begin
-      queue_known <= entry_known[read_next[QW-1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide & (fetch_pointer == read_next)) begin
+    if (queue_take) begin
+      queue_skipped <= decide_after ? skip_entry : entry_skipped[behind_one];
+    end else if (decide_head) begin
       queue_skipped <= skip_entry;
-    end else begin
-      queue_skipped <= entry_skipped[read_next[QW-1:0]];
     end
   end
 
@@ -739,7 +753,27 @@ module lrm_line_fetch (
   assign ahead = (unfetched <= queued);
   assign behind = active & steady & start_valid & start_fresh & ~fetch_step & (start_beat < fetch_beat)
                 & ~rewinding;
-  assign skip_entry = ahead & ((start_due & ~fetch_step & span_seen & ~start_bound) | behind);
+  // While the look-ups lead the compare pointer by 128 beats, the first offset that would be passed over is
+  // fetched all the same, so that a chain after an edit in a copy finds its lines without a rewind. A shorter
+  // lead bars it, because an unbound offset holds the fetch at the horizon.
+  logic        guess_barred;
+  logic [27:0] guess_floor;
+  logic        guess_room;
+
+  always_ff @(posedge clk) begin
+    guess_floor <= compare_beat + GUESS_LEAD;
+    guess_room <= (horizon >= guess_floor);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      guess_barred <= 1'b0;
+    end else begin
+      guess_barred <= |(fetching & ~bound) | ~guess_room;
+    end
+  end
+
+  assign skip_entry = ahead & ((start_due & ~fetch_step & span_seen & ~start_bound & guess_barred) | behind);
   assign want_stream = start_first + 28'd2;
   assign want_line = want_stream[27] ? 27'd0 : want_stream[26:0];
 
