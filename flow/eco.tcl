@@ -508,6 +508,23 @@ while {([llength $below] || $mend_setup || $mend_slew) && $round < 3} {
   set mend_slew [expr {[sta::max_slew_violation_count] > 0}]
 }
 
+# Routing a round's nets again can leave a single path tens of picoseconds short, where a resized cell's or a hold
+# buffer's new wire detours: on the layout of 2c614eb one endpoint stood at -40.9 ps after the third round. Threshold
+# swaps change no wire, so a last repair with swaps alone mends such a path without another route.
+if {[sta::worst_slack -max -corner slow] < 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence {vt_swap} -setup_margin 2 -skip_last_gasp -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} { incr setup_swapped }
+  }
+  report_slack "last threshold swaps"
+  lassign [hold_classes_below 0 "last threshold swaps"] below
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
