@@ -25,6 +25,9 @@ pass 2 output  The verifier drops a candidate while a chain of an earlier candid
                and the verifier). The workload run gives about 5% fewer match bytes.
 pass 2 end     A pass 2 completes only when every candidate line read has returned, so a configuration beat
                behind it can wait longer.
+pass 2 rate    The line fetch's candidate queue holds 16 entries, and the next new offset is fetched ahead of
+               its allocation, so mixed data and most edited copies keep full rate at 300 cycles of DRAM latency.
+               Short periods still fall below it (section Known weaknesses).
 pass 1         Repeated data runs at full rate. The DRAM index after pass 1 is unchanged, and only the number of
                write-outs can differ.
 constraints    The macros' setup and hold checks carry a derate of 1.10 in every mode. In ``shift``, ``scan_en``
@@ -186,7 +189,7 @@ Scan
 ~~~~
 
 The shift clock is ``clk`` at 100 MHz (10 ns), and every chain flop captures on its rising edge. Scan has 16 chains
-from ``scan_in[i]`` to ``scan_out[i]``, 28,521 flops in all. Every flop is a scan flop whose output is inverted, so
+from ``scan_in[i]`` to ``scan_out[i]``, 29,350 flops in all. Every flop is a scan flop whose output is inverted, so
 a chain passes the data through an odd or an even number of inversions, given as the parity below: with parity 1,
 ``scan_out`` shows the complement of what entered ``scan_in``. Clock gates take ``scan_en`` or ``test_mode`` as
 their test enable, so every gate is open while shifting.
@@ -203,28 +206,28 @@ pin            shift  capture
 ``rst_n`` is registered inside the block and does not affect shifting. In capture, ``test_mode`` keeps the clock
 gates open with ``scan_en`` at 0. The capture values are read by the scan bench but not simulated.
 
-=====  =====  ======  =================================================================  ================================================================
-chain  flops  parity  first flop, next to ``scan_in``                                    last flop, next to ``scan_out``
-=====  =====  ======  =================================================================  ================================================================
-0      1783   1       ``u_index.u_lookup.ram_ce[1]$_SDFF_PP0_``                          ``u_hist.g_slot[2].stored_hash[3]$_DFF_P_``
-1      1783   1       ``u_ctrl.entry_data[1][94]$_DFFE_PP_``                             ``u_hist.g_entry[0].hash[43]$_DFF_P_``
-2      1783   1       ``u_ctrl.entry_data[0][52]$_DFFE_PP_``                             ``u_index.u_lookup.u_order.g_entry[0].entry_payload[1]$_DFF_P_``
-3      1782   0       ``u_index.u_lookup.u_order.g_entry[8].entry_payload[14]$_DFF_P_``  ``u_hist.capture_word[6][2]$_DFF_P_``
-4      1783   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[7]$_DFF_P_``        ``u_index.u_insert.line_entry[164]$_DFF_P_``
-5      1783   1       ``u_index.capture_entry[73]$_DFF_P_``                              ``u_axi.middle_addr[7]$_DFF_P_``
-6      1782   0       ``u_hist.g_slot[3].stored_hash[43]$_DFF_P_``                       ``u_index.u_writeout.wreq_data[68]$_DFF_P_``
-7      1782   0       ``u_index.base_high[4]$_DFF_P_``                                   ``u_index.u_lookup.rreq_addr[25]$_DFF_P_``
-8      1783   1       ``u_verify.u_line_fetch.read_need[5][2]$_DFFE_PP_``                ``u_index.u_insert.g_retry[1].retry_entry[59]$_DFF_P_``
-9      1783   1       ``u_resolve.tok_data[12]$_DFFE_PP_``                               ``u_hist.g_slot[0].stored_pos[1]$_DFF_P_``
-10     1782   0       ``u_index.u_lookup.u_order.g_entry[9].entry_cand[25]$_DFF_P_``     ``u_verify.g_track[2].u_comparator.cur_line[148]$_DFF_P_``
-11     1782   0       ``u_verify.g_track[3].u_comparator.rotate[0][2]$_DFFE_PP_``        ``u_verify.g_track[0].u_comparator.cur_line[85]$_DFF_P_``
-12     1783   1       ``u_hash.u_queue.g_entry[5].value[60]$_DFF_P_``                    ``u_resolve.u_trim.g_entry[2].stored_offset[26]$_DFF_P_``
-13     1783   1       ``u_verify.g_track[2].u_comparator.cur_line[22]$_DFF_P_``          ``u_resolve.u_trim.g_entry[0].stored_end[1]$_DFF_P_``
-14     1782   0       ``u_verify.u_line_pool.slot_tag[83][0]$_DFFE_PP_``                 ``u_resolve.u_trim.g_entry[3].stored_end[3]$_DFF_P_``
-15     1782   0       ``u_verify.u_line_pool.slot_tag[69][0]$_DFFE_PP_``                 ``u_axi.front_data[118]$_DFF_P_``
-=====  =====  ======  =================================================================  ================================================================
+=====  =====  ======  ===============================================================  ==================================================================
+chain  flops  parity  first flop, next to ``scan_in``                                  last flop, next to ``scan_out``
+=====  =====  ======  ===============================================================  ==================================================================
+0      1835   1       ``u_hash.history[20][26]$_DFF_P_``                               ``u_index.u_insert.screen_op[50]$_DFF_P_``
+1      1835   1       ``u_ctrl.entry_data[0][67]$_DFFE_PP_``                           ``u_index.u_lookup.u_order.g_entry[13].entry_payload[18]$_DFF_P_``
+2      1834   0       ``u_ctrl.entry_data[1][16]$_DFFE_PP_``                           ``u_hist.capture_slot[2]$_DFF_P_``
+3      1834   0       ``u_hist.slot_count[3][2]$_DFFE_PP_``                            ``u_hist.capture_word[6][12]$_DFF_P_``
+4      1835   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[3]$_DFF_P_``      ``u_index.u_insert.screen_op[71]$_DFF_P_``
+5      1835   1       ``u_resolve.u_words.previous[6]$_DFFE_PP_``                      ``u_index.u_lookup.u_order.g_entry[4].entry_payload[47]$_DFF_P_``
+6      1834   0       ``u_index.u_insert.recent_check[8]$_DFFE_PP_``                   ``u_hist.capture_slot[4]$_DFF_P_``
+7      1834   0       ``u_axi.idx_rd_rsp_data[205]$_DFFE_PP_``                         ``u_index.u_writeout.wreq_addr[38]$_DFF_P_``
+8      1835   1       ``u_index.u_lookup.u_order.g_entry[2].entry_cand[29]$_DFF_P_``   ``u_hist.in_pos[1]$_DFF_P_``
+9      1834   0       ``u_resolve.held_data[69]$_DFFE_PP_``                            ``u_index.u_lookup.rreq_addr[15]$_DFF_P_``
+10     1834   0       ``u_resolve.u_words.g_beat[3].stored[89]$_DFF_P_``               ``u_verify.g_track[1].u_comparator.cur_line[224]$_DFF_P_``
+11     1834   0       ``u_verify.u_delay_line.queue_data[1][76]$_DFFE_PP_``            ``u_axi.front_addr[33]$_DFF_P_``
+12     1835   1       ``u_index.u_lookup.u_order.g_entry[14].entry_cand[11]$_DFF_P_``  ``u_verify.g_track[2].u_comparator.next_line[238]$_DFF_P_``
+13     1834   0       ``u_index.g_wcb[4].u_wcb_ram.collar_cmd[5]$_DFF_P_``             ``u_verify.g_track[3].u_comparator.cur_line[168]$_DFF_P_``
+14     1834   0       ``u_verify.u_line_fetch.queue_beat[27]$_DFFE_PP_``               ``u_axi.front_data[238]$_DFF_P_``
+15     1834   0       ``u_verify.end_term[1]$_SDFF_PP1_``                              ``u_axi.front_data[249]$_DFF_P_``
+=====  =====  ======  ===============================================================  ==================================================================
 
-The table is that of the release run of release 1.5's second layout. The 154 spare flops are on no chain. The flop
+The table is that of the release run of release 1.5's third layout. The 154 spare flops are on no chain. The flop
 names are those of the routed netlist, where they are escaped identifiers. The description also gives, for each
 chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``, which are
 0 on every chain.
@@ -297,8 +300,8 @@ Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF on every port.
 Power
 -----
 
-The block draws an estimated 156.5 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
-(release run of release 1.5's second layout). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
+The block draws an estimated 157.8 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
+(release run of release 1.5's third layout). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
 
@@ -348,16 +351,9 @@ These are known, listed with their causes, and not fixed in release 1.5. The run
   acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is, and one repeats
   in the line fetch's ``decide`` at an entry's second start step what its first step wrote. These are shown by
   reasoning, and the last two by a probe over the bench runs, not proved (run record Release 1.5, second layout).
-* The sign-off's ``clocks`` item fails (open in the pending list). ``u_index.u_lookup.ram_ce[1]`` stands 36.9 ps
-  from the port registers' mean at SS against 35.45, and 12 register clock pins have a slew of 63.3 to 67.0 ps at
-  TT against 60: four spare flops and eight collar and look-up registers of the bucket cache. The flow's checks
-  read no register's clock slew. The gap between the flow's and the sign-off's hold on macro inputs reaches
-  8.38 ps, above the routed repair's floor of 8 ps for that class (``make hold-gap``, open as ``hold_gap``).
-* The layout misses the project's clock check (open in the pending list as ``clock_tree``). At SS the first flop of
-  scan chain 0, a port register through ``scan_in[0]``, stands 32.8 ps after the register mean against 30, and the
-  two delay-line macros 25.0 and 23.1 ps after their registers against 20, behind a channel buffer whose tree net
-  lies 118 um away. At FF eight macros stand 20.7 to 33.3 ps after theirs. A late macro shortens its read paths and
-  adds to the hold requirement at its inputs by as much (specification, section Clocking and modes).
+* The gap between the flow's and the sign-off's hold at FF on input ports reaches 7.80 ps on
+  ``u_axi.pin_data[242]``, above the routed repair's floor of 5 ps for that class (``make hold-gap``, open as
+  ``hold_gap``). The sign-off's hold on that end is +4.2 ps at FF (run record Release 1.5, third layout).
 * A gated macro holds its last read data, where the model gives x after an edge with ``ce_in`` low, so a read used
   a cycle late no longer fails the bench. The collar assertion checks the gate's wiring, and the sign-off's
   clock-gating check its timing.

@@ -611,6 +611,46 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 185
      - 0
      - 55,272
+   * - u1
+     - commit 92f766d with the prototype of the 16-entry candidate queue, flow of 896e4cc
+     - 127,271
+     - routed repair
+     - +0.9
+     - 0
+     - +5.8 fast
+     - 370
+     - 0
+     - 55,839
+   * - u2
+     - u1 with the queue's head in flops and a further change of timing for short periods
+     - 126,747
+     - routed repair, stopped in its third round
+     - -8.1
+     - not read
+     - +6.2 fast
+     - 675
+     - not read
+     - not read
+   * - u3
+     - commit 2248688 with a look-up table of recent anchor keys in pass 2
+     - 128,980
+     - routed repair
+     - -60.5
+     - -10.5
+     - +7.1 fast
+     - 378
+     - 0
+     - not read
+   * - release 1.5, third layout
+     - commit 2248688, clean clone, ``make signoff``
+     - 128,557
+     - GDS, views, whole sign-off
+     - +2.6 (sign-off +11.1)
+     - 0
+     - +7.1 fast (sign-off +4.2 fast, +7.4 slow)
+     - 648
+     - 0
+     - 55,744
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -628,6 +668,8 @@ c2 and c3 are the last line of their routed repair's log. Areas of c2 to c4 are 
 (``r15_release.rst``).
 Runs k1 and k2 (``r19_release.rst``) are trials of the clock tree on the RTL of release 1.5's second layout, k2 on a
 copy of its routed layout, whose slack is the last line of the routed repair's log.
+Runs u1 to u3 (``r20_release.rst``) are trial layouts of the pass 2 rate repair, whose slack is the last line of
+the routed repair's log; u1 repeated its routed repair after the repair of late port leaves was added.
 Runs e1 to e3 (``r16_eco1.rst``) edit release 1.2's final layout with ECO 1, whose synthesis of the patched RTL
 gives the cell count shown. Their slack is the flow's own on the ECO's extraction, and hold is the ECO's ends'
 in e1 and e2, whose TNS, overflow and area were not read before their databases were written over.
@@ -669,3 +711,6 @@ Records
 * ``r19_release.rst``: release 1.5's second layout, the repairs of two pass 2 hangs and of a pin start held a cycle,
   the rate runs and their trials, the surviving mutants, the clock check's miss with runs k1 and k2, and the release
   run from a clean clone, which wrote ``signoff.csv``.
+* ``r20_release.rst``: release 1.5's third layout, the pass 2 rate on mixed data and edited copies, the short
+  periods' third miss, the routed repair of clock pins, late port registers and setup after the last round, runs
+  u1 and u2, and the release run from a clean clone, which wrote ``signoff.csv``.
