@@ -66,10 +66,10 @@ check-constraints: $(FLOW_RESULTS)/$(CHECK_STAGE).def
 	done; \
 	exit $$status
 
-# Pass 2 against full rate at 300 cycles of DRAM latency on short periods, mixed data and edited copies, runs of
-# the testbench apart from the sign-off's list because they miss it. Each run is a test and its case. A miss may
-# only stand as an open row repeat_rate of the pending list.
-REPEAT_RATE_RUNS := repeat_rate:repeat_periods repeat:repeat_mixed repeat:repeat_edits
+# Pass 2 against full rate at 300 cycles of DRAM latency on short periods, dense anchors, mixed data and edited
+# copies, runs of the testbench apart from the sign-off's list because one misses it. Each run is a test and its
+# case. A miss may only stand as an open row repeat_rate of the pending list.
+REPEAT_RATE_RUNS := repeat_rate:repeat_periods repeat:repeat_dense repeat:repeat_mixed repeat:repeat_edits
 
 repeat-rate:
 	@mkdir -p $(CHECK_DIR)

@@ -22,6 +22,7 @@
     "rtl/lrm_index_writeout.sv",
     "rtl/lrm_line_fetch.sv",
     "rtl/lrm_line_pool.sv",
+    "rtl/lrm_recent_anchors.sv",
     "rtl/lrm_reset.sv",
     "rtl/lrm_resolve.sv",
     "rtl/lrm_resolve_tail.sv",

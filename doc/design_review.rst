@@ -443,6 +443,38 @@ checking.
      - minor
      - The flag comes out of reset set, since a reset leaves no word.
      - ``+test=bist_restart``
+   * - 60
+     - A period of 8, 64 or 128 bytes at 300 cycles. Every repetition of an anchor gives a candidate at a new
+       offset, each holds a fetch context until its allocation, and the look-ups and the input stall. The 8-byte
+       period ran at 26.8 cycles a beat.
+     - serious
+     - Pass 2 passes over an anchor whose key an armed entry of an 8-entry table holds less than 256 bytes
+       before it (section Pass 2 look-up). The three periods keep full rate. ``horizon_pop`` loses 4.8% and
+       ``queue_arrival`` 51% of their match bytes, because short repeated stretches between edits find no
+       look-up of their own. The workload's match bytes are unchanged.
+     - ``make repeat-rate``, ``+test=review_runs``, ``+test=horizon_pop``, ``+test=queue_arrival``
+   * - 61
+     - Eight anchor windows of different keys in a 256-byte period at 300 cycles. Each key comes back exactly
+       256 bytes after its last look-up, so the table passes every anchor on, and pass 2 runs at 2.85 cycles a
+       beat. With a table of four entries, five keys in turn in a 160-byte period ran at 2.81.
+     - serious
+     - None. A larger table or span moves the bound but does not remove it, since the cost is one candidate a
+       repetition for each distinct key. Stands open in the pending list.
+     - ``make repeat-rate`` (``repeat_dense``)
+   * - 62
+     - Two hashes equal in bits 39 to 8 but not in their check bits, 128 bytes apart, then a repeat of the first.
+       The second hash's first anchor arms the shared entry, so the repeat is passed over and its 72-byte match
+       is lost.
+     - minor
+     - Stated in section Pass 2 look-up. It costs about one anchor in 2^29 of random data, against 192 more flops
+       and a wider compare for a key of bits 63 to 8.
+     - unit run of the table against the model's rule (not committed)
+   * - 63
+     - The table built with six entries. The turn wraps at 8, so an anchor's entry can lie outside the table and
+       the anchor is written nowhere.
+     - minor
+     - The turn wraps at the number of entries.
+     - unit run of the table with six entries against the model's rule (not committed)
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

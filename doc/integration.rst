@@ -27,7 +27,11 @@ pass 2 end     A pass 2 completes only when every candidate line read has return
                behind it can wait longer.
 pass 2 rate    The line fetch's candidate queue holds 16 entries, and the next new offset is fetched ahead of
                its allocation, so mixed data and most edited copies keep full rate at 300 cycles of DRAM latency.
-               Short periods still fall below it (section Known weaknesses).
+               Pass 2 passes over an anchor whose key was looked up less than 256 bytes before, so short
+               periods keep full rate too. Dense anchors of many keys still fall below it (section Known
+               weaknesses).
+pass 2 counts  The status record's anchor count holds only the anchors that pass 2 looked up or skipped by
+               their count, not those that the recent-key table passed over.
 pass 1         Repeated data runs at full rate. The DRAM index after pass 1 is unchanged, and only the number of
                write-outs can differ.
 constraints    The macros' setup and hold checks carry a derate of 1.10 in every mode. In ``shift``, ``scan_en``
@@ -310,10 +314,13 @@ Known weaknesses
 
 These are known, listed with their causes, and not fixed in release 1.5. The run records named give the readings.
 
-* Pass 2 misses full rate at 300 cycles of DRAM latency on data of a short period (``make repeat-rate``, open in
-  the pending list). Every new offset holds one of the seven fetch contexts from its look-up to its allocation,
-  so the look-ups and then the input stall a few candidates ahead of the compare pointer, and each candidate
-  takes an allocation cycle in which no beat is compared (specification, section Delay line).
+* Pass 2 misses full rate at 300 cycles of DRAM latency where repeated data holds anchors of many keys close
+  together. ``repeat_dense``, eight keys in a 256-byte period, runs at 2.85 cycles a beat (``make repeat-rate``,
+  open in the pending list). Each key comes back just as the recent-key table lets it be looked up again, so
+  every repetition gives a new candidate, which holds a fetch context until its allocation.
+* The recent-key table costs matches where short repeated stretches lie between edits, since a stretch whose key
+  was looked up less than 256 bytes before gets no look-up of its own. ``queue_arrival`` keeps 955 of 1,953
+  match bytes and ``horizon_pop`` 19,367 of 20,348. The workload is unchanged.
 * Repeated data with an edit in every copy can also miss full rate where its candidates keep the 16-entry
   candidate queue full. Of ten such segments of 256 KiB made with other seeds than the committed case, four ran
   pass 2 at 2.095 to 2.191 cycles a beat with drains of 4,547 to 6,497 (``runs/r20_release.rst``).

@@ -358,7 +358,7 @@ kind.
    * - word 0, 127:106
      - 0
    * - word 1, 31:0
-     - anchors of the last pass 2
+     - anchors of the last pass 2 that the recent-key table passed on
    * - word 1, 63:32
      - candidates used in the last pass 2
    * - word 1, 95:64

@@ -4,8 +4,8 @@ Long-range match preprocessor
 The long-range match preprocessor (``lrm_top``) finds repeats that lie too far apart for the LZ stage's history
 and replaces them with match tokens. The chip carries four engines, each ahead of its own LZ stage, and each
 engine streams every segment twice. Pass 1 hashes the data, samples anchors, counts the anchor hashes in a sketch
-and writes an index of anchor positions to card DRAM. Pass 2 hashes the same data again, looks every anchor up in
-the index, fetches the earlier occurrence from DRAM, verifies and extends the match, and sends literal runs and
+and writes an index of anchor positions to card DRAM. Pass 2 hashes the same data again, looks its anchors up in
+the index, except those of a key looked up shortly before, fetches the earlier occurrence from DRAM, verifies and extends the match, and sends literal runs and
 match tokens to the LZ stage.
 
 Every record on the token port, every index line in DRAM and every status record is a function of the input
@@ -293,7 +293,8 @@ before a write of the same word takes the written value. Periodic data, which gi
 most four distinct hashes in turn, keeps full rate. The sketch signals the end of the anchors only when every
 count is 0.
 
-In pass 2 the anchor's count is the minimum of its 8 counters, one anchor a cycle. A count-min sketch never
+In pass 2 the count of an anchor that the recent-key table passes on (section Pass 2 look-up) is the minimum of
+its 8 counters, one anchor a cycle. A count-min sketch never
 undercounts, so an anchor with a count of 1 or less has no earlier copy in the segment and skips the look-up.
 A pass 2 without a matching pass 1 (error bit 2 in the table of configuration beats) gives every anchor the
 count 0 and so emits literals only.
@@ -362,9 +363,22 @@ of a pass 2 look-up, uses read ID 0, so the answers return in the order of the r
 Pass 2 look-up
 --------------
 
+Pass 2 first passes over anchors whose key was looked up shortly before. The key of an anchor is H[39:8]. A table
+of eight entries, each a key, a position and an armed flag, is emptied at the pass start. An anchor at p is passed
+over when an armed entry holds its key and p less that entry's position is below 256. Every other anchor goes on
+to the sketch and the look-up. It then writes its position into the entry that holds its key and arms it, or,
+when no entry holds its key, writes its key and position into the next entry in turn (0 to 7, from 0 at the pass
+start) and leaves it unarmed. The flag is needed because the first anchor of a key finds at best its own position
+in the index, so the second is the first that can give a candidate. Two hashes that differ only outside bits 39 to
+8 share a key, so the first anchor of the second hash can arm the entry and a repeat of the first hash within 256
+bytes is then passed over. This happens to about one anchor in 2^29 of random data. On data whose period holds
+at most eight keys, each key is so looked up about once in 256 bytes, which keeps the look-ups, the candidate
+queue and the fetch contexts free (section Delay line). Nine or more keys in turn within 256 bytes are not
+thinned, because each new key takes the entry that the next anchor needs.
+
 The candidates of pass 2 are defined by a sequential rule over a cache of 1,024 sets of 4 ways. The set of an
-anchor is b[9:0], and a cache entry holds the check bits, a count and a position. The anchors whose count is 2 or
-more are taken in position order.
+anchor is b[9:0], and a cache entry holds the check bits, a count and a position. The anchors that the table
+passes on and whose count is 2 or more are taken in position order.
 
 * Hit: a way of the set has equal check bits, and the candidate is its position.
 * Miss: the bucket's DRAM line is read. Among its entries with the current tag and equal check bits the one with
@@ -478,13 +492,13 @@ these rules is decided by byte position, never by cycle.
 
 A running chain is what the tracks know when beat A - 1 has been compared, because the end of a chain becomes
 known only in the beat that holds it. The hardware takes the OR of the four tracks' chain flags, which are
-flops. In repeated data every repetition of an anchor takes the earliest copy as its candidate and so has a new
+flops. In repeated data every repetition of an anchor that is looked up takes the earliest copy as its candidate and so has a new
 offset, a multiple of the period. The rule keeps these candidates from taking tracks and fetching lines, only to
 be covered at their window beats. A candidate whose window the running chain would not have reached loses its
 span, which costs about 5% of the match bytes of the workload run.
 
-The compare pointer compares beat k only when every anchor with p <= 16k + 174 has finished its look-up, or when
-every anchor of the segment has. It therefore stays 159 bytes behind every unfinished look-up and never passes the
+The compare pointer compares beat k only when every anchor with p <= 16k + 174 that the recent-key table passes
+on has finished its look-up, or when every such anchor of the segment has. It therefore stays 159 bytes behind every unfinished look-up and never passes the
 start of a span whose anchor is still being looked up. It also waits until the candidate lines that it needs are
 present.
 
@@ -537,18 +551,15 @@ On repeated data the candidates inside a running chain fetch no lines, so the co
 lines of the chain itself, which the fetch requests up to 288 beats ahead. A segment made of one block of a few
 KiB repeated therefore keeps full rate at 300 cycles of latency.
 
-Data of a short period is the exception, for three reasons:
-
-* The first chain starts only when the lines of the first candidates have arrived, and the fetch passes over
-  candidates only after that chain has run for 16 beats. The start of the segment waits one or two DRAM
-  latencies.
-* Every candidate holds one of the seven fetch contexts from its look-up until its allocation. When every
-  repetition has a new offset, the look-ups stall with seven candidates ahead of the compare pointer, and through
-  the anchor queue so does the input. The head then leads the compare pointer by a few candidates instead of 752
-  beats, so the fetch of the chain's own lines cannot run far enough ahead to hide the latency.
-* Allocation takes a cycle for each candidate, in which no beat is compared. Candidates at one beat are allocated
-  in consecutive cycles. A dropped or joined candidate whose start lines both lie before the segment leaves in
-  that cycle, while one whose start lines were fetched waits until they are popped.
+Data of a short period gives a candidate at every repetition of an anchor. Without the recent-key rule of
+section Pass 2 look-up, each of them holds one of the seven fetch contexts from its look-up until its allocation,
+so the look-ups stall with seven candidates ahead of the compare pointer, and through the anchor queue so does the
+input. The head then leads the compare pointer by a few candidates instead of 752 beats, and the fetch of the
+chain's own lines cannot run far enough ahead to hide the latency. The rule leaves one look-up in 256 bytes for
+each key, so the periods of 8, 64 and 128 bytes of ``make repeat-rate`` keep full rate. Nine or more keys in turn
+within 256 bytes, or eight keys in a period of exactly 256 bytes, which each come back just as the rule lets them
+be looked up again, still give a candidate at every repetition and can fall below full rate. The start of such a segment also waits one or two
+DRAM latencies, because the first chain starts only when the lines of the first candidates have arrived.
 
 Mixed data, copies of a few hundred bytes to a few KiB within random data, holds several candidates of one copy
 in the candidate queue for the whole lead of the delay line. The queue has 16 entries so that such a copy does not
@@ -558,8 +569,8 @@ rewind still costs up to two DRAM latencies where a chain ends before the
 allocation beat of a candidate whose offset was passed over.
 
 ``make repeat-rate`` runs pass 2 at 300 cycles of latency on periods of 8, 64 and 128 bytes, on 120 copies within
-256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each. The copies and the edited
-copies keep full rate. The periods of 8 and 64 bytes miss it, and that miss stands open.
+256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each, and every one keeps full
+rate.
 
 Span resolver and records
 -------------------------
@@ -623,8 +634,8 @@ Error bits are sticky until reset or a BIST run.
        in every byte. A write with an error response counts as done.
 
 The status record carries the pass 1 valid flag (set when a pass 1 completes), the tag of the last pass start,
-the error bits, the BIST result and four counters of the last pass 2: its anchors (all of them, skipped ones
-included), the candidates used (c < p), the match records and the literal records. It also carries the bytes
+the error bits, the BIST result and four counters of the last pass 2: its anchors that the recent-key table passed on
+(those whose count skipped the look-up included), the candidates used (c < p), the match records and the literal records. It also carries the bytes
 under the match records of the last pass 2, the sum of their lengths (section Match coverage). The sum is cleared
 with the other status counters, by the pass 2 start, by reset and by the functional reset at the end of a BIST
 run. It counts each match record as the record leaves the resolver's tail, as the match record counter does, so a

@@ -109,6 +109,38 @@ def segment_anchors(data, lanes):
     return anchors
 
 
+# recent anchor keys of pass 2
+
+RECENT_ENTRIES = 8
+RECENT_SPAN = 256
+
+
+def recent_key(value):
+    return (value >> 8) & 0xFFFFFFFF
+
+
+def recent_filter(anchors):
+    """Anchors that pass 2 looks up, in order: an anchor is dropped when an armed entry holds its key and lies less
+    than RECENT_SPAN bytes before it. A passed anchor rewrites and arms the entry of its key, or else takes the next
+    entry in turn, unarmed."""
+    entries = [None] * RECENT_ENTRIES
+    turn = 0
+    passed = []
+    for p, value in anchors:
+        key = recent_key(value)
+        if any(e is not None and e[2] and e[0] == key and p - e[1] < RECENT_SPAN for e in entries):
+            continue
+        passed.append((p, value))
+        for i, e in enumerate(entries):
+            if e is not None and e[0] == key:
+                entries[i] = (key, p, True)
+                break
+        else:
+            entries[turn] = (key, p, False)
+            turn = (turn + 1) % RECENT_ENTRIES
+    return passed
+
+
 # sketch
 
 def sketch_indices(value):
@@ -590,8 +622,9 @@ class Engine:
                 self.error(ERROR_DRAM)
             return line
 
+        looked_up = recent_filter(anchors)
         results = []
-        for p, value in anchors:
+        for p, value in looked_up:
             if self.pass2_matched:
                 count = min(self.sketch[row][index] for row, index in enumerate(sketch_indices(value)))
             else:
@@ -609,7 +642,7 @@ class Engine:
         surviving = resolve_spans(spans, stats)
         words, counts = emit_records(data, surviving)
         self.tokens.extend(words)
-        self.counters = [len(anchors), len(candidates), counts["match"], counts["literal"]]
+        self.counters = [len(looked_up), len(candidates), counts["match"], counts["literal"]]
         self.match_bytes = sum(end - start for start, end, _ in surviving)
         self.bucket_reads += cache.reads
         self.sketch = [[0] * SKETCH_COUNTERS for _ in range(SKETCH_ROWS)]

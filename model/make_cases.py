@@ -475,16 +475,27 @@ def make_review_edit(lanes, seed):
 
 
 def make_review_runs(lanes, seed):
+    # pass 2 looks up a run's key only once in 256 bytes, so six anchor windows of other keys, laid end to end,
+    # fill the comparators instead, and a longer copy after them gives a candidate inside a span already found
     rng = random.Random(seed)
+    keys = anchor_keys(rng)
     value = RUN_VALUE
     while True:
         pattern = bytes(rng.randrange(256) for _ in range(16))
         if model.window_hash(pattern * 2) & 0xFF == 0:
             break
     data = random_bytes(rng, 1024)
+    windows = [128 + 96 * number for number in range(6)]
+    for end in windows + [784, 848]:
+        put_key(data, end, next(keys)[0])
     data.extend(bytes([value]) * 1536)
     data.extend(random_bytes(rng, 3585 - len(data)))
     data.extend(pattern * 100)
+    data.extend(random_bytes(rng, 5409 - len(data)))
+    for end in windows:
+        data.extend(data[end - 31:end + 1])
+    data.extend(random_bytes(rng, 5760 - len(data)))
+    copy_within(data, 688, 200)
     data.extend(random_bytes(rng, 6144 - len(data)))
     case = Case("review_runs", lanes)
     case.both_passes(data, 0x66, SEGMENT_BASES[0], INDEX_BASE, 10)
@@ -494,7 +505,9 @@ def make_review_runs(lanes, seed):
     segment = pass_two(engine)
     fates = [candidate.fate for candidate in segment["candidates"]]
     if "no track" not in fates or "covered" not in fates:
-        raise CaseRetry("the runs do not fill the comparators")
+        raise CaseRetry("the windows do not fill the comparators")
+    if fates.count("running") < 8:
+        raise CaseRetry("the runs' candidates are not dropped under their chains")
     covered = sum(e - s for s, e, _ in segment["surviving"])
     if covered < 2500:
         raise CaseRetry("the runs are not matched")
@@ -1192,7 +1205,9 @@ def make_review_cluster(lanes, seed):
     data.extend(block)
     pairs = []
     for number in range(5):
-        data.extend(random_bytes(rng, 32 + (-len(data)) % 16))
+        # the pair after the short one starts 256 bytes or more after its key, so that its key is looked up again
+        gap = 160 if number == 3 else 32
+        data.extend(random_bytes(rng, gap + (-len(data)) % 16))
         pairs.append(len(data))
         data.extend(pair[:112] if number == 2 else pair)
     data.extend(random_bytes(rng, CLUSTER + 2560 - len(data)))
@@ -1500,6 +1515,29 @@ def make_repeat_mixed(lanes, seed):
     return case, engine
 
 
+def make_repeat_dense(lanes, seed):
+    # eight anchor windows of different keys end to end, so that each key comes back exactly 256 bytes later and
+    # the recent-key table passes every anchor on
+    rng = random.Random(seed)
+    keys = anchor_keys(rng)
+    pattern = bytearray()
+    for _ in range(8):
+        pattern.extend(next(keys)[0])
+    data = bytes(pattern) * 128
+    if len([p for p, _ in model.segment_anchors(data[:1024], lanes) if p >= 512]) != 16:
+        raise CaseRetry("the pattern holds other anchors")
+    case = Case("repeat_dense", lanes, (300, 300))
+    case.full_rate = True
+    case.config(model.OP_CLEAR, 10, 0, 0, INDEX_BASE)
+    case.both_passes(data, 0x5E, SEGMENT_BASES[0], INDEX_BASE, 10)
+    case.config(model.OP_STATUS)
+    case.region(INDEX_BASE, 10)
+    engine = case.run()
+    if sum(e - s for s, e, _ in pass_two(engine)["surviving"]) < len(data) // 2:
+        raise CaseRetry("the segment is not matched")
+    return case, engine
+
+
 def make_repeat_edits(lanes, seed):
     rng = random.Random(seed)
     block = random_bytes(rng, 8192)
@@ -1618,6 +1656,7 @@ MAKERS = {
     "token_hold": make_token_hold,
     "repeat": make_repeat,
     "repeat_periods": make_repeat_periods,
+    "repeat_dense": make_repeat_dense,
     "repeat_pair": make_repeat_pair,
     "repeat_mixed": make_repeat_mixed,
     "repeat_edits": make_repeat_edits,

@@ -54,6 +54,27 @@ class HashTest(unittest.TestCase):
         self.assertIn(136, positions)
 
 
+class RecentTest(unittest.TestCase):
+    def test_repeats_within_span_are_dropped(self):
+        # keys in bits 39 to 8: A, A, A 255 bytes after the second, A 256 bytes after it, then nine and eight keys in turn
+        def value(key):
+            return key << 8
+
+        anchors = [(40, value(1)), (48, value(1)), (303, value(1)), (304, value(1)), (312, value(1))]
+        kept = [p for p, _ in model.recent_filter(anchors)]
+        self.assertEqual(kept, [40, 48, 304])
+
+        rotation = [(64 + 8 * i, value(2 + i % 9)) for i in range(30)]
+        self.assertEqual(len(model.recent_filter(rotation)), 30)
+
+        rotation = [(64 + 8 * i, value(2 + i % 8)) for i in range(30)]
+        self.assertEqual([p for p, _ in model.recent_filter(rotation)], [64 + 8 * i for i in range(16)])
+
+    def test_upper_hash_bits_are_not_the_key(self):
+        anchors = [(40, 1 << 8), (48, 1 << 8), (56, (1 << 8) | (1 << 40))]
+        self.assertEqual(len(model.recent_filter(anchors)), 2)
+
+
 class SketchTest(unittest.TestCase):
     def test_saturation(self):
         engine = model.Engine(16)

@@ -44,6 +44,8 @@ module lrm_hash (
   logic               queue_pop;
   logic               stage_a_valid;
   logic               stage_b_valid;
+  logic               stage_d_valid;
+  logic               stage_e_valid;
 
   // the wide registers clear from a local copy of the segment start, a cycle late, which is safe because the first
   // group arrives later still. the position and the end flag are seen by the histogram at once and keep the start.
@@ -72,8 +74,8 @@ module lrm_hash (
       group_last <= beat_last;
     end
 
-    assign occupancy_next = {1'b0, queue_count} - 6'(queue_pop) + 6'(stage_b_valid) + 6'(stage_a_valid)
-                          + 6'(group_valid) + 6'(beat_take);
+    assign occupancy_next = {1'b0, queue_count} - 6'(queue_pop) + 6'(stage_e_valid) + 6'(stage_d_valid)
+                          + 6'(stage_b_valid) + 6'(stage_a_valid) + 6'(group_valid) + 6'(beat_take);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -88,7 +90,7 @@ module lrm_hash (
     logic group_allowed;
 
     assign group_allowed = {1'b0, queue_count} + 6'(group_valid) + 6'(stage_a_valid) + 6'(stage_b_valid)
-                         < 6'(QUEUE_DEPTH);
+                         + 6'(stage_d_valid) + 6'(stage_e_valid) < 6'(QUEUE_DEPTH);
 
     lrm_hash_gearbox #(
       .LANES(LANES)
@@ -308,11 +310,78 @@ module lrm_hash (
     assign anchor_position = {low_sum[4] ? upper_next : group_position[31:4], low_sum[3:0]};
   end
 
+  // stage d: compare with the keys of recent anchors
+  logic [31:0] stage_d_position;
+  logic [63:8] stage_d_hash;
+  logic        stage_d_clk;
+
+  lrm_clock_gate u_stage_d_gate (
+    .clk(clk),
+    .enable(push),
+    .test_enable(test_en),
+    .gated_clk(stage_d_clk)
+  );
+
+  always_ff @(posedge stage_d_clk) begin
+    stage_d_position <= anchor_position;
+    stage_d_hash <= anchor_hash;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | restart) begin
+      stage_d_valid <= 1'b0;
+    end else begin
+      stage_d_valid <= push;
+    end
+  end
+
+  // stage e: the anchor enters the queue unless pass 2 skips it
+  logic [31:0] stage_e_position;
+  logic [63:8] stage_e_hash;
+  logic        stage_e_skip;
+  logic        stage_e_clk;
+
+  lrm_clock_gate u_stage_e_gate (
+    .clk(clk),
+    .enable(stage_d_valid),
+    .test_enable(test_en),
+    .gated_clk(stage_e_clk)
+  );
+
+  always_ff @(posedge stage_e_clk) begin
+    stage_e_position <= stage_d_position;
+    stage_e_hash <= stage_d_hash;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | restart) begin
+      stage_e_valid <= 1'b0;
+    end else begin
+      stage_e_valid <= stage_d_valid;
+    end
+  end
+
+  lrm_recent_anchors u_recent (
+    .clk(clk),
+    .rst(rst),
+    .test_en(test_en),
+    .clear(restart),
+    .enable(cfg_pass == PASS_TWO),
+    .in_valid(stage_d_valid),
+    .in_position(stage_d_position),
+    .in_key(stage_d_hash[39:8]),
+    .held_position(stage_e_position),
+    .held_key(stage_e_hash[39:8]),
+    .held_skip(stage_e_skip)
+  );
+
   // anchor queue
   logic [87:0] head_data;
   logic        scanned_last;
+  logic        queue_push;
 
   assign queue_pop = anc_valid & anc_ready;
+  assign queue_push = stage_e_valid & ~stage_e_skip;
 
   lrm_anchor_queue #(
     .WIDTH(88),
@@ -321,8 +390,8 @@ module lrm_hash (
     .clk(clk),
     .rst(rst),
     .test_en(test_en),
-    .push(push),
-    .push_data({anchor_position, anchor_hash}),
+    .push(queue_push),
+    .push_data({stage_e_position, stage_e_hash}),
     .pop(queue_pop),
     .head_valid(anc_valid),
     .head_data(head_data),
@@ -340,7 +409,7 @@ module lrm_hash (
     end
   end
 
-  // anchors below the head, or below the scanned groups when the queue is empty, have been taken;
+  // anchors below the head, or below the anchors of stages d and e, or below the scanned groups, have been taken;
   // for the one cycle in which a pushed anchor sits in the store behind an empty head, the last value holds
   logic [31:0] frontier;
 
@@ -349,6 +418,10 @@ module lrm_hash (
       anc_frontier = anc_pos;
     end else if (queue_count != 5'd0) begin
       anc_frontier = frontier;
+    end else if (stage_e_valid) begin
+      anc_frontier = stage_e_position;
+    end else if (stage_d_valid) begin
+      anc_frontier = stage_d_position;
     end else begin
       anc_frontier = scan_position;
     end
@@ -362,6 +435,6 @@ module lrm_hash (
     end
   end
 
-  assign anc_end = scanned_last & (queue_count == 5'd0);
+  assign anc_end = scanned_last & (queue_count == 5'd0) & ~stage_d_valid & ~stage_e_valid;
 
 endmodule

@@ -3,7 +3,7 @@
 `lrm_top` is the long-range match preprocessor of an archive compression card: one flat block on ASAP7 at
 1.41 GHz (709 ps) with 42 SRAM macros in a notched outline, four of which sit on the chip, each ahead of its own
 LZ stage. Pass 1 hashes a segment, samples anchors, counts them in a count-min sketch and writes an index of
-anchor positions to card DRAM. Pass 2 looks every anchor up, fetches the earlier copy, verifies and extends the
+anchor positions to card DRAM. Pass 2 looks the anchors up, except repeats of a key looked up less than 256 bytes before, fetches the earlier copy, verifies and extends the
 match, and sends literal runs and match tokens to the LZ stage. The size parameter `LANES` is 8.
 
 ![Release 1.5](doc/images/spares.png)
