@@ -903,21 +903,27 @@ their own wires. The stage's saved constraints keep the register picked on place
 was balanced, which put the input ends up to 13 ps from where the routed wires put them.
 
 The repair on the routed layout first buffers every net over its slew limit on the extracted wires, with a
-margin of 10%, and mends setup misses by threshold and size. It takes each class of end in turn, with a floor
+margin of 10%, and mends setup misses by threshold and size. From its second round on, a register still short of
+setup gets a delay buffer on its own clock pin where the paths that it starts have the buffer's delay and 10 ps to
+spare and its data input has that delay and 11 ps of hold to spare. Port registers are left out, so the port
+budgets keep their reference. It takes each class of end in turn, with a floor
 and a margin: an end within its floor of failing is mended to its margin. The sign-off reads FF hold on its own extraction, which gives the wires
 about 7% less capacitance, so each floor stands above the largest gap of its class between the two readings
 (``make hold-gap``). An end that the flow reads at its floor then keeps its hold in sign-off. A class whose gap
 reaches its floor takes a higher one.
 
-=======================  =====  ======  ================================================
-class                    floor  margin  largest gap, flow less sign-off, at FF (run s3)
-=======================  =====  ======  ================================================
-input ports              5 ps   6 ps    3.0 ps
-scan inputs              7 ps   8 ps    4.5 ps
-macro inputs             8 ps   9 ps    6.2 ps
-registers, one leaf      11 ps  12 ps   0.6 ps
-registers across leaves  11 ps  12 ps   10.3 ps, at a collar's ``compare_next``; 6.0 ps elsewhere
-=======================  =====  ======  ================================================
+=======================  =====  ======  ==============================================================
+class                    floor  margin  largest gap, flow less sign-off, at FF
+=======================  =====  ======  ==============================================================
+input ports              9 ps   10 ps   7.8 ps (release run of 2248688, floor then 5 ps)
+macro inputs             10 ps  11 ps   8.4 ps (layout of 2c614eb, floor then 8 ps)
+scan inputs              7 ps   8 ps    4.5 ps (run s3)
+registers, one leaf      11 ps  12 ps   0.6 ps (run s3)
+registers across leaves  11 ps  12 ps   10.3 ps at a collar's ``compare_next``, 6.0 ps elsewhere (run s3)
+=======================  =====  ======  ==============================================================
+
+The repair takes the classes from the highest floor down, because each class is repaired with every end of the
+classes before it in view.
 
 The registers' largest gap lies at the collars' ``compare_next`` registers, which the ``func`` mode's case value
 of ``bist_mode`` makes faster in sign-off than in the flow, whose constraints leave the test pins free. The two

@@ -15,7 +15,8 @@ set block [ord::get_db_block]
 # inputs and 10.3 ps between registers, mostly because the sign-off's extraction gives the wires 7% less
 # capacitance. The largest between registers is a collar's compare_next, which the func mode's case analysis
 # speeds in sign-off, so registers take a floor of 11 ps. On the layout of 2c614eb the gap at macro inputs
-# reached 8.4 ps, so they take a floor of 10 ps. The margin's extra picosecond is for the wires of
+# reached 8.4 ps, so they take a floor of 10 ps, and on the layout of 2248688 the gap at an input port reached
+# 7.8 ps, so ports take a floor of 9 ps. The margin's extra picosecond is for the wires of
 # the new cells' neighbours. Ends that the repair leaves, in practice scan inputs straight from the next register,
 # get a buffer of their own where setup has room. The router takes the floor as its hold margin, and the step
 # from floor to margin through ROUTER_HOLD_BEYOND of the tool folder; without it ends are mended to the floor.
@@ -368,6 +369,45 @@ proc mend_clock_leaves {port_pins mean slew_limit late_limit} {
   return [list $changed $placed [dict size $spares] $resized]
 }
 
+# A register whose setup still misses after a round of repair borrows time from the paths that it starts: it gets
+# a delay buffer on its own clock pin, where those paths and the hold at its data input have room for the buffer's
+# delay. The round's hold repair then mends its scan input. On the layout of the recent-key table the last miss
+# was a collar's mismatch register behind a write-combining macro, 13.3 ps short after three rounds, which starts
+# paths with 305 ps to spare. Port registers keep their place in the port budget. Returns the new buffers.
+proc delay_short_captures {port_pins hold_floor} {
+  set block [ord::get_db_block]
+  set step $::delay_step
+  set ports {}
+  foreach pin $port_pins {
+    dict set ports [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getName] 1
+  }
+  set buffers {}
+  set index [llength [get_cells -quiet clock_borrow_*]]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {[get_property $end direction] ne "input"} continue
+    set inst [[sta::sta_to_db_pin $end] getInst]
+    set name [$inst getName]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![is_register_clock $clock] || [dict exists $ports $name] || [dict exists $buffers $name]} {
+      continue
+    }
+    if {[get_name $end] ne "D"} continue
+    set start_slack [get_property [get_pins $name/QN] slack_max]
+    set hold [get_property $end slack_min]
+    if {$start_slack < $step + 10.0 || $hold < $step + $hold_floor} {
+      puts [format "eco: %s %.1f ps short, starts paths with %.1f ps, hold %.1f ps: stays" $name $slack $start_slack $hold]
+      continue
+    }
+    set buffer [insert_delay $inst CLK clock_borrow_$index]
+    puts [format "eco: %s %.1f ps short, starts paths with %.1f ps, behind %s" $name $slack $start_slack [$buffer getName]]
+    dict set buffers $name $buffer
+    incr index
+  }
+  return [dict values $buffers]
+}
+
 proc late_offset {pins mean} {
   set worst -1e9
   foreach pin $pins {
@@ -428,6 +468,7 @@ set round 0
 # buffer that the repair may add on the way.
 set setup_swapped 0
 set setup_resized 0
+set borrowed 0
 set mend_setup [expr {[sta::worst_slack -max -corner slow] < 0}]
 lassign [hold_classes_below 0 routed] below
 
@@ -465,6 +506,11 @@ while {([llength $below] || $mend_setup || $mend_slew) && $round < 3} {
     }
     report_slack "round $round, after $setup_swapped threshold swaps and $setup_resized sizes"
     set mend_setup 0
+  }
+
+  if {$round > 1 && [sta::worst_slack -max -corner slow] < 0} {
+    set borrowed [expr {$borrowed + [llength [delay_short_captures [port_register_pins] 11.0]]}]
+    report_slack "round $round, $borrowed registers borrowing"
   }
 
   # Cells that stood before the round in the same layout are locked, so that legalization moves only the new and
@@ -528,7 +574,8 @@ if {[sta::worst_slack -max -corner slow] < 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-puts "eco: $setup_swapped threshold swaps and $setup_resized sizes for setup, $round rounds, $buffers_added buffers added"
+puts "eco: $setup_swapped threshold swaps and $setup_resized sizes for setup, $borrowed registers borrowing, $round rounds,\
+  $buffers_added buffers added"
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

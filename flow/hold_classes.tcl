@@ -2,6 +2,6 @@
 set hold_classes {
   registers 11 12
   macro 10 11
+  port 9 10
   scan 7 8
-  port 5 6
 }
