@@ -321,9 +321,10 @@ These are known, listed with their causes, and not fixed in release 1.5. The run
 * The recent-key table costs matches where short repeated stretches lie between edits, since a stretch whose key
   was looked up less than 256 bytes before gets no look-up of its own. ``queue_arrival`` keeps 955 of 1,953
   match bytes and ``horizon_pop`` 19,367 of 20,348. The workload is unchanged.
-* Repeated data with an edit in every copy can also miss full rate where its candidates keep the 16-entry
-  candidate queue full. Of ten such segments of 256 KiB made with other seeds than the committed case, four ran
-  pass 2 at 2.095 to 2.191 cycles a beat with drains of 4,547 to 6,497 (``runs/r20_release.rst``).
+* Repeated data with an edit in every copy can also miss full rate where the block holds many anchors. Of ten
+  such segments of 256 KiB made with seeds 1 to 10 of the committed case's generator, two, with about 40
+  candidates in each 8 KiB copy, ran pass 2 at 2.103 and 2.165 cycles a beat with drains of 4,667 and 5,650,
+  because the start steps of every allocated candidate take compare cycles (``runs/r21_release.rst``).
 * Which candidate lines are read depends on timing, so error bit 4 can differ with the DRAM latency where an error
   response falls on a line that no compare uses. The reference model sets the bit only for lines that it
   compares, so the bench would fail such a case. No case holds one.

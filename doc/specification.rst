@@ -519,8 +519,9 @@ instead, the fetch is rewound. Every line already requested is discarded as it a
 pool holds ahead of its beat. Fetching starts again at the compare pointer. Each running offset fetches from the
 next line that it needs, and every queued candidate from the compare pointer on is decided again under the pass-over
 rule. A rewind costs up to two DRAM latencies and changes no output. While such a chain runs on the only offset
-being fetched, the fetch may also run ahead of the look-ups, up to the data received, and a candidate that arrives
-behind the fetch is passed over.
+being fetched and the look-ups lead the compare pointer by less than 128 beats, the fetch may also run ahead of the
+look-ups, up to the data received, and a candidate that arrives behind the fetch is passed over. With a longer lead
+the fetch stays at the look-ups, so that each new offset reaches it at its own beat.
 
 Because of the pass-over and the rewind, which candidate lines are read depends on timing. Error bit 4 reports
 every error response, so an error on a line that no compare uses can set it at one DRAM latency and not at
@@ -564,13 +565,14 @@ DRAM latencies, because the first chain starts only when the lines of the first 
 Mixed data, copies of a few hundred bytes to a few KiB within random data, holds several candidates of one copy
 in the candidate queue for the whole lead of the delay line. The queue has 16 entries so that such a copy does not
 stall the look-ups. Repeated data with an edit in every copy usually keeps full rate because of the offset fetched
-ahead of its candidate's allocation, but a segment whose candidates keep the queue full can still fall below it. A
+ahead of its candidate's allocation, but a segment with about 40 candidates in every 8 KiB copy can still fall
+below it, because each candidate's start steps take compare cycles. A
 rewind still costs up to two DRAM latencies where a chain ends before the
 allocation beat of a candidate whose offset was passed over.
 
-``make repeat-rate`` runs pass 2 at 300 cycles of latency on periods of 8, 64 and 128 bytes, on 120 copies within
-256 KiB of random data and on 32 copies of an 8 KiB block with one byte changed in each, and every one keeps full
-rate.
+``make repeat-rate`` runs pass 2 at 300 cycles of latency on periods of 8, 64 and 128 bytes, on eight keys in a
+256-byte period, on 120 copies within 256 KiB of random data and on 32 copies of an 8 KiB block with one byte
+changed in each. All but the eight keys keep full rate.
 
 Span resolver and records
 -------------------------

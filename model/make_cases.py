@@ -1666,8 +1666,8 @@ MAKERS = {
 
 
 # Mixed data keeps full rate at most seeds. Seed 44 is the first at which the testbench saw pass 2 miss it, so the
-# case starts there.
-FIRST_SEED = {"repeat_mixed": 44}
+# case starts there. Edited copies of seed 3 rewound the fetch after every edit.
+FIRST_SEED = {"repeat_mixed": 44, "repeat_edits": 3}
 
 
 def make(name, lanes, root):

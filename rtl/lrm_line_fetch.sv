@@ -560,9 +560,12 @@ module lrm_line_fetch (
   // while a span runs on the only offset being fetched, the fetch may pass the horizon up to the data received,
   // because a candidate that arrives behind the fetch beat is passed over and rewinds the fetch only if it is
   // taken. With a second offset, or one whose candidate is not yet allocated, the fetch stays at the horizon, so
-  // that lines past the compare pointer's reach never keep more than one offset from being freed.
+  // that lines past the compare pointer's reach never keep more than one offset from being freed. It stays there
+  // also while the look-ups lead the compare pointer by 128 beats, because every new offset would otherwise arrive
+  // behind the fetch and be passed over, and the offset after an edit would rewind the fetch.
   logic                span_seen;
   logic                lone;
+  logic                guess_room;
   logic [CONTEXTS-1:0] fetching;
   logic [27:0]         reach_limit;
   logic [27:0]         fetch_horizon;
@@ -591,7 +594,7 @@ module lrm_line_fetch (
     end
   end
 
-  assign fetch_horizon = (span_seen & lone) ? reach_limit : horizon;
+  assign fetch_horizon = (span_seen & lone & ~guess_room) ? reach_limit : horizon;
 
   // where the fetch beat stands against the segment end, the lookahead limit and the horizon, kept in flops for
   // the beat it moves to; the limit and the horizon only grow while the segment is open, so flags taken a cycle
@@ -758,7 +761,6 @@ module lrm_line_fetch (
   // lead bars it, because an unbound offset holds the fetch at the horizon.
   logic        guess_barred;
   logic [27:0] guess_floor;
-  logic        guess_room;
 
   always_ff @(posedge clk) begin
     guess_floor <= compare_beat + GUESS_LEAD;
