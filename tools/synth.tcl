@@ -46,7 +46,7 @@ set_flatten_separator .
 read_rtl -top $::env(DESIGN_NAME) -include $root/rtl {*}[lmap file $::env(DESIGN_FILES) { file join $root $file }]
 read_sdc -read_dir /opt/signoff -read_dir $root/constraints $root/constraints/lrm_flow.sdc
 
-synthesize -stages $results/stages
+synthesize -effort high -stages $results/stages
 report_results > $reports/synth_results.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_cell_usage -flat > $reports/synth_stat.txt
