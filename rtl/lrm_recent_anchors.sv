@@ -19,11 +19,11 @@ module lrm_recent_anchors #(
   localparam int NEAR_W = $clog2(SPAN);
   localparam int HIGH_W = 32 - NEAR_W;
 
-  logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_armed;
-  logic [31:0]        entry_key [ENTRIES];
-  logic [31:0]        entry_position [ENTRIES];
-  logic [HIGH_W-1:0]  entry_next [ENTRIES];
+  logic [ENTRIES-1:0]             entry_valid;
+  logic [ENTRIES-1:0]             entry_armed;
+  logic [ENTRIES-1:0][31:0]       entry_key;
+  logic [ENTRIES-1:0][31:0]       entry_position;
+  logic [ENTRIES-1:0][HIGH_W-1:0] entry_next;
   logic [SLOT_W-1:0]  turn;
   logic [SLOT_W-1:0]  next_turn;
   logic               held_write;
