@@ -475,6 +475,15 @@ checking.
      - minor
      - The turn wraps at the number of entries.
      - unit run of the table with six entries against the model's rule (not committed)
+   * - 64
+     - Edited copies of an 8 KiB block whose candidates keep the queue full. While a chain runs on the only
+       fetched offset the fetch runs past the look-ups, every new offset arrives behind it and is passed over,
+       and the offset after each edit rewinds the fetch: 17 rewinds and 2.192 cycles a beat.
+     - serious
+     - The fetch runs past the look-ups only while they lead the compare pointer by less than 128 beats. Blocks
+       with about 40 candidates a copy still miss, by the compare cycles of the candidates' start steps
+       (Integration notes, section Known weaknesses).
+     - ``make repeat-rate`` (``repeat_edits``, generator seed 3)
 
 Not adopted: giving the block 1% of IR drop instead of 3%. The requirement sets 3% a rail for this block, which is
 flat, so no other level shares the limit.

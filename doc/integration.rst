@@ -74,7 +74,9 @@ file                   contents
 Each timing view is written in a session with only its corner loaded, because with several corners loaded the
 fast view takes the slow clock-to-output and hides hold misses at the top. The clock port carries no driving
 cell while they are written, so that no driver's delay is counted into every arc; the other inputs keep the
-constraints' driver. The views hold the clock tree's own latency and no source latency.
+constraints' driver. The views hold the clock tree's own latency and no source latency. The tree's insertion
+delay at the port registers is 367 ps at SS (release run of commit 37b7d44), which the chip's tree balances
+against.
 
 Each mode's constraints are read on the routed and extracted block at the slow corner, in a session of its own,
 and written back by the timer. The port budgets then stand as delays against one register's clock pin, the one
@@ -193,7 +195,7 @@ Scan
 ~~~~
 
 The shift clock is ``clk`` at 100 MHz (10 ns), and every chain flop captures on its rising edge. Scan has 16 chains
-from ``scan_in[i]`` to ``scan_out[i]``, 29,350 flops in all. Every flop is a scan flop whose output is inverted, so
+from ``scan_in[i]`` to ``scan_out[i]``, 30,286 flops in all. Every flop is a scan flop whose output is inverted, so
 a chain passes the data through an odd or an even number of inversions, given as the parity below: with parity 1,
 ``scan_out`` shows the complement of what entered ``scan_in``. Clock gates take ``scan_en`` or ``test_mode`` as
 their test enable, so every gate is open while shifting.
@@ -210,28 +212,28 @@ pin            shift  capture
 ``rst_n`` is registered inside the block and does not affect shifting. In capture, ``test_mode`` keeps the clock
 gates open with ``scan_en`` at 0. The capture values are read by the scan bench but not simulated.
 
-=====  =====  ======  ===============================================================  ==================================================================
-chain  flops  parity  first flop, next to ``scan_in``                                  last flop, next to ``scan_out``
-=====  =====  ======  ===============================================================  ==================================================================
-0      1835   1       ``u_hash.history[20][26]$_DFF_P_``                               ``u_index.u_insert.screen_op[50]$_DFF_P_``
-1      1835   1       ``u_ctrl.entry_data[0][67]$_DFFE_PP_``                           ``u_index.u_lookup.u_order.g_entry[13].entry_payload[18]$_DFF_P_``
-2      1834   0       ``u_ctrl.entry_data[1][16]$_DFFE_PP_``                           ``u_hist.capture_slot[2]$_DFF_P_``
-3      1834   0       ``u_hist.slot_count[3][2]$_DFFE_PP_``                            ``u_hist.capture_word[6][12]$_DFF_P_``
-4      1835   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[3]$_DFF_P_``      ``u_index.u_insert.screen_op[71]$_DFF_P_``
-5      1835   1       ``u_resolve.u_words.previous[6]$_DFFE_PP_``                      ``u_index.u_lookup.u_order.g_entry[4].entry_payload[47]$_DFF_P_``
-6      1834   0       ``u_index.u_insert.recent_check[8]$_DFFE_PP_``                   ``u_hist.capture_slot[4]$_DFF_P_``
-7      1834   0       ``u_axi.idx_rd_rsp_data[205]$_DFFE_PP_``                         ``u_index.u_writeout.wreq_addr[38]$_DFF_P_``
-8      1835   1       ``u_index.u_lookup.u_order.g_entry[2].entry_cand[29]$_DFF_P_``   ``u_hist.in_pos[1]$_DFF_P_``
-9      1834   0       ``u_resolve.held_data[69]$_DFFE_PP_``                            ``u_index.u_lookup.rreq_addr[15]$_DFF_P_``
-10     1834   0       ``u_resolve.u_words.g_beat[3].stored[89]$_DFF_P_``               ``u_verify.g_track[1].u_comparator.cur_line[224]$_DFF_P_``
-11     1834   0       ``u_verify.u_delay_line.queue_data[1][76]$_DFFE_PP_``            ``u_axi.front_addr[33]$_DFF_P_``
-12     1835   1       ``u_index.u_lookup.u_order.g_entry[14].entry_cand[11]$_DFF_P_``  ``u_verify.g_track[2].u_comparator.next_line[238]$_DFF_P_``
-13     1834   0       ``u_index.g_wcb[4].u_wcb_ram.collar_cmd[5]$_DFF_P_``             ``u_verify.g_track[3].u_comparator.cur_line[168]$_DFF_P_``
-14     1834   0       ``u_verify.u_line_fetch.queue_beat[27]$_DFFE_PP_``               ``u_axi.front_data[238]$_DFF_P_``
-15     1834   0       ``u_verify.end_term[1]$_SDFF_PP1_``                              ``u_axi.front_data[249]$_DFF_P_``
-=====  =====  ======  ===============================================================  ==================================================================
+=====  =====  ======  =================================================================  ==================================================================
+chain  flops  parity  first flop, next to ``scan_in``                                    last flop, next to ``scan_out``
+=====  =====  ======  =================================================================  ==================================================================
+0      1893   1       ``u_hash.history[23][9]$_DFF_P_``                                  ``u_index.u_lookup.u_order.g_entry[11].entry_payload[42]$_DFF_P_``
+1      1893   1       ``u_ctrl.entry_data[1][36]$_DFFE_PP_``                             ``u_hash.stage_d_hash[55]$_DFF_P_``
+2      1893   1       ``u_ctrl.entry_data[1][77]$_DFFE_PP_``                             ``u_index.u_lookup.u_order.g_entry[5].entry_payload[11]$_DFF_P_``
+3      1893   1       ``u_index.u_writeout.wreq_data[173]$_DFF_P_``                      ``u_index.line_data[176]$_DFF_P_``
+4      1893   1       ``u_index.g_bucket[14].u_bucket_ram.collar_cmd[8]$_DFF_P_``        ``u_index.u_insert.screen_op[66]$_DFF_P_``
+5      1893   1       ``u_index.u_lookup.u_order.g_entry[6].entry_pos[26]$_DFF_P_``      ``u_resolve.u_words.g_beat[1].stored[57]$_DFF_P_``
+6      1893   1       ``u_index.u_lookup.u_order.g_entry[3].entry_payload[49]$_DFF_P_``  ``u_index.line_data[150]$_DFF_P_``
+7      1893   1       ``u_index.line_data[114]$_DFF_P_``                                 ``u_index.u_writeout.wreq_addr[25]$_DFF_P_``
+8      1893   1       ``u_index.u_lookup.u_order.g_entry[8].entry_payload[31]$_DFF_P_``  ``u_index.u_lookup.res_pos[23]$_DFF_P_``
+9      1893   1       ``u_verify.u_line_fetch.fetch_need[5][3]$_DFFE_PP_``               ``u_index.u_insert.write_op[55]$_DFF_P_``
+10     1893   1       ``u_verify.u_line_fetch.horizon[13]$_SDFF_PP0_``                   ``u_verify.g_track[3].u_comparator.cur_line[162]$_DFF_P_``
+11     1892   0       ``u_verify.g_track[0].u_comparator.next_line[68]$_DFF_P_``         ``u_axi.front_addr[25]$_DFF_P_``
+12     1893   1       ``u_resolve.tok_data[68]$_DFFE_PP_``                               ``u_verify.g_track[3].u_comparator.cur_line[176]$_DFF_P_``
+13     1893   1       ``u_verify.g_track[0].u_comparator.cur_line[228]$_DFF_P_``         ``u_resolve.u_trim.g_entry[3].stored_offset[6]$_DFF_P_``
+14     1893   1       ``u_verify.u_line_pool.slot_tag[23][0]$_DFFE_PP_``                 ``u_verify.g_track[1].u_comparator.cur_line[248]$_DFF_P_``
+15     1892   0       ``u_verify.u_line_pool.slot_tag[85][2]$_DFFE_PP_``                 ``u_axi.front_data[242]$_DFF_P_``
+=====  =====  ======  =================================================================  ==================================================================
 
-The table is that of the release run of release 1.5's third layout. The 154 spare flops are on no chain. The flop
+The table is that of the release run of commit 37b7d44, release 1.5's fourth layout. The 154 spare flops are on no chain. The flop
 names are those of the routed netlist, where they are escaped identifiers. The description also gives, for each
 chain, the inversions between ``scan_in`` and the first flop and between the last flop and ``scan_out``, which are
 0 on every chain.
@@ -304,8 +306,8 @@ Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF on every port.
 Power
 -----
 
-The block draws an estimated 157.8 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
-(release run of release 1.5's third layout). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
+The block draws an estimated 159.5 mW on the workload at SS, of which 88.0 mW are the macros' stated powers
+and 30.4 mW the 30,440 flops (release run of commit 37b7d44, release 1.5's fourth layout). The static IR-drop limit is 3% a rail for this block, fed at its M9 pins. In a hierarchy the limit is shared out
 between the levels, since their drops add, so the chip's grid above the block must keep its own drop within what
 the chip leaves after the block's share.
 
@@ -354,14 +356,14 @@ These are known, listed with their causes, and not fixed in release 1.5. The run
 * A count bit of the match coverage from 17 up, stuck at 0, survives the bench, since no run's sum reaches 131,072,
   as with the record counters' upper halves. The sign-off allows 12 bench runs, so ``review_carry`` runs at the end
   of the run with seed 10.
-* Five mutants survive: two need segments of 128 MiB and 256 MiB, which no bench run can feed in its time, one in
+* Six mutants survive: two need segments of 128 MiB and 256 MiB, which no bench run can feed in its time, one in
   control cannot act below the 4 GiB segment limit, one holds ``scan_en`` at 0 in the collars' test enable, which
-  acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is, and one repeats
-  in the line fetch's ``decide`` at an entry's second start step what its first step wrote. These are shown by
-  reasoning, and the last two by a probe over the bench runs, not proved (run record Release 1.5, second layout).
-* The gap between the flow's and the sign-off's hold at FF on input ports reaches 7.80 ps on
-  ``u_axi.pin_data[242]``, above the routed repair's floor of 5 ps for that class (``make hold-gap``, open as
-  ``hold_gap``). The sign-off's hold on that end is +4.2 ps at FF (run record Release 1.5, third layout).
+  acts in no mode that the specification allows, since ``test_mode`` is 1 whenever ``scan_en`` is, one repeats in
+  the line fetch's ``decide`` at an entry's second start step what its first step wrote, and one clears the line
+  fetch's flag of a second queued candidate after a cycle without a take, which matters only where a candidate
+  leaves in its allocation cycle while another of its beat waits. No bench run reaches the last one. The others
+  are shown by reasoning, and two by a probe over the bench runs, not proved (run records Release 1.5, second
+  and fourth layouts).
 * A gated macro holds its last read data, where the model gives x after an edge with ``ce_in`` low, so a read used
   a cycle late no longer fails the bench. The collar assertion checks the gate's wiring, and the sign-off's
   clock-gating check its timing.

@@ -21,8 +21,8 @@ Sizes
 
 The engine runs on one clock, ``clk``, at 709 ps (1.41 GHz). The size parameter is ``LANES``, the number of input
 bytes hashed a cycle. It may range from 8 to 16. The trial synthesis at 16 lanes gave 130,604 cells, above what
-one sign-off level fits, so ``LANES`` is 8. At 8 lanes synthesis gives 128,557 cells with the 42 macros, 29,350 of
-them registers (release 1.5, third layout). The count of each unit follows the throughput below.
+one sign-off level fits, so ``LANES`` is 8. At 8 lanes synthesis gives 125,500 cells with the 42 macros, 30,286 of
+them registers (release 1.5, fourth layout). The count of each unit follows the throughput below.
 
 .. list-table::
    :header-rows: 1

@@ -651,6 +651,86 @@ the abstract macro models are estimates. Records of the runs that decided someth
      - 648
      - 0
      - 55,744
+   * - w1
+     - commit a0670d2 with the recent-key table of four entries
+     - 128,489
+     - global routing, stopped
+     - -81.8 (tree)
+     - -9.5 (tree)
+     - -43.7 fast (tree)
+     - not read
+     - not read
+     - not read
+   * - w2
+     - the same with eight entries
+     - 130,715
+     - routed repair
+     - -13.3
+     - -0.05
+     - +7.1 fast
+     - 606
+     - 0
+     - not read
+   * - b1
+     - w2's routed layout, borrowing after the last round, on the data input's hold
+     - 130,715
+     - routed repair
+     - -1.8
+     - not read
+     - -3.6 fast
+     - 606
+     - not read
+     - not read
+   * - b2
+     - the same, on the hold of every input of the register
+     - 130,715
+     - routed repair
+     - -13.3
+     - not read
+     - +7.1 fast
+     - 606
+     - not read
+     - not read
+   * - b3
+     - the same, borrowing in the rounds, on the data input's hold
+     - 130,715
+     - routed repair
+     - +2.0
+     - 0
+     - +7.1 fast
+     - 606
+     - not read
+     - not read
+   * - w3
+     - commit 454cb1d, synthesis at high effort
+     - 125,500
+     - routed repair
+     - +2.0
+     - 0
+     - +7.1 fast
+     - 630
+     - 0
+     - not read
+   * - release 1.5, fourth layout
+     - commit 37b7d44, clean clone, ``make signoff``
+     - 125,500
+     - GDS, views, whole sign-off (SIGNOFF FAIL on mutants and rtl)
+     - +2.0 (sign-off +10.7)
+     - 0
+     - +7.1 fast (sign-off +4.6 fast, +17.4 slow)
+     - 630
+     - 0
+     - not read
+   * - CI of a58d4d9
+     - commit a58d4d9, clean clone, ``.ci/run``
+     - 125,500
+     - routed repair
+     - +0.8
+     - 0
+     - +7.1 fast
+     - not read
+     - 0
+     - not read
 
 Runs 10, f1 to f4 and 11 have no area, because their build folders with the stage reports were removed to free
 the disk and their records give none. Runs 12 and 13 added no buffer on the routed layout, so their areas equal
@@ -670,6 +750,9 @@ Runs k1 and k2 (``r19_release.rst``) are trials of the clock tree on the RTL of 
 copy of its routed layout, whose slack is the last line of the routed repair's log.
 Runs u1 to u3 (``r20_release.rst``) are trial layouts of the pass 2 rate repair, whose slack is the last line of
 the routed repair's log; u1 repeated its routed repair after the repair of late port leaves was added.
+Runs w1 to w3 (``r21_release.rst``) are trial layouts of the recent-key table, and b1 to b3 repeat w2's routed
+repair on a copy of its routed layout with three forms of the borrowing step. Their slack is the last line of the
+routed repair's log, w1's that of its tree stage.
 Runs e1 to e3 (``r16_eco1.rst``) edit release 1.2's final layout with ECO 1, whose synthesis of the patched RTL
 gives the cell count shown. Their slack is the flow's own on the ECO's extraction, and hold is the ECO's ends'
 in e1 and e2, whose TNS, overflow and area were not read before their databases were written over.
@@ -714,3 +797,6 @@ Records
 * ``r20_release.rst``: release 1.5's third layout, the pass 2 rate on mixed data and edited copies, the short
   periods' third miss, the routed repair of clock pins, late port registers and setup after the last round, runs
   u1 and u2, and the release run from a clean clone, which wrote ``signoff.csv``.
+* ``r21_release.rst``: release 1.5's fourth layout, the recent-key table of pass 2, the input ports' hold floor,
+  borrowing in the routed repair, synthesis at high effort, runs w1 to w3 and b1 to b3, and the release run from a clean clone, which wrote
+  ``signoff.csv``.
