@@ -310,7 +310,9 @@ FF, with no register borrowing and 0 routing violations. The sign-off failed two
 Both come from the recent-key table's entry arrays, which the RTL reader took for a memory of eight write ports,
 as the mutant check had (section Mutants). Commit a58d4d9 declares them as packed vectors. Its CI run passed the
 mutant check, and ``signoff run --only rtl`` passed on the layout that its CI flow made, carried to GDS by
-``make finish`` in the CI clone (``PASS  rtl  6 of 6 items passed, 338 s``). No whole
+``make finish`` in the CI clone (``PASS  rtl  6 of 6 items passed, 338 s``). On that layout ``signoff run --only
+slack,electrical`` passed all 54 and 19 items, with +3.9 ps of setup and +5.5 ps of hold in the worst mode and
+corner. No whole
 sign-off of a58d4d9 was run, and its layout is not the release run's: with the table's 704 registers named
 otherwise, its flow ended at +0.8 ps of setup at SS and +7.1 ps of hold at FF after one round of repair.
 

@@ -25,8 +25,9 @@ synthesis at high effort (`runs/r21_release.rst`).
 an empty `HOME`. The sign-off gave **SIGNOFF FAIL**, with 26 items passed and two failed, `mutants` and `rtl`,
 both for one cause: the recent-key table's entry arrays were read as a memory of eight write ports, which the
 mutant prover and the RTL reader cannot model. Commit a58d4d9 declares them as packed vectors. Its CI run passed
-`mutants` (26 of 30 caught), and `signoff run --only rtl` passed on the layout that its CI flow made, but
-a58d4d9 has had no whole sign-off, and its layout differs from the release run's, since synthesis then names 704
+`mutants` (26 of 30 caught), and on the layout that its CI flow made `signoff run --only rtl` passed, and
+`--only slack,electrical` passed with +3.9 ps of setup and +5.5 ps of hold, but a58d4d9 has had no whole
+sign-off, and its layout differs from the release run's, since synthesis then names 704
 registers otherwise.
 
 | target | limit | release 1.5, third layout (2248688) | release run of 37b7d44 |
